@@ -1,0 +1,54 @@
+// Template and FIFO memory, 256 x 64
+
+module tcf_sram_256x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data,
+  input  logic        bist_enable,
+  input  logic        bist_access,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic [63:0] bist_data
+);
+
+  // tie whole-word masks and the delay select high
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(enable),
+    .A_WEN(write),
+    .A_REN(!write),
+    .A_ADDR(address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(read_data),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_enable),
+    .A_BIST_MEN(bist_access),
+    .A_BIST_WEN(bist_write),
+    .A_BIST_REN(!bist_write),
+    .A_BIST_ADDR(bist_address),
+    .A_BIST_DIN(bist_data),
+    .A_BIST_BM({64{1'b1}})
+  );
+
+  // check that both enables are low around a BIST enable change
+  logic bist_enable_last;
+  logic enables_low_last;
+
+  always_ff @(posedge clk) begin
+    bist_enable_last <= bist_enable;
+    enables_low_last <= !enable && !bist_access;
+  end
+
+  property bist_switch_quiet;
+    @(posedge clk) (bist_enable != bist_enable_last) |-> (enables_low_last && !enable && !bist_access);
+  endproperty
+
+  assert_bist_switch_quiet: assert property (bist_switch_quiet)
+    else $error("tcf_sram_256x64: memory enable active around a BIST enable change");
+
+endmodule
