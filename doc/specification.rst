@@ -102,8 +102,9 @@ strobe after channel 7 was issued) restarts the lane in the same way but is not
 counted. Without a strobe the lane issues nothing.
 
 Samples are issued only while ``CONTROL.run`` is set. While it is clear, the
-slot lists and fit state are held clear, no template is read, and
-``sample_out_valid`` and ``record_valid`` stay low.
+slot lists and fit state are held clear, no template is read for the datapath,
+``sample_out_valid`` stays low and no record is made. Records already queued
+still leave.
 
 The frame number counts the frames whose channel 0 was issued since the last
 core reset. It is 12 bits wide and wraps. Both the lane (for records) and the

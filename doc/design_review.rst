@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second review of the plan added the cases
+S1 to S4. Each row gives the failing case, its severity, the fix that is now
+part of the specification, and the testbench run or layout run that covers it.
+Testbench runs are named by their ``+test`` argument (:doc:`testbench`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A ring reset alone after three consumed writes zeroes the crossing's
+       write pointer while its read pointer stays at 3, so the core replays
+       stale writes. A core reset alone is the mirror case, and a read-back
+       to a core in reset never gets its acknowledge.
+     - Each crossing is reset as one unit on both sides while either domain
+       is in reset. The ring side keeps a synchronized copy of the core's
+       reset state, and writes and read-backs to a core in reset complete at
+       once as refused.
+     - ``ring_reset``, ``core_reset``
+   * - R2
+     - high
+     - With 12 FIFO entries free, 32 clusters opening in one frame are all
+       admitted and leave truncated. A cluster can grow without end, and a
+       full record queue loses records without a count.
+     - Clusters are capped at eight samples. A cluster is admitted only if
+       the free words less the reserved words cover its maximum, and is
+       otherwise dropped whole and counted, with the count in the next
+       admitted trailer. A full record queue drops, counts and flags.
+     - ``admission``
+   * - R3
+     - high
+     - At the peak workload the records alone take 5 bits per cycle, so
+       the FIFO overflows, while a throughput figure that counts dropped
+       samples still reads 4.0.
+     - The peak workload is budgeted to at most 90% of the port, in whole
+       words (S4). ``samples_per_cycle`` counts only samples delivered and
+       matched, or suppressed where the model suppresses them.
+     - ``workload``
+   * - R4
+     - high
+     - BIST entered with 300 entries held leaves March data in the shared
+       read registers and 600 stale words after exit. Nothing holds the
+       memory enables low around a change of ``A_BIST_EN``.
+     - A registered ``bist_mode`` holds every core datapath in reset except
+       the BIST logic. ``A_BIST_EN`` changes only with both memory enables
+       low in the cycles before and after. Leaving BIST is leaving a core
+       reset.
+     - ``bist``, and an assertion in each SRAM wrapper
+   * - R5
+     - medium
+     - A core reset between the two halves of a FIFO entry makes the
+       serializer pair every later word wrongly.
+     - Every readout word carries its own type, and the first word after each
+       core reset or BIST run is the sync word.
+     - ``core_reset``
+   * - R6
+     - medium
+     - A core reset during a template write clears the write enables of the
+       five copies asynchronously, and skew lets some copies take the write.
+     - Registers that drive macro pins are reset synchronously from the
+       synchronized core reset (see S3).
+     - ``template_reset``
+   * - R7
+     - high
+     - The top lowers its registered ready while the lane still sees the old
+       value, so a record is lost or duplicated.
+     - Registered valid/ready between partitions: the sender sends only while
+       its registered ready is high, every word sent is taken, and the
+       receiver keeps room for the words in flight (see S2).
+     - ``records``
+   * - R8
+     - high
+     - The band beside T3 and T4 needs about 565 vertical wires through side
+       channels with about 356 tracks.
+     - BIST expansion and compare sit in each macro's strip behind a 13-bit
+       command bus, template and configuration writes use a byte-wide bus,
+       and the pedestals stay in the input unit.
+     - lane global route (:doc:`floorplan`), runs/
+   * - R9
+     - medium
+     - The macros' address, data and mask pins need up to 1.05 ns of hold at
+       slow, about 280 pins per macro.
+     - Each macro's clock runs about 0.5 ns ahead of its neighbouring
+       registers, and the bit-mask inputs are tied high.
+     - lane clock tree and routed hold, runs/
+   * - R10
+     - medium
+     - With 5% of the TopMetal1 width per net for the top's straps over the
+       lanes, the far end of ``u_lane0`` drops 8 to 12 mV.
+     - The top's TopMetal1 straps over the lanes take at least 10% of the
+       width for each net.
+     - top static IR drop, runs/
+   * - S1
+     - high
+     - A calibration pulse puts all 32 channels over threshold at once. The
+       FIFO has room, so all 32 clusters are admitted, but a write port of one
+       64-bit entry per cycle takes 128 words in the 64 cycles in which 160
+       arrive, and the corrected streams cannot wait.
+     - Rows of four words are written in one cycle over both FIFO macros, so
+       the write side takes four words per cycle against at most 2.5 on
+       average. Each lane has a 16-word staging buffer that drains one word
+       per cycle, and a lane adds at most one word per issued sample on
+       average, so it never overflows (asserted).
+     - ``calibration``, ``admission``
+   * - S2
+     - high
+     - A receiver that clears ready with room for two words can get four: the
+       word in its input register and three sent while the low ready travels
+       to the sender's register.
+     - The receiver sets ready for the next cycle only if, after the push of
+       the word in its input register, at least four places are free.
+     - ``records``
+   * - S3
+     - medium
+     - The reset synchronizer asserts asynchronously, so registers that drive
+       macro pins and sample its output can still split at one edge.
+     - A second copy of the core reset has both edges synchronized
+       (``reset_sync_n``). It resets every register that drives a macro pin,
+       and the registers that feed them, synchronously.
+     - ``template_reset``
+   * - S4
+     - medium
+     - Counted in whole words, a pulse with 8-sample clusters takes six
+       words, which puts the peak workload at 94% of the port.
+     - One pre-sample and one post-sample, so a pulse over threshold for at
+       most four samples gives six samples: three sample words, a trailer and
+       a record, five words per pulse and 78% of the port.
+     - ``workload``
