@@ -107,9 +107,16 @@ slot lists and fit state are held clear, no template is read for the datapath,
 still leave.
 
 The frame number counts the frames whose channel 0 was issued since the last
-core reset. It is 12 bits wide and wraps. Both the lane (for records) and the
-top (for cluster trailers) count it, from the issued channel-0 samples, so the
-two always agree.
+core reset. It is 12 bits wide and wraps, and every channel-sample of a frame
+carries the same number, the first frame after a reset being frame 0. Both the
+lane (for records) and the top (for cluster trailers) count it from the issued
+channel-0 samples, so the two always agree.
+
+A restart takes effect before channel 0 of the new frame: the samples issued
+before it are processed in full. An early strobe, s cycles after the previous
+one (s from 1 to 7), leaves channels 0 to s-1 of the frame in progress issued.
+A spacing of 9 to 16 cycles is counted as a strobe error; a spacing of 17 or
+more is an idle lane and is not counted.
 
 Pedestal subtraction
 ~~~~~~~~~~~~~~~~~~~~
@@ -129,13 +136,14 @@ slot of its channel contributes a product, computed exactly as follows, with
    t0     = t[c][a]                      # template sample of the channel
    t1     = t[c][a + 1]                  # t[c][128] is 0
    diff   = t1 - t0                      # 13 bits signed
-   interp = 16 * t0 + diff * f           # 17 bits signed, Q1.15
+   interp = 16 * t1 - diff * f           # 17 bits signed, Q1.15
    prod   = (A * interp) >>> 8           # 21 bits signed, ADC counts / 128
    sum    = sum of prod over valid slots # 24 bits signed
    tail   = (sum + 64) >>> 7             # ADC counts, rounded half up
    y      = saturate(p - tail, -4095, 4095)
 
-``y`` is the corrected sample. It leaves the lane on the corrected stream
+A larger phase means a later peak, so the slot reads the template earlier
+(at ``a + 1 - f/16``). ``y`` is the corrected sample. It leaves the lane on the corrected stream
 (``sample_out_*``) and is the input of the pulse fit.
 
 Pulse fit
@@ -192,6 +200,12 @@ sample of the channel until its age has been 127. At that issue:
 If no slot is free, the channel's ``OVERFLOW_COUNT[c]`` counts one, the pulse
 is not subtracted, and its record is flagged ``not_subtracted``. The record of
 every fitted pulse goes to the record queue either way.
+
+The slot and the overflow can be decided when the pulse is fitted, since the
+slots that sample n+2 finds are those after sample n, less any slot whose age
+is 127 at sample n+1. A restart between the fit and sample n+2 cancels the
+insertion only: the record is still queued with its flag, and an overflow
+stays counted.
 
 Records
 ~~~~~~~

@@ -1,0 +1,1 @@
+# Komarom-TCF reference model
