@@ -261,6 +261,10 @@ every such link between the partitions:
   the sender's register, and two words are already in flight).
 
 Record words are queued in the lane in fitting order and leave in that order.
+The queue holds 256 records, counted over every place (skid register, macro,
+reads in flight and prefetch), and a record pushed while 256 are held is
+dropped. A record appears on ``record_valid`` seven cycles after it is queued,
+and the lane sends at most one record every second cycle.
 
 BIST command bus
 ~~~~~~~~~~~~~~~~
@@ -556,12 +560,13 @@ Where requests meet
      - the counter becomes 1
    * - a record queued and another read from the queue in one cycle
      - the macro serves one access per cycle; the write takes it and the read
-       is made in the next cycle without a write. The read prefetch holds two
-       records, so the output is not interrupted
+       is made in the next cycle without a write. The queue sends at most one
+       record every second cycle, so a delayed read costs no output cycle
+       while records arrive at less than one in two cycles
    * - a FIFO row write and an entry read in one cycle
      - a row write uses both macros and takes the cycle; the read is made in
-       the next cycle without a row write. The port's prefetch of two entries
-       hides the delay
+       the next cycle without a row write. The port's prefetch of three
+       entries hides the delay (a read takes four cycles from request to use)
    * - a template write while running
      - refused: no copy is written, ``STATUS[2]`` is set
    * - a template read-back while running, or of a copy that does not exist

@@ -374,9 +374,16 @@ then cleared.
 Because every admitted word has a place in the FIFO, the staging buffers drain
 at one word per cycle per lane. A lane adds on average at most one word per
 issued sample (a cluster of n samples, n at least 2 or following a capped
-cluster, gives at most n words), and at most two in one cycle, so a staging
-buffer never holds more than a few words. An assertion in ``tcf_packer``
-checks that no staging buffer overflows.
+cluster, gives at most n words), and at most two in one cycle. The worst case
+is a capped cluster followed at once by a continuation that closes, on all
+eight channels, which stages two words per cycle for 16 cycles. A head
+register ahead of the 16 entries of each staging buffer covers it exactly, and
+an assertion in ``tcf_packer`` checks that no staging buffer overflows.
+
+A filler row is written only while no admitted cluster is open, so fillers
+never use reserved space. A cluster that is still open when its lane stops
+issuing (``run`` cleared) stays open until the lane issues again or a core
+reset clears it, and its words wait in the row being assembled.
 
 A record is taken from a lane's record buffer only if the free words as above
 are at least 5. Records have lower priority than sample words.
