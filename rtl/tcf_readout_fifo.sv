@@ -4,6 +4,7 @@ module tcf_readout_fifo
   import tcf_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   reset_n,
   input  logic                   reset_sync_n,
   input  logic                   clear,
   input  logic                   row_write,
@@ -121,6 +122,7 @@ module tcf_readout_fifo
   for (genvar macro = 0; macro < 2; macro++) begin : g_macro
     tcf_sram_256x64 u_sram (
       .clk(clk),
+      .checking(reset_n && reset_sync_n),
       .enable(macro_enable[macro]),
       .write(macro_write[macro]),
       .address(macro_address[macro]),

@@ -131,6 +131,7 @@ module tcf_record_queue
 
   tcf_sram_256x32 u_sram (
     .clk(clk),
+    .checking(reset_n && reset_sync_n),
     .enable(macro_enable),
     .write(macro_write),
     .address(macro_address),

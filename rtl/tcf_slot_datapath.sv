@@ -125,6 +125,7 @@ module tcf_slot_datapath
   // template memory
   tcf_sram_256x64 u_memory (
     .clk(clk),
+    .checking(reset_n && reset_sync_n),
     .enable(enable_q),
     .write(write_q),
     .address(address_q),

@@ -2,6 +2,7 @@
 
 module tcf_sram_256x64 (
   input  logic        clk,
+  input  logic        checking,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -36,6 +37,8 @@ module tcf_sram_256x64 (
   );
 
   // check that both enables are low around a BIST enable change
+  // The owner holds checking low until its resets have acted, because the
+  // history below starts unknown.
   logic bist_enable_last;
   logic enables_low_last;
 
@@ -45,7 +48,8 @@ module tcf_sram_256x64 (
   end
 
   property bist_switch_quiet;
-    @(posedge clk) (bist_enable != bist_enable_last) |-> (enables_low_last && !enable && !bist_access);
+    @(posedge clk) disable iff (!checking)
+      (bist_enable != bist_enable_last) |-> (enables_low_last && !enable && !bist_access);
   endproperty
 
   assert_bist_switch_quiet: assert property (bist_switch_quiet)

@@ -318,6 +318,7 @@ module tcf_top
 
   tcf_readout_fifo u_readout_fifo (
     .clk(clk),
+    .reset_n(reset_n),
     .reset_sync_n(reset_sync_n),
     .clear(bist_hold),
     .row_write(row_write),
