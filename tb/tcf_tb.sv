@@ -1,0 +1,962 @@
+// Komarom-TCF top-level testbench
+
+`timescale 1ns/1ps
+
+module tcf_tb;
+
+  import tcf_pkg::*;
+
+  // lane registers
+  localparam int CONTROL = 'h00;
+  localparam int STATUS = 'h01;
+  localparam int HYSTERESIS = 'h02;
+  localparam int FRAME = 'h03;
+  localparam int PEDESTAL = 'h10;
+  localparam int THRESHOLD = 'h18;
+  localparam int OVERFLOW_COUNT = 'h20;
+  localparam int PULSE_COUNT = 'h28;
+  localparam int RECORD_DROP_COUNT = 'h29;
+  localparam int STROBE_ERROR_COUNT = 'h2A;
+  localparam int TEMPLATE_ADDRESS = 'h30;
+  localparam int TEMPLATE_COPY = 'h31;
+  localparam int TEMPLATE_DATA = 'h34;
+  localparam int LANE_BIST_FAIL = 'h38;
+  localparam int RING_STATUS = 'h40;
+
+  // top registers
+  localparam int TOP_STATUS = 'h01;
+  localparam int FIFO_HIGH_WATER = 'h02;
+  localparam int FIFO_LEVEL = 'h03;
+  localparam int CLUSTER_DROP_COUNT = 'h08;
+  localparam int TOP_BIST_FAIL = 'h10;
+  localparam int ZS_THRESHOLD = 'h20;
+
+  // ring script kinds
+  localparam int SCRIPT_WRITE = 1;
+  localparam int SCRIPT_BROADCAST = 3;
+  localparam int SCRIPT_TEMPLATES = 5;
+  localparam int SCRIPT_EXPECT = 7;
+  localparam int SCRIPT_EXPECT_DROPS = 8;
+  localparam int SCRIPT_SHOW = 9;
+  localparam int SCRIPT_EXPECT_RECORD_DROPS = 10;
+
+  // serializer modes
+  localparam int READY_LOW = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam real RING_PERIOD = 40.0;
+  localparam int QUIET_CYCLES = 400;
+
+  // clocks
+  real clk_period;
+  logic clk;
+  logic ring_clk;
+
+  initial begin
+    clk_period = 6.25;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // start the ring clock at an offset that no core edge meets
+  initial begin
+    ring_clk = 1'b0;
+    #13.7;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // design
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic [319:0] adc_sample;
+  logic         adc_strobe;
+  logic [31:0]  rd_data;
+  logic         rd_valid;
+  logic         rd_ready;
+  logic [7:0]   ring_in;
+  logic         ring_in_valid;
+  logic [7:0]   ring_out;
+  logic         ring_out_valid;
+  logic         test_mode;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+  logic         bist_mode;
+  logic         bist_done;
+  logic         bist_fail;
+
+  tcf_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .adc_sample(adc_sample),
+    .adc_strobe(adc_strobe),
+    .rd_data(rd_data),
+    .rd_valid(rd_valid),
+    .rd_ready(rd_ready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_in_valid(ring_in_valid),
+    .ring_out(ring_out),
+    .ring_out_valid(ring_out_valid),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .bist_mode(bist_mode),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+
+  tcf_ring_driver u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_in_valid(ring_in_valid),
+    .ring_out(ring_out),
+    .ring_out_valid(ring_out_valid)
+  );
+
+  tcf_adc_driver u_adc (
+    .clk(clk),
+    .adc_sample(adc_sample),
+    .adc_strobe(adc_strobe)
+  );
+
+  tcf_readout_checker u_check (
+    .clk(clk),
+    .rst_n(rst_n),
+    .bist_mode(bist_mode),
+    .rd_data(rd_data),
+    .rd_valid(rd_valid),
+    .rd_ready(rd_ready)
+  );
+
+  // run state
+  string test;
+  string folder;
+  int errors;
+  logic [31:0] plan[16];
+  logic [63:0] templates[256];
+  logic [63:0] other_templates[256];
+  logic [39:0] script_lines[1024];
+  int cluster_drops[4];
+  int record_drops[4];
+  int high_water;
+  int highest_level;
+  longint transfers;
+
+  initial begin
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    bist_mode = 1'b0;
+    errors = 0;
+    high_water = 0;
+    highest_level = 0;
+    transfers = 0;
+    foreach (cluster_drops[index]) begin
+      cluster_drops[index] = 0;
+      record_drops[index] = 0;
+    end
+  end
+
+  always @(posedge clk)
+    if (rd_valid && rd_ready)
+      transfers <= transfers + 1;
+
+  // BIST outputs stay low outside BIST
+  int bist_low_cycles;
+  bit bist_output_reported;
+
+  initial begin
+    bist_low_cycles = 0;
+    bist_output_reported = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    bist_low_cycles <= (bist_mode || !rst_n) ? 0 : bist_low_cycles + 1;
+    if (bist_low_cycles > 8 && (bist_done || bist_fail) && !bist_output_reported) begin
+      fail($sformatf("bist_done %0b bist_fail %0b outside BIST", bist_done, bist_fail));
+      bist_output_reported = 1'b1;
+    end
+  end
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("ERROR %s: %s (at %0t)", test, text, $time);
+  endfunction
+
+  typedef logic [15:0] register_list_t[$];
+
+  // split a template word into its four data registers
+  function automatic register_list_t template_data(input logic [63:0] value);
+    register_list_t data;
+    data.push_back(value[15:0]);
+    data.push_back(value[31:16]);
+    data.push_back(value[47:32]);
+    data.push_back({4'h0, value[59:48]});
+    return data;
+  endfunction
+
+  function automatic bit read_good(input logic [7:0] status);
+    return status[7] && status[1:0] == 2'b00;
+  endfunction
+
+  // read a register and compare it
+  task automatic expect_register(input int node, input int address, input logic [15:0] value,
+                                 input logic [15:0] mask = 16'hFFFF);
+    logic [7:0] status;
+    logic [15:0] data;
+    u_ring.read(node, address, status, data);
+    if (!read_good(status))
+      fail($sformatf("read of node %0d register %04h has status %02h", node, address, status));
+    else if ((data & mask) != (value & mask))
+      fail($sformatf("node %0d register %04h reads %04h, expected %04h (mask %04h)",
+                     node, address, data, value, mask));
+  endtask
+
+  // read a register that must be refused
+  task automatic expect_refused(input int node, input int address);
+    logic [7:0] status;
+    logic [15:0] data;
+    u_ring.read(node, address, status, data);
+    if (!status[1])
+      fail($sformatf("read of node %0d register %04h has status %02h, not refused",
+                     node, address, status));
+  endtask
+
+  task automatic read_value(input int node, input int address, output logic [15:0] data);
+    logic [7:0] status;
+    u_ring.read(node, address, status, data);
+    if (!read_good(status))
+      fail($sformatf("read of node %0d register %04h has status %02h", node, address, status));
+    if (node == 0 && address == FIFO_LEVEL && data > highest_level)
+      highest_level = data;
+  endtask
+
+  // write template words from first, to every lane at once
+  task automatic load_templates(input int first, input int count, input bit second_set = 1'b0);
+    logic [15:0] data[$];
+    u_ring.write_one(0, TEMPLATE_ADDRESS, 16'(first), 1'b1);
+    for (int word = first; word < first + count; word++) begin
+      logic [63:0] value;
+      value = second_set ? other_templates[word] : templates[word];
+      data = template_data(value);
+      u_ring.write(0, TEMPLATE_DATA, data, 1'b1);
+      if (u_ring.pending.size() > 64)
+        while (u_ring.pending.size() > 24)
+          @(posedge ring_clk);
+    end
+    u_ring.flush();
+  endtask
+
+  // carry out a ring script of writes, template loads and expected reads
+  task automatic run_script(input string path);
+    int count;
+    int index;
+    foreach (script_lines[line])
+      script_lines[line] = '1;
+    $readmemh(path, script_lines);
+    count = 0;
+    while (count < 1024 && script_lines[count] !== '1)
+      count++;
+    index = 0;
+    while (index < count) begin
+      int kind;
+      int node;
+      int address;
+      logic [15:0] value;
+      kind = script_lines[index][39:36];
+      node = script_lines[index][35:32];
+      address = script_lines[index][31:16];
+      value = script_lines[index][15:0];
+      case (kind)
+        SCRIPT_WRITE, SCRIPT_BROADCAST: begin
+          logic [15:0] data[$];
+          data.push_back(value);
+          index++;
+          while (index < count && data.size() < 8 && script_lines[index][39:36] == kind
+                 && script_lines[index][35:32] == node
+                 && script_lines[index][31:16] == address + data.size()) begin
+            data.push_back(script_lines[index][15:0]);
+            index++;
+          end
+          u_ring.write(node, address, data, kind == SCRIPT_BROADCAST);
+        end
+        SCRIPT_TEMPLATES: begin
+          load_templates(address, value);
+          index++;
+        end
+        SCRIPT_EXPECT: begin
+          u_ring.flush();
+          expect_register(node, address, value);
+          if (node > 0 && address == RECORD_DROP_COUNT)
+            record_drops[node - 1] = value;
+          index++;
+        end
+        SCRIPT_EXPECT_DROPS: begin
+          logic [15:0] data;
+          u_ring.flush();
+          read_value(node, address, data);
+          cluster_drops[value] = data;
+          if (data != u_check.missed_clusters[value])
+            fail($sformatf("CLUSTER_DROP_COUNT[%0d] is %0d, %0d clusters of the lane are missing",
+                           value, data, u_check.missed_clusters[value]));
+          index++;
+        end
+        SCRIPT_EXPECT_RECORD_DROPS: begin
+          logic [15:0] data;
+          u_ring.flush();
+          read_value(node, address, data);
+          record_drops[node - 1] = data;
+          if (data != u_check.missed_records[node - 1])
+            fail($sformatf("RECORD_DROP_COUNT of lane %0d is %0d, %0d records are missing",
+                           node - 1, data, u_check.missed_records[node - 1]));
+          else
+            $display("lane %0d dropped %0d records", node - 1, data);
+          index++;
+        end
+        SCRIPT_SHOW: begin
+          logic [15:0] data;
+          u_ring.flush();
+          read_value(node, address, data);
+          $display("node %0d register %04h reads %0d", node, address, data);
+          if (node == 0 && address == FIFO_HIGH_WATER)
+            high_water = data;
+          index++;
+        end
+        default: begin
+          fail($sformatf("script %s line %0d has kind %0d", path, index, kind));
+          index++;
+        end
+      endcase
+    end
+    u_ring.flush();
+  endtask
+
+  function automatic string prefix(input string segment);
+    return {folder, "/", segment};
+  endfunction
+
+  // load a segment's frames and expected words
+  task automatic open_segment(input string segment);
+    $display("segment %s", segment);
+    highest_level = 0;
+    u_check.load(prefix(segment), segment);
+    u_adc.load({prefix(segment), "_frames.hex"}, u_check.sizes[0]);
+  endtask
+
+  task automatic setup_segment(input string segment);
+    $display("setting up %s", segment);
+    run_script({prefix(segment), "_setup.hex"});
+  endtask
+
+  // play every frame and wait until the port has been quiet for a while
+  task automatic drain(input string segment);
+    u_adc.play(u_adc.frame_count);
+    while (u_adc.next_frame < u_adc.frame_count)
+      @(posedge clk);
+    u_check.ready(READY_HIGH);
+    $display("frames of %s played, draining from cycle %0d", segment, u_check.cycle);
+    repeat (QUIET_CYCLES) @(posedge clk);
+    while (u_check.cycle - u_check.last_word_cycle < QUIET_CYCLES)
+      @(posedge clk);
+    $display("segment %s drained at cycle %0d after %0d words", segment, u_check.cycle,
+             u_check.words);
+  endtask
+
+  task automatic close_segment(input string segment);
+    u_check.finish(1'b0);
+    $display("checking counters of %s", segment);
+    run_script({prefix(segment), "_final.hex"});
+    expect_register(0, FIFO_LEVEL, 0);
+    if (high_water < highest_level)
+      fail($sformatf("FIFO_HIGH_WATER %0d is below a level of %0d read earlier", high_water,
+                     highest_level));
+
+    // any write clears a counter
+    u_ring.write_one(0, FIFO_HIGH_WATER, 16'h0101);
+    u_ring.write_one(0, CLUSTER_DROP_COUNT + 3, 16'h0202);
+    u_ring.write_one(0, PULSE_COUNT, 16'h0303, 1'b1);
+    u_ring.write_one(2, OVERFLOW_COUNT + 1, 16'h0404);
+    u_ring.flush();
+    expect_register(0, FIFO_HIGH_WATER, 0);
+    expect_register(0, CLUSTER_DROP_COUNT + 3, 0);
+    expect_register(3, PULSE_COUNT, 0);
+    expect_register(2, OVERFLOW_COUNT + 1, 0);
+  endtask
+
+  // wait for the sync word after a reset
+  task automatic wait_sync(input longint earlier, input int limit = 400);
+    int waited;
+    waited = 0;
+    while (u_check.syncs == earlier && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_check.syncs == earlier)
+      fail("no sync word after the reset");
+  endtask
+
+  // both resets from power-up
+  task automatic power_up();
+    longint syncs;
+    syncs = u_check.syncs;
+    u_check.ready(READY_HIGH);
+    repeat (8) @(posedge clk);
+    #1.3 ring_rst_n = 1'b1;
+    repeat (5) @(posedge clk);
+    #1.1 rst_n = 1'b1;
+    wait_sync(syncs);
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // assert rst_n just after a word of the given parity was taken
+  task automatic core_reset_after_word(input int parity);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      #1;
+      if (u_check.words_since_sync % 2 == parity && u_check.last_word_cycle == u_check.cycle - 1)
+        break;
+      waited++;
+      if (waited > 20000) begin
+        fail("no word taken to place the core reset after");
+        break;
+      end
+    end
+    rst_n = 1'b0;
+    u_check.await_sync();
+    $display("core reset after word %0d since the sync word", u_check.words_since_sync);
+  endtask
+
+  // release rst_n and send a template word in the first ring cycle after the core leaves reset
+  task automatic core_release_and_write();
+    logic [15:0] data[$];
+    logic [63:0] value;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    #0.1;
+    value = templates[0];
+    data = template_data(value);
+    $display("core reset released, template write queued at %0t", $time);
+    u_ring.write(1, TEMPLATE_DATA, data);
+    u_ring.flush();
+  endtask
+
+  // checks while the core domain is in reset and after it leaves
+  task automatic core_reset_checks(input bit first_time);
+    longint syncs;
+    longint released;
+    expect_refused(1, CONTROL);
+    expect_refused(0, FIFO_LEVEL);
+    expect_register(1, RING_STATUS, 16'h0001, 16'h0001);
+    expect_register(0, RING_STATUS, 16'h0001, 16'h0001);
+    u_ring.write_one(1, HYSTERESIS, 16'h0123);
+    u_ring.write_one(2, PEDESTAL, 16'h0155);
+    u_ring.flush();
+    expect_register(1, RING_STATUS, 16'h0003, 16'h0003);
+    expect_register(2, RING_STATUS, 16'h0003, 16'h0003);
+    u_ring.write_one(1, RING_STATUS, 16'h0000);
+    u_ring.write_one(2, RING_STATUS, 16'h0000);
+    u_ring.flush();
+    expect_register(1, RING_STATUS, 16'h0001, 16'h0003);
+    expect_register(2, RING_STATUS, 16'h0001, 16'h0003);
+
+    syncs = u_check.syncs;
+    core_release_and_write();
+    released = u_check.cycle;
+    wait_sync(syncs);
+
+    // registers at their defaults, the write taken once
+    expect_register(1, TEMPLATE_ADDRESS, 16'h0001);
+    expect_register(1, RING_STATUS, 16'h0000, 16'h0003);
+    for (int lane = 1; lane <= 4; lane++) begin
+      expect_register(lane, CONTROL, 16'h0000);
+      expect_register(lane, STATUS, 16'h0000, 16'h0001);
+    end
+    expect_register(1, HYSTERESIS, 16'h0000);
+    expect_register(2, PEDESTAL, 16'h0000);
+    expect_register(3, THRESHOLD + 7, 16'd4095);
+    expect_register(4, PULSE_COUNT, 16'h0000);
+    expect_register(2, TEMPLATE_ADDRESS, 16'h0000);
+    expect_register(0, ZS_THRESHOLD + 9, 16'd4095);
+    expect_register(0, CLUSTER_DROP_COUNT, 16'h0000);
+    expect_register(0, FIFO_LEVEL, 16'h0000);
+    if (first_time) begin
+      u_ring.write_one(0, TEMPLATE_ADDRESS, 16'h0000, 1'b1);
+      u_ring.write_one(1, TEMPLATE_COPY, 16'(TAIL_SLOTS - 1));
+      u_ring.flush();
+      for (int part = 0; part < 4; part++)
+        expect_register(1, TEMPLATE_DATA + part, 16'(templates[0] >> (16 * part)),
+                        part == 3 ? 16'h0FFF : 16'hFFFF);
+    end
+
+    // run stays clear and no word leaves for 1,000 cycles
+    while (u_check.cycle - released < 1000)
+      @(posedge clk);
+    for (int lane = 1; lane <= 4; lane++) begin
+      expect_register(lane, CONTROL, 16'h0000);
+      expect_register(lane, FRAME, 16'h0000);
+    end
+    if (u_check.words_since_sync != 0)
+      fail($sformatf("%0d words left the port while run was clear", u_check.words_since_sync));
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    real samples;
+    real per_cycle;
+    int frames;
+    power_up();
+    open_segment("main");
+    setup_segment("main");
+    drain("main");
+    close_segment("main");
+    frames = u_check.sizes[0];
+    samples = 32.0 * frames - u_check.missed_samples;
+    per_cycle = samples / (8.0 * frames);
+    $display("FIGURE samples_per_cycle %.4f", per_cycle);
+    $display("FIGURE drop_count %0d", cluster_drops[0] + cluster_drops[1] + cluster_drops[2]
+             + cluster_drops[3] + record_drops[0] + record_drops[1] + record_drops[2]
+             + record_drops[3]);
+    $display("FIGURE fifo_high_water %0d", high_water);
+    $display("FIGURE cycles %0d", 8 * frames);
+    if (per_cycle < 4.0)
+      fail($sformatf("samples_per_cycle is %.4f, below 4.0", per_cycle));
+  endtask
+
+  task automatic run_core_reset();
+    power_up();
+    open_segment("first");
+    setup_segment("first");
+    u_adc.play(u_adc.frame_count);
+    u_adc.wait_frame(plan[0]);
+    core_reset_after_word(1);
+    u_check.finish(1'b1);
+    core_reset_checks(1'b1);
+    u_adc.pause();
+
+    open_segment("second");
+    setup_segment("second");
+    u_adc.play(u_adc.frame_count);
+    u_adc.wait_frame(plan[1]);
+    core_reset_after_word(0);
+    u_check.finish(1'b1);
+    core_reset_checks(1'b0);
+    u_adc.pause();
+
+    open_segment("third");
+    setup_segment("third");
+    drain("third");
+    close_segment("third");
+  endtask
+
+  task automatic run_ring_reset();
+    int sent;
+    longint syncs;
+    power_up();
+    open_segment("main");
+    setup_segment("main");
+    u_adc.play(u_adc.frame_count);
+
+    // scratch registers of quiet channels
+    u_adc.wait_frame(100);
+    u_ring.write_one(1, THRESHOLD + 7, 16'd2001);
+    u_ring.write_one(0, ZS_THRESHOLD + 7, 16'd2001);
+    u_ring.flush();
+    expect_register(1, THRESHOLD + 7, 16'd2001);
+    expect_register(0, ZS_THRESHOLD + 7, 16'd2001);
+
+    // reset the ring with one write in the crossing and one half sent
+    u_adc.wait_frame(plan[0]);
+    syncs = u_check.syncs;
+    sent = u_ring.bytes_sent;
+    u_ring.write_one(1, THRESHOLD + 7, 16'd2002);
+    u_ring.write_one(0, ZS_THRESHOLD + 7, 16'd2002);
+    while (u_ring.bytes_sent < sent + 8)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    u_ring.drop();
+    $display("ring reset at %0t, frame %0d", $time, u_adc.next_frame);
+    repeat (5) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    $display("ring reset released at %0t, first byte driven at %0t", $time, $time + RING_PERIOD / 2.0);
+    u_ring.write_one(0, PULSE_COUNT, 16'h0000, 1'b1);
+    u_ring.write_one(1, THRESHOLD + 7, 16'd2003);
+    u_ring.write_one(0, ZS_THRESHOLD + 7, 16'd2003);
+    u_ring.flush();
+    expect_register(1, THRESHOLD + 7, 16'd2003);
+    expect_register(0, ZS_THRESHOLD + 7, 16'd2003);
+    expect_register(1, RING_STATUS, 16'h0000);
+    expect_register(0, RING_STATUS, 16'h0000);
+    expect_register(2, CONTROL, 16'h0001);
+    expect_register(3, STATUS, 16'h0003, 16'h0003);
+    run_script({prefix("main"), "_kept.hex"});
+    if (u_check.syncs != syncs)
+      fail("a sync word followed the ring reset");
+
+    drain("main");
+    close_segment("main");
+    expect_register(1, THRESHOLD + 7, 16'd2003);
+    expect_register(0, ZS_THRESHOLD + 7, 16'd2003);
+  endtask
+
+  task automatic run_admission();
+    logic [15:0] level;
+    int missing;
+    power_up();
+    open_segment("main");
+    setup_segment("main");
+    u_check.ready(READY_LOW);
+    u_adc.play(u_adc.frame_count);
+
+    // free about twelve entries after the fill
+    u_adc.wait_frame(plan[1]);
+    read_value(0, FIFO_LEVEL, level);
+    $display("FIFO holds %0d rows after the fill", level);
+    if (level < plan[2])
+      fail($sformatf("the fill left only %0d rows in the FIFO", level));
+    while (level > plan[2]) begin
+      longint start;
+      start = transfers;
+      u_check.ready(READY_HIGH);
+      while (transfers < start + 4 * (level - plan[2]))
+        @(posedge clk);
+      u_check.ready(READY_LOW);
+      repeat (8) @(posedge clk);
+      read_value(0, FIFO_LEVEL, level);
+    end
+    $display("%0d FIFO entries free before the burst", 2 * (FIFO_ROWS - level));
+
+    u_adc.wait_frame(plan[4]);
+    u_check.ready(READY_HIGH);
+    drain("main");
+    close_segment("main");
+    missing = 0;
+    foreach (cluster_drops[lane])
+      missing += cluster_drops[lane];
+    $display("%0d clusters dropped at admission", missing);
+    if (missing == 0)
+      fail("no cluster was dropped at admission");
+  endtask
+
+  task automatic run_calibration();
+    power_up();
+    open_segment("main");
+    setup_segment("main");
+    drain("main");
+    close_segment("main");
+  endtask
+
+  task automatic run_bist();
+    logic [15:0] level;
+    logic [7:0] status;
+    logic [15:0] data;
+    longint syncs;
+    int waited;
+    power_up();
+    open_segment("before");
+    setup_segment("before");
+    u_check.ready(READY_LOW);
+    u_adc.play(u_adc.frame_count);
+
+    // hold about 300 entries
+    level = 0;
+    while (level < plan[0] && u_adc.next_frame < u_adc.frame_count)
+      read_value(0, FIFO_LEVEL, level);
+    u_adc.pause();
+    $display("entering BIST with %0d FIFO rows held", level);
+    if (level < plan[0])
+      fail($sformatf("the FIFO held only %0d rows", level));
+    u_check.finish(1'b1);
+    u_check.await_sync();
+    syncs = u_check.syncs;
+
+    @(posedge clk);
+    bist_mode <= 1'b1;
+    repeat (10) @(posedge clk);
+    u_check.ready(READY_HIGH);
+    waited = 0;
+    while (!bist_done && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("BIST done after %0d cycles, bist_fail %0b", waited, bist_fail);
+    if (!bist_done)
+      fail("bist_done did not rise");
+    if (bist_fail)
+      fail("bist_fail is set");
+    u_ring.read(0, TOP_STATUS, status, data);
+    $display("top STATUS during BIST: status %02h data %04h", status, data);
+    if (read_good(status) && data[1:0] != 2'b01)
+      fail($sformatf("top STATUS reads %04h with BIST done", data));
+    @(posedge clk);
+    bist_mode <= 1'b0;
+    repeat (8) @(posedge clk);
+    if (bist_done)
+      fail("bist_done stays high after bist_mode fell");
+    wait_sync(syncs);
+    for (int lane = 1; lane <= 4; lane++)
+      expect_register(lane, LANE_BIST_FAIL, 16'h0000);
+    expect_register(0, TOP_BIST_FAIL, 16'h0000);
+    if (u_check.words_since_sync != 0)
+      fail($sformatf("%0d words followed the sync word before new data", u_check.words_since_sync));
+
+    open_segment("after");
+    setup_segment("after");
+    drain("after");
+    close_segment("after");
+  endtask
+
+  // read back one word of every copy in every lane and compare the copies
+  task automatic compare_copies(input int word, input bit whole);
+    logic [15:0] first[4][4];
+    for (int copy = 0; copy < TAIL_SLOTS; copy++) begin
+      u_ring.write_one(0, TEMPLATE_ADDRESS, 16'(word), 1'b1);
+      u_ring.write_one(0, TEMPLATE_COPY, 16'(copy), 1'b1);
+      u_ring.flush();
+      for (int lane = 0; lane < 4; lane++)
+        for (int part = 0; part < 4; part++) begin
+          logic [15:0] data;
+          logic [15:0] old_part;
+          logic [15:0] new_part;
+          if (!whole && part != 0)
+            continue;
+          read_value(lane + 1, TEMPLATE_DATA + part, data);
+          old_part = 16'(templates[word] >> (16 * part));
+          new_part = 16'(other_templates[word] >> (16 * part));
+          if (part == 3) begin
+            old_part[15:12] = 4'h0;
+            new_part[15:12] = 4'h0;
+          end
+          if (copy == 0) begin
+            first[lane][part] = data;
+            if (data != old_part && data != new_part)
+              fail($sformatf("lane %0d word %0d part %0d reads %04h, neither %04h nor %04h",
+                             lane, word, part, data, old_part, new_part));
+          end else if (data != first[lane][part]) begin
+            fail($sformatf("lane %0d word %0d part %0d: copy %0d reads %04h, copy 0 %04h",
+                           lane, word, part, copy, data, first[lane][part]));
+          end
+        end
+    end
+    for (int lane = 0; lane < 4; lane++)
+      $display("word %0d lane %0d holds the %s word", word, lane,
+               first[lane][0] == 16'(templates[word]) ? "old" : "new");
+  endtask
+
+  task automatic run_template_reset();
+    power_up();
+    $readmemh({folder, "/templates_b.hex"}, other_templates);
+    open_segment("idle");
+    for (int trial = 0; trial < 3; trial++) begin
+      int word;
+      int sent;
+      longint syncs;
+      word = plan[2 * trial];
+      load_templates(word, 4);
+      sent = u_ring.bytes_sent;
+      u_ring.write_one(0, TEMPLATE_ADDRESS, 16'(word), 1'b1);
+      load_templates_queue(word, 2);
+      while (u_ring.bytes_sent < sent + 29)
+        @(posedge ring_clk);
+      repeat (plan[2 * trial + 1]) @(posedge ring_clk);
+      #(3.3 + 1.7 * trial);
+      rst_n = 1'b0;
+      syncs = u_check.syncs;
+      u_check.await_sync();
+      $display("core reset in the template load, trial %0d", trial);
+      u_ring.flush();
+      expect_refused(1, TEMPLATE_DATA);
+      repeat (200) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_sync(syncs);
+      compare_copies(word, 1'b0);
+      compare_copies(word + 1, 1'b1);
+    end
+    u_check.finish(1'b0);
+  endtask
+
+  // queue template words of the second set without waiting
+  task automatic load_templates_queue(input int first, input int count);
+    for (int word = first; word < first + count; word++) begin
+      logic [15:0] data[$];
+      logic [63:0] value;
+      value = other_templates[word];
+      data = template_data(value);
+      u_ring.write(0, TEMPLATE_DATA, data, 1'b1);
+    end
+  endtask
+
+  task automatic run_records();
+    logic [15:0] level;
+    power_up();
+    open_segment("main");
+    setup_segment("main");
+    u_check.ready(READY_LOW);
+    u_adc.play(u_adc.frame_count);
+    u_adc.wait_frame(plan[0]);
+    read_value(0, FIFO_LEVEL, level);
+    $display("FIFO holds %0d rows at the end of the stall", level);
+    if (level < FIFO_ROWS - 8)
+      fail($sformatf("the stall filled only %0d rows", level));
+    u_check.ready(READY_RANDOM, plan[1]);
+    drain("main");
+    close_segment("main");
+  endtask
+
+  task automatic run_collisions();
+    logic [15:0] data;
+    logic [15:0] count;
+    logic [15:0] previous;
+    int word;
+    power_up();
+    open_segment("main");
+    u_adc.spacing[plan[0]] = plan[1];
+    u_adc.spacing[plan[2]] = plan[3];
+    u_adc.spacing[plan[5]] = plan[6];
+    setup_segment("main");
+    word = plan[4];
+
+    // read-back register with run clear, and a copy that does not exist
+    u_ring.write_one(0, TEMPLATE_ADDRESS, 16'(word), 1'b1);
+    u_ring.write_one(0, TEMPLATE_COPY, 16'h0000, 1'b1);
+    u_ring.write_one(0, TEMPLATE_ADDRESS, 16'(word + 1), 1'b1);
+    u_ring.write_one(0, TEMPLATE_COPY, 16'(TAIL_SLOTS), 1'b1);
+    u_ring.flush();
+    expect_register(2, STATUS, 16'h0008, 16'h000D);
+    expect_refused(2, TEMPLATE_DATA);
+    u_ring.write_one(0, STATUS, 16'h0000, 1'b1);
+    u_ring.flush();
+    expect_register(2, TEMPLATE_DATA, 16'(templates[word]));
+    u_ring.write_one(0, TEMPLATE_ADDRESS, 16'(word), 1'b1);
+    u_ring.write_one(0, CONTROL, 16'h0001, 1'b1);
+    u_ring.flush();
+    expect_register(2, STATUS, 16'h0001, 16'h000D);
+    u_adc.play(u_adc.frame_count);
+
+    // template write and read-back while running
+    u_adc.wait_frame(150);
+    u_ring.write(0, TEMPLATE_DATA, template_data(64'h0C3C_C3C3_5A5A_A5A5), 1'b1);
+    u_ring.write_one(0, TEMPLATE_COPY, 16'h0001, 1'b1);
+    u_ring.flush();
+    for (int lane = 1; lane <= 4; lane++)
+      expect_register(lane, STATUS, 16'h000D, 16'h000D);
+    expect_register(3, TEMPLATE_ADDRESS, 16'(word));
+    expect_refused(3, TEMPLATE_DATA + 1);
+    u_ring.write_one(3, STATUS, 16'h0000);
+    u_ring.flush();
+    expect_register(3, STATUS, 16'h0001, 16'h000D);
+    expect_register(3, TEMPLATE_DATA + 1, 16'(templates[word] >> 16));
+
+    // counter reads while it counts
+    previous = 0;
+    while (u_adc.next_frame < plan[2] + 40) begin
+      read_value(1, PULSE_COUNT, count);
+      if (count < previous)
+        fail($sformatf("PULSE_COUNT fell from %0d to %0d", previous, count));
+      previous = count;
+      repeat (64) @(posedge clk);
+    end
+    expect_register(4, STATUS, 16'h0003, 16'h0003);
+
+    drain("main");
+    close_segment("main");
+
+    // the refused write reached no copy
+    u_ring.write_one(0, CONTROL, 16'h0000, 1'b1);
+    u_ring.write_one(0, STATUS, 16'h0000, 1'b1);
+    u_ring.flush();
+    expect_register(1, STATUS, 16'h0000, 16'h000D);
+    for (int copy = 0; copy < TAIL_SLOTS; copy += TAIL_SLOTS - 1) begin
+      u_ring.write_one(0, TEMPLATE_ADDRESS, 16'(word), 1'b1);
+      u_ring.write_one(0, TEMPLATE_COPY, 16'(copy), 1'b1);
+      u_ring.flush();
+      for (int part = 0; part < 4; part++)
+        expect_register(copy == 0 ? 1 : 4, TEMPLATE_DATA + part, 16'(templates[word] >> (16 * part)),
+                        part == 3 ? 16'h0FFF : 16'hFFFF);
+    end
+  endtask
+
+  task automatic run_record_overflow();
+    power_up();
+    open_segment("main");
+    setup_segment("main");
+    u_check.ready(READY_LOW);
+    u_adc.play(u_adc.frame_count);
+    u_adc.wait_frame(plan[0]);
+    drain("main");
+    close_segment("main");
+  endtask
+
+  task automatic run_noise();
+    power_up();
+    open_segment("main");
+    setup_segment("main");
+    u_check.ready(READY_RANDOM, plan[0]);
+    drain("main");
+    close_segment("main");
+  endtask
+
+  // watchdog
+  initial begin
+    #(4.0e6);
+    $display("ERROR watchdog: the run did not finish in 4 ms");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // select and run one test
+  initial begin
+    int seed;
+    int total;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    folder = {"tests/cases/", test};
+    foreach (plan[index])
+      plan[index] = 0;
+    $readmemh({folder, "/plan.hex"}, plan);
+    $readmemh({folder, "/templates.hex"}, templates);
+    $display("run %s, clk period %.3f ns", test, clk_period);
+    case (test)
+      "workload": run_workload();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "admission": run_admission();
+      "calibration": run_calibration();
+      "bist": run_bist();
+      "template_reset": run_template_reset();
+      "records": run_records();
+      "collisions": run_collisions();
+      "noise": run_noise();
+      "record_overflow": run_record_overflow();
+      default: fail("unknown test");
+    endcase
+    total = errors + u_ring.errors + u_check.errors;
+    $display("run %s: %0d words, %0d fillers, %0d clusters matched, %0d errors",
+             test, u_check.words, u_check.fillers, u_check.matched_clusters, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
