@@ -1,0 +1,401 @@
+Komarom-TCF floorplan
+=====================
+
+The die holds four hardened lanes (``tcf_lane``) in a row along the ADC edge,
+with the top level's own logic in a strip along the north edge and in a
+column at the east end. Each lane is a stack of its six macros with the logic
+of the data flow between them. This document gives the outline, the macro
+stack, the pins, the power grid and the clock structure of both levels, with
+the sizes derived. The flow that builds them is in ``flow/`` and runs in the
+place-and-route tool named in ``tools/``.
+
+Lane outline
+------------
+
+The template macro is 784.48 um wide, and a side channel of 42.76 um on each
+side gives the lane its width of 870 um. At the 0.48 um pitch of Metal2 and
+Metal4 a channel holds 89 tracks per layer, so the two channels beside a
+macro carry 356 vertical tracks in all. The channels hold no rows, so that
+they carry only the wires that pass the macros and no supply rail is cut off
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - die
+     - 870 x 1680 um
+     - 784.48 + 2 x 42.76 wide, height from the plan
+   * - core
+     - 854.4 x 1663.2 um
+     - 7.56 um margin, on the 0.48 um site grid and 440 rows of 3.78 um
+   * - macro rows
+     - 6 x 120.96 um
+     - each macro (118.78 um) takes 32 whole rows
+   * - logic height
+     - 939.12 um
+     - 1663.2 less 725.76 of macro rows
+   * - macro area
+     - 515,391 um2
+     - five 256x64 and one 256x32 macro, 36% of the core
+
+Utilization is counted as signoff counts it: cells and macros over the core.
+The target at the start of placement is 62%.
+
+Macro stack
+-----------
+
+The lane is built from the south, where the ADC pins enter, to the north,
+where the ring node and the output registers meet the top. Each macro's pins
+face the logic strip of its own datapath. An orientation of MX puts the pins
+on the north edge, R0 on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the south
+     - Orientation
+     - Contents
+   * - input region
+     -
+     - ADC capture and pedestal subtraction, under the ADC pins
+   * - T0
+     - MX
+     - template copy of slot 0
+   * - strip 1
+     -
+     - datapaths and BIST strips of slots 0 and 1
+   * - T1
+     - R0
+     - template copy of slot 1
+   * - central region
+     -
+     - slot store, adder tree, pulse fit
+   * - T2
+     - MX
+     - template copy of slot 2
+   * - strip 2
+     -
+     - datapaths and BIST strips of slots 2 and 3
+   * - T3, T4
+     - R0, MX
+     - template copies of slots 3 and 4, back to back
+   * - strip 3
+     -
+     - datapath of slot 4, record queue logic
+   * - record queue
+     - R0
+     - 256x32 macro, centred
+   * - north region
+     -
+     - ring node, registers, BIST command register, output registers,
+       and the rows beside the record queue
+
+The floorplan finds the template macros by their master and the ``g_slot``
+index in their names, and the record queue by its master. The logic regions
+share the logic height by the cell area that each holds. A register belongs
+to the region of its unit by its name, and a gate to the region of the
+registers that it feeds. The north region takes what is left, since it also
+has the 44,000 um2 of rows beside the record queue. With the first synthesis
+this gave the heights below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cell area (um2)
+     - Height (um)
+   * - input
+     - 14,715
+     - 34.0
+   * - strip 1
+     - 77,139
+     - 181.4
+   * - central
+     - 127,732
+     - 302.4
+   * - strip 2
+     - 76,981
+     - 181.4
+   * - strip 3
+     - 58,342
+     - 136.1
+   * - north
+     - 59,155
+     - 103.7
+
+The registers on each macro's data pins (read data, write data, address,
+enables and the BIST port) are placed in the rows in front of its pin edge,
+as near their pins as the rows allow, and fixed there before placement. The
+read data leave the macro 5.4 ns after the clock, so they must reach a
+register with almost no wire, and the registers draw each datapath and BIST
+strip to its macro. Only products, slot data, the BIST command bus and the
+fail flags then pass the macros.
+
+The scan enable and the core and ring resets reach several thousand flops.
+Their trees are built one band at a time, from the middle of one macro to
+the middle of the next, each from its own buffer on the root net, so that a
+tree crosses a band once and not at every branch.
+
+Lane pins
+---------
+
+North and south pins are on Metal2, east and west pins on Metal3. The ADC
+pins lie in the same place in every lane, so the top puts each of its ADC
+pins straight under the lane pin that it feeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``adc_sample[79:0]``, ``adc_strobe``
+     - south
+     - centred, 4.8 um apart, from x = 243.0 to 627.0
+   * - ``ring_in[7:0]``, ``ring_in_valid``
+     - west
+     - 4.2 um apart, from 20 um above the bottom of the north region
+   * - ``ring_out[7:0]``, ``ring_out_valid``
+     - east
+     - at the heights of the ring inputs
+   * - ``scan_in[8:0]``
+     - west
+     - 16.8 um apart, from 20 um above the bottom of the central region
+   * - ``scan_out[8:0]``
+     - east
+     - at the heights of the scan inputs
+   * - ``clk``
+     - north
+     - centre, x = 434.88
+   * - ``ring_clk``, ``ring_rst_n``, ``test_mode``, ``scan_en``,
+       ``bist_mode``, ``bist_command_*``
+     - north
+     - 4.8 um apart, west of ``clk``
+   * - ``rst_n``, ``sample_out_*``, ``record_*``, ``bist_fail``
+     - north
+     - 4.8 um apart, east of ``clk``
+
+A lane's ring and scan outputs face the next lane's inputs across the 40 um
+channel, so the wires between lanes run straight.
+
+Lane power grid
+---------------
+
+The lane's grid has three layers of its own and joins the macros' supply pins
+on Metal4. Its TopMetal1 straps are the lane's ``VDD`` and ``VSS`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch per net (um)
+     - Where
+   * - Metal1
+     - 0.44
+     - 7.56 (rails on the rows)
+     - logic rows
+   * - Metal5
+     - 1.6
+     - 37.8
+     - over the logic, along the middle of a row
+   * - Metal5
+     - 2.0
+     - 20.16
+     - over each macro
+   * - TopMetal1
+     - 6.0
+     - 85.44
+     - ten straps of each net over the whole lane
+
+The Metal5 straps over the logic run along the middle of a row, because the
+via stacks from the rails to TopMetal1 stand at every row edge and must not
+pass a strap of the other net. The grid builder takes the parallel Metal5 for
+the rails' next layer up if both are in one grid, so these straps are laid in
+a second pass. Over the macros the Metal5 straps cross the Metal4 pins
+``VDD!`` (the periphery, the lowest 38.8 um of the macro), ``VDDARRAY!`` (the
+array, above 45.5 um) and ``VSS!``. At a pitch of 20.16 um at least one
+``VDD`` strap crosses the periphery band and three cross the array. Both
+``VDD!`` and ``VDDARRAY!`` join ``VDD``.
+
+The lane's TopMetal1 straps take 60 um of the lane's width for each net, 6.9%.
+The gaps between them are 36.7 um wide, which leaves room for the top's own
+TopMetal1 straps.
+
+The abstract that the top reads blocks Metal1 to Metal5 over the whole lane,
+and has only the supply straps on TopMetal1. The writer of the abstract also
+blocks TopMetal1 whole, so the flow takes that obstruction out again. The
+timing views are written from the lane with its clock tree, one corner in
+each session and without the input drivers of the constraints. Before the
+tree is built the clock pin drives every flop of the lane, and the top's tree
+could not drive that load.
+
+Top outline
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um, origin at the south-west corner of the die)
+   * - die
+     - 3960 x 1980, a 2:1 rectangle
+   * - lanes
+     - ``u_lane0`` to ``u_lane3`` from x = 20, 20 um above the south edge,
+       40 um apart, up to x = 3620 and y = 1700
+   * - east column
+     - x from 3620 to 3960
+   * - keep-out
+     - x from 3660 to 3960, y from 0 to 300
+   * - north strip
+     - y from 1720 to 1980
+   * - readout FIFO
+     - two macros at the north edge, 80.64 um apart, centred on x = 1980,
+       pins south to face the packer
+
+The width of the row of lanes is 20 + 4 x 870 + 3 x 40 = 3620 um, which
+leaves an east column of 340 um and 40 um between ``u_lane3`` and the
+keep-out. The channels between the lanes hold no rows, since cells there draw
+the north strip's logic down the channels. The keep-out has no rows, a
+placement blockage and a routing blockage on every layer from Metal1 to
+TopMetal1, so that only the top's TopMetal2 straps and fill cross it.
+
+The top routes signals on Metal2 to TopMetal1 and keeps TopMetal2 for supply.
+
+Top pins
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``adc_sample[319:0]``
+     - south
+     - each under the lane pin that it feeds
+   * - ``adc_strobe``
+     - south
+     - middle of the channel between ``u_lane1`` and ``u_lane2``
+   * - ``ring_*``
+     - north
+     - 4.8 um apart from x = 200.16, in the west part
+   * - ``clk``, ``rst_n``, ``rd_valid``, ``rd_ready``, ``rd_data[31:0]``
+     - north
+     - 1.92 um apart, centred on x = 1980, between the FIFO macros
+   * - ``test_mode``, ``scan_en``, ``bist_*``, ``scan_in``, ``scan_out``
+     - north
+     - 4.8 um apart, ending 300 um from the east edge
+
+The ADC inputs get no port buffer at the top, since each goes straight up to
+its lane pin 20 um away, behind which the lane has its own buffer.
+
+Top power grid
+--------------
+
+Each supply net enters at six taps on the TopMetal2 rails, three on the north
+edge and three on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch per net (um)
+     - Where
+   * - TopMetal2
+     - 10.0
+     - one rail of each net
+     - along the north and the south edge
+   * - TopMetal2
+     - 8.0
+     - 80.0
+     - over the whole die
+   * - TopMetal1
+     - 9.0
+     - 85.44
+     - the top's own regions and over the channels
+   * - TopMetal1
+     - 9.0
+     - 85.44
+     - over each lane, in the gaps between the lane's straps
+   * - Metal5
+     - 2.0
+     - 20.16
+     - over each FIFO macro
+   * - Metal1
+     - 0.44
+     - 7.56
+     - the top's rows
+
+Over each lane the top adds ten TopMetal1 straps of 9 um for each net, 90 um
+or 10.3% of the lane's width. With the lane's own straps, 150 um of
+TopMetal1 carries each net north and south over a lane. The TopMetal2 straps
+cross both sets of TopMetal1 straps and join them. The keep-out gets the
+TopMetal2 straps only.
+
+Clock structure
+---------------
+
+``clk`` enters each lane at the centre of its north edge and the top at the
+centre of its north edge. The tree builder makes clusters of eight sinks at
+most, since the cells' fanout limit of eight holds on clock nets too.
+``ring_clk`` gets its own small tree.
+
+Each macro is clocked about 0.5 ns ahead of the registers on its data pins.
+Once the tree is built, each macro clock pin moves up the tree, through
+buffers, until its clock arrives that far ahead. The read path gains that
+margin, and the macro inputs' hold of up to 1.05 ns at slow needs far fewer
+delay cells. The top's FIFO macros are treated alike. The lanes' clock pins
+are sinks of the top's tree with the insertion delay of the lane timing view.
+
+Scan
+----
+
+After the floorplan every flop is swapped for its mux-D twin with the same
+reset pin (``sg13g2_dfrbp_1`` to ``sg13g2_sdfrbp_1``, ``sg13g2_dfrbpq_1`` to
+``sg13g2_sdfrbpq_1``, and their size 2 cells). The scan enable goes to SCE.
+Until the chains are stitched, SCD takes the flop's own output, so that no
+scan input floats. The swap comes before the placement is timed, because the
+scan flops are wider and slower.
+
+Spare cells
+-----------
+
+Groups of 14 spare cells (gates, a buffer, a multiplexer and two flops) stand
+on a 300 um grid in every row area, so that no row is more than 150 um from a
+group. That is about 1% of the instances. Their inputs are tied and their
+outputs open. The gates are kept from repairs, but the flops stay free for the
+tree builder.
+
+Routing
+-------
+
+The lane routes signals on Metal2 to Metal5, the top on Metal2 to TopMetal1.
+Metal1 carries the rails and the cells' own pins. The tracks on Metal1 to
+Metal5 have pitches of 0.48 um in x and 0.42 um in y, on the cells' grid.
+Global routing keeps 20% of Metal2 and Metal3 and 10% of the layers above in
+hand for pin access and vias. The channels beside the macros hold no cells,
+and with 65% of Metal2 and 50% of Metal3 kept in hand they overflowed on
+paper while tracks were still free.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the placed DEF of each level and the
+flow's settings, and holds them to the floorplan and scan targets. You run it
+with ``make check-floorplan``. It checks the outline, the utilization of the
+lane (62% with 8 points either way), the macro count, order, orientation and
+side channels of the stack, the pin edges and layers, the clock pin, the top
+routing layer against the limits file, the swap to scan flops, each BIST
+strip's registers (all but the sticky fail flag) within 200 um of their
+macro, the lanes' places and channels, the keep-out (cells, rows, blockages and supply wires),
+the FIFO macros, each top ADC pin against its lane pin and the top's
+TopMetal1 share over each lane. A miss that ``signoff/pending`` lists under
+its key (``floorplan.LEVEL.ITEM``, printed with each failure) is reported as
+open. ``make check-floorplan-cases`` runs it on the cases in
+``tests/cases/floorplan``, which must pass, and on one bad case of each level,
+which must fail.

@@ -1,0 +1,573 @@
+# Layout flow procedures
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Tool hooks. The tools settings may give these with the place-and-route
+# tool's own options; here they add nothing.
+proc clock_tree_options {} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# Find a kit macro's view in the platform first, then in the SRAM library.
+proc macro_view {master kind corner} {
+  global platform sram_kit
+  if {$kind eq "lef"} {
+    set name $master.lef
+  } else {
+    set name ${master}_$corner.lib
+  }
+  foreach folder [list $platform/$kind $sram_kit/$kind] {
+    if {[file exists $folder/$name]} {
+      return $folder/$name
+    }
+  }
+  error "no $kind view of $master for $corner"
+}
+
+# Corner names as the Liberty files end. Macros have their fast view at -55 C.
+proc cell_liberty {corner} {
+  global platform
+  return $platform/lib/sg13g2_stdcell_$corner.lib
+}
+
+proc macro_corner {corner} {
+  if {$corner eq "fast_1p32V_m40C"} {
+    return fast_1p32V_m55C
+  }
+  return $corner
+}
+
+proc read_physical {macros extra_lefs} {
+  global tech_lef cell_lef
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $macros {
+    read_lef [macro_view $master lef {}]
+  }
+  foreach lef $extra_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_timing {corner macros extra_libs} {
+  read_liberty [cell_liberty $corner]
+  foreach master $macros {
+    read_liberty [macro_view $master lib [macro_corner $corner]]
+  }
+  foreach lib $extra_libs {
+    read_liberty $lib
+  }
+}
+
+# Set the timing context of a session.
+proc set_timing_context {sdc} {
+  global platform
+  read_sdc $sdc
+  source $platform/setRC.tcl
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  set_clock_uncertainty -setup 0.19 [all_clocks]
+  set_clock_uncertainty -hold 0.05 [all_clocks]
+}
+
+# Tracks on the cells' grid. The platform's own tracks miss it on Metal1 to Metal5.
+proc make_cell_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Global routing keeps a share of each layer in hand for pin access and
+# vias. The lane's channels beside the macros hold no cells and need none of
+# it, and the heavier shares of 0.65 on Metal2 and 0.5 on Metal3 left them
+# overflowing on paper with tracks still free.
+proc set_route_adjustments {} {
+  set_global_routing_layer_adjustment Metal2 0.2
+  set_global_routing_layer_adjustment Metal3 0.2
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.1
+  set_global_routing_layer_adjustment TopMetal1 0.1
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# Find the instances of a master by name, in the order of the first index
+# in their names (slot number, lane number).
+proc find_instances {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set name [$inst getName]
+    if {![string match $pattern $name]} {
+      continue
+    }
+    set index 0
+    regexp {(\d+)} $name -> index
+    lappend found [list $index $name $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $found]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Put a macro at a lower-left corner in microns and fix it there.
+proc fix_macro {inst x y orient} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "  %-48s %-3s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] $orient \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc bus_bits {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# Place pins in a row along one edge, from a start position at a fixed pitch.
+# North and south pins go on a vertical layer, east and west on a horizontal one.
+proc place_pin_row {pins edge start pitch} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [expr {[$die dx] / double($dbu)}]
+  set height [expr {[$die dy] / double($dbu)}]
+  set position $start
+  foreach pin $pins {
+    switch $edge {
+      south { set layer Metal2; set location [list $position 0]; set size {0.3 1.0} }
+      north { set layer Metal2; set location [list $position $height]; set size {0.3 1.0} }
+      west { set layer Metal3; set location [list 0 $position]; set size {1.0 0.3} }
+      east { set layer Metal3; set location [list $width $position]; set size {1.0 0.3} }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary -placed_status
+    set position [expr {$position + $pitch}]
+  }
+  return $position
+}
+
+# Take out the chains of buffers that timed placement strings along side
+# paths, and let the repair buffer those nets again as trees. On the lane's
+# first netlist such chains left the core reset 3 ns late at the flops.
+proc remove_placement_buffers {} {
+  set chains {}
+  foreach inst [get_cells rebuffer*] {
+    if {[string match sg13g2_buf_* [get_property [get_lib_cells -of_objects $inst] name]]} {
+      lappend chains [get_full_name $inst]
+    }
+  }
+  if {[llength $chains] > 0} {
+    remove_buffers {*}$chains
+  }
+  puts "removed [llength $chains] placement buffers"
+}
+
+proc save_stage {folder stage} {
+  write_db $folder/$stage.odb
+  write_def $folder/$stage.def
+  puts "wrote $folder/$stage.odb and $folder/$stage.def"
+}
+
+proc report_utilization {label} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] / double($dbu) * [$master getHeight] / double($dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set total [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set free [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+  puts [format "%s: cells %.0f um2, macros %.0f um2, core %.0f um2" $label $cell_area $macro_area $core_area]
+  puts [format "%s: utilization %.1f%% of the core, %.1f%% of the core outside macros" $label $total $free]
+}
+
+proc report_timing_summary {prefix} {
+  set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+  puts [format "setup: WNS %.3f ns, TNS %.3f ns" $wns $tns]
+  report_checks -path_delay max -group_path_count 10 -format end > $prefix.endpoints.rpt
+  report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} \
+    -digits 3 > $prefix.paths.rpt
+  report_checks -path_delay max -format summary
+  puts "worst paths in $prefix.paths.rpt"
+}
+
+# Count the overflowing places that the router left in its report.
+proc report_overflow {report} {
+  set count 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+      if {[string match -nocase "*violation*" $line] || [string match "*overflow*" $line]} {
+        incr count
+      }
+    }
+    close $stream
+  }
+  puts "global route overflow: $count places"
+  return $count
+}
+
+# Report the share of Metal2 and Metal4 tracks that global routing uses
+# across a horizontal cut from x1 to x2 at height y, in microns.
+proc report_channel_use {label y x1 x2} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cut [expr {round($y * $dbu)}]
+  set left [expr {round($x1 * $dbu)}]
+  set right [expr {round($x2 * $dbu)}]
+  set tracks [expr {int(($x2 - $x1) / 0.48)}]
+  foreach layer {Metal2 Metal4} {
+    set used($layer) 0
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set seen {}
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if {![info exists used($layer)] || $layer in $seen} {
+        continue
+      }
+      set box [$guide getBox]
+      if {[$box yMin] < $cut && [$box yMax] > $cut && [$box xMax] > $left && [$box xMin] < $right} {
+        incr used($layer)
+        lappend seen $layer
+      }
+    }
+  }
+  foreach layer {Metal2 Metal4} {
+    puts [format "%s: %s %d of %d tracks (%.0f%%)" $label $layer $used($layer) $tracks \
+      [expr {100.0 * $used($layer) / $tracks}]]
+  }
+}
+
+
+# Place the registers on a macro's data pins in the rows in front of its pin
+# edge, near their pins, and fix them. The read path has little slack after
+# the macro's 5.4 ns clock to output. With any_cell, the first cell behind an
+# output pin stands in where the pin feeds logic.
+proc place_pin_registers {macro pins_north patterns {any_cell 0}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [$macro getBBox]
+  set row_step [expr {round($::row_height * $dbu)}]
+  set site_step [expr {round($::site_width * $dbu)}]
+
+  # collect the registers on the chosen pins
+  set found {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    set pin_name [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 4 || ![matches_any $pin_name $patterns]} {
+      continue
+    }
+    set wanted [expr {[$iterm isOutputSignal] ? "D" : "Q"}]
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $macro || [$inst isPlaced] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[[$other getMTerm] getName] eq $wanted || ($any_cell && [$iterm isOutputSignal])} {
+        set pin [$iterm getBBox]
+        lappend found [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $inst]
+        break
+      }
+    }
+  }
+
+  # find the rows in front of the pin edge, nearest first
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$pins_north} {
+      set gap [expr {[$row_box yMin] - [$box yMax]}]
+    } else {
+      set gap [expr {[$box yMin] - [$row_box yMax]}]
+    }
+    if {$gap >= 0 && $gap < 12 * $row_step} {
+      lappend rows [list $gap [$row_box yMin] [$row getOrient] [$row_box xMin] [$row_box xMax]]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set free {}
+  foreach row $rows {
+    lappend free [lindex $row 3]
+  }
+
+  # fill each row from the west, taking the first row with room near the pin
+  set placed 0
+  foreach entry [lsort -integer -index 0 $found] {
+    lassign $entry pin_x inst
+    set width [[$inst getMaster] getWidth]
+    set target [expr {($pin_x - $width / 2) / $site_step * $site_step}]
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+      lassign [lindex $rows $index] gap y orient row_left row_right
+      set x [expr {max($target, [lindex $free $index])}]
+      if {$x - $target <= 80 * $site_step && $x + $width <= $row_right} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lset free $index [expr {$x + $width}]
+        incr placed
+        break
+      }
+    }
+  }
+  puts "  [$macro getName]: $placed of [llength $found] registers placed"
+  return $placed
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+proc is_clock_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# Clock a macro at least an advance in ns ahead of the registers on its data
+# pins. Each clock pin moves up the tree, through buffers only, until it is
+# that far ahead or reaches the root.
+proc move_clock_pins_up {macro pins advance} {
+  set total 0.0
+  set count 0
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 4} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $macro && [[$other getMTerm] getName] in {D Q} && [$inst findITerm CLK] ne "NULL"} {
+        set total [expr {$total + [pin_arrival $inst CLK]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return
+  }
+  set target [expr {$total / $count - $advance}]
+  foreach pin $pins {
+    set iterm [$macro findITerm $pin]
+    set net [$iterm getNet]
+    set arrival [pin_arrival $macro $pin]
+    set moves 0
+    while {$arrival > $target} {
+      set driver {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq {} || ![is_clock_buffer $driver]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      set arrival [pin_arrival $driver A]
+      incr moves
+    }
+    if {$moves > 0} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "  %s/%s: %.3f ns, registers %.3f ns, moved up %d levels" \
+      [$macro getName] $pin $arrival [expr {$target + $advance}] $moves]
+  }
+}
+
+# Place spare cells for metal changes in groups on a grid, inputs tied and
+# outputs open. The flops are left free of dont_touch, since the tree
+# builder must clock them.
+set spare_group {
+  sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_dfrbpq_1 2
+}
+
+proc place_spare_groups {pitch} {
+  global spare_group
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set columns [expr {max(1, int(ceil([$core dx] / double($dbu) / $pitch)))}]
+  set rows [expr {max(1, int(ceil([$core dy] / double($dbu) / $pitch)))}]
+  set made 0
+  set groups 0
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
+      set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $rows)}]
+
+      # take the nearest row under the grid point, or none over a block
+      set nearest {}
+      foreach site_row [$block getRows] {
+        set box [$site_row getBBox]
+        if {[$box xMin] <= $x && $x < [$box xMax]
+            && ($nearest eq {} || abs([$box yMin] - $y) < abs($nearest - $y))} {
+          set nearest [$box yMin]
+        }
+      }
+      if {$nearest eq {} || abs($nearest - $y) > $pitch * $dbu / 2} {
+        continue
+      }
+      set y $nearest
+      set name spare_${column}_$row
+      set low [odb::dbNet_create $block ${name}_low]
+      set high [odb::dbNet_create $block ${name}_high]
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${name}_tielo]
+      [$tie findITerm L_LO] connect $low
+      set tie_high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tiehi]
+      [$tie_high findITerm L_HI] connect $high
+      set cells [list $tie $tie_high]
+      set index 0
+      foreach {master count} $spare_group {
+        for {set copy 0} {$copy < $count} {incr copy} {
+          set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_[incr index]]
+          foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+              $iterm connect [expr {$pin eq "RESET_B" ? $high : $low}]
+            }
+          }
+          lappend cells $inst
+        }
+      }
+      foreach inst $cells {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        if {![string match *df* [[$inst getMaster] getName]]} {
+          $inst setDoNotTouch 1
+        }
+        incr made
+      }
+      incr groups
+    }
+  }
+  puts "placed $groups spare groups, $made cells, $pitch um apart"
+}
+
+proc is_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK A_BIST_CLK}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# List the signal nets, other than clocks and ties, above a fanout.
+proc wide_nets {limit} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [is_clock_net $net] || [llength [$net getITerms]] <= $limit} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Give each of the nets one buffer for each band of height, at the middle
+# of the band, and let the repair build each band's own tree from it. A
+# tree built over the whole block crosses every band many times, which the
+# channels beside the macros can't carry.
+proc buffer_by_band {names bands} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach name $names {
+    set net [$block findNet $name]
+    set leaves [llength [$net getITerms]]
+    set index 0
+    foreach band $bands {
+      lassign $band low high
+      set band_net [odb::dbNet_create $block ${name}_band$index]
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${name}_band${index}_buffer]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $band_net
+      $buffer setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [expr {round(($low + $high) / 2 * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set moved 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $buffer || ![$iterm isInputSignal]} {
+          continue
+        }
+        set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+        if {$y >= $low && $y < $high} {
+          $iterm disconnect
+          $iterm connect $band_net
+          incr moved
+        }
+      }
+      if {$moved == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $band_net
+        continue
+      }
+      puts [format "  %s: %d of %d sinks from y = %.0f to %.0f" $name $moved $leaves $low $high]
+      incr index
+    }
+  }
+}

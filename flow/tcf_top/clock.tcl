@@ -1,0 +1,42 @@
+# Top clock tree
+
+source flow/tcf_top/setup.tcl
+read_db $folder/spares.odb
+set_timing_context $sdc
+set_routing_layers -signal $bottom_layer-$top_layer
+set_route_adjustments
+
+# The lanes' clock pins are sinks whose insertion delay comes from the lane
+# timing view, so the top's own clusters are balanced against it.
+set start [clock seconds]
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  {*}[clock_tree_options]
+puts "clock tree: [expr {[clock seconds] - $start}] s"
+
+# time with the tree
+set ::clock_tree_built 1
+set_timing_context $sdc
+estimate_parasitics -placement
+
+# clock the FIFO macros ahead of their registers, as in the lanes
+puts "macro clocks:"
+foreach inst [find_instances $fifo_master *readout_fifo*] {
+  move_clock_pins_up $inst {A_CLK A_BIST_CLK} 0.5
+}
+
+# repair and legalize
+estimate_parasitics -placement
+repair_clock_nets
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_clock_latency -clock clk > $folder/cts_latency.rpt
+report_timing_summary $folder/cts
+report_checks -path_delay min -group_path_count 3 -digits 3 > $folder/cts.hold.rpt
+puts [format "hold: WNS %.3f ns" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+report_utilization cts
+save_stage $folder cts

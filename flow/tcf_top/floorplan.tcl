@@ -1,0 +1,124 @@
+# Top floorplan
+
+source flow/tcf_top/setup.tcl
+source flow/scan.tcl
+
+read_physical $macros [list $lane_folder/$lane_master.lef]
+read_verilog $netlist
+link_design $design
+
+# make the outline
+lassign $keepout keep_x1 keep_y1 keep_x2 keep_y2
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+make_cell_tracks
+
+# place the lanes in a row from the west
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lanes [find_instances $lane_master u_lane*]
+if {[llength $lanes] != 4} {
+  error "expected four lanes, found [llength $lanes]"
+}
+set lane_width [expr {[[[lindex $lanes 0] getMaster] getWidth] / double($dbu)}]
+set lane_height [expr {[[[lindex $lanes 0] getMaster] getHeight] / double($dbu)}]
+puts "lanes, $lane_width x $lane_height um, $lane_channel um apart:"
+set x $lane_x
+foreach lane $lanes {
+  fix_macro $lane $x $lane_y R0
+  set x [expr {$x + $lane_width + $lane_channel}]
+}
+set lanes_top [expr {$lane_y + $lane_height}]
+if {$lanes_top > $north_strip} {
+  error "the lanes reach y = $lanes_top, into the north strip"
+}
+
+# Readout FIFO at the north edge centre, pins south to face the packer. The
+# gap between the two macros takes the clock, reset and readout pins.
+set fifos [find_instances $fifo_master *readout_fifo*]
+if {[llength $fifos] != 2} {
+  error "expected two FIFO macros, found [llength $fifos]"
+}
+set fifo_width [expr {[[[lindex $fifos 0] getMaster] getWidth] / double($dbu)}]
+set fifo_height [expr {[[[lindex $fifos 0] getMaster] getHeight] / double($dbu)}]
+set fifo_gap 80.64
+set centre [snap [expr {$die_width / 2}] $site_width]
+set fifo_rows [expr {ceil($fifo_height / $row_height)}]
+set fifo_y [expr {$core_margin + floor(($core_top - $core_margin) / $row_height - $fifo_rows) * $row_height}]
+puts "readout FIFO:"
+fix_macro [lindex $fifos 0] [expr {$centre - $fifo_gap / 2 - $fifo_width}] $fifo_y R0
+fix_macro [lindex $fifos 1] [expr {$centre + $fifo_gap / 2}] $fifo_y R0
+
+# Rows go from under the macros and from the channels between the lanes,
+# which carry the wires between neighbouring lanes and nothing else. Cells
+# there would draw the north strip's logic down the channels.
+cut_rows -halo_width_x [expr {$lane_channel / 2}] -halo_width_y $row_height
+
+# Keep-out of the process monitor. No cells and no wires below TopMetal2, and
+# no rows, so that the grid lays no rails there.
+create_blockage -region $keepout
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  create_obstruction -region $keepout -layer $layer
+}
+set removed 0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $keep_x1 * $dbu && [$box yMin] < $keep_y2 * $dbu} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "keep-out ($keep_x1, $keep_y1) to ($keep_x2, $keep_y2): $removed rows removed"
+
+# Swap in the scan flops before any register is placed, since they are wider.
+swap_scan_flops scan_en
+
+# The first cells behind the lane outputs and the registers on the FIFO
+# macros' data pins stand in front of their pins. Each zero-suppress unit is
+# then drawn over its own lane, and the read data of the FIFO reach a
+# register at once.
+puts "pin registers:"
+foreach lane $lanes {
+  place_pin_registers $lane 1 {sample_out_* record_*} 1
+}
+foreach inst $fifos {
+  place_pin_registers $inst 0 {A_DOUT* A_DIN* A_ADDR* A_MEN A_WEN A_BIST_*}
+}
+
+# ADC pins on the south edge, each under the lane pin that it feeds
+set block [ord::get_db_block]
+set placed 0
+foreach port [get_ports adc_sample*] {
+  set name [get_name $port]
+  set net [[$block findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $lane_master} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      place_pin_row [list $name] south $x 0
+      incr placed
+      break
+    }
+  }
+}
+puts "$placed ADC pins placed under their lane pins"
+set middle_channel [expr {$lane_x + 2 * $lane_width + 1.5 * $lane_channel}]
+place_pin_row adc_strobe south [snap $middle_channel $site_width] 0
+
+# place the north pins: ring in the west part, clock, reset and readout at the
+# centre, test in the east part
+set ring_pins [concat ring_clk ring_rst_n [bus_bits ring_in 8] ring_in_valid \
+  [bus_bits ring_out 8] ring_out_valid]
+place_pin_row $ring_pins north 200.16 4.8
+set centre_pins [concat clk rst_n rd_valid rd_ready [bus_bits rd_data 32]]
+set readout_pitch 1.92
+place_pin_row $centre_pins north \
+  [expr {$centre - $readout_pitch * ([llength $centre_pins] - 1) / 2}] $readout_pitch
+set test_pins [concat test_mode scan_en bist_mode bist_done bist_fail \
+  [bus_bits scan_in 9] [bus_bits scan_out 9]]
+place_pin_row $test_pins north [expr {$die_width - 300.0 - 4.8 * [llength $test_pins]}] 4.8
+
+report_utilization floorplan
+save_stage $folder floorplan

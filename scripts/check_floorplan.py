@@ -1,0 +1,448 @@
+#!/usr/bin/env python3
+# Floorplan check
+
+import argparse
+import os
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+SRAM_KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
+KIT_LEFS = [PLATFORM / "lef" / "sg13g2_stdcell.lef",
+            PLATFORM / "lef" / "RM_IHPSG13_1P_256x64_c2_bm_bist.lef",
+            SRAM_KIT / "lef" / "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"]
+
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+PLAIN_FLOPS = {"sg13g2_dfrbp_1", "sg13g2_dfrbp_2", "sg13g2_dfrbpq_1", "sg13g2_dfrbpq_2"}
+SCAN_FLOPS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"}
+FILL = re.compile(r"sg13g2_(fill|decap)_")
+SUPPLIES = ("VDD", "VSS")
+BLOCKS = set()
+
+# Orientation of each macro of the lane stack from the south (DEF names).
+# FS puts the pins on the north edge, N on the south edge.
+LANE_STACK = [("T0", "FS"), ("T1", "N"), ("T2", "FS"), ("T3", "N"), ("T4", "FS"), ("record queue", "N")]
+UTILIZATION_BAND = 8.0
+SIDE_CHANNEL = (40.0, 46.0)
+MAX_LANE_CHANNEL = 50.0
+TOP_STRAP_SHARE = 10.0
+BIST_REACH = 200.0
+
+
+# A miss that signoff/pending lists under its key (floorplan.LEVEL.ITEM) is
+# reported as open and does not fail the run. A listed item that passes
+# fails, so that its row is taken out.
+class Report:
+    def __init__(self, pending):
+        self.pending = pending
+        self.failed = 0
+        self.passed = 0
+        self.open = 0
+
+    def check(self, name, ok, detail):
+        level, item = name.split(" ", 1)
+        key = f"floorplan.{level}.{re.sub(r'[^a-z0-9]+', '_', item.lower()).strip('_')}"
+        if key in self.pending and ok:
+            print(f"FAIL {name}: {detail}; passes, so take {key} out of signoff/pending", flush=True)
+            self.failed += 1
+        elif key in self.pending:
+            print(f"OPEN {name}: {detail} ({key} in signoff/pending)", flush=True)
+            self.open += 1
+        elif ok:
+            print(f"PASS {name}: {detail}", flush=True)
+            self.passed += 1
+        else:
+            print(f"FAIL {name}: {detail} ({key})", flush=True)
+            self.failed += 1
+
+
+def read_pending(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.add(words[0])
+    return keys
+
+
+def read_lef_masters(paths):
+    sizes = {}
+    blocks = set()
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 2 and words[0] == "CLASS" and words[1] == "BLOCK":
+                blocks.add(name)
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes, blocks
+
+
+class Def:
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()
+        self.die = [int(v) / self.units for v in die]
+        self.components = []
+        self.unplaced = 0
+        for statement in self.section(text, "COMPONENTS").split(";"):
+            head = re.match(r"\s*- (\S+) (\S+)", statement)
+            if not head:
+                continue
+            placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            if not placed:
+                self.unplaced += 1
+                continue
+            status, x, y, orient = placed.groups()
+            self.components.append({"name": head.group(1), "master": head.group(2), "status": status,
+                                    "x": int(x) / self.units, "y": int(y) / self.units, "orient": orient})
+        self.pins = {}
+        for block in self.section(text, "PINS").split("\n    - ")[1:]:
+            name = block.split()[0]
+            layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
+            placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", block)
+            if layer and placed:
+                self.pins[name] = {"layer": layer.group(1),
+                                   "x": int(placed.group(1)) / self.units,
+                                   "y": int(placed.group(2)) / self.units}
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            x, y, count, _, step, _ = (int(v) for v in match.groups())
+            self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
+        self.blockages = []
+        for match in re.finditer(r"- (LAYER (\S+)|PLACEMENT)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                 self.section(text, "BLOCKAGES")):
+            layer = match.group(2) or "placement"
+            box = [int(v) / self.units for v in match.groups()[2:]]
+            self.blockages.append((layer, box))
+        self.stripes = []
+        for net_block in self.section(text, "SPECIALNETS").split("\n    - ")[1:]:
+            net = net_block.split()[0]
+            for match in re.finditer(r"(\w+) (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", net_block):
+                layer, width, x1, y1, x2, y2 = match.groups()
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                self.stripes.append({"net": net, "layer": layer, "width": int(width) / self.units,
+                                     "x1": int(x1) / self.units, "y1": int(y1) / self.units,
+                                     "x2": int(x2) / self.units, "y2": int(y2) / self.units})
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        return match.group(1) if match else ""
+
+
+def read_settings(level):
+    settings = {}
+    for line in (ROOT / "flow" / level / "setup.tcl").read_text().splitlines():
+        match = re.match(r"set (\w+) (.+)$", line.strip())
+        if match:
+            value = match.group(2).strip("{}").split()
+            try:
+                settings[match.group(1)] = [float(v) for v in value] if len(value) > 1 else float(value[0])
+            except ValueError:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_limits(level):
+    with open(ROOT / "signoff" / f"{level}.limits.toml", "rb") as stream:
+        return tomllib.load(stream)
+
+
+def box_of(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def utilization(layout, sizes, core):
+    area = 0.0
+    for component in layout.components:
+        if FILL.match(component["master"]):
+            continue
+        width, height = sizes[component["master"]]
+        area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return 100.0 * area / core_area
+
+
+def core_box(layout):
+    if not layout.rows:
+        return layout.die
+    return [min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
+            max(r[2] for r in layout.rows), max(r[1] for r in layout.rows) + 3.78]
+
+
+# Special wires end where their path ends; only their width spreads sideways.
+def stripe_box(stripe):
+    half = stripe["width"] / 2
+    across_x = half if stripe["x1"] == stripe["x2"] else 0.0
+    across_y = half if stripe["y1"] == stripe["y2"] else 0.0
+    return [min(stripe["x1"], stripe["x2"]) - across_x, min(stripe["y1"], stripe["y2"]) - across_y,
+            max(stripe["x1"], stripe["x2"]) + across_x, max(stripe["y1"], stripe["y2"]) + across_y]
+
+
+def edge_of(pin, die):
+    distances = {"south": abs(pin["y"] - die[1]), "north": abs(die[3] - pin["y"]),
+                 "west": abs(pin["x"] - die[0]), "east": abs(die[2] - pin["x"])}
+    return min(distances, key=distances.get)
+
+
+def lane_pin_edge(name):
+    if name.startswith("adc_"):
+        return "south"
+    if name.startswith(("ring_in", "scan_in")):
+        return "west"
+    if name.startswith(("ring_out", "scan_out")):
+        return "east"
+    return "north"
+
+
+def check_common(report, level, layout, settings, limits, sizes):
+    die = layout.die
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check(f"{level} outline", abs(width - settings["die_width"]) < 0.01
+                 and abs(height - settings["die_height"]) < 0.01,
+                 f"{width:.2f} x {height:.2f} um, flow setting {settings['die_width']:.2f} x {settings['die_height']:.2f}")
+    unknown = sorted({c["master"] for c in layout.components if c["master"] not in sizes})
+    report.check(f"{level} masters", not unknown, f"{len(layout.components)} instances"
+                 + (f", no view of {', '.join(unknown[:5])}" if unknown else ""))
+    report.check(f"{level} placement", layout.unplaced == 0, f"{layout.unplaced} instances not placed")
+
+    plain = [c["name"] for c in layout.components if c["master"] in PLAIN_FLOPS and not c["name"].startswith("spare_")]
+    scan = sum(1 for c in layout.components if c["master"] in SCAN_FLOPS)
+    # spare flops stay plain, outside the chains
+    report.check(f"{level} scan flops", not plain and scan > 0,
+                 f"{scan} mux-D scan flops, {len(plain)} plain flops" + (f" ({plain[0]} first)" if plain else ""))
+
+    top_layer = limits["routing"]["top_layer"]
+    report.check(f"{level} top routing layer", settings.get("top_layer") == top_layer,
+                 f"flow routes to {settings.get('top_layer')}, specification {top_layer}")
+    allowed = LAYERS[LAYERS.index(settings["bottom_layer"]):LAYERS.index(top_layer) + 1]
+    signals = {n: p for n, p in layout.pins.items() if n not in SUPPLIES}
+    wrong = [n for n, p in signals.items() if p["layer"] not in allowed]
+    report.check(f"{level} pin layers", not wrong, f"{len(signals)} signal pins on {', '.join(sorted({p['layer'] for p in signals.values()}))}"
+                 + (f", {wrong[0]} outside {allowed[0]} to {allowed[-1]}" if wrong else ""))
+    supply_layer = limits["routing"]["top_supply_layer"]
+    supplies = {n: p["layer"] for n, p in layout.pins.items() if n in SUPPLIES}
+    report.check(f"{level} supply pins", sorted(supplies) == sorted(SUPPLIES)
+                 and set(supplies.values()) == {supply_layer},
+                 f"{', '.join(f'{n} on {l}' for n, l in sorted(supplies.items())) or 'none'}, specification {supply_layer}")
+
+    blocks = [box_of(c, sizes) for c in layout.components if c["master"] in BLOCKS]
+    clashes = sum(1 for i, a in enumerate(blocks) for b in blocks[i + 1:] if overlaps(a, b))
+    outside = sum(1 for b in blocks if b[0] < die[0] or b[1] < die[1] or b[2] > die[2] + 1e-6 or b[3] > die[3] + 1e-6)
+    report.check(f"{level} macros legal", clashes == 0 and outside == 0,
+                 f"{len(blocks)} macros, {clashes} overlaps, {outside} outside the die")
+
+
+def check_lane(report, layout, sizes):
+    settings = read_settings("tcf_lane")
+    limits = read_limits("tcf_lane")
+    check_common(report, "tcf_lane", layout, settings, limits, sizes)
+    die = layout.die
+
+    used = utilization(layout, sizes, core_box(layout))
+    target = settings["target_utilization"]
+    report.check("tcf_lane utilization", abs(used - target) <= UTILIZATION_BAND,
+                 f"{used:.1f}% of the core (cells and macros), target {target:.0f} +/- {UTILIZATION_BAND:.0f}")
+
+    templates = sorted((c for c in layout.components if c["master"] == settings["template_master"]),
+                       key=lambda c: c["y"])
+    queues = [c for c in layout.components if c["master"] == settings["queue_master"]]
+    stack = templates + queues
+    report.check("tcf_lane macro count", len(templates) == 5 and len(queues) == 1,
+                 f"{len(templates)} template macros, {len(queues)} record queue")
+    if len(stack) == len(LANE_STACK):
+        order = [int(re.search(r"(\d+)", c["name"]).group(1)) if re.search(r"\d+", c["name"]) else -1
+                 for c in templates]
+        report.check("tcf_lane stack order", order == sorted(order) and queues[0]["y"] > templates[-1]["y"],
+                     f"slots {order} from the south, record queue north of them")
+        for (label, orient), component in zip(LANE_STACK, stack):
+            box = box_of(component, sizes)
+            west, east = box[0] - die[0], die[2] - box[2]
+            pins = "north" if orient == "FS" else "south"
+            report.check(f"tcf_lane {label} orientation", component["orient"] == orient,
+                         f"{component['name']} {component['orient']}, wanted {orient} (pins {pins})")
+            if label != "record queue":
+                report.check(f"tcf_lane {label} side channels",
+                             all(SIDE_CHANNEL[0] <= c <= SIDE_CHANNEL[1] for c in (west, east)),
+                             f"{west:.2f} and {east:.2f} um, wanted {SIDE_CHANNEL[0]:.0f} to {SIDE_CHANNEL[1]:.0f}")
+        for index in range(len(templates) - 1):
+            below, above = box_of(templates[index], sizes), box_of(templates[index + 1], sizes)
+            facing = templates[index]["orient"] == "FS" and templates[index + 1]["orient"] == "N"
+            if facing:
+                report.check(f"tcf_lane strip T{index}/T{index + 1}", above[1] - below[3] >= 50.0,
+                             f"{above[1] - below[3]:.2f} um of logic between facing pin edges")
+
+        check_bist_strips(report, layout, sizes, stack)
+
+    wrong = [f"{n} on {edge_of(p, die)}" for n, p in layout.pins.items()
+             if n not in SUPPLIES and edge_of(p, die) != lane_pin_edge(n)]
+    report.check("tcf_lane pin sides", not wrong and len(layout.pins) > 0,
+                 f"{len(layout.pins)} pins" + (f", {len(wrong)} on the wrong edge ({wrong[0]})" if wrong else ""))
+    clock = layout.pins.get("clk")
+    if clock:
+        centre = (die[0] + die[2]) / 2
+        report.check("tcf_lane clock pin", edge_of(clock, die) == "north" and abs(clock["x"] - centre) < 10.0,
+                     f"clk at x = {clock['x']:.2f}, lane centre {centre:.2f}")
+    return settings
+
+
+# Each macro's BIST strip (its registers but the sticky fail flag, which is
+# the one bit that goes back north) lies beside its macro, far from the
+# north edge where a single compare for all macros would stand.
+def check_bist_strips(report, layout, sizes, stack):
+    for index, component in enumerate(stack):
+        box = box_of(component, sizes)
+        unit = component["name"].replace("\\", "").rsplit(".", 2)[0]
+        strip = [c for c in layout.components
+                 if c["name"].replace("\\", "").startswith(unit + ".u_bist_strip.")
+                 and not c["name"].replace("\\", "").split(".u_bist_strip.")[1].startswith("fail")]
+        distance = [max(box[1] - c["y"], c["y"] - box[3], 0.0) for c in strip]
+        label = "record queue" if index == len(stack) - 1 else f"T{index}"
+        report.check(f"tcf_lane {label} BIST strip", strip and max(distance) <= BIST_REACH,
+                     f"{len(strip)} registers of {unit}.u_bist_strip, farthest "
+                     f"{max(distance) if strip else 0:.1f} um from the macro, at most {BIST_REACH:.0f}")
+
+
+def check_top(report, layout, sizes, lane_layout):
+    settings = read_settings("tcf_top")
+    limits = read_limits("tcf_top")
+    check_common(report, "tcf_top", layout, settings, limits, sizes)
+    die = layout.die
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check("tcf_top aspect ratio", abs(width / height - 2.0) < 0.01, f"{width / height:.3f}, wanted 2:1")
+
+    lanes = sorted((c for c in layout.components if c["master"] == "tcf_lane"), key=lambda c: c["x"])
+    report.check("tcf_top lane count", len(lanes) == 4, f"{len(lanes)} lanes")
+    boxes = [box_of(c, sizes) for c in lanes]
+    if lanes:
+        first = boxes[0]
+        report.check("tcf_top lane origin", abs(first[0] - settings["lane_x"]) < 0.01
+                     and all(abs(b[1] - settings["lane_y"]) < 0.01 for b in boxes),
+                     f"west lane at ({first[0]:.2f}, {first[1]:.2f}), all at y = {settings['lane_y']:.2f}")
+        channels = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)]
+        report.check("tcf_top lane channels", all(0 < c <= MAX_LANE_CHANNEL for c in channels),
+                     f"{', '.join(f'{c:.2f}' for c in channels)} um, at most {MAX_LANE_CHANNEL:.0f}")
+        order = [c["name"] for c in lanes]
+        report.check("tcf_top lane order", order == [f"u_lane{i}" for i in range(len(lanes))],
+                     f"west to east {', '.join(order)}")
+
+    keepout = settings["keepout"]
+    inside = [c["name"] for c in layout.components if c["master"] in sizes and overlaps(box_of(c, sizes), keepout)]
+    report.check("tcf_top keep-out cells", not inside, f"{len(inside)} instances in {keepout}"
+                 + (f" ({inside[0]} first)" if inside else ""))
+    rows = [r for r in layout.rows if overlaps([r[0], r[1], r[2], r[1] + 3.78], keepout)]
+    report.check("tcf_top keep-out rows", not rows, f"{len(rows)} rows reach it")
+    covered = {layer for layer, box in layout.blockages
+               if box[0] <= keepout[0] and box[1] <= keepout[1] and box[2] >= keepout[2] and box[3] >= keepout[3]}
+    needed = {"placement"} | set(LAYERS[:LAYERS.index("TopMetal2")])
+    report.check("tcf_top keep-out blockages", needed <= covered,
+                 "placement and " + ", ".join(LAYERS[:-1]) + " blocked" if needed <= covered
+                 else f"missing {', '.join(sorted(needed - covered))}")
+    wires = [s for s in layout.stripes if s["layer"] != "TopMetal2" and overlaps(stripe_box(s), keepout)]
+    report.check("tcf_top keep-out wiring", not wires, f"{len(wires)} supply shapes below TopMetal2 in it"
+                 + (f" (first on {wires[0]['layer']})" if wires else ""))
+
+    fifos = [c for c in layout.components if c["master"] == settings["fifo_master"]]
+    centre = (die[0] + die[2]) / 2
+    if len(fifos) == 2:
+        fifo_boxes = [box_of(c, sizes) for c in fifos]
+        middle = (min(b[0] for b in fifo_boxes) + max(b[2] for b in fifo_boxes)) / 2
+        report.check("tcf_top readout FIFO", all(b[1] >= settings["north_strip"] for b in fifo_boxes)
+                     and abs(middle - centre) < 50.0,
+                     f"two macros centred at x = {middle:.2f}, in the north strip from y = {settings['north_strip']:.0f}")
+    else:
+        report.check("tcf_top readout FIFO", False, f"{len(fifos)} FIFO macros, wanted 2")
+
+    wrong = []
+    for name, pin in layout.pins.items():
+        if name in SUPPLIES:
+            continue
+        edge = edge_of(pin, die)
+        wanted = "south" if name.startswith("adc_") else "north"
+        if edge != wanted:
+            wrong.append(f"{name} on {edge}")
+        elif name.startswith(("ring_",)) and pin["x"] > width / 3:
+            wrong.append(f"{name} not in the west part")
+        elif name.startswith(("test_mode", "scan_", "bist_")) and pin["x"] < 2 * width / 3:
+            wrong.append(f"{name} not in the east part")
+        elif name.startswith(("rd_", "clk", "rst_n")) and abs(pin["x"] - centre) > width / 6:
+            wrong.append(f"{name} not at the centre")
+    report.check("tcf_top pin sides", not wrong and len(layout.pins) > 0,
+                 f"{len(layout.pins)} pins" + (f", {len(wrong)} misplaced ({wrong[0]})" if wrong else ""))
+
+    if lane_layout and lanes:
+        misses = []
+        for index in range(len(lanes)):
+            for bit in range(80):
+                top_pin = layout.pins.get(f"adc_sample[{80 * index + bit}]")
+                lane_pin = lane_layout.pins.get(f"adc_sample[{bit}]")
+                if not top_pin or not lane_pin:
+                    misses.append(f"adc_sample[{80 * index + bit}] missing")
+                elif abs(top_pin["x"] - (boxes[index][0] + lane_pin["x"])) > 0.5:
+                    misses.append(f"adc_sample[{80 * index + bit}] at x = {top_pin['x']:.2f}")
+        report.check("tcf_top ADC pins under lane pins", not misses,
+                     f"320 pins within 0.5 um of their lane pin" if not misses else f"{len(misses)} off ({misses[0]})")
+
+    shares = []
+    for box in boxes:
+        lane_width = box[2] - box[0]
+        for net in ("VDD", "VSS"):
+            total = sum(s["width"] for s in layout.stripes if s["net"] == net and s["layer"] == "TopMetal1"
+                        and s["x1"] == s["x2"] and box[0] < s["x1"] < box[2]
+                        and min(s["y1"], s["y2"]) < box[3] and max(s["y1"], s["y2"]) > box[1])
+            shares.append(100.0 * total / lane_width)
+    report.check("tcf_top TopMetal1 over lanes", shares and min(shares) >= TOP_STRAP_SHARE,
+                 f"least {min(shares) if shares else 0:.1f}% of a lane's width for one net, at least {TOP_STRAP_SHARE:.0f}%")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold placed layouts to the floorplan and scan targets.")
+    parser.add_argument("--lane", help="placed DEF of tcf_lane")
+    parser.add_argument("--top", help="placed DEF of tcf_top")
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files (the lane abstract)")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"), help="list of open items")
+    args = parser.parse_args()
+    if not args.lane and not args.top:
+        parser.error("give --lane, --top or both")
+
+    lefs = KIT_LEFS + [Path(p) for p in args.lef]
+    lane_lef = ROOT / "build" / "tcf_lane" / "tcf_lane.lef"
+    if args.top and not args.lef and lane_lef.exists():
+        lefs.append(lane_lef)
+    sizes, blocks = read_lef_masters(lefs)
+    BLOCKS.update(blocks)
+    report = Report(read_pending(Path(args.pending)))
+
+    lane_layout = None
+    if args.lane:
+        print(f"checking {args.lane}", flush=True)
+        lane_layout = Def(args.lane)
+        check_lane(report, lane_layout, sizes)
+    if args.top:
+        print(f"checking {args.top}", flush=True)
+        check_top(report, Def(args.top), sizes, lane_layout)
+
+    print(f"{report.open} open in signoff/pending")
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
