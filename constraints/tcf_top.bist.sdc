@@ -1,0 +1,4 @@
+# Top level, memory BIST mode
+
+set sdc_mode bist
+source [file join [file dirname [info script]] tcf_top.sdc]

@@ -1,0 +1,4 @@
+# Top level, scan shift mode
+
+set sdc_mode shift
+source [file join [file dirname [info script]] tcf_top.sdc]
