@@ -80,7 +80,8 @@
       "+test=template_reset",
       "+test=records",
       "+test=collisions",
-      "+test=noise"
+      "+test=noise",
+      "+test=record_overflow"
     ]
   },
   "spec": "doc/specification.rst",

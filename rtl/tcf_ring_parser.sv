@@ -52,7 +52,6 @@ module tcf_ring_parser
   logic [2:0]            remaining;
   logic [1:0]            wait_count;
   logic [WRITE_BITS-9:0] data_high;
-  logic                  packet_refused;
   logic                  read_refused_seen;
   logic                  read_late;
   logic [15:0]           answer;
@@ -91,8 +90,11 @@ module tcf_ring_parser
 
   // write one register
   assign write_now = ring_in_valid && phase == PHASE_DATA_LOW;
-  assign write_push = write_now && core_hit && !packet_refused && write_ready;
-  assign write_refuse = write_now && core_hit && (packet_refused || !write_ready);
+  // Decide each register when its last byte arrives, because the crossing
+  // comes up a few ring cycles after a ring reset and a packet sent at once
+  // must still be taken.
+  assign write_push = write_now && core_hit && ring_up && write_ready;
+  assign write_refuse = write_now && core_hit && (!ring_up || !write_ready);
   assign status_write = write_now && status_hit;
   assign write_address = address[5:0];
   assign write_data = {data_high, ring_in};
@@ -132,7 +134,6 @@ module tcf_ring_parser
       wait_count <= '0;
       data_high <= '0;
       address <= '0;
-      packet_refused <= 1'b0;
       read_refused_seen <= 1'b0;
       read_late <= 1'b0;
       answer <= '0;
@@ -143,7 +144,6 @@ module tcf_ring_parser
         PHASE_COMMAND: begin
           reading <= operation == RING_READ;
           remaining <= ring_in[2:0];
-          packet_refused <= !ring_up;
           phase <= taken ? PHASE_ADDRESS_HIGH : PHASE_PASS;
         end
         PHASE_ADDRESS_HIGH: begin
