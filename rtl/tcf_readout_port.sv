@@ -32,15 +32,18 @@ module tcf_readout_port
   logic [PLACE_BITS-1:0]                       reads_in_flight;
 
   // choose the next word
+  // The choice runs on registered state alone. rd_ready only pops the
+  // two-word output stage, because the port's input budget leaves little of
+  // the cycle for logic behind it.
   logic                  advance;
   logic                  take_sync;
   logic                  take_second;
   logic                  take_prefetch;
   logic                  take_landed;
   logic                  push_landed;
+  logic                  word_valid;
+  logic [WORD_BITS-1:0]  word_data;
   logic [ENTRY_BITS-1:0] head_entry;
-
-  assign advance = !rd_valid || rd_ready;
 
   always_comb begin
     case (prefetch_head)
@@ -56,37 +59,74 @@ module tcf_readout_port
   assign take_landed = advance && !sync_pending && !second_valid && prefetch_count == '0
                        && read_valid;
   assign push_landed = read_valid && !take_landed;
+  assign word_valid = take_sync || take_second || take_prefetch || take_landed;
+
+  always_comb begin
+    if (take_sync) begin
+      word_data = WORD_SYNC;
+    end else if (take_second) begin
+      word_data = second_word;
+    end else if (take_prefetch) begin
+      word_data = head_entry[WORD_BITS-1:0];
+    end else begin
+      word_data = read_data[WORD_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sync_pending <= 1'b1;
+      second_valid <= 1'b0;
+      second_word <= '0;
+    end else if (clear) begin
+      sync_pending <= 1'b1;
+      second_valid <= 1'b0;
+      second_word <= '0;
+    end else if (advance) begin
+      sync_pending <= 1'b0;
+      if (take_second) begin
+        second_valid <= 1'b0;
+      end else if (take_prefetch) begin
+        second_word <= head_entry[ENTRY_BITS-1:WORD_BITS];
+        second_valid <= 1'b1;
+      end else if (take_landed) begin
+        second_word <= read_data[ENTRY_BITS-1:WORD_BITS];
+        second_valid <= 1'b1;
+      end
+    end
+  end
+
+  // output stage of two words
+  logic                 spare_valid;
+  logic [WORD_BITS-1:0] spare_data;
+  logic                 pop;
+
+  assign advance = !spare_valid;
+  assign pop = rd_valid && rd_ready;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       rd_valid <= 1'b0;
       rd_data <= '0;
-      sync_pending <= 1'b1;
-      second_valid <= 1'b0;
-      second_word <= '0;
+      spare_valid <= 1'b0;
+      spare_data <= '0;
     end else if (clear) begin
       rd_valid <= 1'b0;
       rd_data <= '0;
-      sync_pending <= 1'b1;
-      second_valid <= 1'b0;
-      second_word <= '0;
-    end else if (advance) begin
-      rd_valid <= take_sync || take_second || take_prefetch || take_landed;
-      sync_pending <= 1'b0;
-      if (take_sync) begin
-        rd_data <= WORD_SYNC;
-      end else if (take_second) begin
-        rd_data <= second_word;
-        second_valid <= 1'b0;
-      end else if (take_prefetch) begin
-        rd_data <= head_entry[WORD_BITS-1:0];
-        second_word <= head_entry[ENTRY_BITS-1:WORD_BITS];
-        second_valid <= 1'b1;
-      end else if (take_landed) begin
-        rd_data <= read_data[WORD_BITS-1:0];
-        second_word <= read_data[ENTRY_BITS-1:WORD_BITS];
-        second_valid <= 1'b1;
+      spare_valid <= 1'b0;
+      spare_data <= '0;
+    end else if (pop || !rd_valid) begin
+      if (spare_valid) begin
+        rd_valid <= 1'b1;
+        rd_data <= spare_data;
+        spare_valid <= 1'b0;
+      end else begin
+        rd_valid <= word_valid;
+        rd_data <= word_data;
       end
+    end else if (word_valid) begin
+      spare_valid <= 1'b1;
+      spare_data <= word_data;
     end
   end
 
