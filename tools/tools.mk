@@ -13,9 +13,14 @@ lint_rtl = gatesyn lint --rules chip --empty-blackboxes --threads $(THREADS) --t
 
 # layout, for the flow's own rules
 LAYOUT := laypnr
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # four-state simulation
 SIMULATOR := poppy
+
+# four-state run from X: file list, cell libraries, bench top, log
+four_state = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS) \
+	$(addprefix -v ,$(2)) -f $(1) --top $(3) > $(4) 2>&1
 
 # equivalence of a netlist with the RTL: level, netlist, synthesis stages, folder, sources
 EQUIVALENCE := eqcheck
