@@ -145,6 +145,30 @@ $(BUILD)/bench/obj/bench: $(BUILD)/bench/bench.stamp
 		$(BUILD)/lint/kit.vlt $(SIM_MODELS) $(TOP_RTL) $(BENCH_FILES) > $(BUILD)/bench/build.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/bench/build.log; false; }
 
+# four-state check after reset, on the RTL and both netlists
+XCHECK_BENCH := tests/xcheck/tcf_xcheck_tb.sv
+XCHECK_MACROS := $(filter-out $(BUILD)/%,$(SIM_MODELS))
+XCHECK_CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+.PHONY: xcheck
+xcheck: $(BUILD)/tcf_lane/synth.v $(BUILD)/tcf_top/synth.v
+	@mkdir -p $(BUILD)/xcheck
+	@printf '%s\n' $(XCHECK_MACROS) $(TOP_RTL) $(XCHECK_BENCH) > $(BUILD)/xcheck/rtl.f
+	@printf '%s\n' $(XCHECK_MACROS) $^ $(XCHECK_BENCH) > $(BUILD)/xcheck/netlist.f
+	@failed=; \
+	for design in rtl netlist; do \
+		echo "xcheck: running the $$design from X"; \
+		log=$(BUILD)/xcheck/$$design.log; \
+		$(call four_state,$(BUILD)/xcheck/$$design.f,$(XCHECK_CELLS),tcf_xcheck_tb,$$log) && status=0 || status=$$?; \
+		grep -e '^xcheck:' -e '^XCHECK' $$log || true; \
+		if [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $$log; then \
+			echo "xcheck: $$design passed"; \
+		else \
+			echo "xcheck: $$design failed, see $$log"; failed="$$failed $$design"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "xcheck: failed:$$failed"; exit 1; fi
+
 # reference model
 .PHONY: model
 model:
@@ -180,7 +204,7 @@ function-top:
 # continuous integration
 # Each step runs in a make of its own, so that the top's synthesis sees the lane's new views,
 # and every step runs even after one has failed.
-CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" "$(FLOW_CI_TARGETS) early equiv"
+CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" "$(FLOW_CI_TARGETS) early equiv xcheck"
 
 .PHONY: ci
 ci:
