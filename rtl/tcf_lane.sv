@@ -47,21 +47,19 @@ module tcf_lane
   logic                         command_compare;
   logic [TAIL_SLOTS:0]          macro_fail;
 
-  logic                                    run;
-  logic [THRESHOLD_BITS-1:0]               hysteresis;
-  logic [CHANNELS*PEDESTAL_BITS-1:0]       pedestals;
-  logic [CHANNELS*THRESHOLD_BITS-1:0]      thresholds;
-  logic                                    template_strobe;
-  logic [2:0]                              template_index;
-  logic [7:0]                              template_byte;
-  logic                                    template_commit;
-  logic                                    template_read;
-  logic [2:0]                              template_copy;
-  logic [7:0]                              template_address;
-  logic [1:0]                              template_readback_select;
-  logic [15:0]                             template_readback;
-  logic [TAIL_SLOTS-1:0][15:0]             slot_readback;
-  logic [15:0]                             readback_any;
+  logic                        run;
+  logic                        config_strobe;
+  logic                        config_high;
+  logic [7:0]                  config_byte;
+  logic [7:0]                  config_address;
+  logic                        config_commit;
+  logic                        config_copy_read;
+  logic                        config_read;
+  logic [15:0]                 input_readback;
+  logic [TAIL_SLOTS-1:0][15:0] slot_readback;
+  logic [15:0]                 south_readback;
+  logic [15:0]                 fit_readback;
+  logic [15:0]                 readback;
 
   logic                              issue_valid;
   logic [2:0]                        issue_channel;
@@ -70,7 +68,6 @@ module tcf_lane
   logic [5:0]                        issue_frame;
   logic signed [SUBTRACTED_BITS-1:0] issue_sample;
   logic                              in_step;
-  logic [FRAME_BITS-1:0]             frame_number;
   logic                              strobe_error_event;
 
   logic [TAIL_SLOTS-1:0]                 slot_read;
@@ -90,7 +87,6 @@ module tcf_lane
   logic [PHASE_BITS-1:0]            pending_phase;
   logic                             record_push;
   logic [RECORD_BITS-1:0]           record_word;
-  logic [CHANNELS-1:0]              overflow_event;
   logic                             record_drop_event;
 
   // reset synchronizers
@@ -147,25 +143,21 @@ module tcf_lane
     .ring_out(ring_out),
     .ring_out_valid(ring_out_valid),
     .run(run),
-    .hysteresis(hysteresis),
-    .pedestals(pedestals),
-    .thresholds(thresholds),
     .in_step(in_step),
-    .frame_number(frame_number),
-    .overflow_event(overflow_event),
     .pulse_event(record_push),
+    .pulse_channel(record_word[26:24]),
+    .pulse_not_subtracted(record_word[23]),
     .record_drop_event(record_drop_event),
     .strobe_error_event(strobe_error_event),
     .bist_fail(bist_fail),
-    .template_strobe(template_strobe),
-    .template_index(template_index),
-    .template_byte(template_byte),
-    .template_commit(template_commit),
-    .template_read(template_read),
-    .template_copy(template_copy),
-    .template_address(template_address),
-    .template_readback_select(template_readback_select),
-    .template_readback(template_readback)
+    .config_strobe(config_strobe),
+    .config_high(config_high),
+    .config_byte(config_byte),
+    .config_address(config_address),
+    .config_commit(config_commit),
+    .config_copy_read(config_copy_read),
+    .config_read(config_read),
+    .readback(readback)
   );
 
   // ADC capture, sequencer and pedestals
@@ -176,7 +168,12 @@ module tcf_lane
     .run(run),
     .adc_sample(adc_sample),
     .adc_strobe(adc_strobe),
-    .pedestals(pedestals),
+    .config_strobe(config_strobe),
+    .config_high(config_high),
+    .config_byte(config_byte),
+    .config_address(config_address),
+    .config_read(config_read),
+    .readback(input_readback),
     .issue_valid(issue_valid),
     .issue_channel(issue_channel),
     .issue_fresh(issue_fresh),
@@ -184,7 +181,6 @@ module tcf_lane
     .issue_frame(issue_frame),
     .issue_sample(issue_sample),
     .in_step(in_step),
-    .frame_number(frame_number),
     .strobe_error_event(strobe_error_event)
   );
 
@@ -226,14 +222,13 @@ module tcf_lane
       .slot_amplitude(slot_amplitude[s]),
       .slot_phase(slot_phase[s]),
       .product(products[s]),
-      .template_strobe(template_strobe),
-      .template_index(template_index),
-      .template_byte(template_byte),
-      .template_commit(template_commit),
-      .template_read(template_read),
-      .template_copy(template_copy),
-      .template_address(template_address),
-      .template_readback_select(template_readback_select),
+      .config_strobe(config_strobe),
+      .config_high(config_high),
+      .config_byte(config_byte),
+      .config_address(config_address),
+      .config_commit(config_commit),
+      .config_copy_read(config_copy_read),
+      .config_read(config_read),
       .readback(slot_readback[s]),
       .bist_start(bist_start),
       .command_enable(command_enable),
@@ -246,19 +241,11 @@ module tcf_lane
     );
   end
 
-  // collect the read-back word of the selected copy
+  // gather the read-back words of the units south of the band for the pulse fit to merge
   always_comb begin
-    readback_any = '0;
-    for (int s = 0; s < TAIL_SLOTS; s++) begin
-      readback_any = readback_any | slot_readback[s];
-    end
-  end
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      template_readback <= '0;
-    end else begin
-      template_readback <= readback_any;
+    south_readback = input_readback;
+    for (int s = 0; s < TAIL_SLOTS - 1; s++) begin
+      south_readback = south_readback | slot_readback[s];
     end
   end
 
@@ -282,8 +269,13 @@ module tcf_lane
     .issue_fresh(issue_fresh),
     .issue_frame(issue_frame),
     .issue_free(issue_free),
-    .thresholds(thresholds),
-    .hysteresis(hysteresis),
+    .config_strobe(config_strobe),
+    .config_high(config_high),
+    .config_byte(config_byte),
+    .config_address(config_address),
+    .config_read(config_read),
+    .readback_in(south_readback),
+    .readback(fit_readback),
     .corrected(corrected),
     .sample_valid(sample_valid),
     .sample_channel(sample_channel),
@@ -292,9 +284,18 @@ module tcf_lane
     .pending_amplitude(pending_amplitude),
     .pending_phase(pending_phase),
     .record_push(record_push),
-    .record_word(record_word),
-    .overflow_event(overflow_event)
+    .record_word(record_word)
   );
+
+  // Register the merged word at the north edge with that of the last slot, whose strip lies
+  // north of the band.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      readback <= '0;
+    end else begin
+      readback <= fit_readback | slot_readback[TAIL_SLOTS-1];
+    end
+  end
 
   // record queue on its own macro
   tcf_record_queue u_record_queue (

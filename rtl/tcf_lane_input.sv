@@ -9,7 +9,12 @@ module tcf_lane_input
   input  logic                              run,
   input  logic [CHANNELS*SAMPLE_BITS-1:0]   adc_sample,
   input  logic                              adc_strobe,
-  input  logic [CHANNELS*PEDESTAL_BITS-1:0] pedestals,
+  input  logic                              config_strobe,
+  input  logic                              config_high,
+  input  logic [7:0]                        config_byte,
+  input  logic [7:0]                        config_address,
+  input  logic                              config_read,
+  output logic [15:0]                       readback,
   output logic                              issue_valid,
   output logic [2:0]                        issue_channel,
   output logic                              issue_fresh,
@@ -17,12 +22,13 @@ module tcf_lane_input
   output logic [5:0]                        issue_frame,
   output logic signed [SUBTRACTED_BITS-1:0] issue_sample,
   output logic                              in_step,
-  output logic [FRAME_BITS-1:0]             frame_number,
   output logic                              strobe_error_event
 );
 
   localparam int FRAME_CYCLES = CHANNELS;
   localparam int IDLE_SPACING = 2 * CHANNELS + 1;
+  localparam logic [7:0] FRAME_ADDRESS = 8'h03;
+  localparam logic [4:0] PEDESTAL_PAGE = 5'b00010;
 
   logic [CHANNELS*SAMPLE_BITS-1:0] sample_q;
   logic                            strobe_q;
@@ -32,6 +38,7 @@ module tcf_lane_input
   logic [4:0]                      spacing;
   logic                            tracking;
   logic [1:0]                      frames_since_restart;
+  logic [FRAME_BITS-1:0]           frame_number;
 
   logic strobe;
   logic strobe_in_step;
@@ -39,6 +46,10 @@ module tcf_lane_input
   logic issue_now;
   logic [SAMPLE_BITS-1:0] sample_now;
   logic [PEDESTAL_BITS-1:0] pedestal_now;
+
+  logic [CHANNELS-1:0][PEDESTAL_BITS-1:0] pedestal_registers;
+  logic [PEDESTAL_BITS-9:0]               high_bits;
+  logic                                   write_pedestal;
 
   // capture the ADC bus at the south edge
   always_ff @(posedge clk or negedge reset_n) begin
@@ -115,10 +126,45 @@ module tcf_lane_input
     end
   end
 
+  // keep the high byte until the low byte completes the write
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      high_bits <= '0;
+    end else if (config_strobe && config_high) begin
+      high_bits <= config_byte[PEDESTAL_BITS-9:0];
+    end
+  end
+
+  // hold the pedestals
+  assign write_pedestal = config_strobe && !config_high && config_address[7:3] == PEDESTAL_PAGE;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pedestal_registers <= '0;
+    end else if (hold) begin
+      pedestal_registers <= '0;
+    end else if (write_pedestal) begin
+      pedestal_registers[config_address[2:0]] <= {high_bits, config_byte};
+    end
+  end
+
+  // answer reads of the pedestals and the frame number
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      readback <= '0;
+    end else if (config_read && config_address == FRAME_ADDRESS) begin
+      readback <= 16'(frame_number);
+    end else if (config_read && config_address[7:3] == PEDESTAL_PAGE) begin
+      readback <= 16'(pedestal_registers[config_address[2:0]]);
+    end else begin
+      readback <= '0;
+    end
+  end
+
   // subtract the pedestal of the issued channel
   assign issue_now = issuing && run && !hold;
   assign sample_now = frame_shift[SAMPLE_BITS-1:0];
-  assign pedestal_now = pedestals[PEDESTAL_BITS*next_channel +: PEDESTAL_BITS];
+  assign pedestal_now = pedestal_registers[next_channel];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

@@ -14,29 +14,25 @@ module tcf_lane_ring_node
   output logic [7:0]          ring_out,
   output logic                ring_out_valid,
   output logic                run,
-  output logic [11:0]         hysteresis,
-  output logic [79:0]         pedestals,
-  output logic [95:0]         thresholds,
   input  logic                in_step,
-  input  logic [11:0]         frame_number,
-  input  logic [7:0]          overflow_event,
   input  logic                pulse_event,
+  input  logic [2:0]          pulse_channel,
+  input  logic                pulse_not_subtracted,
   input  logic                record_drop_event,
   input  logic                strobe_error_event,
   input  logic [TAIL_SLOTS:0] bist_fail,
-  output logic                template_strobe,
-  output logic [2:0]          template_index,
-  output logic [7:0]          template_byte,
-  output logic                template_commit,
-  output logic                template_read,
-  output logic [2:0]          template_copy,
-  output logic [7:0]          template_address,
-  output logic [1:0]          template_readback_select,
-  input  logic [15:0]         template_readback
+  output logic                config_strobe,
+  output logic                config_high,
+  output logic [7:0]          config_byte,
+  output logic [7:0]          config_address,
+  output logic                config_commit,
+  output logic                config_copy_read,
+  output logic                config_read,
+  input  logic [15:0]         readback
 );
 
   localparam logic [15:0] BIST_FAIL_ADDRESS = 16'h0038;
-  localparam logic [11:0] THRESHOLD_RESET = 12'd4095;
+  localparam logic [2:0] READBACK_WAIT = 3'd5;
 
   // ring side
   logic [15:0]         parser_address;
@@ -129,77 +125,52 @@ module tcf_lane_ring_node
     .core_answer_refused(core_answer_refused)
   );
 
+  // Pass HYSTERESIS, FRAME, PEDESTAL, THRESHOLD and TEMPLATE_DATA to the units that hold them.
+  function automatic logic remote_register(input logic [5:0] address);
+    remote_register = address == 6'h02 || address == 6'h03 || address[5:4] == 2'b01 || address[5:2] == 4'b1101;
+  endfunction
+
   // decode writes
   logic       write_control;
   logic       write_status;
-  logic       write_hysteresis;
-  logic [7:0] write_pedestal;
-  logic [7:0] write_threshold;
   logic [7:0] clear_overflow;
   logic       clear_pulse;
   logic       clear_record_drop;
   logic       clear_strobe_error;
   logic       write_template_address;
   logic       write_template_copy;
-  logic       write_template_data;
+  logic       write_remote;
   logic       copy_allowed;
 
   assign write_control = core_write && core_write_address == 6'h00;
   assign write_status = core_write && core_write_address == 6'h01;
-  assign write_hysteresis = core_write && core_write_address == 6'h02;
   assign clear_pulse = core_write && core_write_address == 6'h28;
   assign clear_record_drop = core_write && core_write_address == 6'h29;
   assign clear_strobe_error = core_write && core_write_address == 6'h2A;
   assign write_template_address = core_write && core_write_address == 6'h30;
   assign write_template_copy = core_write && core_write_address == 6'h31;
-  assign write_template_data = core_write && core_write_address[5:2] == 4'b1101;
+  assign write_remote = core_write && remote_register(core_write_address);
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel_decode
-    assign write_pedestal[channel] = core_write && core_write_address == 6'(16 + channel);
-    assign write_threshold[channel] = core_write && core_write_address == 6'(24 + channel);
     assign clear_overflow[channel] = core_write && core_write_address == 6'(32 + channel);
   end
 
   assign copy_allowed = !run && core_write_data[2:0] < 3'(TAIL_SLOTS);
 
-  // hold the configuration
-  logic [7:0][PEDESTAL_BITS-1:0]  pedestal_registers;
-  logic [7:0][THRESHOLD_BITS-1:0] threshold_registers;
-  logic                           template_write_refused;
-  logic                           template_read_refused;
-  logic [1:0]                     template_step;
+  logic       template_write_refused;
+  logic       template_read_refused;
+  logic [1:0] write_step;
 
+  // hold the run bit
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       run <= 1'b0;
-      hysteresis <= '0;
-      pedestal_registers <= '0;
-      threshold_registers <= {8{THRESHOLD_RESET}};
     end else if (core_hold) begin
       run <= 1'b0;
-      hysteresis <= '0;
-      pedestal_registers <= '0;
-      threshold_registers <= {8{THRESHOLD_RESET}};
-    end else begin
-      if (write_control) begin
-        run <= core_write_data[0];
-      end
-      if (write_hysteresis) begin
-        hysteresis <= core_write_data[11:0];
-      end
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (write_pedestal[channel]) begin
-          pedestal_registers[channel] <= core_write_data[PEDESTAL_BITS-1:0];
-        end
-        if (write_threshold[channel]) begin
-          threshold_registers[channel] <= core_write_data[THRESHOLD_BITS-1:0];
-        end
-      end
+    end else if (write_control) begin
+      run <= core_write_data[0];
     end
   end
-
-  assign pedestals = pedestal_registers;
-  assign thresholds = threshold_registers;
 
   // keep the sticky template flags
   always_ff @(posedge clk or negedge core_reset_n) begin
@@ -210,7 +181,7 @@ module tcf_lane_ring_node
       template_write_refused <= 1'b0;
       template_read_refused <= 1'b0;
     end else begin
-      if (template_step == 2'd2 && run) begin
+      if (write_step == 2'd2 && run) begin
         template_write_refused <= 1'b1;
       end else if (write_status) begin
         template_write_refused <= 1'b0;
@@ -224,12 +195,17 @@ module tcf_lane_ring_node
   end
 
   // count events
+  logic [7:0]       overflow_event;
   logic [7:0][15:0] overflow_count;
   logic [15:0]      pulse_count;
   logic [15:0]      record_drop_count;
   logic [15:0]      strobe_error_count;
 
+  // Take the overflows from the record on its way to the queue, because the record carries
+  // the channel and the flag in the cycle in which the fit counts the overflow.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_overflow
+    assign overflow_event[channel] = pulse_event && pulse_not_subtracted && pulse_channel == 3'(channel);
+
     tcf_ring_counter u_counter (
       .clk(clk),
       .reset_n(core_reset_n),
@@ -267,76 +243,85 @@ module tcf_lane_ring_node
     .count(strobe_error_count)
   );
 
-  // Step through a template data write: low byte, high byte, then the commit after TEMPLATE_DATA3.
+  // Step through a write to a unit: high byte, low byte, then the commit after TEMPLATE_DATA3.
   // The entry stays in core_write_data meanwhile, since the crossing pops nothing while busy.
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      template_step <= 2'd0;
+      write_step <= 2'd0;
     end else if (core_hold) begin
-      template_step <= 2'd0;
-    end else if (write_template_data) begin
-      template_step <= 2'd1;
-    end else if (template_step == 2'd1 && core_write_address[1:0] == 2'd3) begin
-      template_step <= 2'd2;
+      write_step <= 2'd0;
+    end else if (write_remote) begin
+      write_step <= 2'd1;
+    end else if (write_step == 2'd1 && core_write_address == 6'h37) begin
+      write_step <= 2'd2;
     end else begin
-      template_step <= 2'd0;
+      write_step <= 2'd0;
     end
   end
 
   // decode reads
+  logic        read_remote;
   logic        read_template_data;
-  logic [1:0]  read_wait;
+  logic [2:0]  read_wait;
+  logic [7:0]  template_address;
   logic [15:0] register_data;
 
-  assign read_template_data = core_read && core_read_address[5:2] == 4'b1101;
+  assign read_remote = core_read && remote_register(core_read_address);
+  assign read_template_data = config_address[7:2] == 6'b001101;
 
-  // drive the template bus
+  // drive the byte bus
   always_ff @(posedge clk) begin
     if (!core_reset_sync_n || core_hold) begin
-      template_strobe <= 1'b0;
-      template_index <= '0;
-      template_byte <= '0;
-      template_commit <= 1'b0;
-      template_read <= 1'b0;
-      template_copy <= '0;
+      config_strobe <= 1'b0;
+      config_high <= 1'b0;
+      config_byte <= '0;
+      config_address <= '0;
+      config_commit <= 1'b0;
+      config_copy_read <= 1'b0;
+      config_read <= 1'b0;
       template_address <= '0;
-      template_readback_select <= '0;
     end else begin
-      template_strobe <= write_template_data || template_step == 2'd1;
-      if (write_template_data) begin
-        template_index <= {core_write_address[1:0], 1'b0};
-        template_byte <= core_write_data[7:0];
-      end else if (template_step == 2'd1) begin
-        template_index <= {core_write_address[1:0], 1'b1};
-        template_byte <= core_write_address[1:0] == 2'd3 ? {4'b0, core_write_data[11:8]} : core_write_data[15:8];
+      config_strobe <= write_remote || write_step == 2'd1;
+      config_commit <= write_step == 2'd2 && !run;
+      config_copy_read <= write_template_copy && copy_allowed;
+      config_read <= read_remote || (config_read && read_wait != 3'd1);
+
+      if (write_remote) begin
+        config_high <= 1'b1;
+        config_byte <= core_write_data[15:8];
+        config_address <= {2'b00, core_write_address};
+      end else if (write_step == 2'd1) begin
+        config_high <= 1'b0;
+        config_byte <= core_write_data[7:0];
+      end else if (write_step == 2'd2 && !run) begin
+        config_address <= template_address;
+      end else if (write_template_copy && copy_allowed) begin
+        config_byte <= core_write_data[7:0];
+        config_address <= template_address;
+      end else if (read_remote) begin
+        config_address <= {2'b00, core_read_address};
       end
-      template_commit <= template_step == 2'd2 && !run;
-      template_read <= write_template_copy && copy_allowed;
-      if (write_template_copy && copy_allowed) begin
-        template_copy <= core_write_data[2:0];
-      end
+
       if (write_template_address) begin
         template_address <= core_write_data[7:0];
-      end else if (template_commit) begin
+      end else if (config_commit) begin
         template_address <= template_address + 8'd1;
-      end
-      if (read_template_data) begin
-        template_readback_select <= core_read_address[1:0];
       end
     end
   end
 
-  // Wait three cycles after setting the read-back select, one more than the strips need to
-  // present the selected half.
+  // Wait five cycles for the read-back bus. The addressed unit registers its word, the pulse fit
+  // merges the units south of the band and the lane registers the total, so the word is ready
+  // after four cycles and the fifth is margin.
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      read_wait <= 2'd0;
+      read_wait <= 3'd0;
     end else if (core_hold) begin
-      read_wait <= 2'd0;
-    end else if (read_template_data) begin
-      read_wait <= 2'd3;
-    end else if (read_wait != 2'd0) begin
-      read_wait <= read_wait - 2'd1;
+      read_wait <= 3'd0;
+    end else if (read_remote) begin
+      read_wait <= READBACK_WAIT;
+    end else if (read_wait != 3'd0) begin
+      read_wait <= read_wait - 3'd1;
     end
   end
 
@@ -348,13 +333,9 @@ module tcf_lane_ring_node
         case (core_read_address[2:0])
           3'd0: register_data = {15'b0, run};
           3'd1: register_data = {12'b0, template_read_refused, template_write_refused, in_step, run};
-          3'd2: register_data = {4'b0, hysteresis};
-          3'd3: register_data = {4'b0, frame_number};
           default: register_data = '0;
         endcase
       end
-      3'b010: register_data = 16'(pedestal_registers[core_read_address[2:0]]);
-      3'b011: register_data = 16'(threshold_registers[core_read_address[2:0]]);
       3'b100: register_data = overflow_count[core_read_address[2:0]];
       3'b101: begin
         case (core_read_address[2:0])
@@ -371,9 +352,9 @@ module tcf_lane_ring_node
 
   // A read of TEMPLATE_DATAi while TEMPLATE_COPY was refused answers refused, since the
   // read-back register still holds the older word.
-  assign core_answer = (core_read && !read_template_data) || read_wait == 2'd1;
-  assign core_answer_refused = read_wait == 2'd1 && template_read_refused;
-  assign core_answer_data = read_wait == 2'd1 ? (template_read_refused ? 16'b0 : template_readback) : register_data;
-  assign core_busy = template_step != 2'd0 || read_wait != 2'd0;
+  assign core_answer = (core_read && !read_remote) || read_wait == 3'd1;
+  assign core_answer_refused = read_wait == 3'd1 && read_template_data && template_read_refused;
+  assign core_answer_data = read_wait == 3'd1 ? (core_answer_refused ? 16'b0 : readback) : register_data;
+  assign core_busy = write_step != 2'd0 || read_wait != 3'd0;
 
 endmodule

@@ -12,8 +12,13 @@ module tcf_pulse_fit
   input  logic                                issue_fresh,
   input  logic [5:0]                          issue_frame,
   input  logic [TAIL_SLOTS-1:0]               issue_free,
-  input  logic [CHANNELS*THRESHOLD_BITS-1:0]  thresholds,
-  input  logic [THRESHOLD_BITS-1:0]           hysteresis,
+  input  logic                                config_strobe,
+  input  logic                                config_high,
+  input  logic [7:0]                          config_byte,
+  input  logic [7:0]                          config_address,
+  input  logic                                config_read,
+  input  logic [15:0]                         readback_in,
+  output logic [15:0]                         readback,
   input  logic signed [CORRECTED_BITS-1:0]    corrected,
   output logic                                sample_valid,
   output logic [2:0]                          sample_channel,
@@ -22,8 +27,7 @@ module tcf_pulse_fit
   output logic [AMP_BITS-1:0]                 pending_amplitude,
   output logic [PHASE_BITS-1:0]               pending_phase,
   output logic                                record_push,
-  output logic [RECORD_BITS-1:0]              record_word,
-  output logic [CHANNELS-1:0]                 overflow_event
+  output logic [RECORD_BITS-1:0]              record_word
 );
 
   localparam int SEQUENCE_STAGES = 9;
@@ -34,6 +38,9 @@ module tcf_pulse_fit
   localparam int GAIN_BITS = 5;
   localparam int RAW_AMP_BITS = AMP_BITS + 1;
   localparam int PENDING_STAGES = 3;
+  localparam logic [7:0] HYSTERESIS_ADDRESS = 8'h02;
+  localparam logic [4:0] THRESHOLD_PAGE = 5'b00011;
+  localparam logic [THRESHOLD_BITS-1:0] THRESHOLD_RESET = '1;
 
   localparam logic [1:0] ARMED = 2'd0;
   localparam logic [1:0] RISING = 2'd1;
@@ -64,6 +71,12 @@ module tcf_pulse_fit
   } pending_t;
 
   sequence_t sequence_pipe [SEQUENCE_STAGES];
+
+  logic [CHANNELS-1:0][THRESHOLD_BITS-1:0] threshold_registers;
+  logic [THRESHOLD_BITS-1:0]               hysteresis;
+  logic [THRESHOLD_BITS-9:0]               high_bits;
+  logic                                    write_low;
+  logic [15:0]                             own_readback;
 
   logic [THRESHOLD_BITS-1:0]        threshold_next;
   logic [THRESHOLD_BITS-1:0]        threshold_q;
@@ -128,6 +141,54 @@ module tcf_pulse_fit
     endcase
   endfunction
 
+  // keep the high byte until the low byte completes the write
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      high_bits <= '0;
+    end else if (config_strobe && config_high) begin
+      high_bits <= config_byte[THRESHOLD_BITS-9:0];
+    end
+  end
+
+  // hold the thresholds and the hysteresis
+  assign write_low = config_strobe && !config_high;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      threshold_registers <= {CHANNELS{THRESHOLD_RESET}};
+      hysteresis <= '0;
+    end else if (hold) begin
+      threshold_registers <= {CHANNELS{THRESHOLD_RESET}};
+      hysteresis <= '0;
+    end else begin
+      if (write_low && config_address[7:3] == THRESHOLD_PAGE) begin
+        threshold_registers[config_address[2:0]] <= {high_bits, config_byte};
+      end
+      if (write_low && config_address == HYSTERESIS_ADDRESS) begin
+        hysteresis <= {high_bits, config_byte};
+      end
+    end
+  end
+
+  // Merge the read-back words of the units south of the band with this unit's own, so that
+  // one word crosses to the ring node.
+  always_comb begin
+    own_readback = '0;
+    if (config_read && config_address[7:3] == THRESHOLD_PAGE) begin
+      own_readback = 16'(threshold_registers[config_address[2:0]]);
+    end else if (config_read && config_address == HYSTERESIS_ADDRESS) begin
+      own_readback = 16'(hysteresis);
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      readback <= '0;
+    end else begin
+      readback <= own_readback | readback_in;
+    end
+  end
+
   // carry the issue fields alongside the tail pipeline
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -151,8 +212,7 @@ module tcf_pulse_fit
   assign sample_channel = sequence_pipe[SEQUENCE_STAGES-1].channel;
 
   // select the thresholds one cycle ahead
-  assign threshold_next = thresholds[THRESHOLD_BITS*sequence_pipe[SEQUENCE_STAGES-2].channel
-                                     +: THRESHOLD_BITS];
+  assign threshold_next = threshold_registers[sequence_pipe[SEQUENCE_STAGES-2].channel];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -342,20 +402,15 @@ module tcf_pulse_fit
     end
   end
 
-  // queue the record and count an overflow
+  // queue the record, flagged when no slot is free
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       record_push <= 1'b0;
       record_word <= '0;
-      overflow_event <= '0;
     end else begin
       record_push <= amplitude_valid && run && !hold;
       record_word <= {WORD_RECORD, 2'b00, amplitude_channel, !(|amplitude_free), 1'b0,
                       amplitude_q, amplitude_phase, amplitude_frame};
-      overflow_event <= '0;
-      if (amplitude_valid && run && !hold && !(|amplitude_free)) begin
-        overflow_event[amplitude_channel] <= 1'b1;
-      end
     end
   end
 

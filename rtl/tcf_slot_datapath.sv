@@ -16,14 +16,13 @@ module tcf_slot_datapath
   input  logic [AMP_BITS-1:0]              slot_amplitude,
   input  logic [PHASE_BITS-1:0]            slot_phase,
   output logic signed [PRODUCT_BITS-1:0]   product,
-  input  logic                             template_strobe,
-  input  logic [2:0]                       template_index,
-  input  logic [7:0]                       template_byte,
-  input  logic                             template_commit,
-  input  logic                             template_read,
-  input  logic [2:0]                       template_copy,
-  input  logic [7:0]                       template_address,
-  input  logic [1:0]                       template_readback_select,
+  input  logic                             config_strobe,
+  input  logic                             config_high,
+  input  logic [7:0]                       config_byte,
+  input  logic [7:0]                       config_address,
+  input  logic                             config_commit,
+  input  logic                             config_copy_read,
+  input  logic                             config_read,
   output logic [15:0]                      readback,
   input  logic                             bist_start,
   input  logic                             command_enable,
@@ -39,8 +38,12 @@ module tcf_slot_datapath
   localparam int PRODUCT_FULL_BITS = AMP_BITS + INTERP_BITS;
   localparam int PARTIAL_BITS = INTERP_BITS + 4;
   localparam int NIBBLES = AMP_BITS / 4;
+  localparam logic [5:0] TEMPLATE_DATA_PAGE = 6'b001101;
 
   logic                          template_access;
+  logic                          copy_read;
+  logic                          data_address;
+  logic [2:0]                    byte_index;
   logic [7:0]                    address_q;
   logic                          enable_q;
   logic                          write_q;
@@ -76,7 +79,8 @@ module tcf_slot_datapath
   logic                          selected;
 
   // select the macro port, template access first
-  assign template_access = template_commit || (template_read && template_copy == 3'(COPY));
+  assign copy_read = config_copy_read && config_byte[2:0] == 3'(COPY);
+  assign template_access = config_commit || copy_read;
 
   always_ff @(posedge clk) begin
     if (!reset_sync_n) begin
@@ -84,11 +88,15 @@ module tcf_slot_datapath
       enable_q <= 1'b0;
       write_q <= 1'b0;
     end else begin
-      address_q <= template_access ? template_address : slot_address;
+      address_q <= template_access ? config_address : slot_address;
       enable_q <= !hold && (template_access || slot_read);
-      write_q <= !hold && template_commit;
+      write_q <= !hold && config_commit;
     end
   end
+
+  // TEMPLATE_DATAi carries bytes 2i and 2i+1 of the word
+  assign data_address = config_address[7:2] == TEMPLATE_DATA_PAGE;
+  assign byte_index = {config_address[1:0], config_high};
 
   // assemble the template word one byte at a time
   for (genvar b = 0; b < TEMPLATE_WORD_BITS / 8; b++) begin : g_byte
@@ -100,7 +108,7 @@ module tcf_slot_datapath
     logic [WIDTH-1:0] byte_q;
 
     // keep the gate open in reset so that the synchronous clear takes effect
-    assign byte_enable = (template_strobe && template_index == 3'(b)) || !reset_sync_n;
+    assign byte_enable = (config_strobe && data_address && byte_index == 3'(b)) || !reset_sync_n;
 
     tcf_clock_gate u_gate (
       .clk(clk),
@@ -113,7 +121,7 @@ module tcf_slot_datapath
       if (!reset_sync_n) begin
         byte_q <= '0;
       end else begin
-        byte_q <= template_byte[WIDTH-1:0];
+        byte_q <= config_byte[WIDTH-1:0];
       end
     end
 
@@ -246,9 +254,9 @@ module tcf_slot_datapath
       readback_pipe <= '0;
       selected <= 1'b0;
     end else begin
-      readback_pipe <= {readback_pipe[1:0], !hold && template_read && template_copy == 3'(COPY)};
-      if (template_read) begin
-        selected <= (template_copy == 3'(COPY));
+      readback_pipe <= {readback_pipe[1:0], !hold && copy_read};
+      if (config_copy_read) begin
+        selected <= config_byte[2:0] == 3'(COPY);
       end
     end
   end
@@ -272,7 +280,7 @@ module tcf_slot_datapath
     if (!reset_n) begin
       readback <= '0;
     end else begin
-      readback <= selected ? readback_word[16*template_readback_select +: 16] : 16'h0000;
+      readback <= (selected && config_read && data_address) ? readback_word[16*config_address[1:0] +: 16] : 16'h0000;
     end
   end
 
