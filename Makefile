@@ -197,9 +197,9 @@ function: function-lane function-top
 function-lane:
 	$(SIGNOFF) run signoff/tcf_lane.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/tcf_lane.function
 
-# Mutants are drawn over the whole design, the lanes included, so the top's run holds them.
+# Mutants and coverage are drawn over the whole design, the lanes included, so the top's run holds them.
 function-top:
-	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS),mutants --out $(BUILD)/signoff/tcf_top.function
+	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS),mutants,coverage --out $(BUILD)/signoff/tcf_top.function
 
 # continuous integration
 # Each step runs in a make of its own, so that the top's synthesis sees the lane's new views,
