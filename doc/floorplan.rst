@@ -41,8 +41,15 @@ there.
      - 515,391 um2
      - five 256x64 and one 256x32 macro, 36% of the core
 
-Utilization is counted as signoff counts it: cells and macros over the core.
-The target at the start of placement is 62%.
+Utilization is the standard-cell area (scan flops, buffers and clock cells
+included, fill and decap left out) over the core less the macros and their
+halos. The rows cover exactly that area, 815,783 um2, because they are cut
+under each macro, beside it over the side channels, and one row above and
+below it. The target at placement is 62%, and the floorplan check holds it
+within 8 points. The lane reads 63.7% at placement and 66.9% with its clock
+tree, so the outline of 870 x 1680 um stays. The sign-off command's
+``utilisation_pct`` also counts the macros over the whole core, and reads
+72.8% for the same placement.
 
 Macro stack
 -----------
@@ -98,8 +105,9 @@ index in their names, and the record queue by its master. The logic regions
 share the logic height by the cell area that each holds. A register belongs
 to the region of its unit by its name, and a gate to the region of the
 registers that it feeds. The north region takes what is left, since it also
-has the 44,000 um2 of rows beside the record queue. With the first synthesis
-this gave the heights below.
+has the 44,000 um2 of rows beside the record queue, but never less than 60 um,
+which the output registers and the ring pins need. With the pedestals in the
+input unit and the thresholds in the pulse fit, this gives the heights below.
 
 .. list-table::
    :header-rows: 1
@@ -108,31 +116,40 @@ this gave the heights below.
      - Cell area (um2)
      - Height (um)
    * - input
-     - 14,715
-     - 34.0
+     - 22,402
+     - 52.9
    * - strip 1
-     - 77,139
+     - 77,105
      - 181.4
    * - central
-     - 127,732
-     - 302.4
+     - 137,098
+     - 325.1
    * - strip 2
-     - 76,981
+     - 77,054
      - 181.4
    * - strip 3
-     - 58,342
+     - 58,308
      - 136.1
    * - north
-     - 59,155
-     - 103.7
+     - 44,090
+     - 62.2
 
 The registers on each macro's data pins (read data, write data, address,
 enables and the BIST port) are placed in the rows in front of its pin edge,
 as near their pins as the rows allow, and fixed there before placement. The
 read data leave the macro 5.4 ns after the clock, so they must reach a
 register with almost no wire, and the registers draw each datapath and BIST
-strip to its macro. Only products, slot data, the BIST command bus and the
-fail flags then pass the macros.
+strip to its macro. The other registers of each BIST strip (the compare
+pipeline and the fail flag) are fixed beside those of the BIST pins. Left
+free, the compare pipeline of T0 followed the command pins to the north edge.
+Only products, slot data, the BIST command bus and the fail flags then pass
+the macros.
+
+The logic regions set the heights of the stack, but the lane's cells are not
+fenced into them. A fence is closed to every other cell, and with the strips
+and the central region fenced the ring node and the buffers found no room
+near their loads. The trial global route then overflowed in 600 to 900
+places, against none with the cells free.
 
 The scan enable and the core and ring resets reach several thousand flops.
 Their trees are built one band at a time, from the middle of one macro to
@@ -208,8 +225,8 @@ on Metal4. Its TopMetal1 straps are the lane's ``VDD`` and ``VSS`` pins.
      - over each macro
    * - TopMetal1
      - 6.0
-     - 85.44
-     - ten straps of each net over the whole lane
+     - 81.94
+     - ten straps of each net over the template macros
 
 The Metal5 straps over the logic run along the middle of a row, because the
 via stacks from the rails to TopMetal1 stand at every row edge and must not
@@ -221,8 +238,14 @@ array, above 45.5 um) and ``VSS!``. At a pitch of 20.16 um at least one
 ``VDD`` strap crosses the periphery band and three cross the array. Both
 ``VDD!`` and ``VDDARRAY!`` join ``VDD``.
 
-The lane's TopMetal1 straps take 60 um of the lane's width for each net, 6.9%.
-The gaps between them are 36.7 um wide, which leaves room for the top's own
+The TopMetal1 straps stand over the template macros only, from x = 42.72 to
+827.2, one every 40.97 um (81.94 um for each net). The side channels hold
+none, because each strap drops a via stack from the rails to TopMetal1 at
+every row, and Metal2 and Metal4 have no tracks through such a stack. With a
+strap over each channel the vertical wires found no way into the channels at
+the edges of the logic regions, and the lane's trial global route overflowed
+there. The straps take 60 um of the lane's width for each net, 6.9%, and the
+gaps between them are 34.97 um wide, which leaves room for the top's own
 TopMetal1 straps.
 
 The abstract that the top reads blocks Metal1 to Metal5 over the whole lane,
@@ -242,26 +265,83 @@ Top outline
    * - Region
      - Place (um, origin at the south-west corner of the die)
    * - die
-     - 3960 x 1980, a 2:1 rectangle
+     - 4400 x 2200, a 2:1 rectangle
    * - lanes
      - ``u_lane0`` to ``u_lane3`` from x = 20, 20 um above the south edge,
        40 um apart, up to x = 3620 and y = 1700
    * - east column
-     - x from 3620 to 3960
+     - x from 3620 to 4400
    * - keep-out
-     - x from 3660 to 3960, y from 0 to 300
+     - x from 4100 to 4400, y from 0 to 300
    * - north strip
-     - y from 1720 to 1980
+     - y from 1720 to 2200
+   * - lane columns
+     - over each lane from y = 1723.7, the lane's zero-suppress unit
+   * - centre band
+     - between the lane columns and the FIFO macros, centred on x = 2200,
+       the packer, the FIFO logic, the readout port, the ring ends and the
+       BIST controller
    * - readout FIFO
-     - two macros at the north edge, 80.64 um apart, centred on x = 1980,
+     - two macros at the north edge, 80.64 um apart, centred on x = 2200,
        pins south to face the packer
 
-The width of the row of lanes is 20 + 4 x 870 + 3 x 40 = 3620 um, which
-leaves an east column of 340 um and 40 um between ``u_lane3`` and the
-keep-out. The channels between the lanes hold no rows, since cells there draw
-the north strip's logic down the channels. The keep-out has no rows, a
-placement blockage and a routing blockage on every layer from Metal1 to
-TopMetal1, so that only the top's TopMetal2 straps and fill cross it.
+The width of the row of lanes is 20 + 4 x 870 + 3 x 40 = 3620 um. The north
+strip above it carries the top's data flow from south to north: each lane's
+corrected stream leaves the lane's north edge into its zero-suppress unit,
+the four units and the four record ports feed the packer, and the packer
+fills the FIFO, whose pins face south. The packer stays whole in the centre,
+since its admission runs through the stages of all four lanes in one cycle.
+With each stage over its own lane that path crossed the strip three times and
+missed the clock by 0.23 ns at placement. The ring ends and the BIST
+controller join the packer, since they too reach all four lanes. The three
+parts stand one above the other, so they set the height of the strip. With
+the top's synthesis of 35,926 cells, at 65% in each fence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cell area (um2)
+     - Height (um)
+   * - lane column (one zero-suppress unit)
+     - 47,200
+     - 83.1 over 870 um
+   * - centre band
+     - 522,800
+     - 260.9 over 3,084 um
+   * - FIFO macros and one row
+     -
+     - 122.6
+   * - core margin and the row grid
+     -
+     - 11.3
+   * - north strip
+     -
+     - 478
+
+The die is then 1720 + 478 = 2198 um high, rounded to 2200, and twice that
+wide, 4400 um. The centre band takes the height that is left between the
+columns and the FIFO, and its width follows from its area (x from 658 to
+3742). The east column is 780 um wide, and the keep-out stands in its
+south-east corner, 480 um clear of ``u_lane3``. The top's own cells take
+771,100 um2 at placement, 25.8% of its 2.99 mm2 of rows, because the east
+column is as large as the 2:1 outline makes it and holds little but the cells
+of no fence. The sign-off command's ``utilisation_pct`` counts the lanes and
+the FIFO macros too, over the box of the rows (from y = 302.4, above the
+keep-out), and reads 82.1%.
+
+The fences are made in the floorplan by instance query. A cell belongs to a
+zero-suppress unit or to the centre by its name (``g_zero_suppress[N]``,
+``u_packer``, ``u_readout_fifo``, ``u_readout_port``, ``u_mbist``,
+``u_ring_ends``) or by the registers that it feeds. Placement lifts the
+fences after global placement, so that the repairs and the clock tree can use
+every row. Left free, the four zero-suppress units followed the packer into
+the east column.
+
+The channels between the lanes hold no rows, since cells there draw the north
+strip's logic down the channels. The keep-out has no rows, a placement
+blockage and a routing blockage on every layer from Metal1 to TopMetal1, so
+that only the top's TopMetal2 straps and fill cross it.
 
 The top routes signals on Metal2 to TopMetal1 and keeps TopMetal2 for supply.
 
@@ -285,7 +365,7 @@ Top pins
      - 4.8 um apart from x = 200.16, in the west part
    * - ``clk``, ``rst_n``, ``rd_valid``, ``rd_ready``, ``rd_data[31:0]``
      - north
-     - 1.92 um apart, centred on x = 1980, between the FIFO macros
+     - 1.92 um apart, centred on x = 2200, between the FIFO macros
    * - ``test_mode``, ``scan_en``, ``bist_*``, ``scan_in``, ``scan_out``
      - north
      - 4.8 um apart, ending 300 um from the east edge
@@ -320,7 +400,7 @@ edge and three on the south edge.
      - the top's own regions and over the channels
    * - TopMetal1
      - 9.0
-     - 85.44
+     - 81.94
      - over each lane, in the gaps between the lane's straps
    * - Metal5
      - 2.0
@@ -331,18 +411,27 @@ edge and three on the south edge.
      - 7.56
      - the top's rows
 
-Over each lane the top adds ten TopMetal1 straps of 9 um for each net, 90 um
-or 10.3% of the lane's width. With the lane's own straps, 150 um of
-TopMetal1 carries each net north and south over a lane. The TopMetal2 straps
-cross both sets of TopMetal1 straps and join them. The keep-out gets the
-TopMetal2 straps only.
+Over each lane the top puts a 9 um TopMetal1 strap in the middle of each gap
+between the lane's straps and over each side channel, 21 straps at 40.97 um,
+centred from x = 25.24 in the lane. The flow takes their pitch and offset
+from the lane's supply pins in its abstract. That is ten straps of ``VSS``
+and eleven of ``VDD``, at least 90 um or 10.3% of the lane's width for each
+net. With the lane's own straps, at least 150 um of TopMetal1 carries each
+net north and south over a lane. The TopMetal2 straps cross both sets of
+TopMetal1 straps and join them. The keep-out gets the TopMetal2 straps only.
 
 Clock structure
 ---------------
 
 ``clk`` enters each lane at the centre of its north edge and the top at the
 centre of its north edge. The tree builder makes clusters of eight sinks at
-most, since the cells' fanout limit of eight holds on clock nets too.
+most, since the cells' fanout limit of eight holds on clock nets too. Its
+skew is bounded to 0.15 ns by an option of the place-and-route tool, which
+the tool settings in ``tools/`` give, because the builder otherwise spends
+skew on timing. The bound counts every sink, the macros included. Without it
+the lane's tree spread its sinks over 0.88 ns, with the registers within
+0.07 ns and the macros 0.6 to 0.9 ns ahead of them. With it the tree holds
+all sinks within 0.20 ns, and the macros then move ahead as below.
 ``ring_clk`` gets its own small tree.
 
 Each macro is clocked about 0.5 ns ahead of the registers on its data pins.
@@ -351,6 +440,43 @@ buffers, until its clock arrives that far ahead. The read path gains that
 margin, and the macro inputs' hold of up to 1.05 ns at slow needs far fewer
 delay cells. The top's FIFO macros are treated alike. The lanes' clock pins
 are sinks of the top's tree with the insertion delay of the lane timing view.
+
+The clock stage prints the insertion delay and skew of each clock at the
+registers, at the macros and at the partitions' clock pins apart. At the slow
+corner before routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and sinks
+     - Insertion (ns)
+     - Skew (ns)
+   * - ``tcf_lane`` registers on ``clk``
+     - 1.64 to 1.82
+     - 0.18
+   * - ``tcf_lane`` macros on ``clk``
+     - 1.06 to 1.27, 0.42 to 0.65 ahead of their registers
+     - 0.21
+   * - ``tcf_lane`` registers on ``ring_clk``
+     - 0.60 to 0.62
+     - 0.02
+   * - ``tcf_top`` registers on ``clk``
+     - 2.74 to 2.81
+     - 0.08
+   * - ``tcf_top`` FIFO macros on ``clk``
+     - 2.14 to 2.16, 0.61 and 0.62 ahead of their registers
+     - 0.01
+   * - ``tcf_top`` lane clock pins on ``clk``
+     - 0.82 to 0.89
+     - 0.07
+
+A lane's registers see its clock pin's arrival plus the lane's own 1.72 ns on
+average, so they lie about 0.22 ns ahead of the top's registers.
+
+Each macro's clock comes from a buffer of its own, hung on the tree at the
+level that gives the advance. Hung on the upper net directly, a macro's clock
+pins and their wire slowed the whole branch below, and the lane's registers
+spread over 0.54 ns.
 
 Scan
 ----
@@ -382,19 +508,29 @@ hand for pin access and vias. The channels beside the macros hold no cells,
 and with 65% of Metal2 and 50% of Metal3 kept in hand they overflowed on
 paper while tracks were still free.
 
+The lane's placement ends with a trial global route, which prints its
+overflow and the share of Metal2 and Metal4 tracks that cross the middle of
+T3 and of T4 in each side channel. The side channels must stay under 70% on
+both layers and both sides, and the route free of overflow. The configuration
+writes travel on one byte-wide bus and the pedestals and thresholds sit in
+their units, so the route is free of overflow and the channels beside T3 and
+T4 use 47% to 57% of their tracks.
+
 Checks
 ------
 
 ``scripts/check_floorplan.py`` reads the placed DEF of each level and the
 flow's settings, and holds them to the floorplan and scan targets. You run it
 with ``make check-floorplan``. It checks the outline, the utilization of the
-lane (62% with 8 points either way), the macro count, order, orientation and
-side channels of the stack, the pin edges and layers, the clock pin, the top
-routing layer against the limits file, the swap to scan flops, each BIST
-strip's registers (all but the sticky fail flag) within 200 um of their
-macro, the lanes' places and channels, the keep-out (cells, rows, blockages and supply wires),
-the FIFO macros, each top ADC pin against its lane pin and the top's
-TopMetal1 share over each lane. A miss that ``signoff/pending`` lists under
+lane (cell area over row area, 62% with 8 points either way), the macro
+count, order, orientation and side channels of the stack, the pin edges and
+layers, the clock pin, the top routing layer against the limits file, the
+swap to scan flops, each BIST strip's registers (all but the sticky fail
+flag) within 200 um of their macro, the lanes' places and channels, at least
+90% of each zero-suppress unit's cells in the north strip over its own lane,
+the keep-out (cells, rows, blockages and supply wires), the FIFO macros, each
+top ADC pin against its lane pin and the top's TopMetal1 share over each
+lane. A miss that ``signoff/pending`` lists under
 its key (``floorplan.LEVEL.ITEM``, printed with each failure) is reported as
 open. ``make check-floorplan-cases`` runs it on the cases in
 ``tests/cases/floorplan``, which must pass, and on one bad case of each level,

@@ -132,6 +132,122 @@ proc find_instances {master pattern} {
   return $ordered
 }
 
+# Give each cell the unit of the first pattern that its name matches, by
+# instance name, since the scan swap makes new instances. Registers carry
+# their unit in their names, and a gate takes the unit of a register or gate
+# that it feeds.
+proc assign_units {members} {
+  set units {}
+  set pending {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {![string match *df* [$master getName]]} {
+      lappend pending $inst
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {unit patterns} $members {
+      if {[matches_any $name $patterns]} {
+        dict set units [$inst getName] $unit
+        break
+      }
+    }
+  }
+  while {[llength $pending] > 0} {
+    set left {}
+    foreach inst $pending {
+      set found {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach sink [[$iterm getNet] getITerms] {
+          set sink_name [[$sink getInst] getName]
+          if {[dict exists $units $sink_name]} {
+            set found [dict get $units $sink_name]
+            break
+          }
+        }
+        if {$found ne ""} {
+          break
+        }
+      }
+      if {$found eq ""} {
+        lappend left $inst
+      } else {
+        dict set units [$inst getName] $found
+      }
+    }
+    if {[llength $left] == [llength $pending]} {
+      break
+    }
+    set pending $left
+  }
+  return $units
+}
+
+# Sum the area of a unit's cells in um2.
+proc unit_area {units unit} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  dict for {name owner} $units {
+    if {$owner eq $unit} {
+      set master [[$block findInst $name] getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  return $area
+}
+
+# Keep the cells of a unit inside a box in microns. The placer closes such a
+# region to every other cell, so the box must leave rows free around it.
+proc fence_unit {name box units unit} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $box x1 y1 x2 y2
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  set area 0.0
+  dict for {inst_name owner} $units {
+    if {$owner ne $unit} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst isFixed]} {
+      continue
+    }
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr count
+  }
+  set box_area [expr {($x2 - $x1) * ($y2 - $y1)}]
+  puts [format "  %-24s %6d cells, %8.0f um2 in (%.1f, %.1f) to (%.1f, %.1f), %.0f%% full" \
+    $name $count $area $x1 $y1 $x2 $y2 [expr {100.0 * $area / $box_area}]]
+}
+
+# Lift the fences once global placement has placed the cells.
+proc remove_fences {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  puts "fences removed"
+}
+
 # Put a macro at a lower-left corner in microns and fix it there.
 proc fix_macro {inst x y orient} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -206,11 +322,19 @@ proc save_stage {folder stage} {
   puts "wrote $folder/$stage.odb and $folder/$stage.def"
 }
 
+# Utilization is the cell area over the core less the macros and their
+# halos, which is the area of the rows. Fill, decap and tap cells do not
+# count. The share of the core with the macros is what sign-off reports.
 proc report_utilization {label} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] / double($dbu) * [$box dy] / double($dbu)}]
+  }
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -218,14 +342,14 @@ proc report_utilization {label} {
     set area [expr {[$master getWidth] / double($dbu) * [$master getHeight] / double($dbu)}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {![$master isFiller]} {
+    } elseif {![$master isFiller] && ![string match *decap* [$master getName]]} {
       set cell_area [expr {$cell_area + $area}]
     }
   }
-  set total [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  set free [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-  puts [format "%s: cells %.0f um2, macros %.0f um2, core %.0f um2" $label $cell_area $macro_area $core_area]
-  puts [format "%s: utilization %.1f%% of the core, %.1f%% of the core outside macros" $label $total $free]
+  puts [format "%s: cells %.0f um2, rows %.0f um2, macros %.0f um2, core %.0f um2" \
+    $label $cell_area $row_area $macro_area $core_area]
+  puts [format "%s: utilization %.1f%% of the rows, %.1f%% of the core with macros" $label \
+    [expr {100.0 * $cell_area / $row_area}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }
 
 proc report_timing_summary {prefix} {
@@ -293,8 +417,9 @@ proc report_channel_use {label y x1 x2} {
 # Place the registers on a macro's data pins in the rows in front of its pin
 # edge, near their pins, and fix them. The read path has little slack after
 # the macro's 5.4 ns clock to output. With any_cell, the first cell behind an
-# output pin stands in where the pin feeds logic.
-proc place_pin_registers {macro pins_north patterns {any_cell 0}} {
+# output pin stands in where the pin feeds logic. Further registers of the
+# macro's own logic, matched by name, go beside those of its BIST pins.
+proc place_pin_registers {macro pins_north patterns {any_cell 0} {others {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set box [$macro getBBox]
@@ -320,6 +445,25 @@ proc place_pin_registers {macro pins_north patterns {any_cell 0}} {
         lappend found [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $inst]
         break
       }
+    }
+  }
+
+  # put the others beside the BIST pins' registers
+  set bist_x {}
+  foreach entry $found {
+    if {[string match *bist* [[lindex $entry 1] getName]]} {
+      lappend bist_x [lindex $entry 0]
+    }
+  }
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[llength $bist_x] > 0} {
+    set centre [expr {round([tcl::mathop::+ {*}$bist_x] / double([llength $bist_x]))}]
+  }
+  set taken [lmap entry $found {lindex $entry 1}]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] && $inst ni $taken && [string match *df* [[$inst getMaster] getName]]
+        && [matches_any [string map {\\ {}} [$inst getName]] $others]} {
+      lappend found [list $centre $inst]
     }
   }
 
@@ -376,10 +520,47 @@ proc is_clock_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
+# Report the insertion delay and skew of a clock at the registers, with the
+# macros apart, since their clock pins run early on purpose, and the clock
+# pins of hardened partitions apart, since their own tree follows.
+proc report_clock_skew_by_kind {clock} {
+  set block [ord::get_db_block]
+  foreach kind {registers macros partitions} {
+    set arrivals($kind) {}
+  }
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      set kind registers
+    } elseif {[string match */A_*CLK [get_full_name $pin]]} {
+      set kind macros
+    } elseif {[get_property $pin lib_pin_name] eq $clock} {
+      set kind partitions
+    } else {
+      continue
+    }
+    lappend arrivals($kind) [get_property $pin arrival_max_rise]
+  }
+  foreach kind {registers macros partitions} {
+    if {[llength $arrivals($kind)] == 0} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$arrivals($kind)]
+    set high [tcl::mathfunc::max {*}$arrivals($kind)]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals($kind)] / [llength $arrivals($kind)]}]
+    puts [format "clock %s at %d %s: insertion %.3f to %.3f ns, mean %.3f, skew %.3f ns" \
+      $clock [llength $arrivals($kind)] $kind $low $high $mean [expr {$high - $low}]]
+  }
+}
+
 # Clock a macro at least an advance in ns ahead of the registers on its data
-# pins. Each clock pin moves up the tree, through buffers only, until it is
-# that far ahead or reaches the root.
+# pins. The clock moves up the tree, through buffers only, until it is that
+# far ahead or reaches the root, and a buffer of its own there drives the
+# macro's clock pins. Hung on the upper net itself, a macro's pins and wire
+# slowed the whole branch below it, and the registers' skew grew from 0.17
+# to 0.54 ns.
 proc move_clock_pins_up {macro pins advance} {
+  set block [ord::get_db_block]
   set total 0.0
   set count 0
   foreach iterm [$macro getITerms] {
@@ -398,33 +579,52 @@ proc move_clock_pins_up {macro pins advance} {
   if {$count == 0} {
     return
   }
-  set target [expr {$total / $count - $advance}]
+  set registers [expr {$total / $count}]
+  set target [expr {$registers - $advance}]
+
+  # climb until the new buffer's output is early enough
+  set buffer_delay 0.12
+  set net [[$macro findITerm [lindex $pins 0]] getNet]
+  set arrival [pin_arrival $macro [lindex $pins 0]]
+  set moves 0
+  set driver {}
+  while {$arrival > $target} {
+    set upper {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set upper [$other getInst]
+      }
+    }
+    if {$upper eq {} || ![is_clock_buffer $upper]} {
+      break
+    }
+    set driver $upper
+    set net [[$driver findITerm A] getNet]
+    set arrival [expr {[pin_arrival $driver A] + $buffer_delay}]
+    incr moves
+  }
+  if {$moves == 0} {
+    puts [format "  %s: %.3f ns, registers %.3f ns, left in place" [$macro getName] $arrival $registers]
+    return
+  }
+
+  # hang the macro on a buffer of its own beside the upper buffer
+  set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]_clock
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set macro_net [odb::dbNet_create $block ${name}_net]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $macro_net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
   foreach pin $pins {
     set iterm [$macro findITerm $pin]
-    set net [$iterm getNet]
-    set arrival [pin_arrival $macro $pin]
-    set moves 0
-    while {$arrival > $target} {
-      set driver {}
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq {} || ![is_clock_buffer $driver]} {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-      set arrival [pin_arrival $driver A]
-      incr moves
-    }
-    if {$moves > 0} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    puts [format "  %s/%s: %.3f ns, registers %.3f ns, moved up %d levels" \
-      [$macro getName] $pin $arrival [expr {$target + $advance}] $moves]
+    $iterm disconnect
+    $iterm connect $macro_net
   }
+  estimate_parasitics -placement
+  puts [format "  %s: %.3f ns, registers %.3f ns, on its own buffer %d levels up" \
+    [$macro getName] [pin_arrival $macro [lindex $pins 0]] $registers $moves]
 }
 
 # Place spare cells for metal changes in groups on a grid, inputs tied and

@@ -7,8 +7,10 @@ set image $::env(PICTURE_PNG)
 read_physical $::env(PICTURE_MACROS) $::env(PICTURE_LEFS)
 read_def $def
 
-# draw cells and macros without wires and tracks
-save_image -width 600 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+# Draw cells and macros without wires, tracks, pins and cell names, which
+# only add noise at this scale and make the file large.
+save_image -width 320 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false} $image
+  -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false} \
+  -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Names false} $image
 puts "wrote $image"

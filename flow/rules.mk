@@ -21,7 +21,7 @@ define run_stage
 	@mkdir -p $(dir $(3))
 	@echo "layout: $(2)"
 	@$(1) $(LAYOUT) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); echo "layout: $(2) failed, see $(3)"; exit 1; }
-	@grep -a -h -E "^(setup|hold|placed|floorplan|spares|cts|global route|beside|wrote .*\.(odb|lef|lib))" $(3) || true
+	@grep -a -h -E "^(setup|hold|placed|floorplan|spares|cts|clock (clk|ring_clk) |global route|beside|wrote .*\.(odb|lef|lib))" $(3) || true
 endef
 
 # lane

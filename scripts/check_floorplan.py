@@ -21,6 +21,7 @@ SCAN_FLOPS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_
 FILL = re.compile(r"sg13g2_(fill|decap)_")
 SUPPLIES = ("VDD", "VSS")
 BLOCKS = set()
+ROW_HEIGHT = 3.78
 
 # Orientation of each macro of the lane stack from the south (DEF names).
 # FS puts the pins on the north edge, N on the south edge.
@@ -30,6 +31,7 @@ SIDE_CHANNEL = (40.0, 46.0)
 MAX_LANE_CHANNEL = 50.0
 TOP_STRAP_SHARE = 10.0
 BIST_REACH = 200.0
+ZERO_SUPPRESS_SHARE = 90.0
 
 
 # A miss that signoff/pending lists under its key (floorplan.LEVEL.ITEM) is
@@ -147,7 +149,7 @@ def read_settings(level):
         if match:
             value = match.group(2).strip("{}").split()
             try:
-                settings[match.group(1)] = [float(v) for v in value] if len(value) > 1 else float(value[0])
+                settings[match.group(1)] = [float(v) for v in value] if len(value) != 1 else float(value[0])
             except ValueError:
                 settings[match.group(1)] = match.group(2)
     return settings
@@ -169,22 +171,17 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def utilization(layout, sizes, core):
+# Cell area over the core less the macros and their halos, which is the
+# area of the rows. Fill and decap cells and blocks do not count.
+def utilization(layout, sizes):
     area = 0.0
     for component in layout.components:
-        if FILL.match(component["master"]):
+        if FILL.match(component["master"]) or component["master"] in BLOCKS:
             continue
         width, height = sizes[component["master"]]
         area += width * height
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    return 100.0 * area / core_area
-
-
-def core_box(layout):
-    if not layout.rows:
-        return layout.die
-    return [min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
-            max(r[2] for r in layout.rows), max(r[1] for r in layout.rows) + 3.78]
+    rows = sum((right - left) * ROW_HEIGHT for left, _, right in layout.rows)
+    return 100.0 * area / rows if rows else 0.0
 
 
 # Special wires end where their path ends; only their width spreads sideways.
@@ -256,10 +253,11 @@ def check_lane(report, layout, sizes):
     check_common(report, "tcf_lane", layout, settings, limits, sizes)
     die = layout.die
 
-    used = utilization(layout, sizes, core_box(layout))
+    used = utilization(layout, sizes)
     target = settings["target_utilization"]
     report.check("tcf_lane utilization", abs(used - target) <= UTILIZATION_BAND,
-                 f"{used:.1f}% of the core (cells and macros), target {target:.0f} +/- {UTILIZATION_BAND:.0f}")
+                 f"{used:.1f}% of the rows (cells over the core less macros and halos), "
+                 f"target {target:.0f} +/- {UTILIZATION_BAND:.0f}")
 
     templates = sorted((c for c in layout.components if c["master"] == settings["template_master"]),
                        key=lambda c: c["y"])
@@ -343,11 +341,21 @@ def check_top(report, layout, sizes, lane_layout):
         report.check("tcf_top lane order", order == [f"u_lane{i}" for i in range(len(lanes))],
                      f"west to east {', '.join(order)}")
 
+    # Each zero-suppress unit lies in the north strip above its own lane.
+    for index, box in enumerate(boxes):
+        prefix = f"g_zero_suppress[{index}].u_zero_suppress."
+        cells = [c for c in layout.components if c["name"].replace("\\", "").startswith(prefix)]
+        above = [c for c in cells if box[0] <= c["x"] <= box[2] and c["y"] >= settings["north_strip"]]
+        share = 100.0 * len(above) / len(cells) if cells else 0.0
+        report.check(f"tcf_top zero-suppress {index} above its lane", cells and share >= ZERO_SUPPRESS_SHARE,
+                     f"{len(above)} of {len(cells)} cells of {prefix[:-1]} over {lanes[index]['name']} "
+                     f"in the north strip, at least {ZERO_SUPPRESS_SHARE:.0f}%")
+
     keepout = settings["keepout"]
     inside = [c["name"] for c in layout.components if c["master"] in sizes and overlaps(box_of(c, sizes), keepout)]
     report.check("tcf_top keep-out cells", not inside, f"{len(inside)} instances in {keepout}"
                  + (f" ({inside[0]} first)" if inside else ""))
-    rows = [r for r in layout.rows if overlaps([r[0], r[1], r[2], r[1] + 3.78], keepout)]
+    rows = [r for r in layout.rows if overlaps([r[0], r[1], r[2], r[1] + ROW_HEIGHT], keepout)]
     report.check("tcf_top keep-out rows", not rows, f"{len(rows)} rows reach it")
     covered = {layer for layer, box in layout.blockages
                if box[0] <= keepout[0] and box[1] <= keepout[1] and box[2] >= keepout[2] and box[3] >= keepout[3]}

@@ -36,6 +36,8 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_clock_latency -clock clk > $folder/cts_latency.rpt
+report_clock_skew_by_kind clk
+report_clock_skew_by_kind ring_clk
 report_timing_summary $folder/cts
 report_checks -path_delay min -group_path_count 3 -digits 3 > $folder/cts.hold.rpt
 puts [format "hold: WNS %.3f ns" [expr {[sta::worst_slack_cmd min] * 1e9}]]

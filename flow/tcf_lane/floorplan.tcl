@@ -23,8 +23,7 @@ if {[llength $templates] != 5 || [llength $queues] != 1} {
 puts "templates: [lmap inst $templates {$inst getName}]"
 puts "record queue: [[lindex $queues 0] getName]"
 
-# Sum the cell area of each logic region. Registers carry their unit in
-# their names, and a gate counts with the registers that it feeds.
+# Sum the cell area of each logic region.
 set members {
   input {u_input.*}
   strip1 {g_slot?0?.* g_slot?1?.*}
@@ -34,60 +33,18 @@ set members {
   north {*}
 }
 set block [ord::get_db_block]
-set pending {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  if {![string match *df* [$master getName]]} {
-    lappend pending $inst
-    continue
-  }
-  set name [string map {\\ {}} [$inst getName]]
-  foreach {unit patterns} $members {
-    if {[matches_any $name $patterns]} {
-      set owner($inst) $unit
-      break
-    }
-  }
-}
-while {[llength $pending] > 0} {
-  set left {}
-  foreach inst $pending {
-    set found {}
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach sink [[$iterm getNet] getITerms] {
-        if {[info exists owner([$sink getInst])]} {
-          set found $owner([$sink getInst])
-          break
-        }
-      }
-    }
-    if {$found eq ""} {
-      lappend left $inst
-    } else {
-      set owner($inst) $found
-    }
-  }
-  if {[llength $left] == [llength $pending]} {
-    break
-  }
-  set pending $left
-}
-foreach {unit patterns} $members {
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set owners [assign_units $members]
+foreach unit [dict keys $members] {
   set area($unit) 0.0
 }
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach inst [array names owner] {
-  set master [$inst getMaster]
-  set area($owner($inst)) [expr {$area($owner($inst)) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+dict for {name unit} $owners {
+  set master [[$block findInst $name] getMaster]
+  set area($unit) [expr {$area($unit) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
+set pending [expr {[llength [$block getInsts]] - [llength [concat $templates $queues]] - [dict size $owners]}]
 set total 0.0
-foreach {unit patterns} $members {
+foreach unit [dict keys $members] {
   set total [expr {$total + $area($unit)}]
 }
 
@@ -103,9 +60,22 @@ set queue_width [expr {[[[lindex $queues 0] getMaster] getWidth] / double($dbu)}
 set channel [expr {($die_width - [[[lindex $templates 0] getMaster] getWidth] / double($dbu)) / 2 - $core_margin}]
 set beside_queue [expr {($core_width - $queue_width - 2 * $channel) * $macro_rows * $row_height}]
 set capacity [expr {$logic_height * $core_width + $beside_queue}]
-puts "cell area by region, [llength $pending] cells of no region:"
-foreach {unit patterns} $members {
+foreach unit [dict keys $members] {
   set fraction($unit) [expr {$area($unit) / $total * $capacity / ($logic_height * $core_width)}]
+}
+
+# The north region keeps room for the output registers and the ring pins.
+set north_minimum 60.0
+set north_share [expr {$north_minimum / $logic_height}]
+if {$fraction(north) < $north_share} {
+  set scale [expr {(1 - $north_share) / (1 - $fraction(north))}]
+  foreach unit [dict keys $members] {
+    set fraction($unit) [expr {$fraction($unit) * $scale}]
+  }
+  set fraction(north) $north_share
+}
+puts "cell area by region, $pending cells of no region:"
+foreach unit [dict keys $members] {
   puts [format "  %-8s %9.0f um2, %5.1f%% of the logic height" $unit $area($unit) [expr {100 * $fraction($unit)}]]
 }
 set stack [list \
@@ -153,10 +123,14 @@ puts [format "side channels %.2f um from the die edge, %.2f um of rows removed" 
 # Swap in the scan flops before any register is placed, since they are wider.
 swap_scan_flops scan_en
 
-# place the registers at the macro pins
+# Place the registers at the macro pins, and the rest of each BIST strip
+# beside them. The strip's compare pipeline otherwise follows its command
+# pins to the north edge.
 puts "pin registers:"
 foreach inst [concat $templates $queues] {
-  place_pin_registers $inst [expr {[$inst getOrient] eq "MX"}] {A_DOUT* A_DIN* A_ADDR* A_MEN A_WEN A_BIST_*}
+  regsub {\.u_(memory|sram)\.u_macro$} [string map {\\ {} [ ? ] ?} [$inst getName]] {} unit
+  place_pin_registers $inst [expr {[$inst getOrient] eq "MX"}] {A_DOUT* A_DIN* A_ADDR* A_MEN A_WEN A_BIST_*} 0 \
+    [list $unit.u_bist_strip.*]
 }
 
 # place the ADC pins on the south edge

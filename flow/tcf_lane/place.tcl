@@ -84,8 +84,10 @@ report_utilization placed
 save_stage $folder placed
 
 # Trial global route. The clock nets are left out, since the tree built
-# later replaces them.
+# later replaces them. The router writes no report where nothing overflows,
+# so the last run's report goes first.
 set start [clock seconds]
+file delete $folder/placed_congestion.rpt
 global_route -allow_congestion -congestion_iterations 50 -skip_large_fanout_nets 1000 \
   -congestion_report_file $folder/placed_congestion.rpt
 puts "global route: [expr {[clock seconds] - $start}] s"

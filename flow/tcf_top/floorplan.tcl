@@ -17,6 +17,7 @@ initialize_floorplan -site $site \
 make_cell_tracks
 
 # place the lanes in a row from the west
+set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set lanes [find_instances $lane_master u_lane*]
 if {[llength $lanes] != 4} {
@@ -75,6 +76,45 @@ puts "keep-out ($keep_x1, $keep_y1) to ($keep_x2, $keep_y2): $removed rows remov
 # Swap in the scan flops before any register is placed, since they are wider.
 swap_scan_flops scan_en
 
+# Fence each zero-suppress unit into the north strip right above its lane,
+# where its corrected stream leaves the lane. Left free, the units followed
+# the packer into the east column.
+set column_members {}
+foreach lane $lanes {
+  regexp {(\d+)} [$lane getName] -> index
+  lappend column_members column$index [list g_zero_suppress?$index?.*]
+}
+lappend column_members centre {u_packer.* u_readout_fifo.* u_readout_port.* u_mbist.* u_ring_ends.*} other {*}
+set column_units [assign_units $column_members]
+set fence_density 0.65
+set strip_bottom [expr {$core_margin + ceil(($north_strip - $core_margin) / $row_height) * $row_height}]
+puts "fences:"
+foreach lane $lanes {
+  regexp {(\d+)} [$lane getName] -> index
+  set area [unit_area $column_units column$index]
+  set box [$lane getBBox]
+  set left [expr {[$box xMin] / double($dbu)}]
+  set right [expr {[$box xMax] / double($dbu)}]
+  set height [snap [expr {$area / $fence_density / ($right - $left)}] $row_height]
+  set top [expr {$strip_bottom + $height}]
+  if {$top > $fifo_y - $row_height} {
+    error [format "the column over %s reaches y = %.2f, into the FIFO macros" [$lane getName] $top]
+  }
+  fence_unit column$index [list $left $strip_bottom $right $top] $column_units column$index
+  set columns_top $top
+}
+
+# Fence the packer, the FIFO's own logic, the readout port, the ring ends and
+# the BIST controller into the band between the columns and the FIFO macros,
+# centred under them. Keep the packer whole, since its admission runs through
+# all four lane stages in one cycle, and with each stage over its lane it
+# missed the clock.
+set area [unit_area $column_units centre]
+set centre_top [expr {$fifo_y - $row_height}]
+set centre_width [expr {$area / $fence_density / ($centre_top - $columns_top)}]
+fence_unit centre [list [expr {$centre - $centre_width / 2}] $columns_top \
+  [expr {$centre + $centre_width / 2}] $centre_top] $column_units centre
+
 # The first cells behind the lane outputs and the registers on the FIFO
 # macros' data pins stand in front of their pins. Each zero-suppress unit is
 # then drawn over its own lane, and the read data of the FIFO reach a
@@ -88,7 +128,6 @@ foreach inst $fifos {
 }
 
 # ADC pins on the south edge, each under the lane pin that it feeds
-set block [ord::get_db_block]
 set placed 0
 foreach port [get_ports adc_sample*] {
   set name [get_name $port]

@@ -14,10 +14,12 @@ foreach port [get_ports adc_*] {
 }
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
-# place globally
+# Place globally inside the floorplan's fences, then lift them, so that the
+# repairs and the clock tree can use every row.
 set start [clock seconds]
 global_placement -timing_driven -routability_driven -density 0.60
 puts "global placement: [expr {[clock seconds] - $start}] s"
+remove_fences
 
 # remove the buffer chains of timed placement
 remove_placement_buffers
@@ -63,8 +65,10 @@ report_utilization placed
 save_stage $folder placed
 
 # Trial global route. The clock nets are left out, since the tree built
-# later replaces them.
+# later replaces them. The router writes no report where nothing overflows,
+# so the last run's report goes first.
 set start [clock seconds]
+file delete $folder/placed_congestion.rpt
 global_route -allow_congestion -congestion_iterations 50 -skip_large_fanout_nets 1000 \
   -congestion_report_file $folder/placed_congestion.rpt
 puts "global route: [expr {[clock seconds] - $start}] s"

@@ -32,13 +32,35 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Lane grid. The lane's own TopMetal1 straps are its supply pins, ten pairs
-# at 85.44 um. The top adds a 9 um strap of each net in the gaps between
-# them, which is over 10% of the lane width for each net.
+# over its macros. The top adds a 9 um strap in the middle of each gap
+# between them and over each side channel, which is over 10% of the lane
+# width for each net.
 set lanes [find_instances $lane_master u_lane*]
+set lane_straps {}
+foreach mterm [[[lindex $lanes 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "TopMetal1"} {
+        lappend lane_straps [list [expr {[$shape xMin] / double($dbu)}] [expr {[$shape xMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+set lane_straps [lsort -real -index 0 $lane_straps]
+lassign [lindex $lane_straps 0] first_left first_right
+set lane_step [expr {[lindex $lane_straps 1 0] - $first_left}]
+set top_strap_width 9.0
+# The grid builder counts the offset to a strap's centre.
+set top_strap_offset [expr {($first_left + $first_right) / 2 - $lane_step / 2}]
+puts [format "TopMetal1 straps over the lanes from x = %.2f in each lane, %.2f um apart" \
+  $top_strap_offset $lane_step]
 define_pdn_grid -name lanes -macro -instances [lmap lane $lanes {$lane getName}] \
   -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe -grid lanes -layer TopMetal1 -width 9.0 -pitch 85.44 -offset 47.4 \
-  -spacing [expr {85.44 / 2 - 9.0}] -starts_with POWER
+add_pdn_stripe -grid lanes -layer TopMetal1 -width $top_strap_width -pitch [expr {2 * $lane_step}] \
+  -offset $top_strap_offset -spacing [expr {$lane_step - $top_strap_width}] -starts_with POWER
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 # Memory grid. Metal5 straps cross the FIFO macros' Metal4 supply pins in

@@ -28,14 +28,14 @@ if {[info exists ::env(LAYOUT_CORNER)]} {
 }
 
 # outline
-set die_width 3960.0
-set die_height 1980.0
+set die_width 4400.0
+set die_height 2200.0
 set core_margin 7.56
 set lane_x 20.0
 set lane_y 20.0
 set lane_channel 40.0
 set north_strip 1720.0
-set keepout {3660.0 0.0 3960.0 300.0}
+set keepout {4100.0 0.0 4400.0 300.0}
 
 # routing
 set bottom_layer Metal2
