@@ -33,10 +33,41 @@ register kept (commit ``67d11b2``, ``make synth-lane synth-top``).
      - 26
      -
 
-The five slot datapaths are about 2,000 cells each, so ``TAIL_SLOTS`` = 4 would
-give about 118,000 cells and 22 macros and ``TAIL_SLOTS`` = 6 about 134,000
-cells and 30 macros. ``TAIL_SLOTS`` stays at 5, which is nearest to 124,000
-cells and gives exactly 26 macros.
+After placement and the clock tree (commit ``80cd90f``, run L6 and T5 of
+:doc:`runs`) the lane holds 28,258 cells and the top 45,985, so the die holds
+about 159,000 placed cells, 28% over the 124,000 planned. The growth from
+synthesis is mostly buffering for Liberty's fanout limit of 8, the clock trees,
+a tie cell for each flop without a reset, and the spare cells.
+
+Each slot datapath is about 2,500 placed cells. The choices are then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAIL_SLOTS``
+     - Placed cells (about)
+     - Macros
+   * - 2
+     - 129,000
+     - 14
+   * - 3
+     - 139,000
+     - 18
+   * - 4
+     - 149,000
+     - 22
+   * - 5
+     - 159,000
+     - 26
+   * - 6
+     - 169,000
+     - 30
+
+Only 5 gives the 26 macros, and its cell count is furthest from 124,000 of the
+four smaller values. Counted as the sum of the two relative misses, 5 is
+nearest (28% against 35% for 4, 43% for 3 and 50% for 2), and it is the planned
+value, so ``TAIL_SLOTS`` stays at 5. The cells above the plan come from the top
+and from buffering, not from the slots.
 
 The top's own logic is about twice the plan's estimate of 18,000 cells, mostly
 in the packer's staging and record buffers (about 17,000 cells), which were

@@ -1,0 +1,111 @@
+Runs
+====
+
+Every run that decided something, at the slow corner in ``func`` unless noted.
+WNS and TNS are setup slack in ns, hold is the worst hold slack in ns, overflow
+counts trial global-route places over capacity, DRC counts router violations,
+and area is the standard-cell area in mm2 (macros excluded). Records of each
+decision are linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - S1
+     - ``67d11b2``
+     - lane, top
+     - synthesis
+     - +0.057, +0.065 (estimate)
+     -
+     -
+     -
+     -
+     - 0.414 (lane)
+     - :doc:`synthesis-size`
+   * - L0
+     - ``67d11b2``
+     - lane
+     - placement
+     - +0.290
+     - 0
+     -
+     - 10
+     -
+     -
+     - :doc:`placement`
+   * - L2
+     - ``67d11b2``
+     - lane
+     - placement
+     - +0.290
+     - 0
+     -
+     - 0
+     -
+     -
+     - :doc:`placement`
+   * - L3
+     - ``67d11b2``
+     - lane
+     - placement
+     - -0.603
+     - -1.675
+     -
+     - 34
+     -
+     -
+     - :doc:`placement`
+   * - L6
+     - ``80cd90f``
+     - lane
+     - clock tree
+     - +0.350
+     - 0
+     - +0.101
+     - 0
+     -
+     - 0.546
+     - :doc:`placement`, :doc:`lane-channels`
+   * - T0
+     - ``67d11b2``
+     - top
+     - placement
+     - +0.291
+     - 0
+     -
+     - 37
+     -
+     -
+     - :doc:`placement`
+   * - T1
+     - ``80cd90f``
+     - top
+     - placement
+     - -0.154
+     -
+     -
+     - 1,120
+     -
+     -
+     - :doc:`placement`
+   * - T5
+     - ``80cd90f``
+     - top
+     - clock tree
+     - +0.108
+     - 0
+     - +0.100
+     - 8
+     -
+     - 0.801
+     - :doc:`placement`
