@@ -377,13 +377,20 @@ passes every command unchanged. So each packet reaches one node, or every lane
 for a broadcast write, whose node field is ignored. A read has one register.
 
 The read status byte is ``[7]`` filled (set by the target), ``[1]`` refused
-(the register's domain is in reset, in BIST, or a template read-back was
+(the register's domain is in reset or BIST, or a template read-back was
 refused), ``[0]`` late (the target's domain had not answered by byte 7; the
-data bytes are zero and the read may be repeated). A status byte of zero means
-that no node took the read.
+read may be repeated). So an answered read gives ``0x80``, a late one ``0x81``
+and a refused one ``0x82``, and a late or refused answer has zero data bytes.
+A status byte of zero means that no node took the read. A read of an unmapped
+address answers ``0x80`` with zero data, and a write to one is ignored.
 
 Writes leave the ring domain through an asynchronous FIFO with Gray-coded
-pointers and take effect in the core in arrival order. Read-backs cross by a
+pointers and take effect in the core in arrival order. Each register of a
+write packet is taken or refused when its second data byte arrives, so a
+packet sent in the first ring cycles after a ring reset is taken once the
+crossing is up, a few ring cycles later. A write that reaches a node within
+about three ring cycles of its core entering reset or BIST is lost with the
+reset and not flagged, because the ring side cannot know of the reset sooner. Read-backs cross by a
 request/acknowledge handshake with held data. Each crossing is reset as one
 unit, on both sides, while either domain is in reset. The ring side keeps a
 synchronized copy of the core's reset state, and a write or read-back sent to
@@ -464,19 +471,23 @@ Counters are 16 bits, saturate at 65535, and are cleared by any write.
      - WO
      - 
      - ``[2:0]`` copy k: a write reads word ``TEMPLATE_ADDRESS`` of copy k into
-       the read-back register
+       the read-back register. While ``STATUS[3]`` is set, reads of
+       ``TEMPLATE_DATA0`` to ``3`` answer refused
    * - ``0x0034`` to ``0x0037``
      - ``TEMPLATE_DATA0`` to ``3``
      - RW
      - 0
      - write: bits ``[16*i+15 : 16*i]`` of the word to be written; a write of
        ``TEMPLATE_DATA3`` commits the word to every copy (bits 63:60 as zero).
+       Bytes are staged while running too; only the commit is refused, and
+       ``TEMPLATE_ADDRESS`` increments only after a commit that was taken.
        Read: the read-back register
    * - ``0x0038``
      - ``BIST_FAIL``
-     - RO
+     - ring domain, RO
      - 0
-     - ``[TAIL_SLOTS:0]`` the lane's fail flags
+     - ``[TAIL_SLOTS:0]`` the lane's fail flags, synchronized into the ring
+       domain, so they can be read during BIST and core reset
    * - ``0x0040``
      - ``RING_STATUS``
      - ring domain, RO, write clears the sticky bit
@@ -496,14 +507,15 @@ Top registers
      - Content
    * - ``0x0001``
      - ``STATUS``
-     - RO
+     - ring domain, RO
      - 0
-     - ``[0]`` BIST done, ``[1]`` BIST fail (any macro)
+     - ``[0]`` BIST done, ``[1]`` BIST fail (any macro), synchronized into the
+       ring domain, so they can be read during BIST
    * - ``0x0002``
      - ``FIFO_HIGH_WATER``
-     - RO, write clears
+     - RO, a write sets it to ``FIFO_LEVEL``
      - 0
-     - ``[8:0]`` most rows held since cleared
+     - ``[8:0]`` most rows held since it was last written
    * - ``0x0003``
      - ``FIFO_LEVEL``
      - RO
@@ -516,9 +528,10 @@ Top registers
      - clusters of lane l dropped at admission
    * - ``0x0010``
      - ``BIST_FAIL``
-     - RO
+     - ring domain, RO
      - 0
-     - ``[1:0]`` fail flags of the even and odd FIFO macros
+     - ``[1:0]`` fail flags of the even and odd FIFO macros, readable during
+       BIST
    * - ``0x0020`` + 8l + c
      - ``ZS_THRESHOLD[8l+c]``
      - RW
@@ -533,7 +546,8 @@ Top registers
 Memory BIST
 -----------
 
-BIST is entered and left only through a reset of the core datapath. The top
+BIST is entered and left only through a reset of the core datapath, and it
+returns the core registers to their defaults like a core reset. The top
 registers ``bist_mode`` and passes it to the lanes, which register it again.
 While it is high, every core datapath is held in reset except ``tcf_mbist``,
 the BIST strips and their flags: ``rd_valid`` and ``record_valid`` are low,
@@ -584,5 +598,7 @@ Where requests meet
    * - BIST entry with words held in the FIFO
      - the pointers are cleared; no held word leaves after BIST. The first
        word after BIST is the sync word, followed only by new data
-   * - several registers written in one ring packet to a core in reset
-     - every register of the packet is refused
+   * - several registers written in one ring packet while the core leaves
+       reset
+     - each register is taken or refused by the core's state when its last
+       byte arrives
