@@ -15,7 +15,9 @@ serializer.
 
 The ports, registers, ring protocol and readout words are given in
 :doc:`interface`. This document gives the function, the number formats and the
-implementation plan.
+implementation plan. The floorplan, power grid, clock structure and scan are
+derived in :doc:`floorplan`, the clocks, modes and constraints in
+:doc:`timing`, and the testbench in :doc:`testbench`.
 
 Levels and size
 ---------------
