@@ -15,6 +15,9 @@ lint_rtl = gatesyn lint --rules chip --empty-blackboxes --threads $(THREADS) --t
 LAYOUT := laypnr
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
+# timing session on the layout tool's timer: script, log
+flat_timing = $(LAYOUT) -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
 # four-state simulation
 SIMULATOR := poppy
 
@@ -25,3 +28,7 @@ four_state = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --seed 1 --threads $(THREA
 # equivalence of a netlist with the RTL: level, netlist, synthesis stages, folder, sources
 EQUIVALENCE := eqcheck
 prove_equal = THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
+
+# scan shift run on placed netlists: file list, cell libraries, bench top, defines and plusargs, log
+scan_shift = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS) \
+	$(addprefix -v ,$(2)) -f $(1) --top $(3) $(4) > $(5) 2>&1
