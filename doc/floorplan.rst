@@ -478,8 +478,15 @@ level that gives the advance. Hung on the upper net directly, a macro's clock
 pins and their wire slowed the whole branch below, and the lane's registers
 spread over 0.54 ns.
 
-Scan
-----
+DFT
+---
+
+Every level has nine scan chains. Bits 0 to 7 of ``scan_in`` and
+``scan_out`` are the ``clk`` chains and bit 8 is the ``ring_clk`` chain. At
+the top each chain runs from its ``scan_in`` pin through the top's own head
+segment, a lockup latch, ``u_lane0`` to ``u_lane3`` and the top's tail
+segment to its ``scan_out`` pin. In shift mode (``test_mode`` and ``scan_en``
+at 1) every clock gate is open and the resets come straight from their pins.
 
 After the floorplan every flop is swapped for its mux-D twin with the same
 reset pin (``sg13g2_dfrbp_1`` to ``sg13g2_sdfrbp_1``, ``sg13g2_dfrbpq_1`` to
@@ -487,6 +494,158 @@ reset pin (``sg13g2_dfrbp_1`` to ``sg13g2_sdfrbp_1``, ``sg13g2_dfrbpq_1`` to
 Until the chains are stitched, SCD takes the flop's own output, so that no
 scan input floats. The swap comes before the placement is timed, because the
 scan flops are wider and slower.
+
+The chains are stitched by location after the first global placement, and
+the detailed placement that follows legalizes the new latches. Each flop's
+SCD takes the previous flop's Q. The flops of each clock are sorted by height
+and cut into as many bands as the clock has chains, with equal counts, so
+that the eight ``clk`` chains differ by one flop at most. A band is walked in
+columns from one side to the other, up one column and down the next. The
+column width is the square root of three times the band's area over its
+flop count, which makes the wire across the columns about equal to the wire
+along them. A chain never starts or ends on the first stage of a data or
+reset synchronizer (``*.stage1``, ``*.release_stages[0]``), and such a flop
+found at an end is swapped with its nearest neighbour in the chain. The
+spare cells are placed after the stitching and are plain flops, so they are
+in no chain.
+
+The lane's bands run from its west edge, where ``scan_in`` enters, to its
+east edge. The top's flops west of the east edge of ``u_lane3`` form the
+heads, which run from the pins at the north-east westward to ``u_lane0``.
+The flops of the east column form the tails, from the east edge of
+``u_lane3`` up to the pins.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+A chain leaves a partition through a lockup latch (``sg13g2_dllrq_1``,
+``RESET_B`` tied high) clocked by the last flop's clock on ``GATE_N``. The
+latch is open while the clock is low, so its output changes on the falling
+edge and the first flop of the next partition has half a period of hold
+margin whatever the skew between the two trees. The lane's latches stand at
+the east edge beside ``scan_out``, so that the wire back from a band is timed
+from the rising edge and only a short path starts at the falling edge.
+
+The top's latches stand in front of ``u_lane0``, in the lowest row of the
+north strip above its west end, since the lane's registers are clocked about
+0.2 ns ahead of the top's own and that link is the one with a hold hazard.
+The top puts no latch behind ``u_lane3``: the lane's own latch already holds
+the data for the low phase, and the top's registers are clocked later than
+the lane's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Latches
+     - Place (um)
+   * - ``tcf_lane``
+     - ``scan_lockup_0`` to ``scan_lockup_8``, each driving ``scan_out[i]``
+     - x = 831, y = 507 to 643, beside the pins
+   * - ``tcf_top``
+     - ``scan_lockup_0`` to ``scan_lockup_8``, each driving
+       ``u_lane0.scan_in[i]``
+     - x = 8 to 31, y = 1705 to 1716
+
+Chains
+~~~~~~
+
+The placement stage writes the flop count of each segment to
+``build/<level>/scan_chains.txt`` and prints the wire between the flops. With
+the synthesis of 5,236 lane flops and 7,193 top flops, the chains are as
+below. Lane segments count four times at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Lane segment
+     - Top head
+     - Top tail
+     - Total at the top
+   * - 0
+     - ``clk``
+     - 628
+     - 848
+     - 26
+     - 3,386
+   * - 1
+     - ``clk``
+     - 629
+     - 849
+     - 27
+     - 3,392
+   * - 2
+     - ``clk``
+     - 629
+     - 849
+     - 26
+     - 3,391
+   * - 3
+     - ``clk``
+     - 629
+     - 849
+     - 27
+     - 3,392
+   * - 4
+     - ``clk``
+     - 629
+     - 848
+     - 27
+     - 3,391
+   * - 5
+     - ``clk``
+     - 629
+     - 849
+     - 26
+     - 3,391
+   * - 6
+     - ``clk``
+     - 629
+     - 849
+     - 27
+     - 3,392
+   * - 7
+     - ``clk``
+     - 629
+     - 849
+     - 27
+     - 3,392
+   * - 8
+     - ``ring_clk``
+     - 205
+     - 190
+     - 0
+     - 1,010
+
+The eight ``clk`` chains must lie within 10% of each other in total length.
+They lie within 0.2%.
+
+The scan enable reaches 5,281 pins in a lane (the flops and the clock gates)
+and 7,193 at the top, so it is buffered as a tree. In the lane the tree is
+built band by band as described above, and at the top by the electrical
+repair. Both keep every net of the tree to the cells' fanout limit of eight.
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+You run ``make scan-shift`` to shift a pattern through every chain of both
+levels. It writes each level's placed netlist to ``build/scan/`` and runs
+``tests/scan/scan_shift_tb.sv`` in the simulator, four-state, with the kit's
+cell and macro models and no timing. The top's run takes the lane's placed
+netlist for all four lanes. The bench holds ``test_mode`` and ``scan_en`` at 1
+and the resets released, drives a separate pseudo-random sequence into each
+chain on the falling edge and reads ``scan_out`` just before the rising edge.
+Each chain must return its sequence delayed by exactly its expected length,
+which ``tests/scan/chain_lengths.py`` takes from the chain tables, for 200
+bits after the longest chain has filled. The run prints PASS or FAIL for
+every chain and ends with ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``. A chain
+with one scan input cut, or an expected length one flop off, fails.
+
+The kit's flop models pass their data on in the same time step as the clock
+edge. The shift passed on the netlists after the clock tree as well as after
+placement, at both levels, so no delay on Q is needed in this simulator.
 
 Spare cells
 -----------
@@ -530,8 +689,14 @@ flag) within 200 um of their macro, the lanes' places and channels, at least
 90% of each zero-suppress unit's cells in the north strip over its own lane,
 the keep-out (cells, rows, blockages and supply wires), the FIFO macros, each
 top ADC pin against its lane pin and the top's TopMetal1 share over each
-lane. A miss that ``signoff/pending`` lists under
-its key (``floorplan.LEVEL.ITEM``, printed with each failure) is reported as
+lane. It also follows each scan chain through the nets, and through the
+repair's buffers, from ``scan_in`` to ``scan_out``. Every scan flop must be
+in exactly one chain on the chain's own clock, the eight ``clk`` chains must
+be balanced as given under DFT (at the top with the lane segments of the
+lane's DEF), no segment may start or end on a synchronizer's first stage or hold a
+spare, and a lockup latch on the chain's clock with ``RESET_B`` tied high
+must stand where the chain leaves the level. A miss that ``signoff/pending``
+lists under its key (``floorplan.LEVEL.ITEM``, printed with each failure) is reported as
 open. ``make check-floorplan-cases`` runs it on the cases in
 ``tests/cases/floorplan``, which must pass, and on one bad case of each level,
 which must fail.

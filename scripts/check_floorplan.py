@@ -33,6 +33,14 @@ TOP_STRAP_SHARE = 10.0
 BIST_REACH = 200.0
 ZERO_SUPPRESS_SHARE = 90.0
 
+# scan
+CLOCK_CHAINS = 8
+CHAIN_CLOCKS = ["clk"] * CLOCK_CHAINS + ["ring_clk"]
+CHAIN_BALANCE = 10.0
+LOCKUP_LATCH = "sg13g2_dllrq_1"
+SYNCHRONIZER_FIRST_STAGES = re.compile(r"\.stage1(\[|\$|$)|\.release_stages\[0\]")
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
+
 
 # A miss that signoff/pending lists under its key (floorplan.LEVEL.ITEM) is
 # reported as open and does not fail the run. A listed item that passes
@@ -125,6 +133,17 @@ class Def:
             layer = match.group(2) or "placement"
             box = [int(v) / self.units for v in match.groups()[2:]]
             self.blockages.append((layer, box))
+        self.masters = {c["name"]: c["master"] for c in self.components}
+        self.nets = {}
+        self.net_of = {}
+        for statement in self.section(text, "NETS").split(";"):
+            head = re.match(r"\s*- (\S+)", statement)
+            if not head:
+                continue
+            connections = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
+            self.nets[head.group(1)] = connections
+            for connection in connections:
+                self.net_of[connection] = head.group(1)
         self.stripes = []
         for net_block in self.section(text, "SPECIALNETS").split("\n    - ")[1:]:
             net = net_block.split()[0]
@@ -289,6 +308,8 @@ def check_lane(report, layout, sizes):
 
         check_bist_strips(report, layout, sizes, stack)
 
+    layout.scan_lengths = check_scan(report, "tcf_lane", layout)
+
     wrong = [f"{n} on {edge_of(p, die)}" for n, p in layout.pins.items()
              if n not in SUPPLIES and edge_of(p, die) != lane_pin_edge(n)]
     report.check("tcf_lane pin sides", not wrong and len(layout.pins) > 0,
@@ -316,6 +337,187 @@ def check_bist_strips(report, layout, sizes, stack):
         report.check(f"tcf_lane {label} BIST strip", strip and max(distance) <= BIST_REACH,
                      f"{len(strip)} registers of {unit}.u_bist_strip, farthest "
                      f"{max(distance) if strip else 0:.1f} um from the macro, at most {BIST_REACH:.0f}")
+
+
+# Follow a clock pin up through clock gates, buffers and inverters to its port.
+def clock_root(layout, inst, pin):
+    net = layout.net_of.get((inst, pin))
+    for _ in range(64):
+        if net is None:
+            return None
+        connections = layout.nets.get(net, [])
+        ports = [name for owner, name in connections if owner == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [(owner, name) for owner, name in connections if owner != "PIN" and name in OUTPUT_PINS]
+        if not drivers:
+            return None
+        owner = drivers[0][0]
+        net = layout.net_of.get((owner, "CLK")) or layout.net_of.get((owner, "A"))
+    return None
+
+
+def tied_high(layout, inst, pin):
+    net = layout.net_of.get((inst, pin))
+    return any(name == "L_HI" for _, name in layout.nets.get(net, []))
+
+
+# The next scan element behind a net, through the repairs' buffers and
+# inverters: a scan flop's SCD, a lockup latch's D, a lane's scan_in or the
+# scan_out port.
+def scan_successors(layout, net):
+    found = []
+    queue = [(net, 0)]
+    visited = set()
+    while queue:
+        net, inversions = queue.pop()
+        if net is None or net in visited:
+            continue
+        visited.add(net)
+        for owner, pin in layout.nets.get(net, []):
+            master = layout.masters.get(owner, "")
+            if owner == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append((owner, pin, inversions))
+            elif (master in SCAN_FLOPS and pin == "SCD") or (master == LOCKUP_LATCH and pin == "D") \
+                    or (master in BLOCKS and pin.startswith("scan_in")):
+                found.append((owner, pin, inversions))
+            elif re.match(r"sg13g2_buf_", master) and pin == "A":
+                queue.append((layout.net_of.get((owner, "X")), inversions))
+            elif re.match(r"sg13g2_inv_", master) and pin == "A":
+                queue.append((layout.net_of.get((owner, "Y")), inversions + 1))
+    return found
+
+
+# Walk chain bit from scan_in[bit] to scan_out[bit]. Returns the elements in
+# order (flops, latches and lanes by name) and an error, or None.
+def trace_chain(layout, bit):
+    elements = []
+    inversions = 0
+    net = layout.net_of.get(("PIN", f"scan_in[{bit}]"))
+    while True:
+        successors = scan_successors(layout, net)
+        where = f"after {plain_name(elements[-1])}" if elements else f"at scan_in[{bit}]"
+        if not successors:
+            return elements, f"ends open {where}"
+        if len(successors) > 1:
+            return elements, f"forks {where}"
+        owner, pin, inverted = successors[0]
+        inversions += inverted
+        if owner == "PIN":
+            if pin != f"scan_out[{bit}]":
+                return elements, f"reaches {pin}"
+            if inversions % 2:
+                return elements, "inverts"
+            return elements, None
+        if owner in elements:
+            return elements, f"loops at {owner}"
+        elements.append(owner)
+        if layout.masters[owner] in BLOCKS:
+            if pin != f"scan_in[{bit}]":
+                return elements, f"enters {owner} at {pin}"
+            net = layout.net_of.get((owner, f"scan_out[{bit}]"))
+        else:
+            net = layout.net_of.get((owner, "Q"))
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def is_first_stage(name):
+    return bool(SYNCHRONIZER_FIRST_STAGES.search(plain_name(name)))
+
+
+# Split a chain into segments of flops between latches and lanes.
+def segments_of(layout, elements):
+    segments = [[]]
+    for element in elements:
+        if layout.masters[element] in SCAN_FLOPS:
+            segments[-1].append(element)
+        else:
+            segments.append([])
+    return [segment for segment in segments if segment]
+
+
+# Hold a level's chains to the scan targets: nine chains, every scan flop in
+# exactly one, each on its clock, the eight clk chains balanced, no chain end
+# on a synchronizer's first stage, spares in none, and a lockup latch where a
+# chain leaves the level. At the top a chain's length counts its lanes too.
+def check_scan(report, level, layout, lane_lengths=None):
+    chains = {bit: trace_chain(layout, bit) for bit in range(len(CHAIN_CLOCKS))}
+    errors = [f"chain {bit} {error}" for bit, (_, error) in chains.items() if error]
+    members = [e for elements, _ in chains.values() for e in elements if layout.masters[e] in SCAN_FLOPS]
+    flops = {c["name"] for c in layout.components if c["master"] in SCAN_FLOPS}
+    left = sorted(flops - set(members))
+    twice = len(members) - len(set(members))
+    wrong_clock = []
+    for bit, (elements, _) in chains.items():
+        for element in elements:
+            if layout.masters[element] in SCAN_FLOPS and clock_root(layout, element, "CLK") != CHAIN_CLOCKS[bit]:
+                wrong_clock.append(f"{plain_name(element)} in chain {bit}")
+    report.check(f"{level} scan chains", not errors and not left and not twice and not wrong_clock,
+                 f"{len(chains)} chains through {len(set(members))} of {len(flops)} scan flops"
+                 + "".join(f", {error}" for error in errors)
+                 + (f", {len(left)} in no chain ({plain_name(left[0])})" if left else "")
+                 + (f", {twice} in two chains" if twice else "")
+                 + (f", {len(wrong_clock)} on another clock ({wrong_clock[0]})" if wrong_clock else ""))
+
+    lengths = {}
+    for bit, (elements, _) in chains.items():
+        length = sum(1 for e in elements if layout.masters[e] in SCAN_FLOPS)
+        lanes = [e for e in elements if layout.masters[e] in BLOCKS]
+        if lanes and lane_lengths is None:
+            length = None
+        elif lanes:
+            length += len(lanes) * lane_lengths.get(bit, 0)
+        lengths[bit] = length
+    whole = [bit for bit in range(CLOCK_CHAINS) if not chains[bit][1]]
+    clock_lengths = [lengths[bit] for bit in whole]
+    broken = [str(bit) for bit in range(CLOCK_CHAINS) if chains[bit][1]]
+    if None in clock_lengths:
+        report.check(f"{level} scan balance", False, "no lane layout to count the lanes' segments (give --lane)")
+    elif len(clock_lengths) < 2:
+        report.check(f"{level} scan balance", False, f"{len(clock_lengths)} whole clk chains to compare")
+    else:
+        spread = 100.0 * (max(clock_lengths) - min(clock_lengths)) / max(max(clock_lengths), 1)
+        report.check(f"{level} scan balance", spread <= CHAIN_BALANCE and not broken,
+                     f"clk chains {min(clock_lengths)} to {max(clock_lengths)} flops, {spread:.1f}% apart, "
+                     f"at most {CHAIN_BALANCE:.0f}%, ring_clk chain {lengths[CLOCK_CHAINS]}"
+                     + (f", chains {', '.join(broken)} broken" if broken else ""))
+
+    ends = []
+    for bit, (elements, _) in chains.items():
+        for segment in segments_of(layout, elements):
+            ends += [f"chain {bit} at {plain_name(e)}" for e in {segment[0], segment[-1]} if is_first_stage(e)]
+    spares = [e for e in members if plain_name(e).startswith("spare_")]
+    report.check(f"{level} scan chain ends", not ends and not spares,
+                 f"no chain starts or ends on a synchronizer's first stage, no spare in a chain" if not ends and not spares
+                 else ", ".join(ends[:1] + [f"spare {plain_name(e)} in a chain" for e in spares[:1]]))
+
+    # A chain leaves a lane through a latch at scan_out, and leaves the top
+    # through a latch in front of the first lane.
+    missing = []
+    latches = []
+    for bit, (elements, error) in chains.items():
+        if error:
+            continue
+        exits = [index for index, e in enumerate(elements) if layout.masters[e] in BLOCKS][:1]
+        if level == "tcf_lane":
+            exits = [len(elements)]
+        for index in exits:
+            if index == 0 or not any(layout.masters[e] in SCAN_FLOPS for e in elements[:index]):
+                continue
+            latch = elements[index - 1]
+            if layout.masters[latch] != LOCKUP_LATCH:
+                missing.append(f"chain {bit} leaves through {plain_name(latch)}")
+            elif clock_root(layout, latch, "GATE_N") != CHAIN_CLOCKS[bit] or not tied_high(layout, latch, "RESET_B"):
+                missing.append(f"chain {bit} latch {plain_name(latch)} not on {CHAIN_CLOCKS[bit]} with RESET_B high")
+            else:
+                latches.append(latch)
+    report.check(f"{level} lockup latches", not missing,
+                 f"{len(latches)} {LOCKUP_LATCH} where the chains leave {level}" + (f", {missing[0]}" if missing else ""))
+    return lengths
 
 
 def check_top(report, layout, sizes, lane_layout):
@@ -418,6 +620,8 @@ def check_top(report, layout, sizes, lane_layout):
             shares.append(100.0 * total / lane_width)
     report.check("tcf_top TopMetal1 over lanes", shares and min(shares) >= TOP_STRAP_SHARE,
                  f"least {min(shares) if shares else 0:.1f}% of a lane's width for one net, at least {TOP_STRAP_SHARE:.0f}%")
+
+    check_scan(report, "tcf_top", layout, lane_layout.scan_lengths if lane_layout else None)
 
 
 def main():

@@ -25,6 +25,10 @@ puts "global placement: [expr {[clock seconds] - $start}] s"
 # remove the buffer chains of timed placement
 remove_placement_buffers
 
+# stitch the scan chains by placement
+source flow/scan.tcl
+stitch_partition_chains {clk {0 1 2 3 4 5 6 7} ring_clk 8} $folder/scan_chains.txt
+
 # cut the height into bands from the middle of one macro to the next
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -61,13 +65,13 @@ estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 
 # Repair the slews that the new logic of timing repair leaves, and time
 # again. The timing repair can still leave a slow edge on a long net, so the
 # electrical repair has the last word.
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 repair_design -slew_margin 30 -cap_margin 30
 
 # legalize

@@ -24,6 +24,11 @@ remove_fences
 # remove the buffer chains of timed placement
 remove_placement_buffers
 
+# stitch the scan chains by placement
+source flow/scan.tcl
+stitch_top_chains {clk {0 1 2 3 4 5 6 7} ring_clk 8} [find_instances $lane_master u_lane*] \
+  $folder/scan_chains.txt
+
 # Keep the repairs off the macros' read data. The macro views give A_DOUT a
 # load limit of 6.4e-14 pF, a slip for 64 fF, so every read net would get a
 # buffer in front of its register, which stands at the pin.
