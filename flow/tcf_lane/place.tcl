@@ -65,6 +65,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
+# Skip pin swapping, whose logic rebuild of the slot datapaths' tap select
+# left them 0.79 ns short once the stitched scan cells were legalized.
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 
 # Repair the slews that the new logic of timing repair leaves, and time
