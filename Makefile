@@ -169,6 +169,39 @@ xcheck: $(BUILD)/tcf_lane/synth.v $(BUILD)/tcf_top/synth.v
 	done; \
 	if [ -n "$$failed" ]; then echo "xcheck: failed:$$failed"; exit 1; fi
 
+# scan shift through every chain of each level, on its placed netlist
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+SCAN_LENGTHS := $(PYTHON) tests/scan/chain_lengths.py --lane $(BUILD)/tcf_lane/scan_chains.txt
+
+$(BUILD)/scan/%.v: $(BUILD)/%/placed.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "scan-shift: writing the placed netlist of $*"
+	@SCAN_DATABASE=$< SCAN_NETLIST=$@ $(LAYOUT) -exit tests/scan/write_netlist.tcl > $(BUILD)/scan/$*.netlist.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/scan/$*.netlist.log; false; }
+
+.PHONY: scan-shift
+scan-shift: $(BUILD)/scan/tcf_lane.v $(BUILD)/scan/tcf_top.v
+	@printf '%s\n' $(XCHECK_MACROS) $(BUILD)/scan/tcf_lane.v $(SCAN_BENCH) > $(BUILD)/scan/tcf_lane.f
+	@printf '%s\n' $(XCHECK_MACROS) $^ $(SCAN_BENCH) > $(BUILD)/scan/tcf_top.f
+	@failed=; \
+	for level in tcf_lane tcf_top; do \
+		echo "scan-shift: shifting every chain of $$level"; \
+		log=$(BUILD)/scan/$$level.log; \
+		if [ $$level = tcf_lane ]; then \
+			options="-DSCAN_LANE $$($(SCAN_LENGTHS))"; \
+		else \
+			options="$$($(SCAN_LENGTHS) --top $(BUILD)/tcf_top/scan_chains.txt)"; \
+		fi; \
+		$(call scan_shift,$(BUILD)/scan/$$level.f,$(XCHECK_CELLS),scan_shift_tb,$$options,$$log) && status=0 || status=$$?; \
+		grep -e '^scan:' -e '^SCAN SHIFT' $$log || true; \
+		if [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $$log; then \
+			echo "scan-shift: $$level passed"; \
+		else \
+			echo "scan-shift: $$level failed, see $$log"; failed="$$failed $$level"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan-shift: failed:$$failed"; exit 1; fi
+
 # reference model
 .PHONY: model
 model:
@@ -200,6 +233,62 @@ function-lane:
 # Mutants and coverage are drawn over the whole design, the lanes included, so the top's run holds them.
 function-top:
 	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS),mutants,coverage --out $(BUILD)/signoff/tcf_top.function
+
+# flat timing across the hierarchy
+# A level gives its routed netlist and parasitics once its flow has written
+# them, and before that the netlist and placement estimates of its clock tree.
+# The target times the levels as their flows have left them and builds none.
+FLAT := $(BUILD)/flat
+FLAT_MODES := func shift bist
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FLAT_CASES := tests/cases/flat
+flat_routed = $(and $(wildcard $(BUILD)/$(1)/final.v), \
+	$(filter $(words $(FLAT_CORNERS)),$(words $(wildcard $(FLAT_CORNERS:%=$(BUILD)/$(1)/final_%.spef)))))
+flat_netlist = $(if $(call flat_routed,$(1)),$(BUILD)/$(1)/final.v,$(FLAT)/$(1)/cts.v)
+flat_spef = $(if $(call flat_routed,$(1)),$(BUILD)/$(1)/final_$(2).spef,$(FLAT)/$(1)/cts.spef)
+flat_sdc = constraints/tcf_top$(if $(filter-out func,$(1)),.$(1)).sdc
+
+# Refuse a routed level whose parasitics are older than its netlist.
+flat_check = $(if $(call flat_routed,$(1)),$(foreach corner,$(FLAT_CORNERS), \
+	[ $(BUILD)/$(1)/final_$(corner).spef -nt $(BUILD)/$(1)/final.v ] \
+		|| { echo "flat-timing: $(BUILD)/$(1)/final_$(corner).spef is older than final.v"; exit 1; };))
+
+# Write a level's netlist and estimates again when its clock tree database is newer.
+flat_estimates = $(if $(call flat_routed,$(1)),, \
+	if [ ! -f $(FLAT)/$(1)/cts.spef ] || [ ! -f $(BUILD)/$(1)/cts.odb ] || [ $(BUILD)/$(1)/cts.odb -nt $(FLAT)/$(1)/cts.spef ] \
+		|| [ scripts/flat_netlist.tcl -nt $(FLAT)/$(1)/cts.spef ]; then \
+		echo "flat-timing: netlist and estimates of $(1)"; mkdir -p $(FLAT)/$(1); \
+		FLAT_LEVEL=$(1) FLAT_DATABASE=$(BUILD)/$(1)/cts.odb FLAT_FOLDER=$(FLAT)/$(1) \
+			$(call flat_timing,scripts/flat_netlist.tcl,$(FLAT)/$(1)/netlist.log) \
+			|| { tail -20 $(FLAT)/$(1)/netlist.log; exit 1; }; \
+	fi;)
+
+# Run one session: mode, corner, constraints, name. It prints its own lines from the log.
+flat_run = echo "flat-timing: $(1) at $(2)"; \
+	if FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_FOLDER=$(FLAT)/$(4) \
+		FLAT_LANE_NETLIST=$(call flat_netlist,tcf_lane) FLAT_TOP_NETLIST=$(call flat_netlist,tcf_top) \
+		FLAT_LANE_SPEF=$(call flat_spef,tcf_lane,$(2)) FLAT_TOP_SPEF=$(call flat_spef,tcf_top,$(2)) \
+		$(call flat_timing,scripts/flat_timing.tcl,$(FLAT)/$(4).log); then status=0; else status=$$?; fi; \
+	grep -a -E '^(flat |clock |  )' $(FLAT)/$(4).log || tail -20 $(FLAT)/$(4).log;
+
+# Every mode runs at both corners, each in a session of its own, and the
+# clock check must then fail on the case with a late lane clock.
+.PHONY: flat-timing
+flat-timing:
+	@$(call flat_check,tcf_lane) $(call flat_check,tcf_top) \
+	$(call flat_estimates,tcf_lane) $(call flat_estimates,tcf_top) \
+	failed=; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+		$(call flat_run,$(mode),$(corner),$(call flat_sdc,$(mode)),$(mode)_$(corner)) \
+		[ $$status -eq 0 ] || failed="$$failed $(mode)_$(corner)";)) \
+	$(call flat_run,func,slow_1p08V_125C,$(FLAT_CASES)/late_lane_clock.sdc,late_lane_clock) \
+	if grep -q '^clock .*: FAIL' $(FLAT)/late_lane_clock.log; then \
+		echo "flat-timing: late_lane_clock.sdc rejected"; \
+	else \
+		echo "flat-timing: late_lane_clock.sdc was accepted"; failed="$$failed late_lane_clock"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "flat-timing: failed:$$failed"; exit 1; fi; \
+	echo "flat-timing: every mode and corner passed"
 
 # continuous integration
 # Each step runs in a make of its own, so that the top's synthesis sees the lane's new views,

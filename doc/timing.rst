@@ -329,3 +329,89 @@ exception has no reason, a budget is looser than the limits, or an endpoint is
 unconstrained. At the top, ``tcf_lane`` is judged by its timing views once the
 lane's flow has written them for all three corners, and as a box with its RTL
 ports before that.
+
+Flat timing
+-----------
+
+The sign-off command times the top against the lane's timing view, so it
+never sees a path inside a lane together with the top's wires and clock tree.
+``make flat-timing`` closes that gap. It links the top's netlist with the
+lane's netlist under all four lane instances, reads the top's parasitics and
+the lane's parasitics once for each of ``u_lane0`` to ``u_lane3``, and times
+the whole die with propagated clocks. Each mode runs at the slow and the fast
+corner, and each of the six runs is a session of its own, because a session
+with several corners mixes their clock latencies.
+
+A level takes its routed netlist and parasitics (``final.v`` and
+``final_<corner>.spef`` in ``build/<level>/``) once its flow has written them.
+Until then the target writes the netlist of the level's clock tree database
+and estimates its wires from the placement. The nets of tie cells and spare
+cells have no parasitics, and neither do some nets of the repair's buffers in
+the estimates. Each run prints how many drivers that leaves. The target builds
+no layout itself, so run the layout targets first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output in ``build/flat/``
+     - Content
+   * - ``<mode>_<corner>.log``
+     - the run, with the figures below
+   * - ``<mode>_<corner>/setup.rpt``, ``hold.rpt``
+     - the 20 worst endpoints of each path group
+   * - ``<mode>_<corner>/setup_paths.rpt``, ``hold_paths.rpt``
+     - the three worst paths of each path group in full
+   * - ``<mode>_<corner>/boundary.rpt``
+     - the worst path of each boundary class in full
+   * - ``func_<corner>/clock.rpt``
+     - the arrival at every ADC capture register and the figures of each macro
+
+A run fails on a negative setup or hold slack anywhere in the die. It also
+prints the worst setup and hold path of each class of paths that cross a
+lane boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Paths
+   * - ADC ports to lanes
+     - from ``adc_sample`` and ``adc_strobe`` through the top to a lane
+   * - top to lanes
+     - from a top register into a lane
+   * - lanes to top
+     - from a lane into a top register
+   * - lane to lane, ring
+     - into the ring inputs of ``u_lane1`` to ``u_lane3``
+   * - lane to lane, scan
+     - into the scan inputs of ``u_lane1`` to ``u_lane3``
+
+The ring link from the top into ``u_lane0`` and from ``u_lane3`` back to the
+top counts as top to lanes and lanes to top.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The functional runs also report the clock tree as the flat design sees it.
+Every arrival is taken midway between the early and the late arrival, as the
+port budgets count them. For ``clk`` and ``ring_clk`` you get the insertion
+delay and skew of the registers of each level. For ``clk`` you also get the
+port registers and the macros:
+
+- The ADC capture registers are found by query, as every register whose data
+  input is reached from a lane's ADC pins (81 in each lane).
+- The readout registers are those that launch ``rd_data`` and ``rd_valid``
+  and those that capture ``rd_ready``.
+- Each macro's ``A_CLK`` is compared with the mean arrival at the registers
+  that launch into its pins or capture from them. The macros are meant to run
+  about 0.5 ns ahead.
+
+The run passes only if every ADC capture register of the four lanes lies
+within 300 ps of the mean arrival over all of them, at each corner, and if
+every ADC pin of a lane reaches a capture register.
+
+To see the check fail, the target also runs ``func`` at the slow corner with
+``tests/cases/flat/late_lane_clock.sdc``. That file reads the functional
+constraints and derates the buffer that drives the clock pin of ``u_lane2``
+by four, which makes that lane's clock about 0.5 ns late. The target fails
+unless that run reports the clock check as failed.

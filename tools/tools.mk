@@ -15,7 +15,7 @@ lint_rtl = gatesyn lint --rules chip --empty-blackboxes --threads $(THREADS) --t
 LAYOUT := laypnr
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
-# timing session on the layout tool's timer: script, log
+# layout tool session for flat timing: script, log
 flat_timing = $(LAYOUT) -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # four-state simulation
