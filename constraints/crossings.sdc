@@ -11,6 +11,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # bound the reset inputs
 # Both resets are asserted asynchronously and released through a two-stage synchronizer in each
-# domain (directly from the port in test mode), so they get the same bound and no hold check.
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# domain, so they get the same bound and no hold check. In shift the tester drives them with the
+# other inputs and test_mode bypasses the synchronizers, so the port files time them as inputs there,
+# because a bound of one core period from the port cannot hold across both levels' reset trees.
+if {$sdc_mode ne "shift"} {
+    set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}

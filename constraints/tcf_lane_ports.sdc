@@ -78,3 +78,11 @@ set_input_delay {*}$ring -max $scan_in_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring -max $scan_out_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[8]}]
+
+# constrain the resets in shift
+if {$sdc_mode eq "shift"} {
+    set_input_delay {*}$core -max $core_budget [get_ports rst_n]
+    set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$ring -max $core_budget [get_ports ring_rst_n]
+    set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
+}
