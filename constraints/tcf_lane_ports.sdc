@@ -24,7 +24,7 @@ if {$sdc_mode eq "shift"} {
     # scan_en = 0 deselects, so the top times no path from them. Each leaves
     # through a lockup latch that launches on the falling edge, which would
     # miss a 3.1 ns budget by design.
-    set scan_out_budget 0.0
+    set scan_out_budget 0.5
 }
 
 # count port delays from the mean clock arrival
