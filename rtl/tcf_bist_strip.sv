@@ -6,6 +6,7 @@ module tcf_bist_strip
   parameter int WIDTH = 64
 ) (
   input  logic             clk,
+  input  logic             checking,
   input  logic             reset_sync_n,
   input  logic             bist_start,
   input  logic             command_enable,
@@ -89,8 +90,10 @@ module tcf_bist_strip
   end
 
   // check that only BIST reads are compared
+  // The owner holds checking low until both its resets have acted, because
+  // the synchronous reset copy starts unknown.
   property compare_on_read;
-    @(posedge clk) disable iff (!reset_sync_n)
+    @(posedge clk) disable iff (!checking)
       command_compare |-> (command_enable && command_access && !command_write);
   endproperty
 

@@ -230,12 +230,12 @@ module tcf_mbist
 
   // check the BIST enable rule at the command bus
   property access_needs_enable;
-    @(posedge clk) disable iff (!reset_sync_n)
+    @(posedge clk) disable iff (!reset_n || !reset_sync_n)
       command_access |-> command_enable;
   endproperty
 
   property enable_switch_quiet;
-    @(posedge clk) disable iff (!reset_sync_n)
+    @(posedge clk) disable iff (!reset_n || !reset_sync_n)
       (command_enable != $past(command_enable)) |-> (!command_access && !$past(command_access));
   endproperty
 

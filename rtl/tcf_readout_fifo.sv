@@ -144,6 +144,7 @@ module tcf_readout_fifo
       .WIDTH(ENTRY_BITS)
     ) u_bist_strip (
       .clk(clk),
+      .checking(reset_n && reset_sync_n),
       .reset_sync_n(reset_sync_n),
       .bist_start(bist_start),
       .command_enable(command_enable),
@@ -163,11 +164,11 @@ module tcf_readout_fifo
   end
 
   // checks
-  assert_no_overflow: assert property (@(posedge clk) disable iff (!reset_sync_n)
+  assert_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_sync_n)
                                        row_write |-> fifo_level < 9'(FIFO_ROWS))
     else $error("tcf_readout_fifo: row written into a full FIFO");
 
-  assert_no_underflow: assert property (@(posedge clk) disable iff (!reset_sync_n)
+  assert_no_underflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_sync_n)
                                         freeing_row |-> fifo_level != '0)
     else $error("tcf_readout_fifo: row freed from an empty FIFO");
 

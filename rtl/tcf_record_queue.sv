@@ -204,6 +204,7 @@ module tcf_record_queue
     .WIDTH(32)
   ) u_bist_strip (
     .clk(clk),
+    .checking(reset_n && reset_sync_n),
     .reset_sync_n(reset_sync_n),
     .bist_start(bist_start),
     .command_enable(command_enable),
@@ -223,32 +224,32 @@ module tcf_record_queue
 
   // check the queue rules
   property push_kept_or_dropped;
-    @(posedge clk) disable iff (!reset_sync_n)
+    @(posedge clk) disable iff (!reset_n || !reset_sync_n)
       (push && !clear && !accept) |=> drop;
   endproperty
 
   property drop_only_when_full;
-    @(posedge clk) disable iff (!reset_sync_n)
+    @(posedge clk) disable iff (!reset_n || !reset_sync_n)
       drop |-> $past(full);
   endproperty
 
   property send_on_registered_ready;
-    @(posedge clk) disable iff (!reset_sync_n)
+    @(posedge clk) disable iff (!reset_n || !reset_sync_n)
       record_valid |-> $past(ready_q);
   endproperty
 
   property prefetch_has_room;
-    @(posedge clk) disable iff (!reset_sync_n)
+    @(posedge clk) disable iff (!reset_n || !reset_sync_n)
       read_arrived |-> ((prefetch_count < PREFETCH_DEPTH) || pop);
   endproperty
 
   property macro_never_overwritten;
-    @(posedge clk) disable iff (!reset_sync_n)
+    @(posedge clk) disable iff (!reset_n || !reset_sync_n)
       skid_valid |-> (stored_count < CAPACITY);
   endproperty
 
   property no_access_in_bist;
-    @(posedge clk) disable iff (!reset_sync_n)
+    @(posedge clk) disable iff (!reset_n || !reset_sync_n)
       macro_bist_enable |-> !macro_enable;
   endproperty
 

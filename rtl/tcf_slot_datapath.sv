@@ -161,6 +161,7 @@ module tcf_slot_datapath
     .WIDTH(TEMPLATE_WORD_BITS)
   ) u_bist_strip (
     .clk(clk),
+    .checking(reset_n && reset_sync_n),
     .reset_sync_n(reset_sync_n),
     .bist_start(bist_start),
     .command_enable(command_enable),
