@@ -26,10 +26,14 @@ BENCH_FILES := $(call json,design.json,bench files)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-# kit models for the simulator
-SIM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+# Python with the layout database module
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+
+# models for the simulator
+# The SRAM models behave as the kit's functional ones and can hold one stuck bit in
+# a chosen copy, for the BIST fault run.
+SIM_MODELS := tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv \
+	tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
 	$(BUILD)/models/sg13g2_slgcp_1.v
 
 # Model the clock gate here, because the kit's model takes its inputs through
@@ -201,6 +205,11 @@ scan-shift: $(BUILD)/scan/tcf_lane.v $(BUILD)/scan/tcf_top.v
 		fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "scan-shift: failed:$$failed"; exit 1; fi
+
+# density maps of the filled GDS, with the step check across SRAM edges and the keep-out
+.PHONY: density
+density: $(BUILD)/tcf_top/final.gds
+	$(PYTHON_KLAYOUT) scripts/density_map.py $< --out $(BUILD)/density/tcf_top
 
 # reference model
 .PHONY: model

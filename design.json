@@ -80,7 +80,8 @@
       "+test=records",
       "+test=collisions",
       "+test=noise",
-      "+test=record_overflow"
+      "+test=record_overflow",
+      "+test=bist +bist_fault=u_lane2.g_slot0 +bist_fail_node=3 +bist_fail_flags=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -294,7 +294,8 @@ macro's strip, where the pattern is expanded and compared.
 
 A macro's fail flag is set when a compared read differs in any bit. The flags
 are cleared by a core reset and when ``bist_mode`` rises, and are kept after
-``bist_mode`` falls.
+``bist_mode`` falls, so ``bist_fail`` and the top's ``STATUS[1]`` hold until
+then.
 
 Readout words
 -------------
@@ -373,8 +374,10 @@ were both received is still written).
 A lane node whose node field is 1 takes the packet and passes the command
 with the node field set to 0; with a larger node field it passes the command
 with the field decremented. The top's ring start takes packets for node 0 and
-passes every command unchanged. So each packet reaches one node, or every lane
-for a broadcast write, whose node field is ignored. A read has one register.
+passes every command unchanged. A broadcast or no-operation command leaves
+every node with its node field unchanged. So each packet reaches one node, or
+every lane for a broadcast write, whose node field is ignored. A read has one
+register.
 
 The read status byte is ``[7]`` filled (set by the target), ``[1]`` refused
 (the register's domain is in reset or BIST, or a template read-back was
@@ -481,6 +484,7 @@ Counters are 16 bits, saturate at 65535, and are cleared by any write.
        ``TEMPLATE_DATA3`` commits the word to every copy (bits 63:60 as zero).
        Bytes are staged while running too; only the commit is refused, and
        ``TEMPLATE_ADDRESS`` increments only after a commit that was taken.
+       ``TEMPLATE_DATA0`` to ``2`` keep their values after a commit.
        Read: the read-back register
    * - ``0x0038``
      - ``BIST_FAIL``

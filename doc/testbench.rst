@@ -27,6 +27,8 @@ Structure
        sets another spacing, with random data between strobes
    * - ``tb/tcf_readout_checker.sv``
      - ``rd_ready`` pattern, word parser and comparison with the expected words
+   * - ``tb/models/``
+     - simulation models of the two SRAM macros, with an optional stuck data bit
    * - ``tests/gen_cases.py``
      - case generator, which runs ``model/tcf_model.py``
    * - ``tests/cases/RUN/``
@@ -61,22 +63,39 @@ naming their runs.
    * - ``SEGMENT_setup.hex``, ``SEGMENT_final.hex``
      - ring scripts run before the traffic and after it has drained
    * - ``SEGMENT_sizes.hex``
-     - frame, word and cluster counts, and whether drops are allowed
+     - frame, word and cluster counts, whether drops are allowed, and the
+       number of irregular strobes
+   * - ``SEGMENT_strobes.hex``
+     - frames whose strobe is not eight cycles after the previous one, with
+       their spacing (frame in bits 31:16, spacing in cycles in bits 15:0)
    * - ``templates.hex``
      - the 256 template words, loaded by broadcast for the channels a run uses
    * - ``plan.hex``
      - frame numbers and counts that the run's sequence needs
 
 A ring script line is ``KIND NODE ADDRESS DATA`` in hex digits of widths 1,
-1, 4 and 4. Kind 1 is a write, 3 a broadcast write, 5 a template load of
-``DATA`` words from word ``ADDRESS``, 7 a read that must return ``DATA``,
-8 and 10 a read of ``CLUSTER_DROP_COUNT`` or ``RECORD_DROP_COUNT`` that must
-equal the drops that the checker counted, and 9 a read that is only printed.
+1, 4 and 4. Kind 0 is a no-operation command followed by the bytes of a
+write, which no node may take. Kind 1 is a write, 3 a broadcast write, 5 a
+template load of ``DATA`` words from word ``ADDRESS``, 7 a read that must
+return ``DATA``, 8 and 10 a read of ``CLUSTER_DROP_COUNT`` or
+``RECORD_DROP_COUNT`` that must equal the drops that the checker counted, and
+9 a read that is only printed.
 Consecutive writes to consecutive addresses go into one packet of up to
-eight registers.
+eight registers. Broadcast writes and template loads are sent with node fields
+other than zero, which every node must ignore.
+
+The generator checks its own cases where a run depends on them. In the
+``thresholds`` segment it checks that every corrected peak lands on its
+target, and that any one threshold bit stuck at 0 or 1 changes the records
+of every lane.
 
 Checks
 ------
+
+The ring driver compares every packet that leaves ``ring_out`` with the packet
+it sent. The node field of a write or read must come out counted down by one
+for each lane, stopping at zero. Every other byte must come out unchanged,
+except the status and data bytes of a read.
 
 The checker requires the sync word as the first word after power-up, after
 every core reset and after BIST, and refuses it anywhere else. Filler words
@@ -102,6 +121,8 @@ After a segment has drained, the final script reads every lane's
 ``OVERFLOW_COUNT`` and compares them with the model. Every read must come
 back filled and neither refused nor late. A word taken while ``rst_n`` is
 low or during BIST is an error, and so is ``rd_valid`` high in either case.
+Outside BIST, ``bist_done`` must be low and ``bist_fail`` must hold the
+result of the last BIST run since the last core reset.
 
 Runs
 ----
@@ -117,7 +138,7 @@ Runs
        high. Prints ``FIGURE samples_per_cycle``, the drop count, the FIFO
        high-water mark and the cycle count. It is also the activity run for
        power.
-     - 1.0
+     - 0.7
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, twice (once after an odd and once
        after an even word since the sync word). During the reset a read-back
@@ -126,72 +147,133 @@ Runs
        ``TEMPLATE_ADDRESS`` exactly once. Registers read their defaults,
        ``run`` stays clear and no word but the sync word leaves for
        1,000 cycles.
-     - 0.9
+     - 0.6
    * - ``ring_reset``
      - ``ring_rst_n`` alone in mid-traffic, with one write in the crossing and
        one half sent. The stream must match the model in full, no stale write
        may appear, the core registers keep their values, and writes sent in
        the first ring cycle after the reset take effect (a broadcast clear of
        ``PULSE_COUNT`` inside a window without fits).
-     - 0.6
+     - 0.5
    * - ``admission``
      - ``rd_ready`` low until 12 FIFO entries are free, then all 32 channels
        over threshold in one frame, a second burst once the FIFO has drained,
        and one channel over threshold for 300 samples (capped and
        continuation clusters). Drops are allowed and accounted.
-     - 0.4
+     - 0.3
    * - ``calibration``
      - all 32 channels over threshold in the same sample with 8-sample
        clusters into an empty FIFO, four times: every word must arrive.
-     - 0.7
+     - 0.5
    * - ``bist``
-     - BIST entered with about 300 FIFO entries held and ``rd_ready`` high:
-       ``bist_done`` rises, ``bist_fail`` and every ``BIST_FAIL`` register
-       read zero, no held word appears, the sync word comes first, then only
-       the new segment's data after the templates are loaded again.
+     - BIST entered with the FIFO full and records backed up behind it in the
+       record buffers, then ``rd_ready`` high: ``bist_done`` rises,
+       ``bist_fail`` and every ``BIST_FAIL`` register read zero, no held word
+       or record appears, the sync word comes first, then only the new
+       segment's data after the templates are loaded again. A core reset at
+       the end leaves the flags clear.
      - 0.8
+   * - ``bist`` with a fault
+     - the same with ``+bist_fault=u_lane2.g_slot0``, which gives template
+       copy 0 of ``u_lane2`` a stuck bit. ``bist_fail`` rises and stays high
+       until the core reset, the top ``STATUS`` shows the fail, and the
+       ``BIST_FAIL`` registers read 0x0001 in lane 2 and zero elsewhere.
+     - 0.4
    * - ``template_reset``
      - a core reset during a template load, three times at different points.
        Every copy of each lane must read back the same word, either the old
-       or the new one.
-     - 0.7
+       or the new one. Then a word is committed by a write of
+       ``TEMPLATE_DATA3`` alone after a write of ``HYSTERESIS``, and must
+       hold the first three parts of the word before it.
+     - 0.6
    * - ``records``
      - pulses on the same samples in all four lanes, ``rd_ready`` low until
        the FIFO is full and then random: every record must arrive, in order.
-     - 0.7
+     - 0.6
    * - ``collisions``
      - a fit into a full slot list, a template write and read-backs while
        running and of a copy that does not exist (refused, sticky bits, no
        copy written, read-back register kept), ``PULSE_COUNT`` read while it
-       counts, an early, a late and an idle strobe.
-     - 0.6
+       counts, an early, a late and an idle strobe. The overflow counters are
+       cleared by the last write before the traffic and must then count
+       every overflow.
+     - 0.4
    * - ``noise``
      - random pulses and noise on all channels with ``rd_ready`` high 70% of
-       the time.
-     - 0.9
+       the time. After a core reset, the ``thresholds`` segment sets a
+       different fit threshold on every channel and places isolated pulses
+       whose corrected peaks are exactly T + 1 (fitted) and T (not fitted).
+       It then runs plateaus over the zero-suppression threshold through an
+       idle gap of 40 cycles, a gap of 300 cycles that follows a closed
+       cluster, a late strobe and an early strobe.
+     - 0.4
    * - ``record_overflow``
      - ``rd_ready`` low while six channels of every lane fit pulses, so that
        every record queue overflows: dropped flags and ``RECORD_DROP_COUNT``.
-     - 0.7
+     - 0.3
 
 The seconds are wall-clock times of Verilator runs on the project machine,
 without the build.
 
+Rules and runs
+--------------
+
+The following rules of the interface are each checked in the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Run
+   * - a lane counts down the node field of a write or read, and passes a
+       broadcast or no-operation command unchanged
+     - every run (setup scripts and template loads)
+   * - a no-operation command changes no register
+     - every run with a setup script
+   * - a counter write clears the counter once, and it counts on afterwards
+     - ``collisions``
+   * - ``TEMPLATE_DATA0`` to ``2`` keep their values, and writes of other
+       registers leave them alone
+     - ``template_reset``
+   * - every bit of ``THRESHOLD[c]`` decides which pulses are fitted
+     - ``noise`` (``thresholds`` segment)
+   * - a cluster stays open while the lane issues no samples, and a sample
+       after a gap takes no pre-sample that was already in a cluster
+     - ``noise`` (``thresholds`` segment)
+   * - an idle strobe restarts the lane without counting, a late or early
+       one is counted
+     - ``noise`` (``thresholds`` segment), ``collisions``
+   * - BIST entry clears the FIFO and the record buffers, and no word or
+       record from before BIST leaves after it
+     - ``bist``
+   * - the ``BIST_FAIL`` registers name exactly the failing macro, and
+       ``bist_fail`` stays high until a core reset
+     - ``bist`` with a fault
+   * - a core reset clears the BIST flags
+     - ``bist``, ``bist`` with a fault
+   * - each reset alone in mid-traffic, and an access in the first cycle after
+       it ends
+     - ``core_reset``, ``ring_reset``
+   * - admission and the drop counts
+     - ``admission``, ``noise``
+   * - record order, the record queue's 256 places and dropped records
+     - ``records``, ``record_overflow``
+   * - the cases of "Where requests meet"
+     - ``collisions``, ``core_reset``, ``bist``
+
 Running
 -------
 
-Build the testbench from the project root, with the kit's memory models and
-the clock-gate cell model:
+Build the testbench from the project root, with the memory models of
+``tb/models/`` and the clock-gate cell model:
 
 .. code-block:: sh
 
-   SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
    CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
    verilator --binary --timing -Wno-fatal -j 2 +define+FUNCTIONAL \
      --top-module tcf_tb -Mdir build/bench/tb -o tcf_tb \
      rtl/tcf_pkg.sv $(ls rtl/*.sv | grep -v tcf_pkg.sv) \
-     $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-     $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
      $CELLS/sg13g2_stdcell.v $CELLS/sg13g2_udp.v \
      tb/tcf_ring_driver.sv tb/tcf_adc_driver.sv tb/tcf_readout_checker.sv tb/tcf_tb.sv
 
@@ -203,9 +285,20 @@ Then run every test, also from the project root:
                template_reset records collisions noise record_overflow; do
      build/bench/tb/tcf_tb +test=$test +period_ns=6.25 | grep -E "^(ERROR|FIGURE|BENCH)"
    done
+   build/bench/tb/tcf_tb +test=bist +bist_fault=u_lane2.g_slot0 +bist_fail_node=3 \
+     +bist_fail_flags=1 +period_ns=6.25 | grep -E "^(ERROR|BENCH)"
+
+A memory model holds a stuck bit when its instance path, without brackets,
+contains the text of ``+bist_fault``. The bit is stuck at 1 and is bit 63 (31
+in the record queue) of word 0, unless ``+bist_fault_bit`` and
+``+bist_fault_word`` say otherwise. These defaults leave the function intact,
+because the templates leave bits 63:60 at zero and every record word has bit
+31 set, so a run can go on with traffic after BIST. ``+bist_fail_node`` (0 for
+the top, 1 to 4 for the lanes) and ``+bist_fail_flags`` (hexadecimal) tell the
+testbench which ``BIST_FAIL`` register must show the fault.
 
 The build takes about three and a half minutes, and all runs together take
-about 8 seconds.
+about 6 seconds.
 
 Choices
 -------
@@ -222,9 +315,66 @@ Where the interface leaves a point open, the testbench expects the following.
 - The read status of a refused read has bit 1 set. Its other bits and data
   are not checked.
 - During BIST the top ``STATUS`` register may be refused. If it is read, it
-  must show BIST done and no fail.
+  must show BIST done, and the fail bit only in the run with a fault.
 - The core configuration registers are written again after BIST, since the
   interface does not say whether BIST resets them.
+- A broadcast write or a no-operation command leaves the ring with its node
+  field unchanged, since no node takes it by that field.
+- The top ``STATUS`` fail bit, like ``bist_fail``, keeps the result of the
+  last BIST run until a core reset.
 - ``THRESHOLD[7]`` and ``ZS_THRESHOLD[8l+7]`` of channels that carry no
   pulses serve as scratch registers in ``ring_reset``, since any value above
   1023 leaves the output unchanged.
+
+Four-state check after reset
+----------------------------
+
+The bench ``tcf_xcheck_tb`` in ``tests/xcheck/`` shows that no control output
+is unknown once a reset has acted. It holds ``tcf_top`` with every input
+driven and asserts ``rst_n`` and ``ring_rst_n`` from time 0 for six ring
+cycles. After the release it writes every ``ZS_THRESHOLD`` as 64, sets
+``CONTROL.run`` with a broadcast write and reads ``STATUS`` of the top and of
+``u_lane0``, so that the readout, the ring and the lanes carry data for 2,000
+core cycles. ADC samples and the ``rd_ready`` pattern are random.
+
+Every output is sampled at the falling edge of its clock, from the fourth
+``clk`` edge and the first ``ring_clk`` edge of the reset on. The BIST flags
+are cleared by the reset copy that asserts through two stages, so
+``bist_fail`` is known only from the fourth edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Known at every check
+     - Known while its valid is high
+   * - top, ``clk``
+     - ``rd_valid``, ``bist_done``, ``bist_fail``
+     - ``rd_data``
+   * - top, ``ring_clk``
+     - ``ring_out_valid``
+     - ``ring_out``
+   * - each lane, ``clk``
+     - ``sample_out_valid``, ``record_valid``, ``bist_fail``
+     - ``sample_out_channel``, ``sample_out_value``, ``record_data``
+   * - each lane, ``ring_clk``
+     - ``ring_out_valid``
+     - ``ring_out``
+
+The lane signals are taken at the ports of ``u_lane0`` to ``u_lane3``, so the
+same bench runs on the RTL and on the synthesized netlists. You run it with
+``make xcheck``, which simulates the RTL and then both synthesized netlists in
+four states from X, with the kit's cells and without timing. Each run ends with
+``XCHECK PASS`` or ``XCHECK FAIL``, and also fails when no valid readout word,
+ring byte or lane sample was seen. No record is sent in this run and BIST is
+not run.
+
+Scan shift
+----------
+
+``make scan-shift`` writes each level's placed netlist and shifts a known
+pattern through every chain with ``test_mode`` and ``scan_en`` high, in four
+states with the kit's cells and without timing, comparing what comes out with
+the chain length from the stitching report. It ends with ``SCAN SHIFT PASS``
+or ``SCAN SHIFT FAIL``, and failed as it should on a netlist with one chain
+cut.

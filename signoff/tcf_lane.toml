@@ -10,9 +10,11 @@ gds = "build/tcf_lane/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 [[mode]]
 name = "func"
@@ -64,12 +66,23 @@ modes = ["shift"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 
+# Outside shift the scan outputs feed only deselected scan inputs of the next lane.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.5]
+
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 3.1]
 output_ns = [0.0, 3.1]
 driver = "sg13g2_buf_4"
 load_ff = 60.0
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain leaves the partition, open while the clock is low, so that the next partition's first flop has half a period of hold margin in shift"
 
 [[inserted]]
 hold = { scan_en = 0 }

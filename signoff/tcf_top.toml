@@ -10,9 +10,11 @@ gds = "build/tcf_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "tcf_lane"
@@ -31,6 +33,11 @@ sdc = ["constraints/tcf_top.shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/tcf_top.bist.sdc"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain leaves the partition, open while the clock is low, so that the next partition's first flop has half a period of hold margin in shift"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -94,7 +101,7 @@ reason = "read-back answer, held while the acknowledge toggle crosses"
 # the south, at a sixth, a half and five sixths of the width. The heights are the rails' centre lines.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 660.0, 7.56], ["TopMetal2", 1980.0, 7.56], ["TopMetal2", 3300.0, 7.56],
-               ["TopMetal2", 660.0, 1947.38], ["TopMetal2", 1980.0, 1947.38], ["TopMetal2", 3300.0, 1947.38]]
-sources.VSS = [["TopMetal2", 660.0, 19.56], ["TopMetal2", 1980.0, 19.56], ["TopMetal2", 3300.0, 19.56],
-               ["TopMetal2", 660.0, 1959.38], ["TopMetal2", 1980.0, 1959.38], ["TopMetal2", 3300.0, 1959.38]]
+sources.VDD = [["TopMetal2", 733.3, 7.56], ["TopMetal2", 2200.0, 7.56], ["TopMetal2", 3666.7, 7.56],
+               ["TopMetal2", 733.3, 2170.4], ["TopMetal2", 2200.0, 2170.4], ["TopMetal2", 3666.7, 2170.4]]
+sources.VSS = [["TopMetal2", 733.3, 19.56], ["TopMetal2", 2200.0, 19.56], ["TopMetal2", 3666.7, 19.56],
+               ["TopMetal2", 733.3, 2182.4], ["TopMetal2", 2200.0, 2182.4], ["TopMetal2", 3666.7, 2182.4]]

@@ -26,7 +26,7 @@ module tcf_readout_checker #(
   logic [31:0] expected_words[MAX_WORDS];
   logic [31:0] expected_records[MAX_RECORDS];
   logic [15:0] open_order[MAX_CLUSTERS];
-  logic [31:0] sizes[8];
+  logic [31:0] sizes[16];
   int cluster_first_word[MAX_CLUSTERS];
   int cluster_word_count[MAX_CLUSTERS];
   int cluster_samples[MAX_CLUSTERS];

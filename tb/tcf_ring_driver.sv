@@ -11,6 +11,7 @@ module tcf_ring_driver (
   input  logic       ring_out_valid
 );
 
+  localparam logic [1:0] NO_OPERATION = 2'b00;
   localparam logic [1:0] WRITE = 2'b01;
   localparam logic [1:0] READ = 2'b10;
   localparam logic [1:0] BROADCAST = 2'b11;
@@ -22,6 +23,8 @@ module tcf_ring_driver (
   logic [7:0]  leaving[$];
   logic [15:0] read_addresses[$];
   logic [23:0] answers[$];
+  logic [7:0]  expected_bytes[$];
+  int          expected_lengths[$];
   int errors;
   int bytes_sent;
   int packets_seen;
@@ -65,6 +68,7 @@ module tcf_ring_driver (
       leaving.push_back(ring_out);
     end else if (leaving.size() > 0) begin
       packets_seen++;
+      check_passed(leaving);
       if (leaving[0][7:6] == READ) begin
         if (leaving.size() != 10) begin
           $display("ERROR ring: read packet of %0d bytes left the ring", leaving.size());
@@ -92,8 +96,53 @@ module tcf_ring_driver (
     end
   end
 
+  // work out how a packet leaves the ring end
+  // Every lane counts the node field of a write or read down until it is zero.
+  // A broadcast or no-operation command passes every node unchanged.
+  function automatic void expect_passed(input logic [7:0] bytes[$]);
+    logic [7:0] command;
+    command = bytes[0];
+    if (command[7:6] == WRITE || command[7:6] == READ)
+      command[5:3] = (command[5:3] > 3'd4) ? command[5:3] - 3'd4 : 3'd0;
+    expected_bytes.push_back(command);
+    for (int index = 1; index < bytes.size(); index++)
+      expected_bytes.push_back(bytes[index]);
+    expected_lengths.push_back(bytes.size());
+  endfunction
+
+  // compare a packet that left with the one expected, but for a read's answer
+  function automatic void check_passed(input logic [7:0] bytes[$]);
+    int length;
+    logic [7:0] expected[$];
+    if (expected_lengths.size() == 0) begin
+      $display("ERROR ring: packet %02h of %0d bytes left the ring, none was due at %0t",
+               bytes[0], bytes.size(), $time);
+      errors++;
+      return;
+    end
+    length = expected_lengths.pop_front();
+    for (int index = 0; index < length; index++)
+      expected.push_back(expected_bytes.pop_front());
+    if (bytes.size() != length) begin
+      $display("ERROR ring: packet %02h left the ring with %0d bytes, sent with %0d at %0t",
+               bytes[0], bytes.size(), length, $time);
+      errors++;
+      return;
+    end
+    for (int index = 0; index < length; index++) begin
+      if (expected[0][7:6] == READ && index > 6)
+        break;
+      if (bytes[index] != expected[index]) begin
+        $display("ERROR ring: byte %0d of packet %02h left the ring as %02h, expected %02h at %0t",
+                 index, expected[0], bytes[index], expected[index], $time);
+        errors++;
+      end
+    end
+  endfunction
+
   // queue bytes
   task automatic send(input logic [7:0] bytes[$]);
+    expect_passed(bytes);
     foreach (bytes[index])
       pending.push_back({1'b1, bytes[index]});
     pending.push_back(9'h000);
@@ -111,7 +160,20 @@ module tcf_ring_driver (
     pending.delete();
     read_addresses.delete();
     answers.delete();
+    expected_bytes.delete();
+    expected_lengths.delete();
   endfunction
+
+  // send a no-operation command and the bytes of a write behind it
+  task automatic no_operation(input int node, input int address, input logic [15:0] value);
+    logic [7:0] bytes[$];
+    bytes.push_back({NO_OPERATION, node[2:0], 3'b000});
+    bytes.push_back(8'(address >> 8));
+    bytes.push_back(8'(address));
+    bytes.push_back(value[15:8]);
+    bytes.push_back(value[7:0]);
+    send(bytes);
+  endtask
 
   // write consecutive registers of one node, or of every lane
   task automatic write(input int node, input int address, input logic [15:0] data[$],

@@ -32,6 +32,7 @@ module tcf_tb;
   localparam int ZS_THRESHOLD = 'h20;
 
   // ring script kinds
+  localparam int SCRIPT_NO_OPERATION = 0;
   localparam int SCRIPT_WRITE = 1;
   localparam int SCRIPT_BROADCAST = 3;
   localparam int SCRIPT_TEMPLATES = 5;
@@ -148,9 +149,11 @@ module tcf_tb;
   int highest_level;
   longint transfers;
 
+  // Start both resets high and lower them after 1 ns, so that the
+  // asynchronous resets see an edge from any start state.
   initial begin
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -163,24 +166,33 @@ module tcf_tb;
       cluster_drops[index] = 0;
       record_drops[index] = 0;
     end
+    #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
   end
 
   always @(posedge clk)
     if (rd_valid && rd_ready)
       transfers <= transfers + 1;
 
-  // BIST outputs stay low outside BIST
+  // BIST outputs outside BIST
+  // bist_fail keeps the result of the last BIST run until a core reset clears it.
   int bist_low_cycles;
   bit bist_output_reported;
+  bit bist_fail_kept;
 
   initial begin
     bist_low_cycles = 0;
     bist_output_reported = 1'b0;
+    bist_fail_kept = 1'b0;
   end
 
   always @(posedge clk) begin
     bist_low_cycles <= (bist_mode || !rst_n) ? 0 : bist_low_cycles + 1;
-    if (bist_low_cycles > 8 && (bist_done || bist_fail) && !bist_output_reported) begin
+    if (!rst_n)
+      bist_fail_kept = 1'b0;
+    if (rst_n && !bist_mode && bist_low_cycles > 8 && (bist_done || bist_fail != bist_fail_kept)
+        && !bist_output_reported) begin
       fail($sformatf("bist_done %0b bist_fail %0b outside BIST", bist_done, bist_fail));
       bist_output_reported = 1'b1;
     end
@@ -242,12 +254,12 @@ module tcf_tb;
   // write template words from first, to every lane at once
   task automatic load_templates(input int first, input int count, input bit second_set = 1'b0);
     logic [15:0] data[$];
-    u_ring.write_one(0, TEMPLATE_ADDRESS, 16'(first), 1'b1);
+    u_ring.write_one(first % 8, TEMPLATE_ADDRESS, 16'(first), 1'b1);
     for (int word = first; word < first + count; word++) begin
       logic [63:0] value;
       value = second_set ? other_templates[word] : templates[word];
       data = template_data(value);
-      u_ring.write(0, TEMPLATE_DATA, data, 1'b1);
+      u_ring.write(word % 8, TEMPLATE_DATA, data, 1'b1);
       if (u_ring.pending.size() > 64)
         while (u_ring.pending.size() > 24)
           @(posedge ring_clk);
@@ -276,6 +288,10 @@ module tcf_tb;
       address = script_lines[index][31:16];
       value = script_lines[index][15:0];
       case (kind)
+        SCRIPT_NO_OPERATION: begin
+          u_ring.no_operation(node, address, value);
+          index++;
+        end
         SCRIPT_WRITE, SCRIPT_BROADCAST: begin
           logic [15:0] data[$];
           data.push_back(value);
@@ -345,10 +361,17 @@ module tcf_tb;
 
   // load a segment's frames and expected words
   task automatic open_segment(input string segment);
+    logic [31:0] strobes[64];
     $display("segment %s", segment);
     highest_level = 0;
     u_check.load(prefix(segment), segment);
     u_adc.load({prefix(segment), "_frames.hex"}, u_check.sizes[0]);
+    if (u_check.sizes[8] > 0) begin
+      $readmemh({prefix(segment), "_strobes.hex"}, strobes, 0, u_check.sizes[8] - 1);
+      for (int index = 0; index < u_check.sizes[8]; index++)
+        u_adc.spacing[strobes[index][31:16]] = strobes[index][15:0];
+      $display("%0d strobes of %s off the frame spacing", u_check.sizes[8], segment);
+    end
   endtask
 
   task automatic setup_segment(input string segment);
@@ -401,6 +424,20 @@ module tcf_tb;
     end
     if (u_check.syncs == earlier)
       fail("no sync word after the reset");
+  endtask
+
+  // reset the core domain between two segments
+  task automatic core_reset_between();
+    longint syncs;
+    syncs = u_check.syncs;
+    @(negedge clk);
+    rst_n = 1'b0;
+    u_check.await_sync();
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_sync(syncs);
+    repeat (4) @(posedge ring_clk);
   endtask
 
   // both resets from power-up
@@ -668,20 +705,39 @@ module tcf_tb;
     logic [15:0] data;
     longint syncs;
     int waited;
+    int fail_node;
+    logic [15:0] fail_flags;
+    bit faulty;
+
+    // the macro that holds a fault, if any
+    fail_node = 0;
+    fail_flags = 16'h0000;
+    faulty = $value$plusargs("bist_fail_flags=%h", fail_flags);
+    void'($value$plusargs("bist_fail_node=%d", fail_node));
+    if (faulty)
+      $display("expecting BIST_FAIL %04h at node %0d", fail_flags, fail_node);
+
     power_up();
     open_segment("before");
     setup_segment("before");
     u_check.ready(READY_LOW);
     u_adc.play(u_adc.frame_count);
 
-    // hold about 300 entries
+    // fill the FIFO, then let records back up behind it
     level = 0;
     while (level < plan[0] && u_adc.next_frame < u_adc.frame_count)
       read_value(0, FIFO_LEVEL, level);
-    u_adc.pause();
-    $display("entering BIST with %0d FIFO rows held", level);
+    $display("FIFO holds %0d rows at frame %0d", level, u_adc.next_frame);
     if (level < plan[0])
       fail($sformatf("the FIFO held only %0d rows", level));
+    u_adc.wait_frame(u_adc.next_frame + plan[1]);
+    u_adc.pause();
+    for (int lane = 1; lane <= 4; lane++) begin
+      read_value(lane, PULSE_COUNT, data);
+      $display("lane %0d fitted %0d pulses, none read out", lane - 1, data);
+    end
+    read_value(0, FIFO_LEVEL, level);
+    $display("entering BIST with %0d FIFO rows held", level);
     u_check.finish(1'b1);
     u_check.await_sync();
     syncs = u_check.syncs;
@@ -698,11 +754,12 @@ module tcf_tb;
     $display("BIST done after %0d cycles, bist_fail %0b", waited, bist_fail);
     if (!bist_done)
       fail("bist_done did not rise");
-    if (bist_fail)
-      fail("bist_fail is set");
+    if (bist_fail != faulty)
+      fail($sformatf("bist_fail is %0b", bist_fail));
+    bist_fail_kept = faulty;
     u_ring.read(0, TOP_STATUS, status, data);
     $display("top STATUS during BIST: status %02h data %04h", status, data);
-    if (read_good(status) && data[1:0] != 2'b01)
+    if (read_good(status) && data[1:0] != {faulty, 1'b1})
       fail($sformatf("top STATUS reads %04h with BIST done", data));
     @(posedge clk);
     bist_mode <= 1'b0;
@@ -710,9 +767,12 @@ module tcf_tb;
     if (bist_done)
       fail("bist_done stays high after bist_mode fell");
     wait_sync(syncs);
-    for (int lane = 1; lane <= 4; lane++)
-      expect_register(lane, LANE_BIST_FAIL, 16'h0000);
-    expect_register(0, TOP_BIST_FAIL, 16'h0000);
+
+    // the flags name exactly the faulty macro, and are kept
+    for (int node = 0; node <= 4; node++)
+      expect_register(node, node == 0 ? TOP_BIST_FAIL : LANE_BIST_FAIL,
+                      (faulty && node == fail_node) ? fail_flags : 16'h0000);
+    expect_register(0, TOP_STATUS, {14'h0000, faulty, 1'b0}, 16'h0002);
     if (u_check.words_since_sync != 0)
       fail($sformatf("%0d words followed the sync word before new data", u_check.words_since_sync));
 
@@ -720,6 +780,13 @@ module tcf_tb;
     setup_segment("after");
     drain("after");
     close_segment("after");
+
+    // a core reset clears the flags
+    core_reset_between();
+    for (int node = 0; node <= 4; node++)
+      expect_register(node, node == 0 ? TOP_BIST_FAIL : LANE_BIST_FAIL, 16'h0000);
+    if (bist_fail)
+      fail("bist_fail stays high after the core reset");
   endtask
 
   // read back one word of every copy in every lane and compare the copies
@@ -789,7 +856,29 @@ module tcf_tb;
       compare_copies(word, 1'b0);
       compare_copies(word + 1, 1'b1);
     end
+    commit_last_part(200);
     u_check.finish(1'b0);
+  endtask
+
+  // commit a word by writing only TEMPLATE_DATA3, after a write of another register
+  // The data registers keep the first three parts of the previous word, and
+  // HYSTERESIS shares their low address bits.
+  task automatic commit_last_part(input int word);
+    logic [63:0] first;
+    logic [63:0] second;
+    first = 64'h0123_4567_89AB_CDEF;
+    second = {16'h0FED, first[47:0]};
+    u_ring.write_one(0, TEMPLATE_ADDRESS, 16'(word), 1'b1);
+    u_ring.write(0, TEMPLATE_DATA, template_data(first), 1'b1);
+    u_ring.write_one(0, HYSTERESIS, 16'h0ABC, 1'b1);
+    u_ring.write_one(0, TEMPLATE_DATA + 3, second[63:48], 1'b1);
+    u_ring.write_one(0, TEMPLATE_ADDRESS, 16'(word + 1), 1'b1);
+    u_ring.write_one(0, TEMPLATE_COPY, 16'(TAIL_SLOTS - 1), 1'b1);
+    u_ring.flush();
+    $display("word %0d committed by TEMPLATE_DATA3 alone", word + 1);
+    for (int lane = 1; lane <= 4; lane++)
+      for (int part = 0; part < 4; part++)
+        expect_register(lane, TEMPLATE_DATA + part, 16'(second >> (16 * part)));
   endtask
 
   // queue template words of the second set without waiting
@@ -848,6 +937,10 @@ module tcf_tb;
     u_ring.write_one(0, CONTROL, 16'h0001, 1'b1);
     u_ring.flush();
     expect_register(2, STATUS, 16'h0001, 16'h000D);
+
+    // clear the overflow counters last, so that no later write follows before they count
+    u_ring.write_one(3, OVERFLOW_COUNT, 16'h0000, 1'b1);
+    u_ring.flush();
     u_adc.play(u_adc.frame_count);
 
     // template write and read-back while running
@@ -911,6 +1004,12 @@ module tcf_tb;
     u_check.ready(READY_RANDOM, plan[0]);
     drain("main");
     close_segment("main");
+
+    core_reset_between();
+    open_segment("thresholds");
+    setup_segment("thresholds");
+    drain("thresholds");
+    close_segment("thresholds");
   endtask
 
   // watchdog

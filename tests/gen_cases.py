@@ -17,6 +17,7 @@ LANES = model.LANES
 CHANNELS = model.CHANNELS
 
 # ring script kinds
+NO_OPERATION = 0
 WRITE = 1
 BROADCAST = 3
 LOAD_TEMPLATES = 5
@@ -27,6 +28,8 @@ EXPECT_RECORD_DROPS = 10
 
 # node numbers
 TOP = 0
+
+FIFO_ROWS = 256
 
 # lane registers
 CONTROL = 0x0000
@@ -128,7 +131,11 @@ class Setup:
             for channel in range(CHANNELS):
                 lines.append(script_entry(WRITE, lane + 1, THRESHOLD + channel,
                                           self.thresholds[CHANNELS * lane + channel]))
-        lines.append(script_entry(BROADCAST, 0, HYSTERESIS, self.hysteresis))
+        lines.append(script_entry(BROADCAST, 5, HYSTERESIS, self.hysteresis))
+
+        # no-operation commands that carry a write, which no node may take
+        for node in range(8):
+            lines.append(script_entry(NO_OPERATION, node, HYSTERESIS, self.hysteresis ^ 0x0A5))
         for first, count in channel_ranges(template_channels):
             lines.append(script_entry(LOAD_TEMPLATES, 0, 32 * first, 32 * count))
         for lane in range(LANES):
@@ -136,10 +143,20 @@ class Setup:
             lines.append(script_entry(EXPECT, lane + 1, PEDESTAL + 7,
                                       self.pedestals[CHANNELS * lane + 7]))
         if run:
-            lines.append(script_entry(BROADCAST, 0, CONTROL, 1))
+            lines.append(script_entry(BROADCAST, 7, CONTROL, 1))
             for lane in range(LANES):
                 lines.append(script_entry(EXPECT, lane + 1, CONTROL, 1))
         return lines
+
+
+def spacing_restarts(strobes):
+    restarts = {}
+    for frame, spacing in strobes.items():
+        if spacing < model.FRAME_CYCLES:
+            restarts[frame] = model.Restart(True, spacing)
+        elif spacing > model.FRAME_CYCLES:
+            restarts[frame] = model.Restart(spacing < model.IDLE_SPACING, CHANNELS)
+    return restarts
 
 
 def channel_ranges(channels):
@@ -156,8 +173,12 @@ class Segment:
     """Expected outputs of one stretch of traffic between core resets."""
 
     def __init__(self, name, setup, frames, restarts=None, allow_drops=False,
-                 template_channels=(), run=True, first_frame=0, allow_record_drops=False):
+                 template_channels=(), run=True, first_frame=0, allow_record_drops=False,
+                 strobes=None):
         self.name = name
+        self.strobes = dict(strobes or {})
+        restarts = dict(restarts or {})
+        restarts.update(spacing_restarts(self.strobes))
         self.allow_record_drops = allow_record_drops
         self.setup = setup
         self.frames = frames
@@ -172,7 +193,7 @@ class Segment:
         for lane in range(LANES):
             lane_frames = [frame[CHANNELS * lane:CHANNELS * (lane + 1)] for frame in frames]
             result = model.run_lane(setup.lane_config(lane), lane_frames,
-                                    restarts or {}, first_frame)
+                                    restarts, first_frame)
             self.lanes.append(result)
             self.records.append(model.lane_record_words(lane, result.records, first_frame))
             self._suppress(lane, result.corrected, top, first_frame)
@@ -243,8 +264,12 @@ class Segment:
                     self.setup.script(self.template_channels, self.run))
         write_lines(Path(f"{prefix}_final.hex"), final if final is not None else self.final_script())
         sizes = [len(self.frames), len(words), len(records), len(order),
-                 int(self.allow_drops), samples, len(index_of), int(self.allow_record_drops)]
+                 int(self.allow_drops), samples, len(index_of), int(self.allow_record_drops),
+                 len(self.strobes)]
         write_lines(Path(f"{prefix}_sizes.hex"), [f"{value:08x}" for value in sizes])
+        if self.strobes:
+            write_lines(Path(f"{prefix}_strobes.hex"),
+                        [f"{frame:04x}{spacing:04x}" for frame, spacing in sorted(self.strobes.items())])
         busy = self.lanes[0].slot_busy
         print(f"  {self.name}: {len(self.frames)} frames, {len(index_of)} clusters, "
               f"{len(words)} cluster words, {len(records)} records, "
@@ -382,16 +407,17 @@ def calibration():
 
 def bist():
     generator = random.Random(6)
-    setup = standard_setup(generator, fit_channels=())
-    stimulus = Stimulus(240, setup.pedestals, 1.5, 6)
-    periodic_pulses(stimulus, generator, range(32), 2, 200, [11, 12, 13], (200, 400), NARROW)
-    before = Segment("before", setup, stimulus.frames())
+    setup = standard_setup(generator)
+    stimulus = Stimulus(360, setup.pedestals, 1.5, 6)
+    periodic_pulses(stimulus, generator, range(32), 2, 340, [11, 12, 13], (200, 400), NARROW)
+    before = Segment("before", setup, stimulus.frames(), template_channels=range(8),
+                     allow_drops=True)
     after_setup = standard_setup(generator, fit_channels=range(4))
     stimulus = Stimulus(420, after_setup.pedestals, 1.5, 7)
     periodic_pulses(stimulus, generator, range(32), 2, 380, [20, 30], (200, 400))
     after = Segment("after", after_setup, stimulus.frames(), template_channels=range(4))
-    # FIFO rows to hold before BIST
-    write_run("bist", [before, after], after_setup.templates, plan=[140])
+    # FIFO rows to fill, and frames played after that while records back up
+    write_run("bist", [before, after], after_setup.templates, plan=[FIFO_ROWS - 6, 60])
 
 
 def template_reset():
@@ -460,8 +486,90 @@ def noise():
             time += generator.expovariate(1 / 45) + 6
     segment = Segment("main", setup, stimulus.frames(), allow_drops=True,
                       template_channels=range(8))
+    thresholds = threshold_segment(generator, setup.templates)
     # ready percentage
-    write_run("noise", [segment], setup.templates, plan=[70])
+    write_run("noise", [segment, thresholds], setup.templates, plan=[70])
+
+
+def spread_thresholds(generator):
+    """Fit thresholds of one lane in which every bit from 0 to 9 is 0 in one
+    channel and 1 in another. Channel 7 holds a single bit above them."""
+    while True:
+        values = [generator.randint(40, 840) for _ in range(CHANNELS - 1)]
+        ones = [any(value >> bit & 1 for value in values) for bit in range(10)]
+        zeros = [any(not value >> bit & 1 for value in values) for bit in range(10)]
+        if all(ones) and all(zeros):
+            return values
+
+
+def threshold_segment(generator, templates):
+    """Isolated pulses whose corrected peaks are T + 1 and T, then plateaus
+    across idle, late and early strobes."""
+    hysteresis = 15
+    thresholds = []
+    for lane in range(LANES):
+        thresholds += spread_thresholds(generator)
+        thresholds.append((1024 << (lane % 2)) + generator.randint(40, 400))
+    zs_thresholds = [generator.randint(8, 24) for _ in range(LANES * CHANNELS)]
+    setup = Setup(random_pedestals(generator), thresholds, hysteresis, zs_thresholds, templates)
+    base = [value % 1024 for value in thresholds]
+    frame_count = 330
+    stimulus = Stimulus(frame_count, setup.pedestals, 0.0, 12)
+
+    # set each amplitude so that the peak lands on its target after the tails
+    # of the pulses fitted before it
+    peaks = [10 + 14 * number for number in range(4)]
+    for number, peak in enumerate(peaks):
+        frames = stimulus.frames()
+        for lane in range(LANES):
+            lane_frames = [frame[CHANNELS * lane:CHANNELS * (lane + 1)] for frame in frames]
+            result = model.run_lane(setup.lane_config(lane), lane_frames[:peak + 1])
+            for frame, channel, value in result.corrected:
+                if frame == peak:
+                    index = CHANNELS * lane + channel
+                    amplitude = base[index] + (1 - number % 2) - value
+                    if setup.pedestals[index] + amplitude > model.SAMPLE_MAX:
+                        raise AssertionError("thresholds: a peak does not fit the ADC range")
+                    stimulus.pulse(index, peak, amplitude, NARROW)
+
+    # plateaus between the suppression and the fit thresholds
+    start = peaks[-1] + 140
+    for first, last in ((0, 20), (40, 45), (46, 52), (70, 80), (90, 100)):
+        for index in range(LANES * CHANNELS):
+            stimulus.plateau(index, start + first, start + last, 32)
+    strobes = {start + 10: 40, start + 46: 300, start + 75: 12, start + 95: 5}
+    segment = Segment("thresholds", setup, stimulus.frames(), strobes=strobes)
+
+    # every peak is on its target, and exactly the T + 1 peaks are fitted below 1024
+    for lane in range(LANES):
+        result = segment.lanes[lane]
+        for frame, channel, value in result.corrected:
+            if frame in peaks:
+                target = base[CHANNELS * lane + channel] + (1 - peaks.index(frame) % 2)
+                if value != target:
+                    raise AssertionError(f"thresholds: lane {lane} channel {channel} peak {value}, "
+                                         f"target {target}")
+        fitted = sorted((record.channel, record.frame) for record in result.records)
+        due = sorted((channel, peak + 1) for channel in range(CHANNELS - 1)
+                     for number, peak in enumerate(peaks) if number % 2 == 0)
+        if fitted != due:
+            raise AssertionError(f"thresholds: lane {lane} fits {fitted}")
+
+    # a threshold bit stuck at either value changes the records of every lane
+    for lane in range(LANES):
+        lane_frames = [frame[CHANNELS * lane:CHANNELS * (lane + 1)] for frame in segment.frames]
+        for bit in range(12):
+            for stuck in (0, 1):
+                config = setup.lane_config(lane)
+                config.threshold = [value | 1 << bit if stuck else value & ~(1 << bit)
+                                    for value in config.threshold]
+                if config.threshold == setup.lane_config(lane).threshold:
+                    continue
+                result = model.run_lane(config, lane_frames, spacing_restarts(strobes))
+                if result.records == segment.lanes[lane].records:
+                    raise AssertionError(f"thresholds: bit {bit} stuck at {stuck} in lane {lane} "
+                                         "changes no record")
+    return segment
 
 
 def record_overflow():

@@ -1,0 +1,101 @@
+// SRAM 256x32 simulation model
+
+`timescale 1ns/1ps
+
+module RM_IHPSG13_1P_256x32_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [7:0]  A_ADDR,
+  input  wire [31:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [31:0] A_DOUT,
+  input  wire [31:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [7:0]  A_BIST_ADDR,
+  input  wire [31:0] A_BIST_DIN,
+  input  wire [31:0] A_BIST_BM
+);
+
+  localparam int WIDTH = 32;
+
+  reg [WIDTH-1:0] memory [0:255];
+  reg [WIDTH-1:0] read_register;
+
+  // select the fault
+  // A copy whose instance path contains the text of +bist_fault holds one data
+  // bit stuck at 1, by default the top bit of word 0. Every record word has
+  // that bit set, so the record queue keeps its function.
+  bit faulty;
+  int fault_word;
+  int fault_bit;
+
+  initial begin
+    string target;
+    string path;
+    string name;
+    faulty = 1'b0;
+    fault_word = 0;
+    fault_bit = WIDTH - 1;
+    void'($value$plusargs("bist_fault_word=%d", fault_word));
+    void'($value$plusargs("bist_fault_bit=%d", fault_bit));
+    if ($value$plusargs("bist_fault=%s", target)) begin
+
+      // drop brackets, and normalize escaped and flattened netlist names
+      name = $sformatf("%m");
+      path = "";
+      for (int index = 0; index < name.len(); index++)
+        if (name[index] == "/")
+          path = {path, "."};
+        else if (name[index] != "\\" && name[index] != " " && name[index] != "["
+                 && name[index] != "]")
+          path = {path, name.substr(index, index)};
+      name = target;
+      target = "";
+      for (int index = 0; index < name.len(); index++)
+        if (name[index] != "[" && name[index] != "]")
+          target = {target, name.substr(index, index)};
+
+      for (int index = 0; index + target.len() <= path.len(); index++)
+        if (path.substr(index, index + target.len() - 1) == target)
+          faulty = 1'b1;
+      if (faulty)
+        $display("%s: data bit %0d of word %0d stuck at 1", path, fault_bit, fault_word);
+    end
+  end
+
+  // multiplex the BIST port
+  wire             clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire [7:0]       address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [WIDTH-1:0] data = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  wire [WIDTH-1:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
+  wire             enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire             write = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire             read = A_BIST_EN ? A_BIST_REN : A_REN;
+
+  // apply the stuck bit to what the cells hold
+  function automatic [WIDTH-1:0] held(input [WIDTH-1:0] value, input [7:0] word);
+    held = value;
+    if (faulty && word == fault_word[7:0])
+      held[fault_bit] = 1'b1;
+  endfunction
+
+  // write with the bit mask, read with write-through
+  always @(posedge clock) begin
+    if (enable && write) begin
+      memory[address] <= held((memory[address] & ~mask) | (data & mask), address);
+      if (read)
+        read_register <= held((memory[address] & ~mask) | (data & mask), address);
+    end else if (enable && read) begin
+      read_register <= held(memory[address], address);
+    end
+  end
+
+  assign A_DOUT = read_register;
+
+endmodule
