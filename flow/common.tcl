@@ -636,9 +636,7 @@ set spare_group {
 }
 
 proc place_spare_groups {pitch} {
-  global spare_group
   set block [ord::get_db_block]
-  set db [ord::get_db]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set columns [expr {max(1, int(ceil([$core dx] / double($dbu) / $pitch)))}]
@@ -662,40 +660,107 @@ proc place_spare_groups {pitch} {
       if {$nearest eq {} || abs($nearest - $y) > $pitch * $dbu / 2} {
         continue
       }
-      set y $nearest
-      set name spare_${column}_$row
-      set low [odb::dbNet_create $block ${name}_low]
-      set high [odb::dbNet_create $block ${name}_high]
-      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${name}_tielo]
-      [$tie findITerm L_LO] connect $low
-      set tie_high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tiehi]
-      [$tie_high findITerm L_HI] connect $high
-      set cells [list $tie $tie_high]
-      set index 0
-      foreach {master count} $spare_group {
-        for {set copy 0} {$copy < $count} {incr copy} {
-          set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_[incr index]]
-          foreach iterm [$inst getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            if {[$iterm isInputSignal]} {
-              $iterm connect [expr {$pin eq "RESET_B" ? $high : $low}]
-            }
-          }
-          lappend cells $inst
-        }
-      }
-      foreach inst $cells {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        if {![string match *df* [[$inst getMaster] getName]]} {
-          $inst setDoNotTouch 1
-        }
-        incr made
-      }
+      incr made [place_spare_group spare_${column}_$row $x $nearest]
       incr groups
     }
   }
   puts "placed $groups spare groups, $made cells, $pitch um apart"
+}
+
+# Make one spare group at a point in database units, on two tie cells of
+# its own, and return its cell count.
+proc place_spare_group {name x y} {
+  global spare_group
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set low [odb::dbNet_create $block ${name}_low]
+  set high [odb::dbNet_create $block ${name}_high]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${name}_tielo]
+  [$tie findITerm L_LO] connect $low
+  set tie_high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tiehi]
+  [$tie_high findITerm L_HI] connect $high
+  set cells [list $tie $tie_high]
+  set index 0
+  foreach {master count} $spare_group {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_[incr index]]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+          $iterm connect [expr {$pin eq "RESET_B" ? $high : $low}]
+        }
+      }
+      lappend cells $inst
+    }
+  }
+  foreach inst $cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {![string match *df* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  return [llength $cells]
+}
+
+# Centres of the spare groups, in database units.
+proc spare_centres {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> group]} {
+      dict lappend groups $group [$inst getLocation]
+    }
+  }
+  set centres {}
+  dict for {group points} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    lappend centres [list $x $y]
+  }
+  return $centres
+}
+
+# Find the row farthest from every spare group. Returns its distance in
+# microns and the middle of the row in database units.
+proc farthest_spare_row {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set centres [spare_centres]
+  set farthest [list 0.0 0 0]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set nearest {}
+    foreach centre $centres {
+      lassign $centre x y
+      set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+      set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+      set distance [expr {hypot($dx, $dy) / $dbu}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne {} && $nearest > [lindex $farthest 0]} {
+      set farthest [list $nearest [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+    }
+  }
+  return $farthest
+}
+
+# Add spare groups until no row is farther than a limit from a group. The
+# grid of groups leaves rows without one where a grid point falls over a
+# macro and the nearest row lies beyond it.
+proc add_spare_groups {limit} {
+  set groups 0
+  set added 0
+  while {1} {
+    lassign [farthest_spare_row] distance x y
+    if {$distance <= $limit} {
+      break
+    }
+    incr groups
+    incr added [place_spare_group spare_100_$groups $x $y]
+  }
+  puts "spares: $groups groups of $added cells added, so that no row is over $limit um from a group"
 }
 
 proc is_clock_net {net} {
@@ -770,4 +835,208 @@ proc buffer_by_band {names bands} {
       incr index
     }
   }
+}
+
+# Fill the free row space with decap cells before detailed routing. The
+# placer fills a gap only whole, so gaps that the decap cells can't fill
+# exactly take fill cells too, and these come out again at once. Those
+# gaps get plain fill cells after routing, because the kit's decap cells
+# break Metal1 spacing (M1.b) when they are placed on a routed design.
+proc place_decap {} {
+  filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  set decap 0
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DECAP_* [$inst getName]]} {
+      continue
+    }
+    if {[string match sg13g2_fill_* $master]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    } else {
+      incr decap
+    }
+  }
+  global_connect
+  puts "decap: $decap cells placed, $removed gaps left for fill cells"
+}
+
+# Route globally, with a fresh congestion report, and count the overflow.
+# The router writes the markers of an earlier route into the report when
+# the new one has none, so they are cleared first.
+proc route_globally {folder stage} {
+  set report $folder/${stage}_congestion.rpt
+  file delete $report
+  foreach category [[ord::get_db_block] getMarkerCategories] {
+    if {[$category getName] eq "Global route"} {
+      odb::dbMarkerCategory_destroy $category
+    }
+  }
+  set start [clock seconds]
+  global_route -congestion_iterations 50 -congestion_report_file $report
+  puts "global route: [expr {[clock seconds] - $start}] s"
+  return [report_overflow $report]
+}
+
+# Fill every metal layer up to a top layer, over the whole die. A lane
+# stops at Metal5, because the top owns TopMetal1 between the lane's straps
+# and all of TopMetal2 over the lane. The rules in flow/metal_fill.json keep
+# the kit's fill widths and spacings, but fill more closely than the
+# platform's own, whose fill left Metal2 to Metal5 of the routed lane at 24
+# to 35% against the kit's global minimum of 35%.
+proc place_metal_fill {top_layer} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  density_fill -rules flow/metal_fill.json -area [list 0 0 \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  foreach fill [$block getFills] {
+    set layer [$fill getTechLayer]
+    if {[$layer getRoutingLevel] > $top_level} {
+      odb::dbFill_destroy $fill
+      continue
+    }
+    incr count([$layer getName])
+  }
+  foreach layer [lsort [array names count]] {
+    puts [format "metal fill: %-9s %6d shapes" $layer $count($layer)]
+  }
+}
+
+# Report setup and hold of a routed level at one corner.
+proc report_final_timing {prefix corner} {
+  puts "timing at $corner, extracted:"
+  report_timing_summary $prefix
+  report_checks -path_delay min -group_path_count 3 -digits 3 > $prefix.hold.rpt
+  puts [format "hold: WNS %.3f ns, TNS %.3f ns" [expr {[sta::worst_slack_cmd min] * 1e9}] \
+    [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.rpt
+}
+
+# Put a diode cell on a net at a point in microns, inside the core, for
+# the legalizer to move to a row, and keep the repairs off it. A net under
+# dont_touch takes the diode too.
+proc add_diode {net master x y} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set name antenna_[llength [$block getInsts]]
+  set diode [odb::dbInst_create $block $master $name]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
+  set x [expr {min(max(round($x * $dbu), [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(round($y * $dbu), [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  $diode setDoNotTouch 1
+}
+
+# Tell whether a port or a partition's output drives a net.
+proc driven_from_edge {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Protect the nets that cross a partition's edge, where the antenna checker
+# sees only what the partition's abstract states of the gates and wires
+# inside: one diode beside each input pin, and one beside each top-level
+# gate that an output drives.
+# An input pin with no row within reach gets none when a port or another
+# partition drives it. These are the ADC pins 20 um above the die edge and
+# the pins that face another lane across a channel, which holds no rows. A
+# diode moved to the nearest row drew such a net hundreds of microns away
+# and cost the scan paths across the channel 2 ns, and the short wire from
+# the driving lane's output is protected by that output's drain. A pin that
+# top-level logic drives gets its diode in the nearest row.
+proc protect_partition_pins {partitions diode_name reach} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode_name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set rows [lmap row [$block getRows] {$row getBBox}]
+  set inputs 0
+  set skipped 0
+  set gates 0
+  foreach partition $partitions {
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set type [[$iterm getMTerm] getIoType]
+      if {$type eq "INPUT"} {
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set nearest {}
+        foreach box $rows {
+          set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+          set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+          set distance [expr {hypot($dx, $dy) / $dbu}]
+          if {$nearest eq {} || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        if {($nearest eq {} || $nearest > $reach) && [driven_from_edge $net]} {
+          incr skipped
+          continue
+        }
+        add_diode $net $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+        incr inputs
+        continue
+      }
+      if {$type ne "OUTPUT"} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {[[$inst getMaster] isBlock] || [[$sink getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        add_diode $net $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+        incr gates
+      }
+    }
+  }
+  global_connect
+  puts "lane inputs: $inputs diodes, $skipped pins driven from a port or a lane with no row within $reach um, $gates diodes beside the gates that lane outputs drive"
+}
+
+# Report the spare groups: their cells, which of them repairs may not
+# touch, any in a scan chain, and the farthest row from a group.
+proc report_spares {} {
+  set cells 0
+  set kept 0
+  set scan 0
+  set logic 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isFiller] && ![string match *decap* [$master getName]]} {
+      incr logic
+    }
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    incr cells
+    if {[$inst isDoNotTouch]} {
+      incr kept
+    }
+    if {[$inst findITerm SCE] ne "NULL"} {
+      incr scan
+    }
+  }
+  puts [format "spares: %d groups, %d cells (%.2f%% of %d instances), %d dont_touch, %d scan flops, farthest row %.0f um" \
+    [llength [spare_centres]] $cells [expr {100.0 * $cells / $logic}] $logic $kept $scan \
+    [lindex [farthest_spare_row] 0]]
 }

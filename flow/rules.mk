@@ -21,7 +21,8 @@ define run_stage
 	@mkdir -p $(dir $(3))
 	@echo "layout: $(2)"
 	@$(1) $(LAYOUT) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); echo "layout: $(2) failed, see $(3)"; exit 1; }
-	@grep -a -h -E "^(setup|hold|placed|floorplan|spares|cts|clock (clk|ring_clk) |global route|beside|wrote .*\.(odb|lef|lib))" $(3) || true
+	@grep -a -h -E "^(setup|hold|placed|floorplan|spares|cts|clock (clk|ring_clk) |global route|beside|wrote .*\.(odb|lef|lib|v))" $(3) || true
+	@grep -a -h -E "^(detailed route|antenna|decap|metal fill|route:|timing at|lane inputs)" $(3) || true
 endef
 
 # lane
@@ -42,15 +43,27 @@ $(LANE_DIR)/spares.odb $(LANE_DIR)/spares.def &: flow/tcf_lane/eco.tcl $(LANE_DI
 $(LANE_DIR)/cts.odb $(LANE_DIR)/cts.def &: flow/tcf_lane/clock.tcl $(LANE_DIR)/spares.odb
 	$(call run_stage,$(lane_env),flow/tcf_lane/clock.tcl,$(LANE_DIR)/clock.log)
 
-# One session for each corner's timing view.
+$(LANE_DIR)/route.odb $(LANE_DIR)/route.def &: flow/tcf_lane/route.tcl $(LANE_DIR)/cts.odb
+	$(call run_stage,$(lane_env),flow/tcf_lane/route.tcl,$(LANE_DIR)/route.log)
+
+$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v &: flow/tcf_lane/finish.tcl \
+    $(LANE_DIR)/route.odb
+	$(call run_stage,$(lane_env),flow/tcf_lane/finish.tcl,$(LANE_DIR)/finish.log)
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.def scripts/stream_gds.py
+	@$(call stream_gds,$<,tcf_lane,$(LANE_LEFS),$(LANE_GDS),$@)
+
+# One session for each corner's timing view, with the lane's extracted
+# parasitics at that corner.
 $(LANE_DIR)/tcf_lane.lef $(foreach corner,$(CORNERS),$(LANE_DIR)/tcf_lane_$(corner).lib) &: \
-    flow/tcf_lane/abstract.tcl $(LANE_DIR)/cts.odb
+    flow/tcf_lane/abstract.tcl $(LANE_DIR)/final.odb
 	@test -n "$(LAYOUT)" || { echo "LAYOUT is not set; include the tools settings"; exit 1; }
 	@for corner in $(CORNERS); do \
 	  echo "layout: flow/tcf_lane/abstract.tcl at $$corner"; \
 	  $(lane_env) LAYOUT_CORNER=$$corner $(LAYOUT) -exit flow/tcf_lane/abstract.tcl \
 	    > $(LANE_DIR)/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(LANE_DIR)/abstract_$$corner.log; exit 1; }; \
+	  grep -a -h -E "^(timing at|setup|hold)" $(LANE_DIR)/abstract_$$corner.log; \
 	done
 
 # top
@@ -73,6 +86,45 @@ $(TOP_DIR)/spares.odb $(TOP_DIR)/spares.def &: flow/tcf_top/eco.tcl $(TOP_DIR)/p
 $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: flow/tcf_top/clock.tcl $(TOP_DIR)/spares.odb
 	$(call run_stage,$(top_env),flow/tcf_top/clock.tcl,$(TOP_DIR)/clock.log)
 
+$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: flow/tcf_top/route.tcl $(TOP_DIR)/cts.odb
+	$(call run_stage,$(top_env),flow/tcf_top/route.tcl,$(TOP_DIR)/route.log)
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: flow/tcf_top/finish.tcl \
+    $(TOP_DIR)/route.odb
+	$(call run_stage,$(top_env),flow/tcf_top/finish.tcl,$(TOP_DIR)/finish.log)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(LANE_DIR)/final.gds scripts/stream_gds.py
+	@$(call stream_gds,$<,tcf_top,$(TOP_LEFS),$(TOP_GDS),$@)
+
+# One session for each corner, as for the lane's views.
+TOP_TIMING := $(foreach corner,$(CORNERS),$(TOP_DIR)/final_$(corner).spef)
+$(TOP_TIMING) &: flow/tcf_top/views.tcl $(TOP_DIR)/final.odb \
+    $(foreach corner,$(CORNERS),$(LANE_DIR)/tcf_lane_$(corner).lib)
+	@test -n "$(LAYOUT)" || { echo "LAYOUT is not set; include the tools settings"; exit 1; }
+	@for corner in $(CORNERS); do \
+	  echo "layout: flow/tcf_top/views.tcl at $$corner"; \
+	  $(top_env) LAYOUT_CORNER=$$corner $(LAYOUT) -exit flow/tcf_top/views.tcl \
+	    > $(TOP_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/views_$$corner.log; exit 1; }; \
+	  grep -a -h -E "^(timing at|setup|hold)" $(TOP_DIR)/views_$$corner.log; \
+	done
+
+# GDS streams come from the open tools: the routed DEF with the kit's layer
+# map, and the layouts of the cells, the macros and the lanes merged in.
+KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_LEFS := $(KIT_LEFS) $(SRAM_KIT)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(SRAM_KIT)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+LANE_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(SRAM_KIT)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(SRAM_KIT)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+TOP_LEFS := $(KIT_LEFS) $(SRAM_KIT)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(LANE_DIR)/tcf_lane.lef
+TOP_GDS := $(LANE_GDS) $(LANE_DIR)/final.gds
+
+stream_gds = echo "stream: $(5)"; $(PYTHON) scripts/stream_gds.py --def $(1) --top $(2) \
+  --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --lef $(3) --gds $(4) --out $(5) \
+  > $(5:.gds=_gds.log) 2>&1 || { tail -20 $(5:.gds=_gds.log); exit 1; }
+
 # Pictures come from the open tool, which reads the DEF but not the database.
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
   PICTURE_MACROS="$(3)" PICTURE_LEFS="$(4)" openroad -exit flow/picture.tcl > $(2:.png=.log) 2>&1 \
@@ -86,19 +138,33 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def flow/picture.tcl $(LANE_DIR)/tcf_la
 	@echo "picture: $@"
 	@$(call picture,$<,$@,RM_IHPSG13_1P_256x64_c2_bm_bist,$(LANE_DIR)/tcf_lane.lef)
 
-.PHONY: lane-place lane-abstract lane-clock top-place top-clock layout-place layout-clock \
-  check-floorplan check-floorplan-cases
+$(LANE_DIR)/routed.png: $(LANE_DIR)/final.def flow/picture.tcl
+	@echo "picture: $@"
+	@$(call picture,$<,$@,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,)
+
+$(TOP_DIR)/routed.png: $(TOP_DIR)/final.def flow/picture.tcl $(LANE_DIR)/tcf_lane.lef
+	@echo "picture: $@"
+	@$(call picture,$<,$@,RM_IHPSG13_1P_256x64_c2_bm_bist,$(LANE_DIR)/tcf_lane.lef)
+
+.PHONY: lane-place lane-abstract lane-clock lane-route lane-final top-place top-clock top-route \
+  top-final layout-place layout-clock layout-route layout-final check-floorplan check-floorplan-cases
 lane-place: $(LANE_DIR)/placed.odb $(LANE_DIR)/placed.png
 lane-abstract: $(LANE_VIEWS)
 lane-clock: $(LANE_DIR)/cts.odb
+lane-route: $(LANE_DIR)/route.odb
+lane-final: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds $(LANE_DIR)/routed.png
 top-place: $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.png
 top-clock: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_TIMING) $(TOP_DIR)/routed.png
 layout-place: lane-place lane-clock lane-abstract top-place
 layout-clock: layout-place top-clock
+layout-route: layout-clock lane-route top-route
+layout-final: layout-route lane-final top-final
 
 # what the build and CI take from the layout
-FLOW_LANE_TARGETS := lane-place lane-abstract
-FLOW_TOP_TARGETS := top-place
+FLOW_LANE_TARGETS := lane-place lane-route lane-final lane-abstract
+FLOW_TOP_TARGETS := top-place top-route top-final
 FLOW_CI_TARGETS := layout-place check-floorplan check-floorplan-cases
 EARLY_LANE := $(LANE_DIR)/placed.def
 EARLY_TOP := $(TOP_DIR)/placed.def

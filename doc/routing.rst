@@ -1,0 +1,159 @@
+Routing and finishing
+=====================
+
+Both levels are routed from their clock tree database to a filled database,
+a GDS stream and the timing of each corner. The lane is finished first,
+because the top is placed and timed with the lane's abstract and Liberty
+views, and its GDS holds the lane's GDS. The stages are scripts in
+``flow/tcf_lane/`` and ``flow/tcf_top/``, and each one saves its database and
+a DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Reads
+     - Writes
+   * - routing
+     - ``route.tcl``
+     - ``cts.odb``
+     - ``route.odb``, ``route.def``
+   * - finishing
+     - ``finish.tcl``
+     - ``route.odb``
+     - ``final.odb``, ``final.def``, ``final.v``
+   * - lane views, one session a corner
+     - ``tcf_lane/abstract.tcl``
+     - ``final.odb``
+     - ``tcf_lane.lef``, ``tcf_lane_CORNER.lib``, ``final_CORNER.spef``
+   * - top timing, one session a corner
+     - ``tcf_top/views.tcl``
+     - ``final.odb``
+     - ``final_CORNER.spef``
+   * - GDS
+     - ``scripts/stream_gds.py``
+     - ``final.def``
+     - ``final.gds``
+
+You run them with ``make lane-route``, ``make lane-final`` and
+``make lane-abstract`` for the lane, and ``make top-route`` and
+``make top-final`` for the top. ``make layout-final`` builds both levels,
+and ``make layout-route`` stops after detailed routing. CI builds both
+levels through their final databases.
+
+Routing
+-------
+
+The routing layers, tracks and global-route adjustments are those of the
+floorplan. The lane routes signals on Metal2 to Metal5. The top routes on
+Metal2 to TopMetal1 and keeps TopMetal2 for supply. The keep-out of the
+process monitor has routing obstructions on Metal1 to TopMetal1, so no
+signal wire enters it.
+
+Each routing stage runs in this order:
+
+1. Spare groups are added where a row is more than 150 um from a group.
+2. Global routing, then antenna repair on the global routes with 30% of
+   each ratio in hand, because the detailed routes come out longer than
+   their guides.
+3. Electrical and timing repair on the global-route parasitics, with 20% of
+   the slew and load limits in hand, a hold margin of 0.1 ns, and a setup
+   margin of 0.05 ns in the lane and 0.3 ns at the top. The top's long wires
+   read about 0.25 ns worse once extracted than on their global routes.
+4. Legalization and a second global route.
+5. Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``) in all free row
+   space that they fit.
+6. Detailed routing, which must end with no violation.
+
+Gaps of one to three sites take plain fill cells after routing. The kit's
+decap cells break its Metal1 spacing rule (M1.b) when they are placed on a
+routed design, and are clean when placed before routing.
+
+Spare cells
+-----------
+
+The spare stage puts a group of 14 cells on a 300 um grid. Where a grid
+point falls over a macro, its group goes to the nearest row, and that can
+leave rows without a group. In the lane, the input region under T0 was 186
+um from the nearest group, so the routing stage adds a group there. The
+finishing stage reports the count and the farthest row. Every spare gate is
+under dont_touch. The spare flops are not, because the tree builder stops on
+a dont_touch flop, and they are plain flops, so no scan chain takes them.
+
+Antennas at the lane boundary
+-----------------------------
+
+The checker at the top sees only what the lane's abstract states of the
+gates and wires behind each pin. The top therefore puts an ``sg13g2_antennanp`` beside each lane input pin
+and beside each top-level gate that a lane output drives, before global
+routing. A pin with no row within 20 um gets no diode when a port or
+another lane drives it. These are the ADC pins, whose nets run 20 um
+straight up from the die edge, and the pins that face another lane across a
+channel, which holds no rows. A diode moved to the nearest row drew such a
+net hundreds of microns away, and the scan paths across a channel then
+missed the clock by 2.4 ns. A pin that the top's own logic drives, such as
+the ring and scan inputs on the west edge of ``u_lane0``, gets its diode in
+the nearest row. Without it, the net to ``u_lane0/scan_in[4]`` broke the
+Metal4 ratio at sign-off (1182 against 200).
+
+The kit's stricter antenna deck, run on the top's GDS with the diodes of
+the driving drains left out, is the check that sees the gates inside the
+lanes.
+
+Metal fill
+----------
+
+Fill goes into the database before the final extraction, so that timing is
+signed off with it. ``flow/metal_fill.json`` holds the fill shapes and
+spacings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Shapes (um)
+     - Space to fill (um)
+     - Space to other metal (um)
+   * - Metal1 to Metal5
+     - 2 wide, 2 to 5 long
+     - 0.6
+     - 0.45
+   * - TopMetal1, TopMetal2
+     - 5 wide, 5 to 10 long
+     - 3.0
+     - 3.2
+
+The kit's rules are a fill width of 5 um at most, 0.42 um from other metal
+on Metal1 to Metal5, and 3 um on the top metals. The lane fills Metal1 to
+Metal5 over its whole die. It leaves TopMetal1 and TopMetal2 to the top,
+which runs its own straps between the lane's TopMetal1 straps. The top fills
+every layer, the keep-out included, since the fill passes the keep-out's
+routing obstructions.
+
+The global density rules (35% on Metal1 to Metal5, 25% on the top metals)
+hold for the whole die, not for a lane alone. A lane's macros take 36% of its
+core and can't be filled, so the lane alone stays below 35% on Metal2 and
+Metal3. The density map and the window checks are described in
+``doc/density.rst``.
+
+Timing after routing
+--------------------
+
+The final database is written before any extraction, which would drop the
+router's patches. Each corner is then timed in a session of its own, with
+the platform's extraction rules. The lane's views are written in the same
+sessions, from the lane's SDC without the input drivers, and the top is
+timed with the lane's view of the same corner.
+
+GDS
+---
+
+``scripts/stream_gds.py`` reads the final DEF with the kit's layer map in
+KLayout. It takes the layouts of the standard cells, the SRAM macros and,
+at the top, the lane from their GDS files, and writes the design's top cell
+and all below it. A cell that is already present is kept, so the lane's own
+copies of the standard cells and macros give way to the kit's. The top's
+GDS has one top cell, ``tcf_top``, with the four lanes as instances of the
+cell ``tcf_lane``. Fill is streamed on the fill datatype (22) of each metal
+layer, and pins on datatype 2 with their labels.

@@ -1,0 +1,46 @@
+# Lane routing
+
+source flow/tcf_lane/setup.tcl
+read_db $folder/cts.odb
+set ::clock_tree_built 1
+set_timing_context $sdc
+set_routing_layers -signal $bottom_layer-$top_layer
+set_route_adjustments
+
+# Add spare groups where the grid of the spare stage left rows too far
+# from one, where a grid point fell over a macro.
+add_spare_groups 150
+detailed_placement
+check_placement
+
+# route globally
+route_globally $folder route
+
+# Repair antennas on the global routes, with 30% of each ratio in hand,
+# since the detailed routes come out longer than the guides.
+repair_antennas sg13g2_antennanp -ratio_margin 30
+
+# repair timing on the global routes
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+route_globally $folder route
+estimate_parasitics -global_routing
+report_timing_summary $folder/global_route
+puts [format "hold: WNS %.3f ns" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+puts "antenna violations on the global routes: [check_antennas]"
+
+# fill the free rows with decap
+place_decap
+
+# route in detail
+set start [clock seconds]
+detailed_route -output_drc $folder/route_drc.rpt -verbose 1
+puts "detailed route: [expr {[clock seconds] - $start}] s"
+puts "antenna violations after detailed routing: [check_antennas -report_file $folder/route_antenna.rpt]"
+
+report_utilization route
+save_stage $folder route
