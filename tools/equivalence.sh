@@ -23,6 +23,26 @@ rm -rf "$folder"
 mkdir -p "$folder/reference" "$folder/netlist"
 work=$(realpath "$folder")
 cp "$netlist" "$work/netlist/netlist.v"
+
+# Take the scan outputs off both designs once scan is stitched: the RTL ties them
+# low, the netlist drives them from the chains, and scan_en is held at 0.
+removed=()
+if grep -q scan_lockup "$work/netlist/netlist.v"; then
+    echo "equivalence: scan stitched, comparing without scan_out"
+    removed=(--remove-port scan_out)
+    python3 - "$work/netlist/netlist.v" "$level" <<'PYTHON'
+import re
+import sys
+path, top = sys.argv[1], sys.argv[2]
+text = open(path).read()
+start = text.index(f"module {top}")
+end = text.index("endmodule", start)
+module = text[start:end]
+module = re.sub(r",\s*\n?\s*scan_out\)", ")", module, count=1)
+module = re.sub(r"\n(\s*)output \[8:0\] scan_out;", r"\n\1wire [8:0] scan_out;", module, count=1)
+open(path, "w").write(text[:start] + module + text[end:])
+PYTHON
+fi
 cp -r "$stages" "$work/stages"
 
 # write the reference; the top keeps the lane as a box
@@ -35,9 +55,23 @@ library_flags=()
 for library in "${libraries[@]}"; do
     library_flags+=(--lib "$library")
 done
-gatesyn ref --top "$level" "${library_flags[@]}" "${boxes[@]}" --ignore-assertions \
+gatesyn ref --top "$level" "${library_flags[@]}" "${boxes[@]}" "${removed[@]}" --ignore-assertions \
     --findings "$work/reference/findings.txt" -o "$work/reference/reference.v" "${sources[@]}" \
     > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
+
+# Tie the lanes' scan inputs in both designs: the chains reach them only in
+# shift, and scan_en is held at 0.
+if [ "$level" = tcf_top ] && [ ${#removed[@]} -gt 0 ]; then
+    python3 - "$work/reference/reference.v" "$work/netlist/netlist.v" <<'PYTHON'
+import re
+import sys
+for path in sys.argv[1:]:
+    text = open(path).read()
+    text, count = re.subn(r"\.scan_in\((\{[^}]*\}|[^()]*)\)", ".scan_in(9'b000000000)", text)
+    print(f"equivalence: tied {count} lane scan inputs in {path.split('/')[-2]}")
+    open(path, "w").write(text)
+PYTHON
+fi
 
 # An x of the RTL may be any value where the findings name one.
 golden_x=free
