@@ -91,8 +91,9 @@ $(BUILD)/tcf_top/synth.v: $(BUILD)/tcf_top/synth.stamp
 	$(call synthesize,tcf_top,$(BUILD)/tcf_top,$(TOP_RTL))
 
 # equivalence with the RTL, on the last netlist that the flow has written
-EQUIV_LANE ?= $(BUILD)/tcf_lane/synth.v
-EQUIV_TOP ?= $(BUILD)/tcf_top/synth.v
+# Prove the last netlist that the flow wrote: the routed one once it exists.
+EQUIV_LANE ?= $(or $(wildcard $(BUILD)/tcf_lane/final.v),$(BUILD)/tcf_lane/synth.v)
+EQUIV_TOP ?= $(or $(wildcard $(BUILD)/tcf_top/final.v),$(BUILD)/tcf_top/synth.v)
 
 .PHONY: equiv equiv-lane equiv-top
 equiv: equiv-lane equiv-top
