@@ -109,3 +109,37 @@ decision are linked in the last column.
      -
      - 0.801
      - :doc:`placement`
+   * - R1
+     - ``f0d5feb``
+     - lane
+     - detailed route, fill, GDS
+     - +0.446
+     - 0
+     - +0.015 (fast)
+     - 0
+     - 0
+     - 0.551
+     - :doc:`routing`
+   * - R1
+     - ``f0d5feb``
+     - top
+     - detailed route, fill, GDS
+     - +0.255
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 0.909
+     - :doc:`routing`
+   * - F1
+     - ``5cda728``
+     - lane
+     - whole sign-off
+     - -0.902 (port)
+     -
+     - +0.020
+     -
+     - 12 (density)
+     - 0.551
+     - :doc:`signoff-lane-first`
+
