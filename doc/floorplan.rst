@@ -251,10 +251,11 @@ TopMetal1 straps.
 The abstract that the top reads blocks Metal1 to Metal5 over the whole lane,
 and has only the supply straps on TopMetal1. The writer of the abstract also
 blocks TopMetal1 whole, so the flow takes that obstruction out again. The
-timing views are written from the lane with its clock tree, one corner in
-each session and without the input drivers of the constraints. Before the
-tree is built the clock pin drives every flop of the lane, and the top's tree
-could not drive that load.
+timing views are written from the routed lane with its extracted
+parasitics, one corner in each session and without the input drivers of the
+constraints. A view written before the lane's tree is built shows the clock
+pin driving every flop of the lane, a load that the top's tree could not
+drive.
 
 Top outline
 -----------
