@@ -81,7 +81,7 @@
       "+test=collisions",
       "+test=noise",
       "+test=record_overflow",
-      "+test=bist +bist_fault=u_lane2.g_slot0 +bist_fail_node=3 +bist_fail_flags=1"
+      "+test=bist +bist_fault=u_lane +bist_fail_nodes=1e +bist_fail_flags=3f"
     ]
   },
   "spec": "doc/specification.rst",

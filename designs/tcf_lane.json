@@ -82,7 +82,7 @@
       "+test=collisions",
       "+test=noise",
       "+test=record_overflow",
-      "+test=bist +bist_fault=u_lane0.g_slot0 +bist_fail_node=1 +bist_fail_flags=1"
+      "+test=bist +bist_fault=u_lane0 +bist_fail_node=1 +bist_fail_flags=3f"
     ]
   },
   "spec": "doc/specification.rst",

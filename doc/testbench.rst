@@ -21,7 +21,8 @@ Structure
      - clocks, resets, the design, the runs and the ring scripts
    * - ``tb/tcf_ring_driver.sv``
      - ring packets on ``ring_clk`` (write, broadcast write with auto-increment,
-       read with its status byte, repeated when late)
+       read with its status byte, repeated when late, or sent without waiting
+       for its answer)
    * - ``tb/tcf_adc_driver.sv``
      - one frame per ``adc_strobe``, eight ``clk`` cycles apart unless a run
        sets another spacing, with random data between strobes
@@ -136,24 +137,28 @@ Runs
    * - ``workload``
      - peak workload (every slot busy on all 32 channels) with ``rd_ready``
        high. Prints ``FIGURE samples_per_cycle``, the drop count, the FIFO
-       high-water mark and the cycle count. It is also the activity run for
-       power.
+       high-water mark and the cycle count. Channel 7 of every lane has a
+       pedestal above 255. It is also the activity run for power.
      - 0.7
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, twice (once after an odd and once
        after an even word since the sync word). During the reset a read-back
        is refused and ``RING_STATUS`` reads, sets and clears. A template write
        sent in the first ring cycle after the core leaves reset increments
-       ``TEMPLATE_ADDRESS`` exactly once. Registers read their defaults,
-       ``run`` stays clear and no word but the sync word leaves for
-       1,000 cycles.
+       ``TEMPLATE_ADDRESS`` exactly once. In every lane the registers read
+       their defaults and the counters and frame number read zero. ``run``
+       stays clear and no word but the sync word leaves for 1,000 cycles.
      - 0.6
    * - ``ring_reset``
      - ``ring_rst_n`` alone in mid-traffic, with one write in the crossing and
        one half sent. The stream must match the model in full, no stale write
        may appear, the core registers keep their values, and writes sent in
        the first ring cycle after the reset take effect (a broadcast clear of
-       ``PULSE_COUNT`` inside a window without fits).
+       ``PULSE_COUNT`` inside a window without fits). After the drain, twelve
+       more ring resets each cut the read-back handshake of ``u_lane0`` after
+       one or two reads, and a read of ``HYSTERESIS`` sent 0 to 5 ring cycles
+       after the first possible one must come back refused or with the
+       register's value, never with an earlier answer.
      - 0.5
    * - ``admission``
      - ``rd_ready`` low until 12 FIFO entries are free, then all 32 channels
@@ -171,20 +176,25 @@ Runs
        ``bist_fail`` and every ``BIST_FAIL`` register read zero, no held word
        or record appears, the sync word comes first, then only the new
        segment's data after the templates are loaded again. A core reset at
-       the end leaves the flags clear.
+       the end leaves the flags clear. Twelve short BIST runs follow, each
+       after one or two reads of ``u_lane0``. A read of ``HYSTERESIS`` is
+       sent before ``bist_mode`` falls, 0 to 5 ring cycles earlier, and must
+       come back refused, late or fresh, never with an earlier answer.
      - 0.8
    * - ``bist`` with a fault
-     - the same with ``+bist_fault=u_lane2.g_slot0``, which gives template
-       copy 0 of ``u_lane2`` a stuck bit. ``bist_fail`` rises and stays high
-       until the core reset, the top ``STATUS`` shows the fail, and the
-       ``BIST_FAIL`` registers read 0x0001 in lane 2 and zero elsewhere.
+     - the same with a stuck bit in every macro of the lanes
+       (``+bist_fault=u_lane``), or of ``u_lane0`` alone in the lane's
+       sign-off. ``bist_fail`` rises and stays high until the core reset, the
+       top ``STATUS`` shows the fail, and the ``BIST_FAIL`` register of each
+       faulty lane reads 0x003F, with zero elsewhere.
      - 0.4
    * - ``template_reset``
      - a core reset during a template load, three times at different points.
        Every copy of each lane must read back the same word, either the old
        or the new one. Then a word is committed by a write of
-       ``TEMPLATE_DATA3`` alone after a write of ``HYSTERESIS``, and must
-       hold the first three parts of the word before it.
+       ``TEMPLATE_DATA3`` alone after a write of ``HYSTERESIS``, and every
+       copy of each lane must hold the first three parts of the word before
+       it.
      - 0.6
    * - ``records``
      - pulses on the same samples in all four lanes, ``rd_ready`` low until
@@ -254,6 +264,9 @@ The following rules of the interface are each checked in the run named.
    * - each reset alone in mid-traffic, and an access in the first cycle after
        it ends
      - ``core_reset``, ``ring_reset``
+   * - a read-back that meets a ring reset or the end of BIST is refused or
+       answered with the register's value
+     - ``ring_reset``, ``bist``
    * - admission and the drop counts
      - ``admission``, ``noise``
    * - record order, the record queue's 256 places and dropped records
@@ -285,8 +298,8 @@ Then run every test, also from the project root:
                template_reset records collisions noise record_overflow; do
      build/bench/tb/tcf_tb +test=$test +period_ns=6.25 | grep -E "^(ERROR|FIGURE|BENCH)"
    done
-   build/bench/tb/tcf_tb +test=bist +bist_fault=u_lane2.g_slot0 +bist_fail_node=3 \
-     +bist_fail_flags=1 +period_ns=6.25 | grep -E "^(ERROR|BENCH)"
+   build/bench/tb/tcf_tb +test=bist +bist_fault=u_lane +bist_fail_nodes=1e \
+     +bist_fail_flags=3f +period_ns=6.25 | grep -E "^(ERROR|BENCH)"
 
 A memory model holds a stuck bit when its instance path, without brackets,
 contains the text of ``+bist_fault``. The bit is stuck at 1 and is bit 63 (31
@@ -294,8 +307,10 @@ in the record queue) of word 0, unless ``+bist_fault_bit`` and
 ``+bist_fault_word`` say otherwise. These defaults leave the function intact,
 because the templates leave bits 63:60 at zero and every record word has bit
 31 set, so a run can go on with traffic after BIST. ``+bist_fail_node`` (0 for
-the top, 1 to 4 for the lanes) and ``+bist_fail_flags`` (hexadecimal) tell the
-testbench which ``BIST_FAIL`` register must show the fault.
+the top, 1 to 4 for the lanes), or ``+bist_fail_nodes`` as a hexadecimal mask
+of nodes, and ``+bist_fail_flags`` (hexadecimal) tell the testbench which
+``BIST_FAIL`` registers must show the fault. The lane's sign-off runs the
+fault with ``+bist_fault=u_lane0 +bist_fail_node=1 +bist_fail_flags=3f``.
 
 The build takes about three and a half minutes, and all runs together take
 about 6 seconds.

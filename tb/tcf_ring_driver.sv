@@ -206,11 +206,9 @@ module tcf_ring_driver (
     write(node, address, data, broadcast);
   endtask
 
-  // read one register, once
-  task automatic read_once(input int node, input int address,
-                           output logic [7:0] status, output logic [15:0] value);
+  // queue a read without waiting for its answer
+  task automatic read_send(input int node, input int address);
     logic [7:0] bytes[$];
-    int waited;
     bytes.push_back({READ, node[2:0], 3'b000});
     bytes.push_back(8'(address >> 8));
     bytes.push_back(8'(address));
@@ -219,6 +217,12 @@ module tcf_ring_driver (
     answers.delete();
     read_addresses.push_back(16'(address));
     send(bytes);
+  endtask
+
+  // wait for the answer of the read sent last
+  task automatic read_answer(input int node, input int address,
+                             output logic [7:0] status, output logic [15:0] value);
+    int waited;
     waited = 0;
     while (answers.size() == 0 && waited < ANSWER_TIMEOUT) begin
       @(posedge ring_clk);
@@ -234,6 +238,13 @@ module tcf_ring_driver (
     end else begin
       {status, value} = answers.pop_front();
     end
+  endtask
+
+  // read one register, once
+  task automatic read_once(input int node, input int address,
+                           output logic [7:0] status, output logic [15:0] value);
+    read_send(node, address);
+    read_answer(node, address, status, value);
   endtask
 
   // read one register, repeating late answers

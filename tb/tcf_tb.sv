@@ -519,12 +519,15 @@ module tcf_tb;
     for (int lane = 1; lane <= 4; lane++) begin
       expect_register(lane, CONTROL, 16'h0000);
       expect_register(lane, STATUS, 16'h0000, 16'h0001);
+      expect_register(lane, HYSTERESIS, 16'h0000);
+      expect_register(lane, PEDESTAL, 16'h0000);
+      expect_register(lane, THRESHOLD + 7, 16'd4095);
+      expect_register(lane, PULSE_COUNT, 16'h0000);
+      expect_register(lane, STROBE_ERROR_COUNT, 16'h0000);
+      expect_register(lane, FRAME, 16'h0000);
+      if (lane > 1)
+        expect_register(lane, TEMPLATE_ADDRESS, 16'h0000);
     end
-    expect_register(1, HYSTERESIS, 16'h0000);
-    expect_register(2, PEDESTAL, 16'h0000);
-    expect_register(3, THRESHOLD + 7, 16'd4095);
-    expect_register(4, PULSE_COUNT, 16'h0000);
-    expect_register(2, TEMPLATE_ADDRESS, 16'h0000);
     expect_register(0, ZS_THRESHOLD + 9, 16'd4095);
     expect_register(0, CLUSTER_DROP_COUNT, 16'h0000);
     expect_register(0, FIFO_LEVEL, 16'h0000);
@@ -650,6 +653,42 @@ module tcf_tb;
     close_segment("main");
     expect_register(1, THRESHOLD + 7, 16'd2003);
     expect_register(0, ZS_THRESHOLD + 7, 16'd2003);
+
+    // read-backs across further ring resets
+    for (int delay = 0; delay < 6; delay++)
+      for (int reads = 1; reads <= 2; reads++)
+        read_across_ring_reset(delay, reads);
+  endtask
+
+  // read lane 0 in the first ring cycles after a ring reset
+  // The answer must be refused or fresh. One or two reads go before the reset,
+  // so that the handshake toggles stand at either parity when it is cut.
+  task automatic read_across_ring_reset(input int delay, input int reads);
+    logic [7:0] status;
+    logic [15:0] data;
+    logic [15:0] hysteresis;
+    logic [15:0] last;
+    read_value(1, HYSTERESIS, hysteresis);
+    for (int index = 0; index < reads; index++)
+      read_value(1, THRESHOLD + 7, last);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    u_ring.drop();
+    repeat (5) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    repeat (delay) @(negedge ring_clk);
+    u_ring.read(1, HYSTERESIS, status, data);
+    $display("read %0d ring cycles after a ring reset: status %02h data %04h", delay, status,
+             data);
+    if (!status[7])
+      fail($sformatf("read %0d ring cycles after a ring reset has status %02h", delay, status));
+    else if (!status[1] && (status[0] || data != hysteresis))
+      fail($sformatf("read %0d ring cycles after a ring reset gives %04h (status %02h), not %04h (%04h before the reset)",
+                     delay, data, status, hysteresis, last));
+    expect_register(1, HYSTERESIS, hysteresis);
   endtask
 
   task automatic run_admission();
@@ -706,16 +745,19 @@ module tcf_tb;
     longint syncs;
     int waited;
     int fail_node;
+    logic [4:0] fail_nodes;
     logic [15:0] fail_flags;
     bit faulty;
 
-    // the macro that holds a fault, if any
+    // the macros that hold a fault, if any
     fail_node = 0;
     fail_flags = 16'h0000;
     faulty = $value$plusargs("bist_fail_flags=%h", fail_flags);
     void'($value$plusargs("bist_fail_node=%d", fail_node));
+    fail_nodes = 5'(1 << fail_node);
+    void'($value$plusargs("bist_fail_nodes=%h", fail_nodes));
     if (faulty)
-      $display("expecting BIST_FAIL %04h at node %0d", fail_flags, fail_node);
+      $display("expecting BIST_FAIL %04h at nodes %05b", fail_flags, fail_nodes);
 
     power_up();
     open_segment("before");
@@ -771,7 +813,7 @@ module tcf_tb;
     // the flags name exactly the faulty macro, and are kept
     for (int node = 0; node <= 4; node++)
       expect_register(node, node == 0 ? TOP_BIST_FAIL : LANE_BIST_FAIL,
-                      (faulty && node == fail_node) ? fail_flags : 16'h0000);
+                      (faulty && fail_nodes[node]) ? fail_flags : 16'h0000);
     expect_register(0, TOP_STATUS, {14'h0000, faulty, 1'b0}, 16'h0002);
     if (u_check.words_since_sync != 0)
       fail($sformatf("%0d words followed the sync word before new data", u_check.words_since_sync));
@@ -787,6 +829,59 @@ module tcf_tb;
       expect_register(node, node == 0 ? TOP_BIST_FAIL : LANE_BIST_FAIL, 16'h0000);
     if (bist_fail)
       fail("bist_fail stays high after the core reset");
+
+    // read-backs across further BIST runs
+    if (!faulty)
+      for (int offset = 0; offset < 6; offset++)
+        for (int reads = 1; reads <= 2; reads++)
+          read_across_bist(offset, reads);
+  endtask
+
+  // read lane 0 while the core leaves BIST
+  // The read is sent first and bist_mode falls the given number of ring cycles
+  // later, so that the read meets the end of the hold at a different point in
+  // each call. The answer must be refused, late or fresh.
+  task automatic read_across_bist(input int offset, input int reads);
+    logic [7:0] status;
+    logic [15:0] data;
+    logic [15:0] last;
+    longint syncs;
+    int waited;
+    u_ring.write_one(1, HYSTERESIS, 16'h0123);
+    u_ring.write_one(1, THRESHOLD + 7, 16'h0456);
+    u_ring.flush();
+    expect_register(1, HYSTERESIS, 16'h0123);
+    for (int index = 0; index < reads; index++)
+      read_value(1, THRESHOLD + 7, last);
+
+    u_check.await_sync();
+    syncs = u_check.syncs;
+    @(posedge clk);
+    bist_mode <= 1'b1;
+    waited = 0;
+    while (!bist_done && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!bist_done)
+      fail("bist_done did not rise");
+
+    // send the read, then end BIST
+    @(negedge ring_clk);
+    u_ring.read_send(1, HYSTERESIS);
+    repeat (offset) @(posedge ring_clk);
+    @(posedge clk);
+    bist_mode <= 1'b0;
+    u_ring.read_answer(1, HYSTERESIS, status, data);
+    $display("read with BIST ending %0d ring cycles later: status %02h data %04h", offset,
+             status, data);
+    if (!status[7])
+      fail($sformatf("read across the end of BIST has status %02h", status));
+    else if (status[1:0] == 2'b00 && data != 16'h0000 && data != 16'h0123)
+      fail($sformatf("read across the end of BIST gives %04h, not HYSTERESIS (%04h before BIST)",
+                     data, last));
+    wait_sync(syncs);
+    repeat (4) @(posedge ring_clk);
   endtask
 
   // read back one word of every copy in every lane and compare the copies
@@ -872,13 +967,18 @@ module tcf_tb;
     u_ring.write(0, TEMPLATE_DATA, template_data(first), 1'b1);
     u_ring.write_one(0, HYSTERESIS, 16'h0ABC, 1'b1);
     u_ring.write_one(0, TEMPLATE_DATA + 3, second[63:48], 1'b1);
-    u_ring.write_one(0, TEMPLATE_ADDRESS, 16'(word + 1), 1'b1);
-    u_ring.write_one(0, TEMPLATE_COPY, 16'(TAIL_SLOTS - 1), 1'b1);
     u_ring.flush();
     $display("word %0d committed by TEMPLATE_DATA3 alone", word + 1);
-    for (int lane = 1; lane <= 4; lane++)
-      for (int part = 0; part < 4; part++)
-        expect_register(lane, TEMPLATE_DATA + part, 16'(second >> (16 * part)));
+
+    // read the word back from every copy
+    for (int copy = 0; copy < TAIL_SLOTS; copy++) begin
+      u_ring.write_one(0, TEMPLATE_ADDRESS, 16'(word + 1), 1'b1);
+      u_ring.write_one(0, TEMPLATE_COPY, 16'(copy), 1'b1);
+      u_ring.flush();
+      for (int lane = 1; lane <= 4; lane++)
+        for (int part = 0; part < 4; part++)
+          expect_register(lane, TEMPLATE_DATA + part, 16'(second >> (16 * part)));
+    end
   endtask
 
   // queue template words of the second set without waiting

@@ -322,6 +322,10 @@ def standard_setup(generator, zs=40, threshold=60, hysteresis=20, templates=None
 def workload():
     generator = random.Random(1)
     setup = standard_setup(generator)
+
+    # put channel 7 above 255 so that the pedestal's high byte is used
+    for lane in range(LANES):
+        setup.pedestals[CHANNELS * lane + 7] = 300 + 17 * lane
     frames = 2400
     stimulus = Stimulus(frames, setup.pedestals, 1.5, 1)
     periodic_pulses(stimulus, generator, range(32), 2, frames - 40, [25, 26], (250, 420))
