@@ -41,7 +41,7 @@ reason = "lockup latches where each scan chain leaves the partition, open while 
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after the floorplan"
 
