@@ -316,6 +316,38 @@ proc remove_placement_buffers {} {
   puts "removed [llength $chains] placement buffers"
 }
 
+# Put a buffer between every input port and the logic that it drives where
+# none stands yet. The port buffering skips inputs held by case analysis,
+# and the scan stitching can join a port straight to a flop. Each buffer
+# starts at its port, and is kept from the repairs, whose buffer removal
+# took them out again.
+proc buffer_open_inputs {buffer_cell} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set added 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$net isDoNotTouch] || [is_clock_net $net]} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set buffer [insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_cell $buffer_cell -location $location -buffer_name ${name}_input -net_name ${name}_buffered]
+    set_dont_touch $buffer
+    incr added
+  }
+  puts "port buffers: $added inputs buffered by hand"
+}
+
 proc save_stage {folder stage} {
   write_db $folder/$stage.odb
   write_def $folder/$stage.def

@@ -8,6 +8,7 @@ set_route_adjustments
 
 # buffer the ports
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+buffer_open_inputs sg13g2_buf_2
 
 # Keep timed placement from buffering the scan enable and the resets; they
 # get a tree for each band of the macro stack below.
@@ -46,6 +47,9 @@ foreach name $wide {
   unset_dont_touch [get_nets $name]
 }
 buffer_by_band $wide $bands
+
+# buffer the inputs that the stitching joined to flops
+buffer_open_inputs sg13g2_buf_2
 
 # Keep the repairs off the macros' read data. The macro views give A_DOUT a
 # load limit of 6.4e-14 pF, a slip for 64 fF, so every read net would get a

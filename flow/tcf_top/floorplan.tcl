@@ -73,6 +73,22 @@ foreach row [[ord::get_db_block] getRows] {
 }
 puts "keep-out ($keep_x1, $keep_y1) to ($keep_x2, $keep_y2): $removed rows removed"
 
+# Lay rows under the lanes, clear of their halo and ended at the last
+# channel, for the ADC port buffers. Without them the nearest row to an ADC
+# port lies in the north strip.
+set core_site [[lindex [$block getRows] 0] getSite]
+set site_step [$core_site getWidth]
+set row_start [expr {round($core_margin * $dbu / $site_step) * $site_step}]
+set row_end [expr {[[[lindex $lanes end] getBBox] xMax] + round($lane_channel / 2 * $dbu)}]
+set south_rows 0
+for {set y $core_margin} {$y + 2 * $row_height <= $lane_y + 1e-6} {set y [expr {$y + $row_height}]} {
+  set orient [expr {$south_rows % 2 == 0 ? "R0" : "MX"}]
+  odb::dbRow_create $block ROW_south_$south_rows $core_site $row_start [expr {round($y * $dbu)}] \
+    $orient HORIZONTAL [expr {($row_end - $row_start) / $site_step}] $site_step
+  incr south_rows
+}
+puts "rows under the lanes: $south_rows, up to x = [expr {$row_end / double($dbu)}]"
+
 # Swap in the scan flops before any register is placed, since they are wider.
 swap_scan_flops scan_en
 

@@ -6,13 +6,13 @@ set_timing_context $sdc
 set_routing_layers -signal $bottom_layer-$top_layer
 set_route_adjustments
 
-# Port buffers, but none on the ADC inputs. Each goes straight up to its lane
-# pin 20 um away, behind which the lane has its own buffer, and a buffer here
-# would have no row nearer than the channels between the lanes.
-foreach port [get_ports adc_*] {
-  set_dont_touch [get_nets -of_objects $port]
-}
+# Buffer the ports, but the ADC inputs only once the rest is placed. Their
+# buffers go to the rows under the lanes, and placed with the rest they left
+# the packer's paths 0.17 ns slower at the slow corner.
+set adc_nets [get_nets -of_objects [get_ports adc_*]]
+set_dont_touch $adc_nets
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+buffer_open_inputs sg13g2_buf_2
 
 # Place globally inside the floorplan's fences, then lift them, so that the
 # repairs and the clock tree can use every row.
@@ -28,6 +28,19 @@ remove_placement_buffers
 source flow/scan.tcl
 stitch_top_chains {clk {0 1 2 3 4 5 6 7} ring_clk 8} [find_instances $lane_master u_lane*] \
   $folder/scan_chains.txt
+
+# buffer the ADC inputs and any that the stitching joined to flops
+unset_dont_touch $adc_nets
+buffer_open_inputs sg13g2_buf_2
+
+# Delay the core reset into its synchronizer. In shift the reset is timed as
+# an input with no hold margin against a late clock, and the delay cell
+# costs nothing in functional mode, where the path has a 6.25 ns bound.
+set reset_loads [get_pins u_reset_sync.release_stages*/RESET_B]
+set reset_delay [insert_buffer -load_pins $reset_loads -buffer_cell sg13g2_dlygate4sd3_1 \
+  -buffer_name reset_sync_delay -net_name reset_sync_delayed]
+set_dont_touch $reset_delay
+puts "reset delay: [get_full_name $reset_delay] before [llength $reset_loads] synchronizer stages"
 
 # Keep the repairs off the macros' read data. The macro views give A_DOUT a
 # load limit of 6.4e-14 pF, a slip for 64 fF, so every read net would get a
@@ -47,13 +60,13 @@ estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.3
 
 # Repair the slews that the new logic of timing repair leaves, and time
 # again. The timing repair can still leave a slow edge on a long net, so the
 # electrical repair has the last word.
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.3
 repair_design -slew_margin 30 -cap_margin 30
 
 # legalize
