@@ -142,4 +142,37 @@ decision are linked in the last column.
      - 12 (density)
      - 0.551
      - :doc:`signoff-lane-first`
+   * - F2
+     - ``136a345``
+     - lane
+     - whole sign-off
+     - +0.421
+     - 0
+     - +0.023
+     -
+     - 4 (density)
+     - 0.551
+     - :doc:`signoff-lane-second`
+   * - F3
+     - ``136a345``
+     - top
+     - whole sign-off (partial)
+     - -0.033 (removal)
+     -
+     - +0.037
+     -
+     - not finished
+     - 0.909
+     - :doc:`signoff-top-first`
+   * - R2
+     - ``4673cea``
+     - lane, top
+     - detailed route, fill, GDS
+     - +0.076, +0.007 (sign-off)
+     - 0
+     - +0.005, +0.037
+     - 0
+     - 0
+     -
+     - :doc:`port-buffers`
 
