@@ -106,26 +106,26 @@ and packets.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/``:
+The views are handed over once the block is signed off. Until then the flow
+leaves them in ``build/``, and a ``make handoff`` target that gathers them is
+still to be written.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Where the flow writes it today
    * - merged GDS with fill
-     - ``tcf_top.gds``
-   * - abstract
-     - ``tcf_top.lef``
-   * - timing model, per corner
-     - ``tcf_top_slow.lib``, ``tcf_top_typ.lib``, ``tcf_top_fast.lib``
+     - ``build/tcf_top/final.gds`` (``make top-final``)
    * - netlist
-     - ``tcf_top.v`` (with the lanes' netlists)
+     - ``build/tcf_top/final.v`` and ``build/tcf_lane/final.v``
    * - parasitics, per corner
-     - ``tcf_top_*.spef``
+     - ``build/tcf_top/final_*.spef`` and ``build/tcf_lane/final_*.spef``
    * - constraints, per mode
-     - ``tcf_top_func.sdc``, ``tcf_top_shift.sdc``, ``tcf_top_bist.sdc``
+     - ``constraints/tcf_top.sdc``, ``tcf_top.shift.sdc``, ``tcf_top.bist.sdc``
    * - density maps
-     - ``density/*.png``
+     - ``build/density/tcf_top/`` (``make density``)
+   * - abstract and timing model of the top
+     - not written yet
    * - spare-cell map
-     - ``spares.png`` and ``spares.csv``
+     - not written yet; the spare groups are listed in the flow's logs
