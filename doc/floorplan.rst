@@ -700,4 +700,8 @@ must stand where the chain leaves the level. A miss that ``signoff/pending``
 lists under its key (``floorplan.LEVEL.ITEM``, printed with each failure) is reported as
 open. ``make check-floorplan-cases`` runs it on the cases in
 ``tests/cases/floorplan``, which must pass, and on one bad case of each level,
-which must fail.
+which must fail. The good cases are placed DEFs written by the flow, cut down
+to what the check reads; each bad case is its good case with its defects put in
+by hand (a cut and unbalanced chain, a synchronizer at a chain end, a missing
+lockup latch, a pin on the wrong edge, a cell in the keep-out, a wide channel
+and a zero-suppress unit away from its lane).
