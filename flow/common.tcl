@@ -914,10 +914,17 @@ proc route_globally {folder stage} {
 # Fill every metal layer up to a top layer, over the whole die. A lane
 # stops at Metal5, because the top owns TopMetal1 between the lane's straps
 # and all of TopMetal2 over the lane. The rules in flow/metal_fill.json keep
-# the kit's fill widths and spacings, but fill more closely than the
-# platform's own, whose fill left Metal2 to Metal5 of the routed lane at 24
-# to 35% against the kit's global minimum of 35%.
-proc place_metal_fill {top_layer} {
+# the kit's fill widths and spacings (1 um and 0.42 um at least), lay each
+# shape along its layer's routing direction so that it fits between the
+# wires of routed areas, and go down to 1 um, so that routed areas reach the
+# kit's global minimum of 35%.
+#
+# Open areas and the Metal5 over the SRAMs then fill to 60 to 75%, which is
+# 25 to 45 points over the SRAMs' own Metal2 to Metal4 (about 37 to 47%) or
+# over the routed areas beside them. The design keeps adjacent density
+# windows within 20 points across SRAM edges, so fill_density_caps thins
+# the fill in each tile whose fill alone covers more than the layer's cap.
+proc place_metal_fill {top_layer {caps {}} {macro_caps {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -928,12 +935,84 @@ proc place_metal_fill {top_layer} {
     set layer [$fill getTechLayer]
     if {[$layer getRoutingLevel] > $top_level} {
       odb::dbFill_destroy $fill
-      continue
     }
-    incr count([$layer getName])
+  }
+  if {[llength $caps] > 0} {
+    cap_fill_density $caps $macro_caps 25.0
+  }
+  foreach fill [$block getFills] {
+    incr count([[$fill getTechLayer] getName])
   }
   foreach layer [lsort [array names count]] {
     puts [format "metal fill: %-9s %6d shapes" $layer $count($layer)]
+  }
+}
+
+# Thin the fill to at most a share of each square tile, layer by layer.
+# caps is a list of layer and percent pairs, macro_caps the same for tiles
+# whose centre lies on a macro, and tile is the tile side in um. A shape
+# counts in the tile of its centre. Within a tile the shapes are
+# kept in order of position with error diffusion, so that the kept shapes
+# spread evenly over the tile. The result depends only on the database.
+proc cap_fill_density {caps macro_caps tile} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set side [expr {round($tile * $dbu)}]
+  set tile_area [expr {double($side) * $side}]
+  array set cap $caps
+  array set macro_cap $macro_caps
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    if {![info exists cap($layer)]} {
+      continue
+    }
+    set rect [$fill getRect]
+    set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
+    set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+    set key "$layer,[expr {$x / $side}],[expr {$y / $side}]"
+    set area [expr {double([$rect xMax] - [$rect xMin]) * ([$rect yMax] - [$rect yMin])}]
+    lappend shapes($key) [list $y $x $area $fill]
+    set covered($key) [expr {[info exists covered($key)] ? $covered($key) + $area : $area}]
+  }
+  foreach key [lsort [array names shapes]] {
+    lassign [split $key ,] layer column row
+    set percent $cap($layer)
+    if {[info exists macro_cap($layer)]} {
+      set x [expr {($column + 0.5) * $side}]
+      set y [expr {($row + 0.5) * $side}]
+      foreach outline $outlines {
+        lassign $outline x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          set percent $macro_cap($layer)
+          break
+        }
+      }
+    }
+    set allowed [expr {$percent / 100.0 * $tile_area}]
+    if {$covered($key) <= $allowed} {
+      continue
+    }
+    set keep [expr {$allowed / $covered($key)}]
+    set credit 0.0
+    foreach shape [lsort -index 1 -integer [lsort -index 0 -integer $shapes($key)]] {
+      set credit [expr {$credit + $keep}]
+      if {$credit >= 1.0} {
+        set credit [expr {$credit - 1.0}]
+      } else {
+        odb::dbFill_destroy [lindex $shape 3]
+        incr removed($layer)
+      }
+    }
+  }
+  foreach layer [lsort [array names removed]] {
+    puts [format "metal fill: %-9s %6d shapes taken out over the caps" $layer $removed($layer)]
   }
 }
 

@@ -11,8 +11,10 @@ report_spares
 
 # Fill every metal layer, TopMetal2 and the keep-out included. The fill
 # passes the keep-out's routing obstructions, which is what the process
-# monitor's area asks for: fill only, below TopMetal2.
-place_metal_fill TopMetal2
+# monitor's area asks for: fill only, below TopMetal2. The caps are lower
+# than the lane's, because a density window over a lane channel takes in the
+# lanes' margins beside it.
+place_metal_fill TopMetal2 {Metal1 35 Metal2 40 Metal3 40 Metal4 45 Metal5 40} {Metal5 20}
 
 # Write the database and the DEF before any extraction, which would drop
 # the router's patches.
