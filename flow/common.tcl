@@ -59,13 +59,25 @@ proc read_physical {macros extra_lefs} {
   }
 }
 
-proc read_timing {corner macros extra_libs} {
-  read_liberty [cell_liberty $corner]
-  foreach master $macros {
-    read_liberty [macro_view $master lib [macro_corner $corner]]
+# Read the cells', macros' and other views at one corner or more. With
+# more than one, each becomes a corner of the session, so that repair sees
+# setup at the slow corner and hold at the fast one. An extra view's path
+# names its corner as %corner%. Timing views are written in sessions of a
+# single corner, since a view written with several loaded mixes their delays.
+proc read_timing {corners macros extra_libs} {
+  set several [expr {[llength $corners] > 1}]
+  if {$several} {
+    define_corners {*}$corners
   }
-  foreach lib $extra_libs {
-    read_liberty $lib
+  foreach corner $corners {
+    set option [expr {$several ? [list -corner $corner] : {}}]
+    read_liberty {*}$option [cell_liberty $corner]
+    foreach master $macros {
+      read_liberty {*}$option [macro_view $master lib [macro_corner $corner]]
+    }
+    foreach lib $extra_libs {
+      read_liberty {*}$option [string map [list %corner% $corner] $lib]
+    }
   }
 }
 

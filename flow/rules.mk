@@ -67,7 +67,7 @@ $(LANE_DIR)/tcf_lane.lef $(foreach corner,$(CORNERS),$(LANE_DIR)/tcf_lane_$(corn
 	done
 
 # top
-LANE_VIEWS := $(LANE_DIR)/tcf_lane.lef $(LANE_DIR)/tcf_lane_slow_1p08V_125C.lib
+LANE_VIEWS := $(LANE_DIR)/tcf_lane.lef $(LANE_DIR)/tcf_lane_slow_1p08V_125C.lib $(LANE_DIR)/tcf_lane_fast_1p32V_m40C.lib
 
 $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: flow/tcf_top/floorplan.tcl \
     flow/tcf_top/setup.tcl $(FLOW_COMMON) $(TOP_NETLIST) $(LANE_VIEWS)

@@ -21,9 +21,13 @@ if {[info exists ::env(LAYOUT_SDC)]} {
 set template_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set queue_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set macros [list $template_master $queue_master]
+# The flow's sessions time setup at the slow corner and hold at the fast
+# one; a session for one corner's views or reports names it.
 set corner slow_1p08V_125C
+set corners {slow_1p08V_125C fast_1p32V_m40C}
 if {[info exists ::env(LAYOUT_CORNER)]} {
   set corner $::env(LAYOUT_CORNER)
+  set corners [list $corner]
 }
 
 # outline
@@ -36,5 +40,5 @@ set target_utilization 62
 set bottom_layer Metal2
 set top_layer Metal5
 
-read_timing $corner $macros {}
+read_timing $corners $macros {}
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -22,9 +22,13 @@ if {[info exists ::env(LAYOUT_SDC)]} {
 set fifo_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set lane_master tcf_lane
 set macros [list $fifo_master]
+# The flow's sessions time setup at the slow corner and hold at the fast
+# one; a session for one corner's views or reports names it.
 set corner slow_1p08V_125C
+set corners {slow_1p08V_125C fast_1p32V_m40C}
 if {[info exists ::env(LAYOUT_CORNER)]} {
   set corner $::env(LAYOUT_CORNER)
+  set corners [list $corner]
 }
 
 # outline
@@ -41,5 +45,5 @@ set keepout {4100.0 0.0 4400.0 300.0}
 set bottom_layer Metal2
 set top_layer TopMetal1
 
-read_timing $corner $macros [list $lane_folder/${lane_master}_$corner.lib]
+read_timing $corners $macros [list $lane_folder/${lane_master}_%corner%.lib]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
