@@ -30,7 +30,12 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 
 # Repair timing on the global routes. The top's long wires read about
 # 0.25 ns worse once extracted, so setup is repaired with that in hand.
+# Gates with a weak output drove the long wires of the ring crossing's
+# read mux with slews up to 1.9 ns, under the library's 2.5 ns limit, and
+# lost 0.4 ns once extracted with fill; a flow limit of 1 ns makes repair
+# size them or buffer their wires.
 estimate_parasitics -global_routing
+set_max_transition 1.0 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
