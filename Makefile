@@ -209,8 +209,37 @@ scan-shift: $(BUILD)/scan/tcf_lane.v $(BUILD)/scan/tcf_top.v
 
 # density maps of the filled GDS, with the step check across SRAM edges and the keep-out
 .PHONY: density
-density: $(BUILD)/tcf_top/final.gds
-	$(PYTHON_KLAYOUT) scripts/density_map.py $< --out $(BUILD)/density/tcf_top
+density: $(BUILD)/tcf_top/final.gds $(BUILD)/tcf_lane/final.gds
+	$(PYTHON_KLAYOUT) scripts/density_map.py $(BUILD)/tcf_lane/final.gds --out $(BUILD)/density/tcf_lane --keepout none
+	$(PYTHON_KLAYOUT) scripts/density_map.py $(BUILD)/tcf_top/final.gds --out $(BUILD)/density/tcf_top
+
+# Hand-off views of the top, gathered in one folder with their checksums:
+# the merged GDS with fill, the abstract and a timing view per corner, the
+# netlists and their parasitics per corner, the constraints of every mode,
+# the density maps and the spare-cell map.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: handoff
+handoff: top-final $(TOP_VIEWS) density
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc density spares)
+	cp $(BUILD)/tcf_top/final.gds $(HANDOFF)/gds/tcf_top.gds
+	cp $(BUILD)/tcf_top/tcf_top.lef $(HANDOFF)/lef/tcf_top.lef
+	cp $(BUILD)/tcf_top/final.v $(HANDOFF)/netlist/tcf_top.v
+	cp $(BUILD)/tcf_lane/final.v $(HANDOFF)/netlist/tcf_lane.v
+	@for corner in $(HANDOFF_CORNERS); do \
+		cp $(BUILD)/tcf_top/tcf_top_$$corner.lib $(HANDOFF)/lib/ && \
+		cp $(BUILD)/tcf_top/final_$$corner.spef $(HANDOFF)/spef/tcf_top_$$corner.spef && \
+		cp $(BUILD)/tcf_lane/final_$$corner.spef $(HANDOFF)/spef/tcf_lane_$$corner.spef || exit 1; \
+	done
+	cp constraints/tcf_top.sdc constraints/tcf_top.shift.sdc constraints/tcf_top.bist.sdc \
+		constraints/clocks.sdc constraints/modes.sdc constraints/tcf_top_ports.sdc constraints/crossings.sdc \
+		$(HANDOFF)/sdc/
+	cp $(BUILD)/density/tcf_top/*.png $(BUILD)/density/tcf_top/*.csv $(HANDOFF)/density/
+	cp $(BUILD)/tcf_top/spares.csv $(HANDOFF)/spares/tcf_top_spares.csv
+	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF), listed with their checksums in SHA256SUMS"
 
 # reference model
 .PHONY: model

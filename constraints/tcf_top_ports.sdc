@@ -1,7 +1,11 @@
 # Top level ports
 
 # set drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Drivers are left out where the flow writes the timing views, whose arcs
+# must not hold them.
+if {![info exists ::writing_views] || !$::writing_views} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # choose the budgets of the mode

@@ -1138,6 +1138,50 @@ proc protect_partition_pins {partitions diode_name reach} {
 
 # Report the spare groups: their cells, which of them repairs may not
 # touch, any in a scan chain, and the farthest row from a group.
+# Write the spare-cell map: one row a spare cell, with its group, cell,
+# place in um (lower left), orientation and the input ties. Partitions
+# listed as instance and map file pairs add their spares, moved to the
+# instance's place; a partition must stand in R0.
+proc write_spare_map {file {partitions {}}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+_\d+)_} [$inst getName] -> group]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend rows [list [$inst getName] $group [[$inst getMaster] getName] \
+      [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]] \
+      [$inst getOrient]]
+  }
+  foreach {name map} $partitions {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "spare map: no instance $name"
+    }
+    if {[$inst getOrient] ne "R0"} {
+      error "spare map: $name stands in [$inst getOrient], not R0"
+    }
+    lassign [$inst getLocation] x0 y0
+    set stream [open $map]
+    gets $stream header
+    while {[gets $stream line] >= 0} {
+      lassign [split $line ,] cell group master x y orient
+      lappend rows [list $name/$cell $name/$group $master \
+        [format %.3f [expr {$x + $x0 / double($dbu)}]] [format %.3f [expr {$y + $y0 / double($dbu)}]] $orient]
+    }
+    close $stream
+  }
+  set stream [open $file w]
+  puts $stream "instance,group,cell,x_um,y_um,orientation"
+  foreach row [lsort -index 0 $rows] {
+    puts $stream [join $row ,]
+  }
+  close $stream
+  puts "spare map: [llength $rows] cells in $file"
+}
+
 proc report_spares {} {
   set cells 0
   set kept 0

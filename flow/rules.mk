@@ -90,7 +90,7 @@ $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: flow/tcf_top/route.tcl $(TOP_DIR)/c
 	$(call run_stage,$(top_env),flow/tcf_top/route.tcl,$(TOP_DIR)/route.log)
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: flow/tcf_top/finish.tcl \
-    $(TOP_DIR)/route.odb
+    $(TOP_DIR)/route.odb $(LANE_DIR)/final.odb
 	$(call run_stage,$(top_env),flow/tcf_top/finish.tcl,$(TOP_DIR)/finish.log)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(LANE_DIR)/final.gds scripts/stream_gds.py
@@ -107,6 +107,19 @@ $(TOP_TIMING) &: flow/tcf_top/views.tcl $(TOP_DIR)/final.odb \
 	    > $(TOP_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -30 $(TOP_DIR)/views_$$corner.log; exit 1; }; \
 	  grep -a -h -E "^(timing at|setup|hold)" $(TOP_DIR)/views_$$corner.log; \
+	done
+
+# The top's abstract and timing views, one session a corner, as the lane's.
+TOP_VIEWS := $(TOP_DIR)/tcf_top.lef $(foreach corner,$(CORNERS),$(TOP_DIR)/tcf_top_$(corner).lib)
+$(TOP_VIEWS) &: flow/tcf_top/abstract.tcl $(TOP_DIR)/final.odb \
+    $(foreach corner,$(CORNERS),$(LANE_DIR)/tcf_lane_$(corner).lib)
+	@test -n "$(LAYOUT)" || { echo "LAYOUT is not set; include the tools settings"; exit 1; }
+	@for corner in $(CORNERS); do \
+	  echo "layout: flow/tcf_top/abstract.tcl at $$corner"; \
+	  $(top_env) LAYOUT_CORNER=$$corner $(LAYOUT) -exit flow/tcf_top/abstract.tcl \
+	    > $(TOP_DIR)/abstract_$$corner.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/abstract_$$corner.log; exit 1; }; \
+	  grep -a -h -E "^wrote" $(TOP_DIR)/abstract_$$corner.log || true; \
 	done
 
 # GDS streams come from the open tools: the routed DEF with the kit's layer

@@ -9,6 +9,7 @@ global_connect
 check_placement
 
 report_spares
+write_spare_map $folder/spares.csv
 
 # Add metal fill. The caps hold the fill of open areas near the SRAMs'
 # own density (Metal2 37%, Metal3 40%, Metal4 47%), and the Metal5 over the

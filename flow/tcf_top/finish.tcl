@@ -8,6 +8,12 @@ filler_placement -prefix FILL_ {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 report_spares
+# The spare-cell map holds the lanes' spares too, at their place on the die.
+set lane_maps {}
+foreach lane [find_instances $lane_master u_lane*] {
+  lappend lane_maps [$lane getName] $lane_folder/spares.csv
+}
+write_spare_map $folder/spares.csv $lane_maps
 
 # Fill every metal layer, TopMetal2 and the keep-out included. The fill
 # passes the keep-out's routing obstructions, which is what the process
