@@ -926,15 +926,15 @@ proc route_globally {folder stage} {
 # Fill every metal layer up to a top layer, over the whole die. A lane
 # stops at Metal5, because the top owns TopMetal1 between the lane's straps
 # and all of TopMetal2 over the lane. The rules in flow/metal_fill.json keep
-# the kit's fill widths and spacings (1 um and 0.42 um at least), lay each
-# shape along its layer's routing direction so that it fits between the
-# wires of routed areas, and go down to 1 um, so that routed areas reach the
-# kit's global minimum of 35%.
+# to the kit's fill rules (shapes 1 to 5 um, 0.42 um apart and 0.42 um from
+# other metal), lay each shape along its layer's routing direction, and take
+# widths in steps of 0.2 um, so that the gaps between the wires of routed
+# areas take fill too and the lane reaches the kit's global minimum of 35%.
 #
 # Open areas and the Metal5 over the SRAMs then fill to 60 to 75%, which is
 # 25 to 45 points over the SRAMs' own Metal2 to Metal4 (about 37 to 47%) or
 # over the routed areas beside them. The design keeps adjacent density
-# windows within 20 points across SRAM edges, so fill_density_caps thins
+# windows within 20 points across SRAM edges, so cap_fill_density thins
 # the fill in each tile whose fill alone covers more than the layer's cap.
 proc place_metal_fill {top_layer {caps {}} {macro_caps {}}} {
   set block [ord::get_db_block]

@@ -15,7 +15,7 @@ write_spare_map $folder/spares.csv
 # own density (Metal2 37%, Metal3 40%, Metal4 47%), and the Metal5 over the
 # SRAMs, which only the supply straps cross, near that of the routed rows;
 # density_map.py checked the steps on the filled GDS.
-place_metal_fill $top_layer {Metal1 40 Metal2 45 Metal3 45 Metal4 50 Metal5 40} {Metal5 20}
+place_metal_fill $top_layer {Metal1 40 Metal2 48 Metal3 45 Metal4 50 Metal5 40} {Metal5 16}
 
 # Write the database and the DEF before any extraction, which would drop
 # the router's patches.

@@ -20,7 +20,7 @@ write_spare_map $folder/spares.csv $lane_maps
 # monitor's area asks for: fill only, below TopMetal2. The caps are lower
 # than the lane's, because a density window over a lane channel takes in the
 # lanes' margins beside it.
-place_metal_fill TopMetal2 {Metal1 35 Metal2 40 Metal3 40 Metal4 45 Metal5 40} {Metal5 20}
+place_metal_fill TopMetal2 {Metal1 35 Metal2 40 Metal3 40 Metal4 45 Metal5 40} {Metal5 16}
 
 # Write the database and the DEF before any extraction, which would drop
 # the router's patches.
