@@ -344,12 +344,16 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: failed: $${failed#, }"; exit 1; fi; \
 	echo "ci: every step passed"
 
-# sign-off, lane before top
+# sign-off, lane before top: the top's levels check reads the lane's run
+# under build/signoff. Each whole run renews its row of runs/signoff.csv;
+# SIGNOFF_FLAGS= leaves the record alone.
+SIGNOFF_FLAGS ?= --record
+
 .PHONY: signoff
 signoff: synth-lane $(FLOW_LANE_TARGETS)
-	$(SIGNOFF) run signoff/tcf_lane.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/tcf_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory synth-top $(FLOW_TOP_TARGETS)
-	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: clean
 clean:

@@ -40,8 +40,8 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where each scan chain leaves the partition, open while the clock is low, so that the next partition's first flop has half a period of hold margin in shift"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+hold = { scan_en = 0, "tcf_lane/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after the floorplan"
 
