@@ -314,7 +314,7 @@ flat_run = echo "flat-timing: $(1) at $(2)"; \
 # clock check must then fail on the case with a late lane clock.
 .PHONY: flat-timing
 flat-timing:
-	@$(call flat_check,tcf_lane) $(call flat_check,tcf_top) \
+	@mkdir -p $(FLAT); $(call flat_check,tcf_lane) $(call flat_check,tcf_top) \
 	$(call flat_estimates,tcf_lane) $(call flat_estimates,tcf_top) \
 	failed=; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \

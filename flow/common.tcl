@@ -8,6 +8,9 @@ set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 proc clock_tree_options {} {
   return {}
 }
+# Time as the sign-off's timer does, from the cells' tables alone.
+proc signoff_delay_model {} {
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

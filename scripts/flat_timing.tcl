@@ -21,6 +21,7 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 read_verilog $::env(FLAT_LANE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier tcf_top
+signoff_delay_model
 
 # read the parasitics of each level
 read_spef $::env(FLAT_TOP_SPEF)
