@@ -16,7 +16,7 @@ LAYOUT := laypnr
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # layout tool session for flat timing: script, log
-flat_timing = $(LAYOUT) -threads $(THREADS) -exit $(1) > $(2) 2>&1
+flat_timing = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # four-state simulation
 SIMULATOR := poppy
