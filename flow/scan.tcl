@@ -354,10 +354,33 @@ proc stitch_partition_chains {chains report} {
   puts "wrote $report"
 }
 
+# Put the flop nearest to an output port last in a list of {x y inst},
+# passing over synchronizers' first stages, which may end no chain.
+proc move_nearest_to_tail {entries port} {
+  lassign [bterm_centre [[ord::get_db_block] findBTerm $port]] port_x port_y
+  set best -1
+  set best_distance {}
+  set index 0
+  foreach entry $entries {
+    lassign $entry x y inst
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {![is_synchronizer_first_stage $inst] && ($best < 0 || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no flop may end the chain at $port"
+  }
+  return [concat [lreplace $entries $best $best] [list [lindex $entries $best]]]
+}
+
 # Stitch the top's chains through the lanes. The top's flops west of the
 # last lane's east edge form the head of each chain, from scan_in[i] to a
 # lockup latch in front of the first lane. Those east of it form the tail,
-# from the last lane's scan_out[i] up the east column to the port.
+# from the last lane's scan_out[i] up the east column to the port; where
+# none is east of it, the head's flop nearest to the port is the tail.
 proc stitch_top_chains {chains lanes report} {
   set block [ord::get_db_block]
   set flops [scan_flops_by_clock]
@@ -395,6 +418,15 @@ proc stitch_top_chains {chains lanes report} {
     set head_bands [split_by_height $head [llength $bits]]
     set tail_bands [split_by_height $tail [llength $bits]]
     foreach bit $bits head_band $head_bands tail_band $tail_bands {
+
+      # Every chain ends on a flop of the top. The last lane's lockup latch
+      # launches on the falling edge, so a port that it drove straight would
+      # have half a cycle less than its budget counts on.
+      if {[llength $tail_band] == 0 && [llength $head_band] > 1} {
+        set head_band [move_nearest_to_tail $head_band "scan_out\[$bit\]"]
+        set tail_band [list [lindex $head_band end]]
+        set head_band [lrange $head_band 0 end-1]
+      }
 
       # head, from the port to the first lane
       set lane_input [$first findITerm "scan_in\[$bit\]"]
