@@ -80,6 +80,8 @@ def main():
     # write the top cell and all below it
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # Leave the date out of the headers, so that the same layout streams to the same bytes.
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"stream: wrote {args.out}, {len(top.called_cells()) + 1} cells, {time.time() - start:.0f} s")
