@@ -22,11 +22,7 @@ set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
 set template [lindex [find_instances $template_master *g_slot*] 0]
 set span_left [expr {[[$template getBBox] xMin] / double($dbu)}]
 set span_right [expr {[[$template getBBox] xMax] / double($dbu)}]
-# The straps are 13 um wide, so that the lane's own TopMetal1 meets the
-# kit's global density (25%) in its own GDS. The via stacks from the rails
-# stay 14 columns (6 um) wide, as they block Metal2 to Metal5 tracks.
-set strap_width 13.0
-set rail_via_columns 14
+set strap_width 6.0
 set strap_pitch [snap_down [expr {2 * ($span_right - $span_left - $strap_width) / 19}] 0.01]
 # The grid builder counts the offset to a strap's centre.
 set strap_offset [expr {$span_left - $core_left + $strap_width / 2}]
@@ -36,7 +32,7 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -spacing [expr {$strap_pitch / 2 - $strap_width}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Memory grid. Metal5 straps cross the macros' Metal4 supply pins, which
 # stand in the periphery (VDD!) and over the array (VDDARRAY!), so the pitch
