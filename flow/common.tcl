@@ -335,7 +335,8 @@ proc remove_placement_buffers {} {
 # none stands yet. The port buffering skips inputs held by case analysis,
 # and the scan stitching can join a port straight to a flop. Each buffer
 # starts at its port, and is kept from the repairs, whose buffer removal
-# took them out again.
+# took them out again. Timing repair can also remap a port's buffer into
+# the gates that it drives, so the top calls this after its last repair.
 proc buffer_open_inputs {buffer_cell} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set added 0
@@ -345,7 +346,13 @@ proc buffer_open_inputs {buffer_cell} {
         || [$net isDoNotTouch] || [is_clock_net $net]} {
       continue
     }
-    set loads [$net getITerms]
+    # Antenna diodes on the port's net are no logic.
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
     if {[llength $loads] == 0} {
       continue
     }

@@ -39,6 +39,11 @@ set_max_transition 1.0 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
+
+# Timing repair may remap an input port's buffer into the gates behind it,
+# as it did once to rd_ready, which then met logic straight from the port:
+# put a buffer back at each such port.
+buffer_open_inputs sg13g2_buf_2
 detailed_placement
 check_placement
 route_globally $folder route
