@@ -46,7 +46,7 @@ $(LANE_DIR)/cts.odb $(LANE_DIR)/cts.def &: flow/tcf_lane/clock.tcl $(LANE_DIR)/s
 $(LANE_DIR)/route.odb $(LANE_DIR)/route.def &: flow/tcf_lane/route.tcl $(LANE_DIR)/cts.odb
 	$(call run_stage,$(lane_env),flow/tcf_lane/route.tcl,$(LANE_DIR)/route.log)
 
-$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v &: flow/tcf_lane/finish.tcl \
+$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v &: flow/tcf_lane/finish.tcl flow/metal_fill.json \
     $(LANE_DIR)/route.odb
 	$(call run_stage,$(lane_env),flow/tcf_lane/finish.tcl,$(LANE_DIR)/finish.log)
 
@@ -89,7 +89,7 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: flow/tcf_top/clock.tcl $(TOP_DIR)/spare
 $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: flow/tcf_top/route.tcl $(TOP_DIR)/cts.odb
 	$(call run_stage,$(top_env),flow/tcf_top/route.tcl,$(TOP_DIR)/route.log)
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: flow/tcf_top/finish.tcl \
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: flow/tcf_top/finish.tcl flow/metal_fill.json \
     $(TOP_DIR)/route.odb $(LANE_DIR)/final.odb
 	$(call run_stage,$(top_env),flow/tcf_top/finish.tcl,$(TOP_DIR)/finish.log)
 
