@@ -332,7 +332,8 @@ flat-timing:
 # continuous integration
 # Each step runs in a make of its own, so that the top's synthesis sees the lane's new views,
 # and every step runs even after one has failed.
-CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" "$(FLOW_CI_TARGETS) early equiv xcheck"
+CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" \
+	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density"
 
 .PHONY: ci
 ci:
