@@ -25,38 +25,65 @@ define run_stage
 	@grep -a -h -E "^(detailed route|antenna|decap|metal fill|route:|timing at|lane inputs)" $(3) || true
 endef
 
+# Each stage runs again when the content of one of its inputs changes, and
+# not for a new date alone. Its inputs are its script, the level's
+# settings, the shared procedures, the tool hooks, the constraints of the
+# level and what the stage before wrote; their checksums stand in the
+# stage's stamp (NAME.in), which is rewritten only when they change.
+FLOW_SDC_HELPER ?= /opt/signoff/sdc.tcl
+LANE_STAGE := flow/tcf_lane/setup.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS) $(FLOW_SDC_HELPER) \
+  $(filter-out constraints/tcf_top%,$(sort $(wildcard constraints/*.sdc)))
+TOP_STAGE := flow/tcf_top/setup.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS) $(FLOW_SDC_HELPER) \
+  $(filter-out constraints/tcf_lane%,$(sort $(wildcard constraints/*.sdc)))
+stage_stamp = $(call stamp,$(1),$(LAYOUT_VERSION))
+
 # lane
-$(LANE_DIR)/floorplan.odb $(LANE_DIR)/floorplan.def &: flow/tcf_lane/floorplan.tcl \
-    flow/tcf_lane/setup.tcl $(FLOW_COMMON) $(LANE_NETLIST)
+$(LANE_DIR)/floorplan.in: FORCE $(LANE_NETLIST)
+	$(call stage_stamp,flow/tcf_lane/floorplan.tcl $(LANE_STAGE) $(LANE_NETLIST))
+$(LANE_DIR)/floorplan.odb $(LANE_DIR)/floorplan.def &: $(LANE_DIR)/floorplan.in
 	$(call run_stage,$(lane_env),flow/tcf_lane/floorplan.tcl,$(LANE_DIR)/floorplan.log)
 
-$(LANE_DIR)/power.odb $(LANE_DIR)/power.def &: flow/tcf_lane/power.tcl $(LANE_DIR)/floorplan.odb
+$(LANE_DIR)/power.in: FORCE $(LANE_DIR)/floorplan.odb
+	$(call stage_stamp,flow/tcf_lane/power.tcl $(LANE_STAGE) $(LANE_DIR)/floorplan.odb)
+$(LANE_DIR)/power.odb $(LANE_DIR)/power.def &: $(LANE_DIR)/power.in
 	$(call run_stage,$(lane_env),flow/tcf_lane/power.tcl,$(LANE_DIR)/power.log)
 
-$(LANE_DIR)/placed.odb $(LANE_DIR)/placed.def &: flow/tcf_lane/place.tcl \
-    $(LANE_DIR)/power.odb $(LANE_SDC)
+$(LANE_DIR)/placed.in: FORCE $(LANE_DIR)/power.odb
+	$(call stage_stamp,flow/tcf_lane/place.tcl $(LANE_STAGE) $(LANE_DIR)/power.odb)
+$(LANE_DIR)/placed.odb $(LANE_DIR)/placed.def &: $(LANE_DIR)/placed.in
 	$(call run_stage,$(lane_env),flow/tcf_lane/place.tcl,$(LANE_DIR)/place.log)
 
-$(LANE_DIR)/spares.odb $(LANE_DIR)/spares.def &: flow/tcf_lane/eco.tcl $(LANE_DIR)/placed.odb
+$(LANE_DIR)/spares.in: FORCE $(LANE_DIR)/placed.odb
+	$(call stage_stamp,flow/tcf_lane/eco.tcl $(LANE_STAGE) $(LANE_DIR)/placed.odb)
+$(LANE_DIR)/spares.odb $(LANE_DIR)/spares.def &: $(LANE_DIR)/spares.in
 	$(call run_stage,$(lane_env),flow/tcf_lane/eco.tcl,$(LANE_DIR)/eco.log)
 
-$(LANE_DIR)/cts.odb $(LANE_DIR)/cts.def &: flow/tcf_lane/clock.tcl $(LANE_DIR)/spares.odb
+$(LANE_DIR)/cts.in: FORCE $(LANE_DIR)/spares.odb
+	$(call stage_stamp,flow/tcf_lane/clock.tcl $(LANE_STAGE) $(LANE_DIR)/spares.odb)
+$(LANE_DIR)/cts.odb $(LANE_DIR)/cts.def &: $(LANE_DIR)/cts.in
 	$(call run_stage,$(lane_env),flow/tcf_lane/clock.tcl,$(LANE_DIR)/clock.log)
 
-$(LANE_DIR)/route.odb $(LANE_DIR)/route.def &: flow/tcf_lane/route.tcl $(LANE_DIR)/cts.odb
+$(LANE_DIR)/route.in: FORCE $(LANE_DIR)/cts.odb
+	$(call stage_stamp,flow/tcf_lane/route.tcl $(LANE_STAGE) $(LANE_DIR)/cts.odb)
+$(LANE_DIR)/route.odb $(LANE_DIR)/route.def &: $(LANE_DIR)/route.in
 	$(call run_stage,$(lane_env),flow/tcf_lane/route.tcl,$(LANE_DIR)/route.log)
 
-$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v &: flow/tcf_lane/finish.tcl flow/metal_fill.json \
-    $(LANE_DIR)/route.odb
+$(LANE_DIR)/final.in: FORCE $(LANE_DIR)/route.odb
+	$(call stage_stamp,flow/tcf_lane/finish.tcl flow/metal_fill.json $(LANE_STAGE) $(LANE_DIR)/route.odb)
+$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v &: $(LANE_DIR)/final.in
 	$(call run_stage,$(lane_env),flow/tcf_lane/finish.tcl,$(LANE_DIR)/finish.log)
 
-$(LANE_DIR)/final.gds: $(LANE_DIR)/final.def scripts/stream_gds.py
-	@$(call stream_gds,$<,tcf_lane,$(LANE_LEFS),$(LANE_GDS),$@)
+$(LANE_DIR)/gds.in: FORCE $(LANE_DIR)/final.def
+	$(call stage_stamp,scripts/stream_gds.py $(LANE_DIR)/final.def)
+$(LANE_DIR)/final.gds: $(LANE_DIR)/gds.in
+	@$(call stream_gds,$(LANE_DIR)/final.def,tcf_lane,$(LANE_LEFS),$(LANE_GDS),$@)
 
 # One session for each corner's timing view, with the lane's extracted
 # parasitics at that corner.
+$(LANE_DIR)/abstract.in: FORCE $(LANE_DIR)/final.odb
+	$(call stage_stamp,flow/tcf_lane/abstract.tcl $(LANE_STAGE) $(LANE_DIR)/final.odb)
 $(LANE_DIR)/tcf_lane.lef $(foreach corner,$(CORNERS),$(LANE_DIR)/tcf_lane_$(corner).lib) &: \
-    flow/tcf_lane/abstract.tcl $(LANE_DIR)/final.odb
+    $(LANE_DIR)/abstract.in
 	@test -n "$(LAYOUT)" || { echo "LAYOUT is not set; include the tools settings"; exit 1; }
 	@for corner in $(CORNERS); do \
 	  echo "layout: flow/tcf_lane/abstract.tcl at $$corner"; \
@@ -68,38 +95,53 @@ $(LANE_DIR)/tcf_lane.lef $(foreach corner,$(CORNERS),$(LANE_DIR)/tcf_lane_$(corn
 
 # top
 LANE_VIEWS := $(LANE_DIR)/tcf_lane.lef $(LANE_DIR)/tcf_lane_slow_1p08V_125C.lib $(LANE_DIR)/tcf_lane_fast_1p32V_m40C.lib
+LANE_LIBS := $(foreach corner,$(CORNERS),$(LANE_DIR)/tcf_lane_$(corner).lib)
 
-$(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: flow/tcf_top/floorplan.tcl \
-    flow/tcf_top/setup.tcl $(FLOW_COMMON) $(TOP_NETLIST) $(LANE_VIEWS)
+$(TOP_DIR)/floorplan.in: FORCE $(TOP_NETLIST) $(LANE_VIEWS)
+	$(call stage_stamp,flow/tcf_top/floorplan.tcl $(TOP_STAGE) $(TOP_NETLIST) $(LANE_VIEWS))
+$(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_DIR)/floorplan.in
 	$(call run_stage,$(top_env),flow/tcf_top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
 
-$(TOP_DIR)/power.odb $(TOP_DIR)/power.def &: flow/tcf_top/power.tcl $(TOP_DIR)/floorplan.odb
+$(TOP_DIR)/power.in: FORCE $(TOP_DIR)/floorplan.odb
+	$(call stage_stamp,flow/tcf_top/power.tcl $(TOP_STAGE) $(TOP_DIR)/floorplan.odb)
+$(TOP_DIR)/power.odb $(TOP_DIR)/power.def &: $(TOP_DIR)/power.in
 	$(call run_stage,$(top_env),flow/tcf_top/power.tcl,$(TOP_DIR)/power.log)
 
-$(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: flow/tcf_top/place.tcl \
-    $(TOP_DIR)/power.odb $(TOP_SDC)
+$(TOP_DIR)/placed.in: FORCE $(TOP_DIR)/power.odb
+	$(call stage_stamp,flow/tcf_top/place.tcl $(TOP_STAGE) $(TOP_DIR)/power.odb)
+$(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/placed.in
 	$(call run_stage,$(top_env),flow/tcf_top/place.tcl,$(TOP_DIR)/place.log)
 
-$(TOP_DIR)/spares.odb $(TOP_DIR)/spares.def &: flow/tcf_top/eco.tcl $(TOP_DIR)/placed.odb
+$(TOP_DIR)/spares.in: FORCE $(TOP_DIR)/placed.odb
+	$(call stage_stamp,flow/tcf_top/eco.tcl $(TOP_STAGE) $(TOP_DIR)/placed.odb)
+$(TOP_DIR)/spares.odb $(TOP_DIR)/spares.def &: $(TOP_DIR)/spares.in
 	$(call run_stage,$(top_env),flow/tcf_top/eco.tcl,$(TOP_DIR)/eco.log)
 
-$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: flow/tcf_top/clock.tcl $(TOP_DIR)/spares.odb
+$(TOP_DIR)/cts.in: FORCE $(TOP_DIR)/spares.odb
+	$(call stage_stamp,flow/tcf_top/clock.tcl $(TOP_STAGE) $(TOP_DIR)/spares.odb)
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.in
 	$(call run_stage,$(top_env),flow/tcf_top/clock.tcl,$(TOP_DIR)/clock.log)
 
-$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: flow/tcf_top/route.tcl $(TOP_DIR)/cts.odb
+$(TOP_DIR)/route.in: FORCE $(TOP_DIR)/cts.odb
+	$(call stage_stamp,flow/tcf_top/route.tcl $(TOP_STAGE) $(TOP_DIR)/cts.odb)
+$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/route.in
 	$(call run_stage,$(top_env),flow/tcf_top/route.tcl,$(TOP_DIR)/route.log)
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: flow/tcf_top/finish.tcl flow/metal_fill.json \
-    $(TOP_DIR)/route.odb $(LANE_DIR)/final.odb
+$(TOP_DIR)/final.in: FORCE $(TOP_DIR)/route.odb $(LANE_DIR)/final.odb
+	$(call stage_stamp,flow/tcf_top/finish.tcl flow/metal_fill.json $(TOP_STAGE) $(TOP_DIR)/route.odb $(LANE_DIR)/final.odb)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/final.in
 	$(call run_stage,$(top_env),flow/tcf_top/finish.tcl,$(TOP_DIR)/finish.log)
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(LANE_DIR)/final.gds scripts/stream_gds.py
-	@$(call stream_gds,$<,tcf_top,$(TOP_LEFS),$(TOP_GDS),$@)
+$(TOP_DIR)/gds.in: FORCE $(TOP_DIR)/final.def $(LANE_DIR)/final.gds
+	$(call stage_stamp,scripts/stream_gds.py $(TOP_DIR)/final.def $(LANE_DIR)/final.gds)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.in
+	@$(call stream_gds,$(TOP_DIR)/final.def,tcf_top,$(TOP_LEFS),$(TOP_GDS),$@)
 
 # One session for each corner, as for the lane's views.
 TOP_TIMING := $(foreach corner,$(CORNERS),$(TOP_DIR)/final_$(corner).spef)
-$(TOP_TIMING) &: flow/tcf_top/views.tcl $(TOP_DIR)/final.odb \
-    $(foreach corner,$(CORNERS),$(LANE_DIR)/tcf_lane_$(corner).lib)
+$(TOP_DIR)/timing.in: FORCE $(TOP_DIR)/final.odb $(LANE_LIBS)
+	$(call stage_stamp,flow/tcf_top/views.tcl $(TOP_STAGE) $(TOP_DIR)/final.odb $(LANE_LIBS))
+$(TOP_TIMING) &: $(TOP_DIR)/timing.in
 	@test -n "$(LAYOUT)" || { echo "LAYOUT is not set; include the tools settings"; exit 1; }
 	@for corner in $(CORNERS); do \
 	  echo "layout: flow/tcf_top/views.tcl at $$corner"; \
@@ -111,8 +153,9 @@ $(TOP_TIMING) &: flow/tcf_top/views.tcl $(TOP_DIR)/final.odb \
 
 # The top's abstract and timing views, one session a corner, as the lane's.
 TOP_VIEWS := $(TOP_DIR)/tcf_top.lef $(foreach corner,$(CORNERS),$(TOP_DIR)/tcf_top_$(corner).lib)
-$(TOP_VIEWS) &: flow/tcf_top/abstract.tcl $(TOP_DIR)/final.odb \
-    $(foreach corner,$(CORNERS),$(LANE_DIR)/tcf_lane_$(corner).lib)
+$(TOP_DIR)/abstract.in: FORCE $(TOP_DIR)/final.odb $(LANE_LIBS)
+	$(call stage_stamp,flow/tcf_top/abstract.tcl $(TOP_STAGE) $(TOP_DIR)/final.odb $(LANE_LIBS))
+$(TOP_VIEWS) &: $(TOP_DIR)/abstract.in
 	@test -n "$(LAYOUT)" || { echo "LAYOUT is not set; include the tools settings"; exit 1; }
 	@for corner in $(CORNERS); do \
 	  echo "layout: flow/tcf_top/abstract.tcl at $$corner"; \
