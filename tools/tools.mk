@@ -14,6 +14,7 @@ lint_rtl = gatesyn lint --rules chip --empty-blackboxes --threads $(THREADS) --t
 # layout, for the flow's own rules
 LAYOUT := laypnr
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>/dev/null)
 
 # layout tool session for flat timing: script, log
 flat_timing = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -threads $(THREADS) -exit $(1) > $(2) 2>&1
