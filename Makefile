@@ -213,6 +213,26 @@ density: $(BUILD)/tcf_top/final.gds $(BUILD)/tcf_lane/final.gds
 	$(PYTHON_KLAYOUT) scripts/density_map.py $(BUILD)/tcf_lane/final.gds --out $(BUILD)/density/tcf_lane --keepout none
 	$(PYTHON_KLAYOUT) scripts/density_map.py $(BUILD)/tcf_top/final.gds --out $(BUILD)/density/tcf_top
 
+# The stricter antenna check on the merged top GDS, which sees the gates
+# inside the lanes, and on a case that must fail: a gate with a 400 um2
+# Metal1 wire and no diode (ratio about 3,000).
+ANTENNA := $(BUILD)/antenna
+.PHONY: antenna-strict antenna-strict-cases
+antenna-strict: $(BUILD)/tcf_top/final.gds
+	$(PYTHON_KLAYOUT) scripts/antenna_strict.py --gds $< --top tcf_top --out $(ANTENNA)/tcf_top --threads $(THREADS)
+
+antenna-strict-cases:
+	@mkdir -p $(ANTENNA)/case
+	$(PYTHON_KLAYOUT) tests/cases/antenna/make_case.py $(ANTENNA)/case/antenna_case.gds
+	@if $(PYTHON_KLAYOUT) scripts/antenna_strict.py --gds $(ANTENNA)/case/antenna_case.gds --top antenna_case \
+		--out $(ANTENNA)/case --threads 1 > $(ANTENNA)/case/check.log 2>&1; then \
+		echo "antenna-strict-cases: the case was accepted"; cat $(ANTENNA)/case/check.log; exit 1; \
+	fi; \
+	if ! grep -q "^antenna: FAIL, 7 markers" $(ANTENNA)/case/check.log; then \
+		echo "antenna-strict-cases: the case failed for another reason"; cat $(ANTENNA)/case/check.log; exit 1; \
+	fi
+	@echo "antenna-strict-cases: the case was rejected"; grep "Ant.b_Metal1 " $(ANTENNA)/case/check.log
+
 # Hand-off views of the top, gathered in one folder with their checksums:
 # the merged GDS with fill, the abstract and a timing view per corner, the
 # netlists and their parasitics per corner, the constraints of every mode,

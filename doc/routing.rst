@@ -61,6 +61,10 @@ Each routing stage runs in this order:
    the slew and load limits in hand, a hold margin of 0.1 ns, and a setup
    margin of 0.05 ns in the lane and 0.3 ns at the top. The top's long wires
    read about 0.25 ns worse once extracted than on their global routes.
+   At the top, a kept buffer then goes back on each input port whose
+   buffer the timing repair remapped into the gates behind it; this once
+   left ``rd_ready`` meeting logic straight from the port, which sign-off
+   fails.
 4. Legalization and a second global route.
 5. Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``) in all free row
    space that they fit.
@@ -97,9 +101,17 @@ the ring and scan inputs on the west edge of ``u_lane0``, gets its diode in
 the nearest row. Without it, the net to ``u_lane0/scan_in[4]`` broke the
 Metal4 ratio at sign-off (1182 against 200).
 
-The kit's stricter antenna deck, run on the top's GDS with the diodes of
-the driving drains left out, is the check that sees the gates inside the
-lanes.
+``make antenna-strict`` runs a stricter copy of the kit's antenna deck on
+the merged top GDS, and is the check that sees the gates inside the lanes.
+``scripts/antenna_strict.py`` writes the copy into ``build/antenna/``: a net
+counts as protected on a layer only by a diffusion that its metal up to that
+layer already joins, so a driver's drain that only a higher metal reaches
+protects nothing. The script fails on a marker whose ratio is over 1.1 times
+its rule's limit (220 against 200 on the metals), on a marker of a rule
+without a ratio, on a ratio that it can't read, and when the kit's deck no
+longer holds the lines that the copy changes. ``make antenna-strict-cases``
+builds a gate with a 400 um2 Metal1 wire and no diode, and fails unless the
+check rejects it.
 
 Metal fill
 ----------
@@ -116,13 +128,21 @@ spacings.
      - Space to fill (um)
      - Space to other metal (um)
    * - Metal1 to Metal5
-     - 2 wide, 2 to 5 long
-     - 0.6
-     - 0.45
+     - 1 to 2 wide in steps of 0.2, 1 to 5 long, along the layer's routing
+       direction
+     - 0.42
+     - 0.42
    * - TopMetal1, TopMetal2
      - 5 wide, 5 to 10 long
      - 3.0
      - 3.2
+
+Fill alone may cover at most a share of each 25 um tile, so that windows
+next to SRAMs and the keep-out stay within 20 points of each other: in the
+lane 40, 48, 45, 50 and 40% on Metal1 to Metal5, and 16% on Metal5 over a
+macro; at the top 35, 40, 40, 45 and 40%, and 16% on Metal5 over a macro.
+``cap_fill_density`` in ``flow/common.tcl`` thins the shapes of a tile in
+order of position, so that those kept spread evenly.
 
 The kit's rules are a fill width of 5 um at most, 0.42 um from other metal
 on Metal1 to Metal5, and 3 um on the top metals. The lane fills Metal1 to
@@ -131,11 +151,15 @@ which runs its own straps between the lane's TopMetal1 straps. The top fills
 every layer, the keep-out included, since the fill passes the keep-out's
 routing obstructions.
 
-The global density rules (35% on Metal1 to Metal5, 25% on the top metals)
-hold for the whole die, not for a lane alone. A lane's macros take 36% of its
-core and can't be filled, so the lane alone stays below 35% on Metal2 and
-Metal3. The density map and the window checks are described in
-``doc/density.rst``.
+The global density rules (35% on Metal1 to Metal5, 25% to 70% on the top
+metals) are the kit's rules for a die. The lane meets those of Metal1 to
+Metal5 in its own GDS. It has no TopMetal2 and only its own TopMetal1
+straps (13.7%), so its own GDS breaks TM1.c and TM2.c, which the merged top
+GDS meets (about 51% TopMetal1 and 49% TopMetal2 with fill). Straps of 13
+um met TM1.c in the lane's GDS (31.1%) in a trial, but raised the top's
+TopMetal1 step across the west SRAM edge of ``u_lane0`` to 25.2 points, over
+the map's 20, so the straps stay 6 um wide. The density map and the window
+checks are described in ``doc/density.rst``.
 
 Timing after routing
 --------------------

@@ -342,6 +342,14 @@ the whole die with propagated clocks. Each mode runs at the slow and the fast
 corner, and each of the six runs is a session of its own, because a session
 with several corners mixes their clock latencies.
 
+Delays come from the cells' tables alone, as the sign-off command's timer
+reads them. The layout tool by default times the inputs of a gate that
+carry one signal as switching together, which its hook
+``signoff_delay_model`` turns off for these runs. With that default, ``bist``
+at the slow corner read a lane's multiplier path 0.262 ns short, a path that
+the lane's own sign-off passes with 0.425 ns in every mode and that flat
+``func`` passes with 0.327 ns.
+
 A level takes its routed netlist and parasitics (``final.v`` and
 ``final_<corner>.spef`` in ``build/<level>/``) once its flow has written them.
 Until then the target writes the netlist of the level's clock tree database
@@ -413,5 +421,8 @@ every ADC pin of a lane reaches a capture register.
 To see the check fail, the target also runs ``func`` at the slow corner with
 ``tests/cases/flat/late_lane_clock.sdc``. That file reads the functional
 constraints and derates the buffer that drives the clock pin of ``u_lane2``
-by four, which makes that lane's clock about 0.5 ns late. The target fails
-unless that run reports the clock check as failed.
+by eight, which makes that lane's clock about 0.8 ns late and puts its ADC
+capture registers about 0.7 ns from the mean. The target fails unless that
+run reports the clock check as failed. A derate of four was not enough
+once the top's tree changed: the registers fell 0.292 ns from the mean and
+the case was accepted.
