@@ -106,26 +106,41 @@ and packets.
 Hand-off views
 --------------
 
-The views are handed over once the block is signed off. Until then the flow
-leaves them in ``build/``, and a ``make handoff`` target that gathers them is
-still to be written.
+``make handoff`` builds the top and gathers its views in ``build/handoff/``,
+with a ``SHA256SUMS`` file over all of them. The views are for integration
+work; the block is not signed off until both levels pass (see the README).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Where the flow writes it today
-   * - merged GDS with fill
-     - ``build/tcf_top/final.gds`` (``make top-final``)
-   * - netlist
-     - ``build/tcf_top/final.v`` and ``build/tcf_lane/final.v``
-   * - parasitics, per corner
-     - ``build/tcf_top/final_*.spef`` and ``build/tcf_lane/final_*.spef``
-   * - constraints, per mode
-     - ``constraints/tcf_top.sdc``, ``tcf_top.shift.sdc``, ``tcf_top.bist.sdc``
-   * - density maps
-     - ``build/density/tcf_top/`` (``make density``)
-   * - abstract and timing model of the top
-     - not written yet
-   * - spare-cell map
-     - not written yet; the spare groups are listed in the flow's logs
+   * - Folder
+     - View
+   * - ``gds/``
+     - ``tcf_top.gds``: the merged GDS with fill, the four lanes as instances
+       of the cell ``tcf_lane``
+   * - ``lef/``
+     - ``tcf_top.lef``: the abstract of the top, written from the filled
+       database
+   * - ``lib/``
+     - ``tcf_top_<corner>.lib`` at the slow, typical and fast corners, each
+       written in a session with that corner alone, from constraints without
+       the input drivers
+   * - ``netlist/``
+     - ``tcf_top.v`` and ``tcf_lane.v``, the routed netlists
+   * - ``spef/``
+     - ``tcf_top_<corner>.spef`` and ``tcf_lane_<corner>.spef``; the lane's
+       file is read once for each instance (``read_spef -path u_laneN``)
+   * - ``sdc/``
+     - ``tcf_top.sdc``, ``tcf_top.shift.sdc``, ``tcf_top.bist.sdc`` and the
+       files that they read; they source the sign-off command's helper
+       ``/opt/signoff/sdc.tcl`` for the clock arrival that the port budgets
+       count from
+   * - ``density/``
+     - one map for each metal layer and the window table (``make density``)
+   * - ``spares/``
+     - ``tcf_top_spares.csv``: every spare cell of the top and of the four
+       lanes, with its group, master, place in um and orientation
+
+The lane's own abstract and timing views (``build/tcf_lane/tcf_lane.lef`` and
+``tcf_lane_<corner>.lib``) are not part of the hand-off, since the chip takes
+the top whole.

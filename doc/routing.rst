@@ -111,7 +111,9 @@ its rule's limit (220 against 200 on the metals), on a marker of a rule
 without a ratio, on a ratio that it can't read, and when the kit's deck no
 longer holds the lines that the copy changes. ``make antenna-strict-cases``
 builds a gate with a 400 um2 Metal1 wire and no diode, and fails unless the
-check rejects it.
+check rejects it. The deck runs mostly on one core, 24 minutes on the top's
+GDS, so CI runs only the case, and the check itself runs with each whole
+sign-off (``make signoff``).
 
 Metal fill
 ----------
