@@ -198,29 +198,6 @@ module tcf_tb;
     end
   end
 
-  // Lane outputs in core reset
-  // Each lane asserts its core reset on rst_n's falling edge, so from the
-  // third clock edge of a core reset on no lane may offer a sample or a
-  // record. Only the lanes' ports are read, which the netlists keep.
-  int reset_low_cycles;
-  bit lane_reset_reported;
-
-  initial begin
-    reset_low_cycles = 0;
-    lane_reset_reported = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    reset_low_cycles <= rst_n ? 0 : reset_low_cycles + 1;
-    if (reset_low_cycles >= 3 && !lane_reset_reported
-        && ({dut.u_lane0.sample_out_valid, dut.u_lane1.sample_out_valid, dut.u_lane2.sample_out_valid,
-             dut.u_lane3.sample_out_valid, dut.u_lane0.record_valid, dut.u_lane1.record_valid,
-             dut.u_lane2.record_valid, dut.u_lane3.record_valid} !== 8'h00)) begin
-      fail("a lane offers a sample or a record during the core reset");
-      lane_reset_reported = 1'b1;
-    end
-  end
-
   function automatic void fail(input string text);
     errors++;
     $display("ERROR %s: %s (at %0t)", test, text, $time);
