@@ -233,6 +233,15 @@ antenna-strict-cases:
 	fi
 	@echo "antenna-strict-cases: the case was rejected"; grep "Ant.b_Metal1 " $(ANTENNA)/case/check.log
 
+# Pictures of the routed GDS of each level, for the records in runs/
+.PHONY: pictures
+pictures: $(BUILD)/tcf_top/final.gds $(BUILD)/tcf_lane/final.gds
+	@mkdir -p $(BUILD)/pictures
+	$(PYTHON_KLAYOUT) scripts/gds_picture.py $(BUILD)/tcf_top/final.gds $(BUILD)/pictures/tcf_top_routed.png \
+		--layers Metal2,Metal3,Metal4,TopMetal2
+	$(PYTHON_KLAYOUT) scripts/gds_picture.py $(BUILD)/tcf_lane/final.gds $(BUILD)/pictures/tcf_lane_routed.png \
+		--width 400 --layers Metal2,Metal3,Metal4,Metal5,TopMetal1
+
 # Hand-off views of the top, gathered in one folder with their checksums:
 # the merged GDS with fill, the abstract and a timing view per corner, the
 # netlists and their parasitics per corner, the constraints of every mode,
