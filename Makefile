@@ -233,6 +233,25 @@ antenna-strict-cases:
 	fi
 	@echo "antenna-strict-cases: the case was rejected"; grep "Ant.b_Metal1 " $(ANTENNA)/case/check.log
 
+# Diagnostic of the top's static drop with the lanes' own power put on sink
+# cells at each TopVia2 landing on their supply pins (see the script's
+# header). It runs in OpenROAD: the layout tool lacks psm::set_inst_power.
+# The sources are those of [power] in signoff/tcf_top.toml.
+IR_LANE_MW ?= 63.67
+IR_SOURCES := $(shell $(PYTHON) -c 'import tomllib; p = tomllib.load(open("signoff/tcf_top.toml", "rb"))["power"]["sources"]; \
+	print(";".join(f"{net} {layer} {x} {y}" for net in ("VDD", "VSS") for layer, x, y in p[net]))')
+.PHONY: ir-lanes
+ir-lanes: $(BUILD)/tcf_top/final.def $(LANE_VIEWS)
+	@mkdir -p $(BUILD)/ir_lanes
+	IR_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+		$(SRAM_KIT)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(BUILD)/tcf_lane/tcf_lane_slow_1p08V_125C.lib" \
+	IR_LEFS="$(TOP_LEFS) $(SRAM_KIT)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" IR_DEF=$(BUILD)/tcf_top/final.def \
+	IR_LANE_MW=$(IR_LANE_MW) IR_FOLDER=$(BUILD)/ir_lanes IR_SOURCES="$$(echo '$(IR_SOURCES)' | tr ';' '\n')" \
+		openroad -threads $(THREADS) -exit scripts/ir_lanes.tcl > $(BUILD)/ir_lanes/log 2>&1 \
+		|| { tail -20 $(BUILD)/ir_lanes/log; exit 1; }
+	@grep -E "^ir:|^Net |Worstcase IR drop|Percentage drop" $(BUILD)/ir_lanes/log
+
 # Pictures of the routed GDS of each level, for the records in runs/
 .PHONY: pictures
 pictures: $(BUILD)/tcf_top/final.gds $(BUILD)/tcf_lane/final.gds
