@@ -163,3 +163,61 @@ script on them.
    * - ``good`` with no macro found
      - as ``good``, with a macro pattern that matches nothing
      - FAIL on the SRAM edge check
+
+Results
+-------
+
+``make density`` on the filled GDS of commit ``a743afc`` (the layout of the
+whole sign-off runs in ``runs/signoff-lane-third.rst`` and
+``runs/signoff-top-second.rst``) passed every check at both levels. Die
+density is the layer's metal and fill over the whole die; the step is the
+worst difference between facing 100 um windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top: die density
+     - Top: worst step at SRAM edges, keep-out
+     - Lane: die density
+     - Lane: worst step at SRAM edges
+   * - Metal1
+     - 42.9%
+     - 13.1, 12.4
+     - 42.1%
+     - 11.5
+   * - Metal2
+     - 36.8%
+     - 19.2, 3.3
+     - 35.8%
+     - 15.6
+   * - Metal3
+     - 37.6%
+     - 14.6, 0.8
+     - 37.1%
+     - 14.6
+   * - Metal4
+     - 46.9%
+     - 15.8, 3.7
+     - 47.7%
+     - 8.8
+   * - Metal5
+     - 39.8%
+     - 16.7, 1.3
+     - 40.2%
+     - 16.7
+   * - TopMetal1
+     - 51.1%
+     - 14.3, 3.4
+     - 13.7% (straps only)
+     - 2.2
+   * - TopMetal2
+     - 49.3%
+     - 12.0, 3.8
+     - 0%
+     - 0.0
+
+The closest margins are the top's Metal2 step at the SRAM edges (19.2
+points against 20) and the lane's Metal2 density (35.8% against the kit's
+35%). ``runs/density_top_Metal2.png`` and ``runs/density_top_TopMetal1.png``
+are the top's maps of the two layers, copied from ``build/density/tcf_top/``.

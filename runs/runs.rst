@@ -176,3 +176,91 @@ decision are linked in the last column.
      -
      - :doc:`port-buffers`
 
+   * - R3
+     - ``b8cbde1``
+     - lane, top
+     - detailed route, fill within the kit's fill rules, GDS
+     - +0.256, +0.409 (flow, extracted)
+     - 0
+     - +0.089, +0.084 (fast)
+     - 0
+     - 0
+     -
+     - :doc:`topmetal-density`
+   * - F4
+     - ``9204c89``
+     - lane
+     - whole sign-off
+     - +0.226
+     - 0
+     - +0.047
+     -
+     - fill rules (since fixed), TM1.c, TM2.c
+     - 0.551
+     - :doc:`signoff-lane-third`
+   * - T1
+     - ``3a736a5`` and a trial change
+     - lane, top
+     - detailed route, fill, density map
+     - +0.282, +0.270 (flow)
+     - 0
+     - +0.086, +0.120 (fast)
+     - 0
+     - 0
+     -
+     - :doc:`topmetal-density`
+   * - F5
+     - ``4dad63b``
+     - lane
+     - whole sign-off
+     - +0.226
+     - 0
+     - +0.047
+     -
+     - TM1.c, TM2.c
+     - 0.551
+     - :doc:`signoff-lane-third`
+   * - F6
+     - ``4dad63b``
+     - top
+     - whole sign-off
+     - +0.275
+     - 0
+     - +0.035
+     -
+     - deck killed
+     - 0.809
+     - :doc:`signoff-top-second`
+   * - F7
+     - ``a743afc``
+     - lane
+     - whole sign-off (``make signoff``)
+     - +0.226
+     - 0
+     - +0.047
+     -
+     - TM1.c, TM2.c
+     - 0.551
+     - :doc:`signoff-lane-third`
+   * - F8
+     - ``bf88965`` (layout of ``a743afc``)
+     - top
+     - whole sign-off, DRC unfinished
+     - +0.108
+     - 0
+     - +0.043
+     -
+     - not finished; 22,528 off-grid pins in kit SRAMs
+     - 
+     - :doc:`signoff-top-second`
+   * - FT
+     - ``a743afc``
+     - lane, top
+     - flat timing, six runs
+     - +0.233
+     - 0
+     - +0.030 (fast)
+     -
+     -
+     -
+     - ``doc/timing.rst``

@@ -1,0 +1,18 @@
+name,figure,value
+tcf_lane,bench_cycles,19200
+tcf_lane,bench_drop_count,0
+tcf_lane,bench_fifo_high_water,10
+tcf_lane,bench_samples_per_cycle,4
+tcf_lane,cell_area_um2,550747
+tcf_lane,core_area_um2,1.42104e+06
+tcf_lane,die_area_um2,1.4616e+06
+tcf_lane,excepted_endpoints,394
+tcf_lane,exceptions,14
+tcf_lane,hold_slack_ns,0.047016
+tcf_lane,max_delays_ns,6.25
+tcf_lane,period_ns,6.25
+tcf_lane,power_mw,63.6665
+tcf_lane,setup_slack_ns,0.226087
+tcf_lane,synth_cells,22742
+tcf_lane,timed_endpoints,47512
+tcf_lane,wire_length_um,1.72e+06
