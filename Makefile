@@ -233,6 +233,29 @@ antenna-strict-cases:
 	fi
 	@echo "antenna-strict-cases: the case was rejected"; grep "Ant.b_Metal1 " $(ANTENNA)/case/check.log
 
+# The grid check that stands in for the sign-off's grid rules on the merged
+# top: its DRC reads the kit's SRAM layouts nested in the lanes as drawn
+# shapes (see the script's header). It fails on any vertex off the 5 nm
+# grid outside the kit's SRAM cells, and the case must fail.
+OFFGRID := $(BUILD)/offgrid
+.PHONY: offgrid offgrid-cases
+offgrid: $(BUILD)/tcf_top/final.gds
+	@mkdir -p $(OFFGRID)
+	$(PYTHON_KLAYOUT) scripts/offgrid.py --gds $< --top tcf_top 2>&1 | grep -v "^Warning" | tee $(OFFGRID)/tcf_top.log; \
+		exit $${PIPESTATUS[0]}
+
+offgrid-cases:
+	@mkdir -p $(OFFGRID)/case
+	$(PYTHON_KLAYOUT) tests/cases/offgrid/make_case.py $(OFFGRID)/case/offgrid_case.gds
+	@if $(PYTHON_KLAYOUT) scripts/offgrid.py --gds $(OFFGRID)/case/offgrid_case.gds --top offgrid_case \
+		> $(OFFGRID)/case/check.log 2>&1; then \
+		echo "offgrid-cases: the case was accepted"; cat $(OFFGRID)/case/check.log; exit 1; \
+	fi; \
+	if ! grep -q "^offgrid: FAIL, 4 vertices off the 0.005 um grid outside" $(OFFGRID)/case/check.log; then \
+		echo "offgrid-cases: the case failed for another reason"; cat $(OFFGRID)/case/check.log; exit 1; \
+	fi
+	@echo "offgrid-cases: the case was rejected"
+
 # Diagnostic of the top's static drop with the lanes' own power put on sink
 # cells at each TopVia2 landing on their supply pins (see the script's
 # header). It runs in OpenROAD: the layout tool lacks psm::set_inst_power.
@@ -381,7 +404,7 @@ flat-timing:
 # Each step runs in a make of its own, so that the top's synthesis sees the lane's new views,
 # and every step runs even after one has failed.
 CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" \
-	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases"
+	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases"
 
 .PHONY: ci
 ci:
@@ -403,7 +426,7 @@ signoff: synth-lane $(FLOW_LANE_TARGETS)
 	$(SIGNOFF) run signoff/tcf_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory synth-top $(FLOW_TOP_TARGETS)
 	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory antenna-strict
+	$(MAKE) --no-print-directory antenna-strict offgrid
 
 .PHONY: clean
 clean:
