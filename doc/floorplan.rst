@@ -377,8 +377,11 @@ its lane pin 20 um away, behind which the lane has its own buffer.
 Top power grid
 --------------
 
-Each supply net enters at six taps on the TopMetal2 rails, three on the north
-edge and three on the south edge.
+Each supply net enters at six taps from the chip's TopMetal2 rails, three on
+the north edge and three on the south edge, at a sixth, a half and five
+sixths of the width. The taps land on a 40 um TopMetal2 edge strap of each
+net beside the 10 um rails, at the heights that ``[power]`` in
+``signoff/tcf_top.toml`` gives.
 
 .. list-table::
    :header-rows: 1
@@ -390,11 +393,15 @@ edge and three on the south edge.
    * - TopMetal2
      - 10.0
      - one rail of each net
-     - along the north and the south edge
+     - along the north and the south edge, over the rows under the lanes
+   * - TopMetal2
+     - 40.0
+     - one edge strap of each net
+     - beside the rails, at each edge, 5 um from them and from each other
    * - TopMetal2
      - 8.0
      - 80.0
-     - over the whole die
+     - over the whole die between the edge straps
    * - TopMetal1
      - 9.0
      - 85.44
@@ -403,6 +410,11 @@ edge and three on the south edge.
      - 9.0
      - 81.94
      - over each lane, in the gaps between the lane's straps
+   * - TopMetal1
+     - 6.0 and 9.0
+     - as the lane's pins and the top's straps over it
+     - from each lane to the south rail of its net and to its net's first
+       TopMetal2 strap north of the lanes
    * - Metal5
      - 2.0
      - 20.16
@@ -420,6 +432,21 @@ and eleven of ``VDD``, at least 90 um or 10.3% of the lane's width for each
 net. With the lane's own straps, at least 150 um of TopMetal1 carries each
 net north and south over a lane. The TopMetal2 straps cross both sets of
 TopMetal1 straps and join them. The keep-out gets the TopMetal2 straps only.
+
+The grid builder keeps the straps over a lane inside the lane's outline.
+There they meet the rails and the straps of the top's north region only
+through the side channels, and the lane at the far end of a 10 um rail took
+its current along the rail: a resistive solve of that grid
+(``scripts/ir_grid.py``, at the layout of commit ``a743afc``) put 4.1% of
+the supply on the top's grid at ``u_lane0``'s pins. So the power stage
+carries each lane pin and each top strap over a lane on TopMetal1 south to
+its net's rail and north to its net's first TopMetal2 strap beyond the
+lanes, with a TopVia2 array at each, wherever the piece keeps the layer's
+spacing to the other wires (the stage's log counts the pieces left out), and
+the taps land on the 40 um edge straps, which spread the current along each
+edge. The same solve of the new grid with an even 50 mW for the top's cells
+gave 0.42% at the lanes' pins, against the top's share of 0.8%; the figure
+of record is that of ``make ir-grid`` on the final layout (``runs/``).
 
 Clock structure
 ---------------

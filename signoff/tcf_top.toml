@@ -97,11 +97,13 @@ scheme = "qualified"
 from = ["u_ring_ends.u_crossing.u_read_handshake.held_response"]
 reason = "read-back answer, held while the acknowledge toggle crosses"
 
-# The supply enters at the chip's TopMetal2 rails, three taps a net on the north edge and three on
-# the south, at a sixth, a half and five sixths of the width. The heights are the rails' centre lines.
+# The supply enters from the chip's TopMetal2 rails, three taps a net on the north edge and three on
+# the south, at a sixth, a half and five sixths of the width. The taps land on the 40 um TopMetal2
+# edge straps of each net beside the 10 um rails (flow/tcf_top/power.tcl); the heights are the edge
+# straps' centre lines.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 733.3, 7.56], ["TopMetal2", 2200.0, 7.56], ["TopMetal2", 3666.7, 7.56],
-               ["TopMetal2", 733.3, 2170.4], ["TopMetal2", 2200.0, 2170.4], ["TopMetal2", 3666.7, 2170.4]]
-sources.VSS = [["TopMetal2", 733.3, 19.56], ["TopMetal2", 2200.0, 19.56], ["TopMetal2", 3666.7, 19.56],
-               ["TopMetal2", 733.3, 2182.4], ["TopMetal2", 2200.0, 2182.4], ["TopMetal2", 3666.7, 2182.4]]
+sources.VDD = [["TopMetal2", 733.3, 49.56], ["TopMetal2", 2200.0, 49.56], ["TopMetal2", 3666.7, 49.56],
+               ["TopMetal2", 733.3, 2095.44], ["TopMetal2", 2200.0, 2095.44], ["TopMetal2", 3666.7, 2095.44]]
+sources.VSS = [["TopMetal2", 733.3, 94.56], ["TopMetal2", 2200.0, 94.56], ["TopMetal2", 3666.7, 94.56],
+               ["TopMetal2", 733.3, 2140.44], ["TopMetal2", 2200.0, 2140.44], ["TopMetal2", 3666.7, 2140.44]]

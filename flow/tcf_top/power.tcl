@@ -13,11 +13,25 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. TopMetal2 rails along the north and south edges take the six
-# taps of each net. TopMetal2 straps cross the die between them, and
-# TopMetal1 straps carry the current north and south.
+# taps of each net. Beside each pair of rails a 40 um TopMetal2 strap of each
+# net spreads the taps' current along the edge, since a 10 um rail alone
+# drops several millivolts between taps 1,467 um apart. TopMetal2 straps
+# cross the die between them, and TopMetal1 straps carry the current north
+# and south.
 set rail_width 10.0
+set edge_width 40.0
+set strap_width 8.0
+set strap_pitch 80.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_height [expr {[[[ord::get_db_block] getCoreArea] dy] / double($dbu)}]
+# Offsets count to a strap's centre, from the core's south edge. The kit
+# asks 5 um between TopMetal2 wires of 5 um or more that run side by side.
+set wide_spacing 5.0
+set south_edge [expr {2 * $rail_width + 2.0 - $rail_width / 2 + $wide_spacing + $edge_width / 2}]
+set north_edge [expr {$core_height - 2.5 * $rail_width - 2.0 - $wide_spacing - 1.5 * $edge_width - $wide_spacing}]
+set strap_first [expr {$south_edge + 1.5 * $edge_width + $wide_spacing + 20.0 + $strap_width / 2}]
+set strap_pairs [expr {int(($north_edge - $edge_width / 2 - 20.0 - $strap_width / 2 - $strap_first - $strap_pitch / 2) \
+  / $strap_pitch) + 1}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 9.0 -pitch 85.44 -offset 20.0 \
@@ -26,8 +40,12 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $rail_width -spacing 2.0 \
   -pitch 100.0 -offset 0 -number_of_straps 1 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal2 -width $rail_width -spacing 2.0 \
   -pitch 100.0 -offset [expr {$core_height - 2 * $rail_width - 2.0}] -number_of_straps 1 -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 80.0 -offset 60.0 \
-  -spacing [expr {80.0 / 2 - 8.0}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $wide_spacing \
+  -pitch 200.0 -offset $south_edge -number_of_straps 1 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $wide_spacing \
+  -pitch 200.0 -offset $north_edge -number_of_straps 1 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_first \
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -number_of_straps $strap_pairs
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -72,6 +90,170 @@ add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
+
+# The lanes' supply reaches the rails at both ends. The grid builder keeps
+# the lanes' TopMetal1 within their outline, so the south VDD rail, below
+# the lanes, and the TopMetal2 straps north of them would meet the lanes only
+# through the side channels. Each lane supply pin and each of the top's
+# straps over a lane is carried on TopMetal1 south to its net's rail and
+# north to its net's first TopMetal2 strap beyond the lanes, with the via
+# array that the grid builder put at the strap's other crossings. A piece
+# that would come closer than the layer's spacing to another net's
+# TopMetal1, or to its own net's without touching it, is left out and
+# counted, and so is a via array that would come within 1.5 um of another.
+# A strap that already reaches the rail or the strap keeps what the grid
+# builder made.
+proc supply_boxes {block net_name layer_name} {
+  set boxes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc strap_via {block net_name x} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"
+          && ([$sbox xMin] + [$sbox xMax]) / 2 == $x} {
+        return $via
+      }
+    }
+  }
+  error "no TopVia2 array on the $net_name strap at x = [expr {$x / 1000.0}]"
+}
+
+proc supply_vias {block} {
+  set boxes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL"
+            && [[[$sbox getBlockVia] getTopLayer] getName] eq "TopMetal2"} {
+          lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc near {box other spacing} {
+  lassign $box x1 y1 x2 y2
+  lassign $other ox1 oy1 ox2 oy2
+  expr {$x1 - $spacing < $ox2 && $ox1 < $x2 + $spacing && $y1 - $spacing < $oy2 && $oy1 < $y2 + $spacing}
+}
+
+# clear of the other net's shapes, and of its own unless it overlaps them
+proc clear_of {box others own spacing} {
+  foreach other $others {
+    if {[near $box $other $spacing]} {
+      return 0
+    }
+  }
+  foreach other $own {
+    if {[near $box $other $spacing] && ![near $box $other 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set block [ord::get_db_block]
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set tm1_spacing [$tm1 getSpacing]
+set lanes_south [expr {round($lane_y * $dbu)}]
+set lanes_north [expr {round(($lane_y + [[[lindex $lanes 0] getMaster] getHeight] / double($dbu)) * $dbu)}]
+foreach net_name {VDD VSS} other {VSS VDD} {
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set others [supply_boxes $block $other TopMetal1]
+  set own [supply_boxes $block $net_name TopMetal1]
+  set vias [supply_vias $block]
+  set tm2 [lsort -integer -index 1 [supply_boxes $block $net_name TopMetal2]]
+  set rail [lindex $tm2 0]
+  set north {}
+  foreach box $tm2 {
+    if {[lindex $box 1] >= $lanes_north} {
+      set north $box
+      break
+    }
+  }
+  if {$north eq {}} {
+    error "no $net_name TopMetal2 strap north of the lanes"
+  }
+  # the lanes' pins and the top's straps over them
+  set verticals {}
+  foreach lane $lanes {
+    set bbox [$lane getBBox]
+    set lx [$bbox xMin]
+    set ly [$bbox yMin]
+    foreach mpin [[[$lane getMaster] findMTerm $net_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "TopMetal1"} {
+          lappend verticals [list [expr {$lx + [$shape xMin]}] [expr {$ly + [$shape yMin]}] \
+            [expr {$lx + [$shape xMax]}] [expr {$ly + [$shape yMax]}]]
+        }
+      }
+    }
+    foreach box [supply_boxes $block $net_name TopMetal1] {
+      lassign $box x1 y1 x2 y2
+      if {$x1 >= [$bbox xMin] && $x2 <= [$bbox xMax] && $y1 <= $lanes_south + 100 * $dbu
+          && $y2 >= $lanes_north - 100 * $dbu} {
+        lappend verticals $box
+      }
+    }
+  }
+  set added 0
+  set left_out 0
+  foreach box $verticals {
+    lassign $box x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set via [strap_via $block $net_name $x]
+    set pieces {}
+    if {$y1 >= [lindex $rail 3]} {
+      lappend pieces [list [list $x1 [lindex $rail 1] $x2 [expr {$y1 + $dbu}]] \
+        [expr {([lindex $rail 1] + [lindex $rail 3]) / 2}]]
+    }
+    if {$y2 <= [lindex $north 1]} {
+      lappend pieces [list [list $x1 [expr {$y2 - $dbu}] $x2 [lindex $north 3]] \
+        [expr {([lindex $north 1] + [lindex $north 3]) / 2}]]
+    }
+    foreach piece $pieces {
+      lassign $piece wire via_y
+      if {![clear_of $wire $others $own $tm1_spacing]} {
+        incr left_out
+        continue
+      }
+      set via_box [list $x1 [expr {$via_y - 4 * $dbu}] $x2 [expr {$via_y + 4 * $dbu}]]
+      set via_clear 1
+      foreach other $vias {
+        if {[near $via_box $other [expr {3 * $dbu / 2}]]} {
+          set via_clear 0
+          break
+        }
+      }
+      if {!$via_clear} {
+        incr left_out
+        continue
+      }
+      odb::dbSBox_create $swire $tm1 {*}$wire STRIPE
+      set made [odb::dbSBox_create $swire $via $x $via_y STRIPE]
+      lappend vias [list [$made xMin] [$made yMin] [$made xMax] [$made yMax]]
+      lappend own $wire
+      incr added
+    }
+  }
+  puts "$net_name: [llength $verticals] TopMetal1 straps and pins over the lanes, $added pieces to the rail\
+    and the first strap north of the lanes, $left_out left out for spacing"
+}
 
 foreach net {VDD VSS} {
   check_power_grid -net $net
