@@ -256,6 +256,38 @@ offgrid-cases:
 	fi
 	@echo "offgrid-cases: the case was rejected"
 
+# The drop check that stands in for the sign-off's drop check at the top
+# (see the script's header): a resistive solve of the top's special wiring
+# from its final DEF, with each lane's current spread along its TopMetal1
+# supply pins, the standard cells' power from the sign-off's power report of
+# the top, each lane's power and own drop from the lane's sign-off report,
+# and the sources of [power] in signoff/tcf_top.toml. It needs the scipy
+# package and both sign-off runs; the case must fail.
+IR_GRID := $(BUILD)/ir_grid
+IR_GRID_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(BUILD)/tcf_lane/tcf_lane.lef
+.PHONY: ir-grid ir-grid-cases
+ir-grid: $(BUILD)/tcf_top/final.def
+	@mkdir -p $(IR_GRID)
+	$(PYTHON) scripts/ir_grid.py --def $< --lef $(IR_GRID_LEFS) \
+		--power $(BUILD)/signoff/tcf_top/power/instances.tsv --sources signoff/tcf_top.toml \
+		--block tcf_lane=$(BUILD)/signoff/tcf_lane/report.json 2>&1 | tee $(IR_GRID)/tcf_top.log; \
+		exit $${PIPESTATUS[0]}
+
+ir-grid-cases:
+	@mkdir -p $(IR_GRID)/case
+	$(PYTHON) tests/cases/ir_grid/make_case.py $(IR_GRID)/case
+	@if $(PYTHON) scripts/ir_grid.py --def $(IR_GRID)/case/case.def \
+		--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(IR_GRID)/case/block.lef \
+		--power $(IR_GRID)/case/power.tsv --sources $(IR_GRID)/case/sources.toml \
+		--block case_block=$(IR_GRID)/case/block_report.json --nets VDD > $(IR_GRID)/case/check.log 2>&1; then \
+		echo "ir-grid-cases: the case was accepted"; cat $(IR_GRID)/case/check.log; exit 1; \
+	fi; \
+	if ! grep -q "^ir-grid: FAIL, drop over the limit: VDD 14.0[0-9]* % on the top's grid" $(IR_GRID)/case/check.log; then \
+		echo "ir-grid-cases: the case failed for another reason"; cat $(IR_GRID)/case/check.log; exit 1; \
+	fi
+	@echo "ir-grid-cases: the case was rejected"
+
 # Diagnostic of the top's static drop with the lanes' own power put on sink
 # cells at each TopVia2 landing on their supply pins (see the script's
 # header). It runs in OpenROAD: the layout tool lacks psm::set_inst_power.
@@ -404,7 +436,7 @@ flat-timing:
 # Each step runs in a make of its own, so that the top's synthesis sees the lane's new views,
 # and every step runs even after one has failed.
 CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" \
-	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases"
+	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases"
 
 .PHONY: ci
 ci:
@@ -426,7 +458,7 @@ signoff: synth-lane $(FLOW_LANE_TARGETS)
 	$(SIGNOFF) run signoff/tcf_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory synth-top $(FLOW_TOP_TARGETS)
 	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory antenna-strict offgrid
+	$(MAKE) --no-print-directory antenna-strict offgrid ir-grid
 
 .PHONY: clean
 clean:
