@@ -397,7 +397,8 @@ net beside the 10 um rails, at the heights that ``[power]`` in
    * - TopMetal2
      - 40.0
      - one edge strap of each net
-     - beside the rails, at each edge, 5 um from them and from each other
+     - 5 um apart; in the south 5 um beside the rails, in the north one on
+       each side of the readout FIFO's south edge
    * - TopMetal2
      - 8.0
      - 80.0
@@ -444,7 +445,10 @@ its net's rail and north to its net's first TopMetal2 strap beyond the
 lanes, with a TopVia2 array at each, wherever the piece keeps the layer's
 spacing to the other wires (the stage's log counts the pieces left out), and
 the taps land on the 40 um edge straps, which spread the current along each
-edge. The same solve of the new grid with an even 50 mW for the top's cells
+edge. A first layout with the north edge straps beside the rails put them
+inside the FIFO macros' outline, and the density map found TopMetal2 stepping
+36 points across the FIFO's south edge (85% against 49%); with one strap on
+each side of that edge both windows hold one strap. The same solve of the new grid with an even 50 mW for the top's cells
 gave 0.42% at the lanes' pins, against the top's share of 0.8%; the figure
 of record is that of ``make ir-grid`` on the final layout (``runs/``).
 

@@ -104,6 +104,6 @@ reason = "read-back answer, held while the acknowledge toggle crosses"
 [power]
 mode = "func"
 sources.VDD = [["TopMetal2", 733.3, 49.56], ["TopMetal2", 2200.0, 49.56], ["TopMetal2", 3666.7, 49.56],
-               ["TopMetal2", 733.3, 2095.44], ["TopMetal2", 2200.0, 2095.44], ["TopMetal2", 3666.7, 2095.44]]
+               ["TopMetal2", 733.3, 2048.94], ["TopMetal2", 2200.0, 2048.94], ["TopMetal2", 3666.7, 2048.94]]
 sources.VSS = [["TopMetal2", 733.3, 94.56], ["TopMetal2", 2200.0, 94.56], ["TopMetal2", 3666.7, 94.56],
-               ["TopMetal2", 733.3, 2140.44], ["TopMetal2", 2200.0, 2140.44], ["TopMetal2", 3666.7, 2140.44]]
+               ["TopMetal2", 733.3, 2093.94], ["TopMetal2", 2200.0, 2093.94], ["TopMetal2", 3666.7, 2093.94]]

@@ -12,26 +12,38 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid. TopMetal2 rails along the north and south edges take the six
-# taps of each net. Beside each pair of rails a 40 um TopMetal2 strap of each
-# net spreads the taps' current along the edge, since a 10 um rail alone
-# drops several millivolts between taps 1,467 um apart. TopMetal2 straps
-# cross the die between them, and TopMetal1 straps carry the current north
-# and south.
+# Core grid. TopMetal2 rails along the north and south edges, over the rows
+# under the lanes and the north region, feed those rows. The taps of each net,
+# three on each edge, land on a 40 um TopMetal2 edge strap of that net beside
+# the rails, since a 10 um rail alone drops several millivolts between taps
+# 1,467 um apart. In the north the two edge straps straddle the south edge of
+# the readout FIFO's macros, one on each side, so that the TopMetal2 density
+# steps no more across that edge than elsewhere. TopMetal2 straps cross the
+# die between them, and TopMetal1 straps carry the current north and south.
 set rail_width 10.0
 set edge_width 40.0
 set strap_width 8.0
 set strap_pitch 80.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core_height [expr {[[[ord::get_db_block] getCoreArea] dy] / double($dbu)}]
+set core_area [[ord::get_db_block] getCoreArea]
+set core_bottom [expr {[$core_area yMin] / double($dbu)}]
+set core_height [expr {[$core_area dy] / double($dbu)}]
+set fifo_south [tcl::mathfunc::min {*}[lmap inst [find_instances $fifo_master *readout_fifo*] \
+  {expr {[[$inst getBBox] yMin] / double($dbu)}}]]
 # Offsets count to a strap's centre, from the core's south edge. The kit
 # asks 5 um between TopMetal2 wires of 5 um or more that run side by side.
 set wide_spacing 5.0
 set south_edge [expr {2 * $rail_width + 2.0 - $rail_width / 2 + $wide_spacing + $edge_width / 2}]
-set north_edge [expr {$core_height - 2.5 * $rail_width - 2.0 - $wide_spacing - 1.5 * $edge_width - $wide_spacing}]
+set north_edge [expr {$fifo_south - $core_bottom - $wide_spacing / 2 - $edge_width / 2}]
+if {$north_edge + 1.5 * $edge_width + $wide_spacing + $wide_spacing > $core_height - 2 * $rail_width - 2.0 - $rail_width / 2} {
+  error "the north edge straps at the FIFO's south edge (y = $fifo_south) reach the north rails"
+}
 set strap_first [expr {$south_edge + 1.5 * $edge_width + $wide_spacing + 20.0 + $strap_width / 2}]
 set strap_pairs [expr {int(($north_edge - $edge_width / 2 - 20.0 - $strap_width / 2 - $strap_first - $strap_pitch / 2) \
   / $strap_pitch) + 1}]
+puts [format "TopMetal2 edge straps centred at y = %.2f and %.2f (south), %.2f and %.2f (north), %d pairs of straps between" \
+  [expr {$core_bottom + $south_edge}] [expr {$core_bottom + $south_edge + $edge_width + $wide_spacing}] \
+  [expr {$core_bottom + $north_edge}] [expr {$core_bottom + $north_edge + $edge_width + $wide_spacing}] $strap_pairs]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 9.0 -pitch 85.44 -offset 20.0 \
