@@ -256,13 +256,14 @@ offgrid-cases:
 	fi
 	@echo "offgrid-cases: the case was rejected"
 
-# The drop check that stands in for the sign-off's drop check at the top
-# (see the script's header): a resistive solve of the top's special wiring
-# from its final DEF, with each lane's current spread along its TopMetal1
-# supply pins, the standard cells' power from the sign-off's power report of
-# the top, each lane's power and own drop from the lane's sign-off report,
-# and the sources of [power] in signoff/tcf_top.toml. It needs the scipy
-# package and both sign-off runs; the case must fail.
+# A second drop check of the top's grid (see the script's header): a
+# resistive solve of the top's special wiring from its final DEF, with each
+# lane's current spread along its TopMetal1 supply pins, where the sign-off's
+# drop check feeds each lane's power into one node. The standard cells' power
+# comes from the sign-off's power report of the top, each lane's power and
+# own drop from the lane's sign-off report, and the sources from [power] in
+# signoff/tcf_top.toml. It needs the scipy package and both sign-off runs;
+# the case must fail.
 IR_GRID := $(BUILD)/ir_grid
 IR_GRID_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(BUILD)/tcf_lane/tcf_lane.lef

@@ -449,8 +449,12 @@ edge. A first layout with the north edge straps beside the rails put them
 inside the FIFO macros' outline, and the density map found TopMetal2 stepping
 36 points across the FIFO's south edge (85% against 49%); with one strap on
 each side of that edge both windows hold one strap. The same solve of the new grid with an even 50 mW for the top's cells
-gave 0.42% at the lanes' pins, against the top's share of 0.8%; the figure
-of record is that of ``make ir-grid`` on the final layout (``runs/``).
+gave 0.42% at the lanes' pins, against the top's share of 0.8%. On the
+final layout of commit ``7ef9a59`` the sign-off's drop check, which feeds
+each lane's power into one node, read 0.54% on ``VDD`` and 0.53% on ``VSS``,
+and ``make ir-grid``, with the top's cells at the sign-off's own power
+figures and each lane's current along its pins, 0.42% on either net, 0.57%
+with the lane's own drop added (``runs/signoff-top-third.rst``).
 
 Clock structure
 ---------------

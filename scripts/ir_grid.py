@@ -1,7 +1,8 @@
 """Static drop of a top's supply grid, with hardened blocks fed through their pins.
 
 The sign-off's drop check feeds each hardened block's power into one node of
-the top's grid. This check stands in for it: a resistive solve of the top's
+the top's grid. This check solves the grid with each block's current where
+its own grid takes it, along its supply pins: a resistive solve of the top's
 special wiring, read from its DEF, in which
 
   - every special wire is a chain of resistors between the points where
