@@ -167,9 +167,9 @@ script on them.
 Results
 -------
 
-``make density`` on the filled GDS of commit ``a743afc`` (the layout of the
-whole sign-off runs in ``runs/signoff-lane-third.rst`` and
-``runs/signoff-top-second.rst``) passed every check at both levels. Die
+``make density`` on the filled GDS of commit ``7ef9a59`` (the lane's layout
+is that of commit ``a743afc``; the whole sign-off runs are in
+``runs/signoff-top-third.rst``) passed every check at both levels. Die
 density is the layer's metal and fill over the whole die; the step is the
 worst difference between facing 100 um windows.
 
@@ -183,7 +183,7 @@ worst difference between facing 100 um windows.
      - Lane: worst step at SRAM edges
    * - Metal1
      - 42.9%
-     - 13.1, 12.4
+     - 13.2, 12.4
      - 42.1%
      - 11.5
    * - Metal2
@@ -192,32 +192,40 @@ worst difference between facing 100 um windows.
      - 35.8%
      - 15.6
    * - Metal3
-     - 37.6%
+     - 37.5%
      - 14.6, 0.8
      - 37.1%
      - 14.6
    * - Metal4
      - 46.9%
-     - 15.8, 3.7
+     - 17.5, 3.7
      - 47.7%
      - 8.8
    * - Metal5
-     - 39.8%
+     - 39.9%
      - 16.7, 1.3
      - 40.2%
      - 16.7
    * - TopMetal1
-     - 51.1%
-     - 14.3, 3.4
+     - 51.4%
+     - 12.1, 3.4
      - 13.7% (straps only)
      - 2.2
    * - TopMetal2
-     - 49.3%
-     - 12.0, 3.8
+     - 52.6%
+     - 14.8, 1.0
      - 0%
      - 0.0
 
+The top's TopMetal2 windows along the north and south edges reach 85% (the
+rails and the 40 um edge straps, with fill between), against 45 to 50%
+elsewhere; the kit's TopMetal2 density rules are global (25% to 70%), and the
+sign-off's density deck found no marker on this GDS. With both north edge
+straps inside the readout FIFO's outline, a first layout of this grid
+stepped 36 points across the FIFO's south edge (``doc/floorplan.rst``).
+
 The closest margins are the top's Metal2 step at the SRAM edges (19.2
 points against 20) and the lane's Metal2 density (35.8% against the kit's
-35%). ``runs/density_top_Metal2.png`` and ``runs/density_top_TopMetal1.png``
-are the top's maps of the two layers, copied from ``build/density/tcf_top/``.
+35%). ``runs/density_top_Metal2.png``, ``runs/density_top_TopMetal1.png`` and
+``runs/density_top_TopMetal2.png`` are the top's maps of those layers from
+the same run, copied from ``build/density/tcf_top/``.
