@@ -253,6 +253,28 @@ decision are linked in the last column.
      - not finished; 22,528 off-grid pins in kit SRAMs
      - 
      - :doc:`signoff-top-second`
+   * - F9
+     - ``06f8b45`` (layout of ``a743afc``)
+     - lane
+     - whole sign-off, rebuilt from an empty build folder
+     - +0.226
+     - 0
+     - +0.047
+     -
+     - TM1.c, TM2.c
+     - 0.551
+     - :doc:`signoff-top-third`
+   * - F10
+     - ``7ef9a59``
+     - top
+     - grid carried to the rails, whole sign-off, DRC unfinished at the time of writing
+     - +0.085
+     - 0
+     - +0.060
+     - 0
+     - 0 router; 22,528 off-grid pins in kit SRAMs, 4 Slt.c.TM2
+     - 0.812
+     - :doc:`signoff-top-third`
    * - FT
      - ``a743afc``
      - lane, top
@@ -260,6 +282,17 @@ decision are linked in the last column.
      - +0.233
      - 0
      - +0.030 (fast)
+     -
+     -
+     -
+     - ``doc/timing.rst``
+   * - FT2
+     - ``e06d39e`` (layout of ``7ef9a59``)
+     - lane, top
+     - flat timing, six runs, in CI from a clean clone
+     - +0.256
+     - 0
+     - +0.036 (fast)
      -
      -
      -
