@@ -50,8 +50,12 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` each enter at six taps from the chip's TopMetal2 rails,
-three on the north edge and three on the south edge. The block's own grid runs
-TopMetal2 straps over the whole die and TopMetal1 straps north to south. The
+three on the north edge and three on the south edge, at x = 733.3, 2200.0
+and 3666.7 um. The taps land on the block's 40 um TopMetal2 edge straps, at
+the straps' centre lines: ``VDD`` at y = 49.56 and 2048.94 um, ``VSS`` at
+y = 94.56 and 2093.94 um (``[power]`` in ``signoff/tcf_top.toml``). The
+block's own grid runs TopMetal2 straps over the whole die and TopMetal1
+straps north to south, and 10 um TopMetal2 rails along both edges. The
 static drop inside the block is budgeted at 0.8% of the supply for the top's
 grid and 0.8% for each lane's grid, at the peak workload, so that the drop at
 1.25 times the peak workload stays within 2%. The chip's own rails come on top
