@@ -267,7 +267,7 @@ decision are linked in the last column.
    * - F10
      - ``7ef9a59``
      - top
-     - grid carried to the rails, whole sign-off, DRC unfinished at the time of writing
+     - grid carried to the rails, whole sign-off (FAIL on 4 Slt.c.TM2 markers, then listed)
      - +0.085
      - 0
      - +0.060

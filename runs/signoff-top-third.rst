@@ -48,24 +48,67 @@ Top (F10)
 ---------
 
 The top's whole run (``signoff run signoff/tcf_top.toml -j 8 --record``) ran
-on commit ``7ef9a59`` from 21:06. Its pending list still held the two drop
-rows of run F8, which commit ``ce0efbf`` removed while it ran, once its drop
-check had passed.
-
-At the time of writing every check but drc had ended:
+on commit ``7ef9a59`` from 21:06 to 00:23, and ended ``SIGNOFF FAIL``:
 
 .. code-block:: text
 
    PASS  lock, design, size, structure, bench, crossings, equiv, placement,
          antenna, coverage, grid, rtl, parasitics, electrical (28 of 28),
          slack (72 of 72), corners, power, constrained, exceptions, clocks,
-         sdc, macros, routing, gatesim (24 of 24), ir, mutants
+         sdc, macros, routing, gatesim (24 of 24), ir, mutants, goals
    OPEN  lvs          11 of 12 items passed, 982 s
            error inside/tcf_lane: nothing shows that this macro is clean
            [open: the lane's own whole run ends OPEN on its TopMetal density
            rows (TM1.c, TM2.c), ...]
    PASS  ir           2 of 2 items passed, 1780 s
            note: each tcf_lane counts with the 63.67 mW of its own run
+   FAIL  drc          3 of 5 items passed, 11844 s
+           fail rule/Slt.c.TM2: 4 of 'Max. TopMetal2 width without requiring
+           a slit = 30.00' at (2199.84, 49.56) in tcf_top, (2199.84, 94.56)
+           in tcf_top, (2199.84, 2048.94) in tcf_top and 1 more
+           fail rule/metal1_pin_Offgrid: 22528 of '3.1 metal1_pin_Offgrid:
+           metal1_pin layer is Offgrid (All features are on a drawing grid
+           of 5 nm)' at (3357.41, 1542.92) in tcf_top, ... [open: tool: ...]
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail tcf_lane: build/signoff/tcf_lane/report.json says OPEN
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL tcf_top (not signed off): 27 passed; failed: drc; open:
+   lvs, levels; not applicable: frozen, rebuilt, faults, record
+
+   figures: synth_cells=35847 die_area_um2=9.68e+06 cell_area_um2=8.1195e+05
+   wire_length_um=2.7785e+06 power_mw=322.38 setup_slack_ns=0.084561
+   hold_slack_ns=0.059741 timed_endpoints=55544
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (from the run's report)
+     - Value
+   * - setup slack, every mode and corner
+     - +0.085 ns (a read-back register of the ring crossing)
+   * - hold slack, every mode and corner
+     - +0.060 ns (``u_mbist.mode_q`` from ``bist_mode``)
+   * - static IR drop at the peak workload, each lane at its own run's power
+     - 0.54% (6.49 mV) on ``VDD``, 0.53% (6.34 mV) on ``VSS``, limit 0.8%
+   * - power at the workload, the lanes included
+     - 322.4 mW
+   * - line and branch coverage
+     - 98.8%, 98.2%
+   * - mutants killed (all, control)
+     - 100% (30 of 30), 100% (20 of 20)
+   * - DRC markers
+     - 4 ``Slt.c.TM2`` (open), 22,528 ``metal1_pin_Offgrid`` (the tool's)
+
+The run failed only on the four ``Slt.c.TM2`` markers, which were not on the
+pending list when it started: the four 40 um TopMetal2 edge straps of this
+grid are wider than the kit's 30 um without a slit, a rule that no earlier
+layout met. They now stand in ``signoff/pending`` with the fix, two 17.5 um
+straps 5 um apart in place of each, which a trial of the power stage solves
+at 0.51% on the top's grid (``make ir-grid``'s solver, an even 50 mW for the
+top's cells) against 0.42% with this grid; that fix has not been laid out
+or signed off. The two drop rows of run F8, which the run read at its start
+and which commit ``ce0efbf`` removed, were not reported against it. The
+latch-up deck, the last to end, took 85 minutes.
 
 The drop check's solver logs (``build/signoff/tcf_top/ir/``) read:
 
@@ -85,17 +128,3 @@ top's cells (68 mW) and each lane at its own run's 63.67 mW along its pins:
    ir-grid: VSS: 268.65 mA drawn; worst on the top's grid 5.10 mV (0.425 %,
             at most 0.8) on TopMetal1 at (393.48, 1306.93)
    ir-grid: PASS, worst 0.425 % on the top's grid (at most 0.8)
-
-Of the DRC decks, density, wells, the front-end deck and five of the six
-extra decks had ended. The back-end deck found the 22,528
-``metal1_pin_Offgrid`` markers inside the kit's SRAM layouts in the lanes
-that run F8 had found (a ``tool:`` row; ``make offgrid`` stands in), and one
-extra deck found four ``Slt.c.TM2`` markers, a rule that no earlier layout
-met: the four 40 um edge straps are wider than the kit's 30 um without a
-slit. They stand in ``signoff/pending`` with the fix, two 17.5 um straps in
-place of each, which the power stage and the drop solve have only tried.
-The sixth extra deck (latch-up rules) was still running after 80 minutes.
-
-What the verdict will show: the two drop rows that the run read at its start
-have nothing failing under them, and the ``Slt.c.TM2`` markers were not yet
-listed when it started, so the run counts both against itself.
