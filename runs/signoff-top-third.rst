@@ -128,3 +128,11 @@ top's cells (68 mW) and each lane at its own run's 63.67 mW along its pins:
    ir-grid: VSS: 268.65 mA drawn; worst on the top's grid 5.10 mV (0.425 %,
             at most 0.8) on TopMetal1 at (393.48, 1306.93)
    ir-grid: PASS, worst 0.425 % on the top's grid (at most 0.8)
+
+After the run, ``make signoff`` goes on with the stricter antenna deck on the
+same merged GDS, which found nothing:
+
+.. code-block:: text
+
+   antenna: 0 markers in 31 rules, 0 within 1.1 times the limit
+   antenna: PASS
