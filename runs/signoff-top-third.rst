@@ -136,3 +136,14 @@ same merged GDS, which found nothing:
 
    antenna: 0 markers in 31 rules, 0 within 1.1 times the limit
    antenna: PASS
+
+Then ``make offgrid`` on the merged top GDS and ``make ir-grid``; the grid
+check stands in for the off-grid rows of the DRC (``signoff/pending``):
+
+.. code-block:: text
+
+   offgrid: layer 8/2: 24576 vertices off the grid inside the kit's SRAM
+            cells (not counted)
+   offgrid: PASS, 37119815 shapes outside the kit's SRAM cells on the
+            0.005 um grid; 24576 vertices off it inside them
+   ir-grid: PASS, worst 0.425 % on the top's grid (at most 0.8)
