@@ -164,6 +164,31 @@ script on them.
      - as ``good``, with a macro pattern that matches nothing
      - FAIL on the SRAM edge check
 
+Where each layer's density is judged
+-------------------------------------
+
+The sign-off runs the kit's density deck on the top only: the specification's
+limits for the lane turn it off (``[decks] density = false``), since the top
+owns TopMetal1 between the lane's straps and all of TopMetal2 over the lane,
+and the lane alone cannot meet the kit's global rules of those layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit's density rules (sign-off)
+     - Steps at SRAM edges and keep-out (``make density``)
+   * - Metal1 to Metal5
+     - on the merged top GDS, which holds the four lanes with their own fill
+     - on the lane's GDS and on the merged top GDS
+   * - TopMetal1
+     - on the merged top GDS: the lane's straps and the top's straps and
+       fill between them
+     - on the merged top GDS (the lane's own map shows its straps only)
+   * - TopMetal2
+     - on the merged top GDS: the top's grid and fill; the lane has none
+     - on the merged top GDS
+
 Results
 -------
 

@@ -30,5 +30,9 @@ ir_drop_pct = 0.8
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# The kit's density rules are judged on the merged top GDS, which holds the
+# four lanes. The top owns TopMetal1 between the lane's straps and all of
+# TopMetal2 over the lane, so the lane alone cannot meet the global rules
+# of those layers.
 [decks]
-density = true
+density = false

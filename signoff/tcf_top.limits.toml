@@ -70,3 +70,9 @@ density = true
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
+
+# Outline at the RTL freeze: 4,400 x 2,200 um, the lanes 870 x 1,680 um at
+# 62% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 9680000
