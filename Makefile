@@ -289,24 +289,32 @@ ir-grid-cases:
 	fi
 	@echo "ir-grid-cases: the case was rejected"
 
-# Diagnostic of the top's static drop with the lanes' own power put on sink
-# cells at each TopVia2 landing on their supply pins (see the script's
-# header). It runs in OpenROAD: the layout tool lacks psm::set_inst_power.
-# The sources are those of [power] in signoff/tcf_top.toml.
-IR_LANE_MW ?= 63.67
-IR_SOURCES := $(shell $(PYTHON) -c 'import tomllib; p = tomllib.load(open("signoff/tcf_top.toml", "rb"))["power"]["sources"]; \
-	print(";".join(f"{net} {layer} {x} {y}" for net in ("VDD", "VSS") for layer, x, y in p[net]))')
-.PHONY: ir-lanes
-ir-lanes: $(BUILD)/tcf_top/final.def $(LANE_VIEWS)
-	@mkdir -p $(BUILD)/ir_lanes
-	IR_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-		$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-		$(SRAM_KIT)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(BUILD)/tcf_lane/tcf_lane_slow_1p08V_125C.lib" \
-	IR_LEFS="$(TOP_LEFS) $(SRAM_KIT)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" IR_DEF=$(BUILD)/tcf_top/final.def \
-	IR_LANE_MW=$(IR_LANE_MW) IR_FOLDER=$(BUILD)/ir_lanes IR_SOURCES="$$(echo '$(IR_SOURCES)' | tr ';' '\n')" \
-		openroad -threads $(THREADS) -exit scripts/ir_lanes.tcl > $(BUILD)/ir_lanes/log 2>&1 \
-		|| { tail -20 $(BUILD)/ir_lanes/log; exit 1; }
-	@grep -E "^ir:|^Net |Worstcase IR drop|Percentage drop" $(BUILD)/ir_lanes/log
+# Clock buffers that reach no sink, at each level's final database; the
+# planted case must fail.
+CLOCK_SINKS := $(BUILD)/clock_sinks
+.PHONY: clock-sinks clock-sinks-cases
+clock-sinks: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
+	@mkdir -p $(CLOCK_SINKS); failed=; \
+	for level in tcf_lane tcf_top; do \
+		CLOCK_DATABASE=$(BUILD)/$$level/final.odb $(call flat_timing,scripts/clock_sinks.tcl,$(CLOCK_SINKS)/$$level.log) \
+			|| failed="$$failed $$level"; \
+		grep -a -E '^(clock-sinks|  without)' $(CLOCK_SINKS)/$$level.log || tail -20 $(CLOCK_SINKS)/$$level.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-sinks: failed:$$failed"; exit 1; fi
+
+clock-sinks-cases: $(BUILD)/tcf_lane/final.odb
+	@mkdir -p $(CLOCK_SINKS)/case
+	@CLOCK_DATABASE=$< CLOCK_CASE=$(CLOCK_SINKS)/case/planted.odb \
+		$(call flat_timing,tests/cases/clock_sinks/plant.tcl,$(CLOCK_SINKS)/case/plant.log) \
+		|| { tail -20 $(CLOCK_SINKS)/case/plant.log; exit 1; }
+	@if CLOCK_DATABASE=$(CLOCK_SINKS)/case/planted.odb \
+		$(call flat_timing,scripts/clock_sinks.tcl,$(CLOCK_SINKS)/case/check.log); then \
+		echo "clock-sinks-cases: the case was accepted"; exit 1; \
+	fi; \
+	if ! grep -q "^  without sinks: planted_clock_buffer " $(CLOCK_SINKS)/case/check.log; then \
+		echo "clock-sinks-cases: the case failed for another reason"; tail -20 $(CLOCK_SINKS)/case/check.log; exit 1; \
+	fi
+	@echo "clock-sinks-cases: the case was rejected"
 
 # Pictures of the routed GDS of each level, for the records in runs/
 .PHONY: pictures
@@ -437,7 +445,7 @@ flat-timing:
 # Each step runs in a make of its own, so that the top's synthesis sees the lane's new views,
 # and every step runs even after one has failed.
 CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" \
-	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases"
+	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases clock-sinks clock-sinks-cases"
 
 .PHONY: ci
 ci:
@@ -459,7 +467,7 @@ signoff: synth-lane $(FLOW_LANE_TARGETS)
 	$(SIGNOFF) run signoff/tcf_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory synth-top $(FLOW_TOP_TARGETS)
 	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory antenna-strict offgrid ir-grid
+	$(MAKE) --no-print-directory antenna-strict offgrid ir-grid clock-sinks
 
 .PHONY: clean
 clean:

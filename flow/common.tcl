@@ -681,6 +681,46 @@ proc move_clock_pins_up {macro pins advance} {
     [$macro getName] [pin_arrival $macro [lindex $pins 0]] $registers $moves]
 }
 
+# Remove the clock buffers that a macro's move up the tree left without a
+# load, and any buffer above them that then drives nothing. They cost power
+# and area, and an open clock net breaks no timing check that would show it.
+proc remove_sinkless_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![is_clock_buffer $inst]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      set loads 0
+      if {$output ne "NULL"} {
+        set loads [llength [$output getBTerms]]
+        foreach iterm [$output getITerms] {
+          incr loads [$iterm isInputSignal]
+        }
+      }
+      if {$loads > 0} {
+        continue
+      }
+      puts "  removed [$inst getName], which drove nothing"
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "clock buffers removed: $removed"
+}
+
 # Place spare cells for metal changes in groups on a grid, inputs tied and
 # outputs open. The flops are left free of dont_touch, since the tree
 # builder must clock them.

@@ -26,6 +26,7 @@ puts "macro clocks:"
 foreach inst [concat [find_instances $template_master *g_slot*] [find_instances $queue_master *record_queue*]] {
   move_clock_pins_up $inst {A_CLK A_BIST_CLK} 0.5
 }
+remove_sinkless_clock_buffers
 
 # repair and legalize
 estimate_parasitics -placement

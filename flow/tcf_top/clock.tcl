@@ -24,6 +24,7 @@ puts "macro clocks:"
 foreach inst [find_instances $fifo_master *readout_fifo*] {
   move_clock_pins_up $inst {A_CLK A_BIST_CLK} 0.5
 }
+remove_sinkless_clock_buffers
 
 # repair and legalize
 estimate_parasitics -placement
