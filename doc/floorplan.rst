@@ -379,8 +379,9 @@ Top power grid
 
 Each supply net enters at six taps from the chip's TopMetal2 rails, three on
 the north edge and three on the south edge, at a sixth, a half and five
-sixths of the width. The taps land on a 40 um TopMetal2 edge strap of each
-net beside the 10 um rails, at the heights that ``[power]`` in
+sixths of the width. Beside the 10 um rails each edge has two 17.5 um
+TopMetal2 straps of each net, alternating and 5 um apart. The taps land on
+the pair nearer the die's edge, at the heights that ``[power]`` in
 ``signoff/tcf_top.toml`` gives.
 
 .. list-table::
@@ -395,10 +396,10 @@ net beside the 10 um rails, at the heights that ``[power]`` in
      - one rail of each net
      - along the north and the south edge, over the rows under the lanes
    * - TopMetal2
-     - 40.0
-     - one edge strap of each net
-     - 5 um apart; in the south 5 um beside the rails, in the north one on
-       each side of the readout FIFO's south edge
+     - 17.5
+     - two edge straps of each net on each edge
+     - alternating, 5 um apart; in the south 5 um beside the rails, in the
+       north two on each side of the readout FIFO's south edge
    * - TopMetal2
      - 8.0
      - 80.0
@@ -444,11 +445,13 @@ carries each lane pin and each top strap over a lane on TopMetal1 south to
 its net's rail and north to its net's first TopMetal2 strap beyond the
 lanes, with a TopVia2 array at each, wherever the piece keeps the layer's
 spacing to the other wires (the stage's log counts the pieces left out), and
-the taps land on the 40 um edge straps, which spread the current along each
-edge. A first layout with the north edge straps beside the rails put them
+the taps land on the edge straps, which spread the current along each
+edge. The edge straps were first one 40 um strap of each net, which breaks
+the kit's 30 um limit on TopMetal2 without a slit (``Slt.c.TM2``), so each
+became two 17.5 um straps in the same 85 um. A first layout with the north edge straps beside the rails put them
 inside the FIFO macros' outline, and the density map found TopMetal2 stepping
 36 points across the FIFO's south edge (85% against 49%); with one strap on
-each side of that edge both windows hold one strap. The same solve of the new grid with an even 50 mW for the top's cells
+each side of that edge both windows hold the same metal. The same solve of the new grid with an even 50 mW for the top's cells
 gave 0.42% at the lanes' pins, against the top's share of 0.8%. On the
 final layout of commit ``7ef9a59`` the sign-off's drop check, which feeds
 each lane's power into one node, read 0.54% on ``VDD`` and 0.53% on ``VSS``,

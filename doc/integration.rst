@@ -51,9 +51,11 @@ Supply
 
 ``VDD`` and ``VSS`` each enter at six taps from the chip's TopMetal2 rails,
 three on the north edge and three on the south edge, at x = 733.3, 2200.0
-and 3666.7 um. The taps land on the block's 40 um TopMetal2 edge straps, at
-the straps' centre lines: ``VDD`` at y = 49.56 and 2048.94 um, ``VSS`` at
-y = 94.56 and 2093.94 um (``[power]`` in ``signoff/tcf_top.toml``). The
+and 3666.7 um. Each edge of the block has two 17.5 um TopMetal2 straps of
+each net, alternating and 5 um apart, and the taps land on the pair nearer
+the die's edge, at the straps' centre lines: ``VDD`` at y = 38.31 and
+2082.69 um, ``VSS`` at y = 60.81 and 2105.19 um (``[power]`` in
+``signoff/tcf_top.toml``). The
 block's own grid runs TopMetal2 straps over the whole die and TopMetal1
 straps north to south, and 10 um TopMetal2 rails along both edges. The
 static drop inside the block is budgeted at 0.8% of the supply for the top's

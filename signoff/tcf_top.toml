@@ -98,12 +98,12 @@ from = ["u_ring_ends.u_crossing.u_read_handshake.held_response"]
 reason = "read-back answer, held while the acknowledge toggle crosses"
 
 # The supply enters from the chip's TopMetal2 rails, three taps a net on the north edge and three on
-# the south, at a sixth, a half and five sixths of the width. The taps land on the 40 um TopMetal2
-# edge straps of each net beside the 10 um rails (flow/tcf_top/power.tcl); the heights are the edge
-# straps' centre lines.
+# the south, at a sixth, a half and five sixths of the width. Each edge has two 17.5 um TopMetal2
+# straps of each net beside the 10 um rails (flow/tcf_top/power.tcl); the taps land on the pair
+# nearer the die's edge, and the heights are those straps' centre lines.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 733.3, 49.56], ["TopMetal2", 2200.0, 49.56], ["TopMetal2", 3666.7, 49.56],
-               ["TopMetal2", 733.3, 2048.94], ["TopMetal2", 2200.0, 2048.94], ["TopMetal2", 3666.7, 2048.94]]
-sources.VSS = [["TopMetal2", 733.3, 94.56], ["TopMetal2", 2200.0, 94.56], ["TopMetal2", 3666.7, 94.56],
-               ["TopMetal2", 733.3, 2093.94], ["TopMetal2", 2200.0, 2093.94], ["TopMetal2", 3666.7, 2093.94]]
+sources.VDD = [["TopMetal2", 733.3, 38.31], ["TopMetal2", 2200.0, 38.31], ["TopMetal2", 3666.7, 38.31],
+               ["TopMetal2", 733.3, 2082.69], ["TopMetal2", 2200.0, 2082.69], ["TopMetal2", 3666.7, 2082.69]]
+sources.VSS = [["TopMetal2", 733.3, 60.81], ["TopMetal2", 2200.0, 60.81], ["TopMetal2", 3666.7, 60.81],
+               ["TopMetal2", 733.3, 2105.19], ["TopMetal2", 2200.0, 2105.19], ["TopMetal2", 3666.7, 2105.19]]

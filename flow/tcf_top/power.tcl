@@ -14,14 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. TopMetal2 rails along the north and south edges, over the rows
 # under the lanes and the north region, feed those rows. The taps of each net,
-# three on each edge, land on a 40 um TopMetal2 edge strap of that net beside
-# the rails, since a 10 um rail alone drops several millivolts between taps
-# 1,467 um apart. In the north the two edge straps straddle the south edge of
-# the readout FIFO's macros, one on each side, so that the TopMetal2 density
+# three on each edge, land on TopMetal2 edge straps beside the rails, since a
+# 10 um rail alone drops several millivolts between taps 1,467 um apart. Each
+# edge has two 17.5 um straps of each net, 5 um apart and alternating, in
+# the 85 um that two 40 um straps took, because the kit allows 30 um at most
+# without a slit. In the north the edge straps straddle the south edge of
+# the readout FIFO's macros, half on each side, so that the TopMetal2 density
 # steps no more across that edge than elsewhere. TopMetal2 straps cross the
 # die between them, and TopMetal1 straps carry the current north and south.
 set rail_width 10.0
 set edge_width 40.0
+set split_width 17.5
 set strap_width 8.0
 set strap_pitch 80.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -41,9 +44,13 @@ if {$north_edge + 1.5 * $edge_width + $wide_spacing + $wide_spacing > $core_heig
 set strap_first [expr {$south_edge + 1.5 * $edge_width + $wide_spacing + 20.0 + $strap_width / 2}]
 set strap_pairs [expr {int(($north_edge - $edge_width / 2 - 20.0 - $strap_width / 2 - $strap_first - $strap_pitch / 2) \
   / $strap_pitch) + 1}]
-puts [format "TopMetal2 edge straps centred at y = %.2f and %.2f (south), %.2f and %.2f (north), %d pairs of straps between" \
-  [expr {$core_bottom + $south_edge}] [expr {$core_bottom + $south_edge + $edge_width + $wide_spacing}] \
-  [expr {$core_bottom + $north_edge}] [expr {$core_bottom + $north_edge + $edge_width + $wide_spacing}] $strap_pairs]
+foreach {edge centre} [list south $south_edge north $north_edge] {
+  set first [expr {$core_bottom + $centre - $edge_width / 2 + $split_width / 2}]
+  set step [expr {$split_width + $wide_spacing}]
+  puts [format "TopMetal2 %s edge straps centred at y = %.2f and %.2f (VDD), %.2f and %.2f (VSS)" $edge \
+    $first [expr {$first + 2 * $step}] [expr {$first + $step}] [expr {$first + 3 * $step}]]
+}
+puts "$strap_pairs pairs of TopMetal2 straps between the edges"
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 9.0 -pitch 85.44 -offset 20.0 \
@@ -52,10 +59,11 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $rail_width -spacing 2.0 \
   -pitch 100.0 -offset 0 -number_of_straps 1 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal2 -width $rail_width -spacing 2.0 \
   -pitch 100.0 -offset [expr {$core_height - 2 * $rail_width - 2.0}] -number_of_straps 1 -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $wide_spacing \
-  -pitch 200.0 -offset $south_edge -number_of_straps 1 -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $wide_spacing \
-  -pitch 200.0 -offset $north_edge -number_of_straps 1 -starts_with POWER
+set split_pitch [expr {2 * ($split_width + $wide_spacing)}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $split_width -spacing $wide_spacing -pitch $split_pitch \
+  -offset [expr {$south_edge - $edge_width / 2 + $split_width / 2}] -number_of_straps 2 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal2 -width $split_width -spacing $wide_spacing -pitch $split_pitch \
+  -offset [expr {$north_edge - $edge_width / 2 + $split_width / 2}] -number_of_straps 2 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_first \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -number_of_straps $strap_pairs
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
