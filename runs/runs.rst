@@ -297,3 +297,14 @@ decision are linked in the last column.
      -
      -
      - ``doc/timing.rst``
+   * - E1
+     - ``0a6aa32``
+     - lane
+     - proofs of the 60 points that the sign-off RTL check leaves to random cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rtl-random-points`
