@@ -81,7 +81,7 @@
       "+test=collisions",
       "+test=noise",
       "+test=record_overflow",
-      "+test=bist +bist_fault=u_lane +bist_fail_nodes=1e +bist_fail_flags=3f"
+      "+test=bist +bist_fault=u_lane,u_lane1.g_slot3,u_readout_fifo.g_macro1 +bist_fail_nodes=1e,04,01 +bist_fail_flags=3f,08,02"
     ]
   },
   "spec": "doc/specification.rst",

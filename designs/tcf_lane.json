@@ -82,7 +82,7 @@
       "+test=collisions",
       "+test=noise",
       "+test=record_overflow",
-      "+test=bist +bist_fault=u_lane0 +bist_fail_node=1 +bist_fail_flags=3f"
+      "+test=bist +bist_fault=u_lane0,u_lane0.u_record_queue,u_lane0.g_slot2 +bist_fail_node=1 +bist_fail_flags=3f,20,04"
     ]
   },
   "spec": "doc/specification.rst",

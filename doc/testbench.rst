@@ -182,11 +182,13 @@ Runs
        come back refused, late or fresh, never with an earlier answer.
      - 0.8
    * - ``bist`` with a fault
-     - the same with a stuck bit in every macro of the lanes
-       (``+bist_fault=u_lane``), or of ``u_lane0`` alone in the lane's
-       sign-off. ``bist_fail`` rises and stays high until the core reset, the
-       top ``STATUS`` shows the fail, and the ``BIST_FAIL`` register of each
-       faulty lane reads 0x003F, with zero elsewhere.
+     - the same with a stuck bit in every macro of the lanes, or of
+       ``u_lane0`` alone in the lane's sign-off. ``bist_fail`` rises and stays
+       high until the core reset, the top ``STATUS`` shows the fail, and the
+       ``BIST_FAIL`` register of each faulty lane reads 0x003F, with zero
+       elsewhere. Two short BIST runs follow without a core reset between
+       them, each with one faulty macro (see the table below), and only that
+       macro's flag may be set in each. A core reset then clears the flags.
      - 0.4
    * - ``template_reset``
      - a core reset during a template load, three times at different points.
@@ -261,6 +263,8 @@ The following rules of the interface are each checked in the run named.
      - ``bist`` with a fault
    * - a core reset clears the BIST flags
      - ``bist``, ``bist`` with a fault
+   * - the rise of ``bist_mode`` clears the flags of the run before
+     - ``bist`` with a fault
    * - each reset alone in mid-traffic, and an access in the first cycle after
        it ends
      - ``core_reset``, ``ring_reset``
@@ -298,19 +302,62 @@ Then run every test, also from the project root:
                template_reset records collisions noise record_overflow; do
      build/bench/tb/tcf_tb +test=$test +period_ns=6.25 | grep -E "^(ERROR|FIGURE|BENCH)"
    done
-   build/bench/tb/tcf_tb +test=bist +bist_fault=u_lane +bist_fail_nodes=1e \
-     +bist_fail_flags=3f +period_ns=6.25 | grep -E "^(ERROR|BENCH)"
+   build/bench/tb/tcf_tb +test=bist +bist_fault=u_lane,u_lane1.g_slot3,u_readout_fifo.g_macro1 \
+     +bist_fail_nodes=1e,04,01 +bist_fail_flags=3f,08,02 +period_ns=6.25 | grep -E "^(ERROR|BENCH)"
 
 A memory model holds a stuck bit when its instance path, without brackets,
 contains the text of ``+bist_fault``. The bit is stuck at 1 and is bit 63 (31
 in the record queue) of word 0, unless ``+bist_fault_bit`` and
 ``+bist_fault_word`` say otherwise. These defaults leave the function intact,
 because the templates leave bits 63:60 at zero and every record word has bit
-31 set, so a run can go on with traffic after BIST. ``+bist_fail_node`` (0 for
-the top, 1 to 4 for the lanes), or ``+bist_fail_nodes`` as a hexadecimal mask
-of nodes, and ``+bist_fail_flags`` (hexadecimal) tell the testbench which
-``BIST_FAIL`` registers must show the fault. The lane's sign-off runs the
-fault with ``+bist_fault=u_lane0 +bist_fail_node=1 +bist_fail_flags=3f``.
+31 set, so a run can go on with traffic after BIST.
+
+``+bist_fault`` can hold a list of texts separated by commas, one for each
+BIST run in turn. Each model counts the BIST runs on the rising edges of its
+own ``A_BIST_EN`` pin and takes the next text at the start of each run, so
+the testbench needs no path into the design. The last text stays in force
+after its run. ``+bist_fail_flags`` (hexadecimal) gives the expected
+``BIST_FAIL`` value of each run, and ``+bist_fail_nodes`` the nodes that must
+show it, as a hexadecimal mask of nodes (bit 0 the top, bits 1 to 4 the
+lanes), in lists of the same length. ``+bist_fail_node`` (0 to 4) can stand
+in for a mask that names one node in every run. The first run of the list is
+the whole ``bist`` sequence and every further one is a short BIST run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - BIST run
+     - Faulty macros
+     - Expected ``BIST_FAIL``
+   * - top
+     - 1
+     - every macro of the four lanes (``u_lane``)
+     - 0x003F at nodes 1 to 4
+   * - top
+     - 2
+     - the template copy of slot 3 in ``u_lane1`` (``u_lane1.g_slot3``)
+     - 0x0008 at node 2
+   * - top
+     - 3
+     - the odd readout FIFO macro (``u_readout_fifo.g_macro1``)
+     - 0x0002 at node 0
+   * - lane
+     - 1
+     - every macro of ``u_lane0``
+     - 0x003F at node 1
+   * - lane
+     - 2
+     - the record queue of ``u_lane0`` (``u_lane0.u_record_queue``)
+     - 0x0020 at node 1
+   * - lane
+     - 3
+     - the template copy of slot 2 in ``u_lane0`` (``u_lane0.g_slot2``)
+     - 0x0004 at node 1
+
+The lane's sign-off runs its list with ``+bist_fault=u_lane0,u_lane0.u_record_queue,u_lane0.g_slot2
++bist_fail_node=1 +bist_fail_flags=3f,20,04``. The names also match the
+flattened instance names of the synthesized netlists.
 
 The build takes about three and a half minutes, and all runs together take
 about 6 seconds.

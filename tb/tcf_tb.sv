@@ -738,6 +738,30 @@ module tcf_tb;
     close_segment("main");
   endtask
 
+  typedef int number_list_t[$];
+
+  // split a list of hexadecimal numbers at its commas
+  function automatic number_list_t hex_list(input string text);
+    number_list_t values;
+    int first;
+    first = 0;
+    for (int index = 0; index <= text.len(); index++)
+      if (index == text.len() || text[index] == ",") begin
+        values.push_back(text.substr(first, index - 1).atohex());
+        first = index + 1;
+      end
+    return values;
+  endfunction
+
+  // read every BIST_FAIL register and the top STATUS fail bit
+  task automatic expect_bist_flags(input bit faulty, input logic [4:0] fail_nodes,
+                                   input logic [15:0] fail_flags);
+    for (int node = 0; node <= 4; node++)
+      expect_register(node, node == 0 ? TOP_BIST_FAIL : LANE_BIST_FAIL,
+                      (faulty && fail_nodes[node]) ? fail_flags : 16'h0000);
+    expect_register(0, TOP_STATUS, {14'h0000, faulty, 1'b0}, 16'h0002);
+  endtask
+
   task automatic run_bist();
     logic [15:0] level;
     logic [7:0] status;
@@ -748,14 +772,23 @@ module tcf_tb;
     logic [4:0] fail_nodes;
     logic [15:0] fail_flags;
     bit faulty;
+    string text;
+    number_list_t flag_list;
+    number_list_t node_list;
 
     // the macros that hold a fault, if any
+    // +bist_fail_flags and +bist_fail_nodes may list one value for each BIST run
+    // with a fault. The first run is the whole sequence below and every further
+    // one a short run of its own, in step with the models' list of faults.
     fail_node = 0;
-    fail_flags = 16'h0000;
-    faulty = $value$plusargs("bist_fail_flags=%h", fail_flags);
+    if ($value$plusargs("bist_fail_flags=%s", text))
+      flag_list = hex_list(text);
     void'($value$plusargs("bist_fail_node=%d", fail_node));
-    fail_nodes = 5'(1 << fail_node);
-    void'($value$plusargs("bist_fail_nodes=%h", fail_nodes));
+    if ($value$plusargs("bist_fail_nodes=%s", text))
+      node_list = hex_list(text);
+    faulty = flag_list.size() > 0;
+    fail_flags = faulty ? 16'(flag_list[0]) : 16'h0000;
+    fail_nodes = (node_list.size() > 0) ? 5'(node_list[0]) : 5'(1 << fail_node);
     if (faulty)
       $display("expecting BIST_FAIL %04h at nodes %05b", fail_flags, fail_nodes);
 
@@ -811,10 +844,7 @@ module tcf_tb;
     wait_sync(syncs);
 
     // the flags name exactly the faulty macro, and are kept
-    for (int node = 0; node <= 4; node++)
-      expect_register(node, node == 0 ? TOP_BIST_FAIL : LANE_BIST_FAIL,
-                      (faulty && fail_nodes[node]) ? fail_flags : 16'h0000);
-    expect_register(0, TOP_STATUS, {14'h0000, faulty, 1'b0}, 16'h0002);
+    expect_bist_flags(faulty, fail_nodes, fail_flags);
     if (u_check.words_since_sync != 0)
       fail($sformatf("%0d words followed the sync word before new data", u_check.words_since_sync));
 
@@ -825,16 +855,66 @@ module tcf_tb;
 
     // a core reset clears the flags
     core_reset_between();
-    for (int node = 0; node <= 4; node++)
-      expect_register(node, node == 0 ? TOP_BIST_FAIL : LANE_BIST_FAIL, 16'h0000);
+    expect_bist_flags(1'b0, '0, '0);
     if (bist_fail)
       fail("bist_fail stays high after the core reset");
+
+    // run BIST again for each further fault of the list
+    // No core reset comes between these runs, so each one also shows that the
+    // rise of bist_mode clears the flags of the run before.
+    for (int run = 1; run < flag_list.size(); run++)
+      bist_with_fault(run, (node_list.size() > run) ? 5'(node_list[run]) : fail_nodes,
+                      16'(flag_list[run]));
+    if (flag_list.size() > 1) begin
+      core_reset_between();
+      expect_bist_flags(1'b0, '0, '0);
+      if (bist_fail)
+        fail("bist_fail stays high after the core reset");
+    end
 
     // read-backs across further BIST runs
     if (!faulty)
       for (int offset = 0; offset < 6; offset++)
         for (int reads = 1; reads <= 2; reads++)
           read_across_bist(offset, reads);
+  endtask
+
+  // run BIST once more and check the flags of its fault
+  task automatic bist_with_fault(input int run, input logic [4:0] fail_nodes,
+                                 input logic [15:0] fail_flags);
+    logic [7:0] status;
+    logic [15:0] data;
+    longint syncs;
+    int waited;
+    $display("BIST run %0d: expecting BIST_FAIL %04h at nodes %05b", run + 1, fail_flags,
+             fail_nodes);
+    u_check.await_sync();
+    syncs = u_check.syncs;
+    @(posedge clk);
+    bist_mode <= 1'b1;
+    waited = 0;
+    while (!bist_done && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("BIST done after %0d cycles, bist_fail %0b", waited, bist_fail);
+    if (!bist_done)
+      fail("bist_done did not rise");
+    if (!bist_fail)
+      fail("bist_fail is 0 with a faulty macro");
+    bist_fail_kept = 1'b1;
+    u_ring.read(0, TOP_STATUS, status, data);
+    if (read_good(status) && data[1:0] != 2'b11)
+      fail($sformatf("top STATUS reads %04h with BIST done", data));
+
+    // leave BIST and read the flags
+    @(posedge clk);
+    bist_mode <= 1'b0;
+    repeat (8) @(posedge clk);
+    if (bist_done)
+      fail("bist_done stays high after bist_mode fell");
+    wait_sync(syncs);
+    expect_bist_flags(1'b1, fail_nodes, fail_flags);
   endtask
 
   // read lane 0 while the core leaves BIST

@@ -31,42 +31,78 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   // A copy whose instance path contains the text of +bist_fault holds one data
   // bit stuck at 1, by default the top bit of word 0. Every record word has
   // that bit set, so the record queue keeps its function.
+  // +bist_fault may list several texts, separated by commas, one for each BIST
+  // run in turn. The model counts the runs on the rising edges of A_BIST_EN,
+  // and the last text stays in force after its run.
   bit faulty;
   int fault_word;
   int fault_bit;
+  int bist_runs;
+  string path;
+  string targets[$];
+
+  // tell whether a target names this copy
+  function automatic bit names_path(input string text);
+    string target;
+    target = "";
+    for (int index = 0; index < text.len(); index++)
+      if (text[index] != "[" && text[index] != "]")
+        target = {target, text.substr(index, index)};
+    if (target.len() == 0)
+      return 1'b0;
+    for (int index = 0; index + target.len() <= path.len(); index++)
+      if (path.substr(index, index + target.len() - 1) == target)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // choose the target of the next BIST run
+  function automatic void select_target(input int run);
+    if (run >= targets.size())
+      return;
+    faulty = names_path(targets[run]);
+    if (faulty)
+      $display("%s: data bit %0d of word %0d stuck at 1 from BIST run %0d", path, fault_bit,
+               fault_word, run + 1);
+  endfunction
 
   initial begin
-    string target;
-    string path;
+    string list;
     string name;
     faulty = 1'b0;
     fault_word = 0;
     fault_bit = WIDTH - 1;
+    bist_runs = 0;
     void'($value$plusargs("bist_fault_word=%d", fault_word));
     void'($value$plusargs("bist_fault_bit=%d", fault_bit));
-    if ($value$plusargs("bist_fault=%s", target)) begin
 
-      // drop brackets, and normalize escaped and flattened netlist names
-      name = $sformatf("%m");
-      path = "";
-      for (int index = 0; index < name.len(); index++)
-        if (name[index] == "/")
-          path = {path, "."};
-        else if (name[index] != "\\" && name[index] != " " && name[index] != "["
-                 && name[index] != "]")
-          path = {path, name.substr(index, index)};
-      name = target;
-      target = "";
-      for (int index = 0; index < name.len(); index++)
-        if (name[index] != "[" && name[index] != "]")
-          target = {target, name.substr(index, index)};
+    // normalize escaped and flattened netlist names
+    name = $sformatf("%m");
+    path = "";
+    for (int index = 0; index < name.len(); index++)
+      if (name[index] == "/")
+        path = {path, "."};
+      else if (name[index] != "\\" && name[index] != " " && name[index] != "["
+               && name[index] != "]")
+        path = {path, name.substr(index, index)};
 
-      for (int index = 0; index + target.len() <= path.len(); index++)
-        if (path.substr(index, index + target.len() - 1) == target)
-          faulty = 1'b1;
-      if (faulty)
-        $display("%s: data bit %0d of word %0d stuck at 1", path, fault_bit, fault_word);
+    // split the list of targets
+    if ($value$plusargs("bist_fault=%s", list)) begin
+      int first;
+      first = 0;
+      for (int index = 0; index <= list.len(); index++)
+        if (index == list.len() || list[index] == ",") begin
+          targets.push_back(list.substr(first, index - 1));
+          first = index + 1;
+        end
     end
+    select_target(0);
+  end
+
+  always @(posedge A_BIST_EN) begin
+    if (bist_runs > 0)
+      select_target(bist_runs);
+    bist_runs++;
   end
 
   // multiplex the BIST port
