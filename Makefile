@@ -173,6 +173,16 @@ xcheck: $(BUILD)/tcf_lane/synth.v $(BUILD)/tcf_top/synth.v
 		fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "xcheck: failed:$$failed"; exit 1; fi
+	@echo "xcheck: running the RTL with one frame of unknown ADC samples, which must fail"
+	@printf '%s\n' -f $(BUILD)/xcheck/rtl.f +xcheck_plant=sample > $(BUILD)/xcheck/planted.f
+	@log=$(BUILD)/xcheck/planted.log; \
+	$(call four_state,$(BUILD)/xcheck/planted.f,$(XCHECK_CELLS),tcf_xcheck_tb,$$log) || true; \
+	grep -e '^XCHECK' $$log || true; \
+	if grep -q '^XCHECK FAIL: [0-9]* unknown values' $$log; then \
+		echo "xcheck: the planted case failed as it must"; \
+	else \
+		echo "xcheck: the planted case was not caught, see $$log"; exit 1; \
+	fi
 
 # scan shift through every chain of each level, on its placed netlist
 SCAN_BENCH := tests/scan/scan_shift_tb.sv

@@ -392,17 +392,42 @@ Four-state check after reset
 ----------------------------
 
 The bench ``tcf_xcheck_tb`` in ``tests/xcheck/`` shows that no control output
-is unknown once a reset has acted. It holds ``tcf_top`` with every input
-driven and asserts ``rst_n`` and ``ring_rst_n`` from time 0 for six ring
-cycles. After the release it writes every ``ZS_THRESHOLD`` as 64, sets
-``CONTROL.run`` with a broadcast write and reads ``STATUS`` of the top and of
-``u_lane0``, so that the readout, the ring and the lanes carry data for 2,000
-core cycles. ADC samples and the ``rd_ready`` pattern are random.
+is unknown once a reset has acted, after BIST, and after each reset alone.
+It holds ``tcf_top`` with every input driven and asserts ``rst_n`` and
+``ring_rst_n`` from time 0 for six ring cycles. ADC samples and the
+``rd_ready`` pattern are random throughout. The run then goes through four
+phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - What happens
+   * - after both resets
+     - every ``ZS_THRESHOLD`` is written as 64, ``CONTROL.run`` is set with a
+       broadcast write, and ``STATUS`` and every ``BIST_FAIL`` are read, for
+       2,000 core cycles. No pulse is fitted, because the templates are still
+       unknown.
+   * - after BIST
+     - ``bist_mode`` is raised in mid-traffic and held until ``bist_done``.
+       BIST leaves every macro at zero, so the templates are known from here
+       on. The setup is written again with every ``THRESHOLD`` at 512, so
+       that pulses are fitted and records flow, for 2,000 core cycles after
+       the setup has been sent.
+   * - after ``rst_n`` alone
+     - ``rst_n`` is asserted for 40 core cycles in mid-traffic with reads sent
+       into the reset, then the setup is written again in the first ring
+       cycles after the release.
+   * - after ``ring_rst_n`` alone
+     - ``ring_rst_n`` is asserted for three ring cycles with a read packet
+       half sent, then ``STATUS`` and every ``BIST_FAIL`` are read again while
+       records flow.
 
 Every output is sampled at the falling edge of its clock, from the fourth
-``clk`` edge and the first ``ring_clk`` edge of the reset on. The BIST flags
-are cleared by the reset copy that asserts through two stages, so
-``bist_fail`` is known only from the fourth edge.
+``clk`` edge and the first ``ring_clk`` edge of the first reset on, and
+through every phase, resets and BIST included. The BIST flags are cleared by
+the reset copy that asserts through two stages, so ``bist_fail`` is known
+only from the fourth edge.
 
 .. list-table::
    :header-rows: 1
@@ -427,9 +452,15 @@ The lane signals are taken at the ports of ``u_lane0`` to ``u_lane3``, so the
 same bench runs on the RTL and on the synthesized netlists. You run it with
 ``make xcheck``, which simulates the RTL and then both synthesized netlists in
 four states from X, with the kit's cells and without timing. Each run ends with
-``XCHECK PASS`` or ``XCHECK FAIL``, and also fails when no valid readout word,
-ring byte or lane sample was seen. No record is sent in this run and BIST is
-not run.
+``XCHECK PASS`` or ``XCHECK FAIL``. It also fails when ``bist_done`` does not
+rise, or when a phase sees no valid readout word, ring byte or lane sample, or
+no record in the last three phases, since those checks would then not have
+run. Each phase prints its counts as it ends.
+
+``make xcheck`` then runs the RTL once more with ``+xcheck_plant=sample``,
+which feeds unknown ADC samples for one frame after BIST. That run must end
+``XCHECK FAIL`` with unknown values, and it does: the lane samples and records
+that follow carry them until the core reset.
 
 Scan shift
 ----------

@@ -10,7 +10,9 @@ module tcf_xcheck_tb;
   localparam int FAIL_BITS = 6;
   localparam int RESET_RING_CYCLES = 6;
   localparam int RUN_CYCLES = 2000;
+  localparam int BIST_LIMIT_CYCLES = 40000;
   localparam logic [7:0] ZS_THRESHOLD = 8'd64;
+  localparam logic [15:0] FIT_THRESHOLD = 16'd512;
   localparam int REPORT_LIMIT = 10;
 
   // Start the core checks on the fourth edge of the reset. The BIST flags are
@@ -111,6 +113,8 @@ module tcf_xcheck_tb;
   int valid_words = 0;
   int valid_ring_bytes = 0;
   int valid_lane_samples = 0;
+  int valid_records = 0;
+  bit bist_finished = 1'b0;
 
   // count and report one unknown value
   function automatic void check_known(input string name, input logic [63:0] value, input bit domain_ring);
@@ -143,8 +147,10 @@ module tcf_xcheck_tb;
           check_known($sformatf("u_lane%0d.sample_out_value", lane), lane_sample_value[lane], 1'b0);
         end
         check_known($sformatf("u_lane%0d.record_valid", lane), lane_record_valid[lane], 1'b0);
-        if (lane_record_valid[lane] === 1'b1)
+        if (lane_record_valid[lane] === 1'b1) begin
+          valid_records++;
           check_known($sformatf("u_lane%0d.record_data", lane), lane_record_data[lane], 1'b0);
+        end
         check_known($sformatf("u_lane%0d.bist_fail", lane), lane_bist_fail[lane], 1'b0);
       end
     end
@@ -168,11 +174,19 @@ module tcf_xcheck_tb;
   end
 
   // drive core inputs between edges
+  // The planted case feeds unknown samples for one frame, which the check must
+  // find in the lane and readout outputs.
   int core_cycle = 0;
+  int unknown_sample_cycles = 0;
 
   always @(negedge clk) begin
     core_cycle++;
-    adc_sample <= {10{$urandom()}};
+    if (unknown_sample_cycles > 0) begin
+      unknown_sample_cycles--;
+      adc_sample <= 'x;
+    end else begin
+      adc_sample <= {10{$urandom()}};
+    end
     adc_strobe <= (core_cycle % 8 == 0);
     rd_ready <= ($urandom_range(3) != 0);
   end
@@ -192,6 +206,77 @@ module tcf_xcheck_tb;
     foreach (packet[index])
       ring_queue.push_back({1'b1, packet[index]});
     ring_queue.push_back(9'h000);
+  endtask
+
+  // write every ZS_THRESHOLD, every lane's THRESHOLD when asked, and set CONTROL.run
+  task automatic start_traffic(input bit fit_pulses);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [7:0] packet[] = new[19];
+      packet[0] = 8'h47;
+      packet[1] = 8'h00;
+      packet[2] = 8'h20 + 8 * lane;
+      for (int channel = 0; channel < 8; channel++) begin
+        packet[3 + 2 * channel] = 8'h00;
+        packet[4 + 2 * channel] = ZS_THRESHOLD;
+      end
+      send(packet);
+    end
+    if (fit_pulses) begin
+      logic [7:0] packet[] = new[19];
+      packet[0] = 8'hC7;
+      packet[1] = 8'h00;
+      packet[2] = 8'h18;
+      for (int channel = 0; channel < 8; channel++) begin
+        packet[3 + 2 * channel] = FIT_THRESHOLD[15:8];
+        packet[4 + 2 * channel] = FIT_THRESHOLD[7:0];
+      end
+      send(packet);
+    end
+    send('{8'hC0, 8'h00, 8'h00, 8'h00, 8'h01});
+  endtask
+
+  // wait until every queued ring byte has been sent
+  task automatic wait_ring_sent();
+    while (ring_queue.size() > 0)
+      @(posedge ring_clk);
+  endtask
+
+  // read the top STATUS, the STATUS of u_lane0 and every BIST_FAIL
+  task automatic read_status();
+    send('{8'h80, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    send('{8'h88, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    send('{8'h80, 8'h00, 8'h10, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    for (int lane = 0; lane < LANES; lane++)
+      send('{8'h80 | 8'(8 * (lane + 1)), 8'h00, 8'h38, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+             8'h00});
+  endtask
+
+  // close a phase, which must have seen valid data on every output it names
+  int phase_failures = 0;
+  int phase_words = 0;
+  int phase_ring_bytes = 0;
+  int phase_samples = 0;
+  int phase_records = 0;
+
+  task automatic close_phase(input string name, input bit need_records);
+    int words;
+    int ring_bytes;
+    int samples;
+    int records;
+    words = valid_words - phase_words;
+    ring_bytes = valid_ring_bytes - phase_ring_bytes;
+    samples = valid_lane_samples - phase_samples;
+    records = valid_records - phase_records;
+    $display("xcheck: %0t: %s: %0d readout words, %0d ring bytes, %0d lane samples, %0d records, %0d unknown values so far",
+             $realtime, name, words, ring_bytes, samples, records, unknowns);
+    if (words == 0 || ring_bytes == 0 || samples == 0 || (need_records && records == 0)) begin
+      $display("xcheck: %s: an output carried no valid data, so its checks did not run", name);
+      phase_failures++;
+    end
+    phase_words = valid_words;
+    phase_ring_bytes = valid_ring_bytes;
+    phase_samples = valid_lane_samples;
+    phase_records = valid_records;
   endtask
 
   // run
@@ -222,37 +307,82 @@ module tcf_xcheck_tb;
 
     // lower every zero-suppression threshold so that the readout carries words
     repeat (8) @(posedge ring_clk);
-    $display("xcheck: %0t: ring traffic: ZS_THRESHOLD writes, broadcast CONTROL.run, top and lane STATUS reads",
+    $display("xcheck: %0t: ring traffic: ZS_THRESHOLD writes, broadcast CONTROL.run, STATUS and BIST_FAIL reads",
              $realtime);
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [7:0] packet[] = new[19];
-      packet[0] = 8'h47;
-      packet[1] = 8'h00;
-      packet[2] = 8'h20 + 8 * lane;
-      for (int channel = 0; channel < 8; channel++) begin
-        packet[3 + 2 * channel] = 8'h00;
-        packet[4 + 2 * channel] = ZS_THRESHOLD;
-      end
-      send(packet);
-    end
-
-    // start every lane and read status from the top and a lane
-    send('{8'hC0, 8'h00, 8'h00, 8'h00, 8'h01});
-    send('{8'h80, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
-    send('{8'h88, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
-
+    start_traffic(1'b0);
+    read_status();
     repeat (RUN_CYCLES) @(posedge clk);
+    close_phase("after both resets", 1'b0);
+
+    // run BIST in mid-traffic
+    // BIST leaves every macro at zero, so the templates are known from here on
+    // and pulses can be fitted without loading them.
+    @(negedge clk);
+    bist_mode = 1'b1;
+    $display("xcheck: %0t: bist_mode raised", $realtime);
+    for (int cycle = 0; cycle < BIST_LIMIT_CYCLES && bist_done !== 1'b1; cycle++)
+      @(posedge clk);
+    bist_finished = bist_done === 1'b1;
+    $display("xcheck: %0t: bist_done %b, bist_fail %b", $realtime, bist_done, bist_fail);
+    read_status();
+    repeat (16) @(posedge ring_clk);
+    @(negedge clk);
+    bist_mode = 1'b0;
+    $display("xcheck: %0t: bist_mode lowered, THRESHOLD broadcast so that pulses are fitted", $realtime);
+    start_traffic(1'b1);
+    read_status();
+    wait_ring_sent();
+    repeat (RUN_CYCLES / 2) @(posedge clk);
+    if ($test$plusargs("xcheck_plant=sample")) begin
+      $display("xcheck: %0t: planted case: one frame of unknown ADC samples", $realtime);
+      unknown_sample_cycles = 8;
+    end
+    repeat (RUN_CYCLES / 2) @(posedge clk);
+    close_phase("after BIST, with records", 1'b1);
+
+    // assert rst_n alone in mid-traffic, with a read sent into the reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    $display("xcheck: %0t: rst_n asserted alone", $realtime);
+    read_status();
+    repeat (40) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    $display("xcheck: %0t: rst_n released", $realtime);
+    start_traffic(1'b1);
+    read_status();
+    wait_ring_sent();
+    repeat (RUN_CYCLES) @(posedge clk);
+    close_phase("after rst_n alone", 1'b1);
+
+    // assert ring_rst_n alone in mid-traffic, with a packet half sent
+    read_status();
+    repeat (5) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_queue.delete();
+    $display("xcheck: %0t: ring_rst_n asserted alone", $realtime);
+    repeat (3) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    $display("xcheck: %0t: ring_rst_n released", $realtime);
+    read_status();
+    repeat (RUN_CYCLES) @(posedge clk);
+    close_phase("after ring_rst_n alone", 1'b1);
 
     $display("xcheck: %0d core and %0d ring cycles checked", core_checks, ring_checks);
-    $display("xcheck: %0d readout words, %0d ring bytes and %0d lane samples seen with valid high",
-             valid_words, valid_ring_bytes, valid_lane_samples);
+    $display("xcheck: %0d readout words, %0d ring bytes, %0d lane samples and %0d records seen with valid high",
+             valid_words, valid_ring_bytes, valid_lane_samples, valid_records);
     // fail also when no valid data was seen, since its checks then did not run
-    if (valid_words == 0 || valid_ring_bytes == 0 || valid_lane_samples == 0) begin
+    if (!bist_finished) begin
+      $display("XCHECK FAIL: bist_done did not rise");
+      $error("xcheck: BIST did not finish");
+    end else if (phase_failures > 0) begin
       $display("XCHECK FAIL: no traffic with valid high on one of the outputs");
       $error("xcheck: data checks did not run");
     end else if (unknowns > 0) begin
       $display("XCHECK FAIL: %0d unknown values", unknowns);
-      $error("xcheck: unknown control outputs after reset");
+      $error("xcheck: unknown outputs");
     end else begin
       $display("XCHECK PASS");
     end
