@@ -189,7 +189,7 @@ Runs
        elsewhere. Two short BIST runs follow without a core reset between
        them, each with one faulty macro (see the table below), and only that
        macro's flag may be set in each. A core reset then clears the flags.
-     - 0.4
+     - 0.7
    * - ``template_reset``
      - a core reset during a template load, three times at different points.
        Every copy of each lane must read back the same word, either the old
@@ -360,7 +360,7 @@ The lane's sign-off runs its list with ``+bist_fault=u_lane0,u_lane0.u_record_qu
 flattened instance names of the synthesized netlists.
 
 The build takes about three and a half minutes, and all runs together take
-about 6 seconds.
+about 7 seconds.
 
 Choices
 -------
