@@ -9,11 +9,17 @@ read_db $folder/final.odb
 set ::writing_views 1
 set ::clock_tree_built 1
 set_timing_context $sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+signoff_delay_model
+
+# Extract for timing, since a plain extraction reaches the timer only through
+# a SPEF file: without it every arc left out the top's wires, and the hold of
+# the ADC inputs read 0.24 ns short of the extracted top.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # The abstract blocks every layer that the top uses, TopMetal2 included;
-# its pins are the top's ports. It is the same at every corner, so the slow
-# session writes it.
+# its pins are the top's ports. The hand-off opens TopMetal2 again over the
+# supply straps and adds the taps. It is the same at every corner, so the
+# slow session writes it.
 if {$corner eq "slow_1p08V_125C"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }
