@@ -335,33 +335,129 @@ pictures: $(BUILD)/tcf_top/final.gds $(BUILD)/tcf_lane/final.gds
 	$(PYTHON_KLAYOUT) scripts/gds_picture.py $(BUILD)/tcf_lane/final.gds $(BUILD)/pictures/tcf_lane_routed.png \
 		--width 400 --layers Metal2,Metal3,Metal4,Metal5,TopMetal1
 
-# Hand-off views of the top, gathered in one folder with their checksums:
-# the merged GDS with fill, the abstract and a timing view per corner, the
-# netlists and their parasitics per corner, the constraints of every mode,
-# the density maps and the spare-cell map.
+# Hand-off views of the top, gathered in one folder with their checksums.
+# The abstract and the timing views get their tap ports, obstructions and
+# supply pins here, the constraints of each mode are written out by the
+# timer with numbers in place of the sign-off helper, and the spare-cell map
+# lists the tie nets of every spare cell at both levels.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_LOGS := $(BUILD)/handoff_logs
+HANDOFF_MODES := func shift bist
+HANDOFF_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_CASES := tests/cases/handoff
+HANDOFF_KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# The SRAM's fast view is at -55 C.
+handoff_libs = $(HANDOFF_KIT_LIB)/sg13g2_stdcell_$(1).lib \
+	$(HANDOFF_KIT_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_$$(echo $(1) | sed s/m40C/m55C/).lib \
+	$(BUILD)/tcf_lane/tcf_lane_$(1).lib
+
+# Run one session of the timer: script, log, then what it prints of its own.
+handoff_session = $(call flat_timing,$(1),$(2)) || { tail -20 $(2); exit 1; }; grep -a -E '^(handoff|spare map|model paths)' $(2)
 
 .PHONY: handoff
-handoff: top-final $(TOP_VIEWS) density
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc density spares)
+handoff: top-final $(TOP_VIEWS) $(LANE_LIBS) density
+	@rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	@mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc density spares) $(HANDOFF_LOGS)
+	@echo "handoff: merged GDS, netlists and parasitics"
 	cp $(BUILD)/tcf_top/final.gds $(HANDOFF)/gds/tcf_top.gds
-	cp $(BUILD)/tcf_top/tcf_top.lef $(HANDOFF)/lef/tcf_top.lef
 	cp $(BUILD)/tcf_top/final.v $(HANDOFF)/netlist/tcf_top.v
 	cp $(BUILD)/tcf_lane/final.v $(HANDOFF)/netlist/tcf_lane.v
-	@for corner in $(HANDOFF_CORNERS); do \
-		cp $(BUILD)/tcf_top/tcf_top_$$corner.lib $(HANDOFF)/lib/ && \
+	@for corner in $(CORNERS); do \
 		cp $(BUILD)/tcf_top/final_$$corner.spef $(HANDOFF)/spef/tcf_top_$$corner.spef && \
 		cp $(BUILD)/tcf_lane/final_$$corner.spef $(HANDOFF)/spef/tcf_lane_$$corner.spef || exit 1; \
 	done
-	cp constraints/tcf_top.sdc constraints/tcf_top.shift.sdc constraints/tcf_top.bist.sdc \
-		constraints/clocks.sdc constraints/modes.sdc constraints/tcf_top_ports.sdc constraints/crossings.sdc \
-		$(HANDOFF)/sdc/
+	@echo "handoff: abstract and timing views"
+	$(PYTHON) scripts/handoff_views.py lef $(BUILD)/tcf_top/tcf_top.lef $(HANDOFF)/lef/tcf_top.lef
+	@for corner in $(CORNERS); do \
+		$(PYTHON) scripts/handoff_views.py liberty $(BUILD)/tcf_top/tcf_top_$$corner.lib \
+			$(HANDOFF)/lib/tcf_top_$$corner.lib || exit 1; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+		echo "handoff: constraints of $$mode"; \
+		case $$mode in func) source=constraints/tcf_top.sdc;; *) source=constraints/tcf_top.$$mode.sdc;; esac; \
+		HANDOFF_FOLDER=$(BUILD)/tcf_top HANDOFF_SDC=$$source HANDOFF_OUT=$(HANDOFF)/sdc/tcf_top_$$mode.sdc \
+			$(call handoff_session,scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$$mode.log); \
+	done
+	@echo "handoff: density maps"
 	cp $(BUILD)/density/tcf_top/*.png $(BUILD)/density/tcf_top/*.csv $(HANDOFF)/density/
-	cp $(BUILD)/tcf_top/spares.csv $(HANDOFF)/spares/tcf_top_spares.csv
+	@echo "handoff: spare-cell map"
+	@SPARE_DATABASE=$(BUILD)/tcf_lane/final.odb SPARE_MAP=$(HANDOFF_LOGS)/tcf_lane_spares.csv \
+		$(call handoff_session,scripts/spare_map.tcl,$(HANDOFF_LOGS)/spares_tcf_lane.log)
+	@SPARE_DATABASE=$(BUILD)/tcf_top/final.odb SPARE_MAP=$(HANDOFF)/spares/tcf_top_spares.csv \
+		SPARE_PARTITION=tcf_lane SPARE_PARTITION_MAP=$(HANDOFF_LOGS)/tcf_lane_spares.csv \
+		$(call handoff_session,scripts/spare_map.tcl,$(HANDOFF_LOGS)/spares_tcf_top.log)
+	$(PYTHON_KLAYOUT) scripts/handoff_views.py check --gds $(HANDOFF)/gds/tcf_top.gds \
+		--lef $(HANDOFF)/lef/tcf_top.lef --lib $(HANDOFF)/lib/*.lib
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF), listed with their checksums in SHA256SUMS"
+
+# Time the ports of the extracted top at one corner: corner, figures, log.
+model_paths = MODEL_CORNER=$(1) MODEL_OUT=$(2) MODEL_NETLIST=$(HANDOFF)/netlist/tcf_top.v \
+	MODEL_SPEF=$(HANDOFF)/spef/tcf_top_$(1).spef MODEL_LANE_LIB=$(BUILD)/tcf_lane/tcf_lane_$(1).lib \
+	MODEL_SDC=constraints/tcf_top.sdc $(call handoff_session,scripts/model_paths.tcl,$(3))
+
+# Read one hand-off SDC in a clean session: file, corner, log. It fails on
+# any message while the file is read.
+sdc_check = SDC_CHECK_FILE=$(1) SDC_CHECK_CORNER=$(2) SDC_CHECK_NETLIST=$(HANDOFF)/netlist/tcf_top.v \
+	SDC_CHECK_LIBS="$(call handoff_libs,$(2))" $(call flat_timing,scripts/sdc_check.tcl,$(3)) \
+	&& ! sed -n '/^sdc-check: reading/,/^sdc-check: read /p' $(3) | grep -E 'WARNING|ERROR|Error' \
+	&& grep '^sdc-check: clocks' $(3)
+
+# The timing views against the extracted top at the slow and fast corners,
+# within the sign-off's tolerance for a rebuilt Liberty figure (1%, or 0.5 ps
+# for a small one), and every hand-off SDC in a clean session at both.
+.PHONY: handoff-check handoff-cases
+handoff-check:
+	@mkdir -p $(HANDOFF_LOGS)
+	@failed=; \
+	for corner in $(HANDOFF_CHECK_CORNERS); do \
+		echo "handoff-check: timing view at $$corner"; \
+		$(call model_paths,$$corner,$(HANDOFF_LOGS)/paths_$$corner.csv,$(HANDOFF_LOGS)/paths_$$corner.log); \
+		$(PYTHON) scripts/model_check.py --lib $(HANDOFF)/lib/tcf_top_$$corner.lib \
+			--paths $(HANDOFF_LOGS)/paths_$$corner.csv > $(HANDOFF_LOGS)/model_$$corner.log \
+			|| failed="$$failed model_$$corner"; \
+		grep -v 'not compared' $(HANDOFF_LOGS)/model_$$corner.log | tail -n 4; \
+		for mode in $(HANDOFF_MODES); do \
+			echo "handoff-check: tcf_top_$$mode.sdc at $$corner"; \
+			$(call sdc_check,$(HANDOFF)/sdc/tcf_top_$$mode.sdc,$$corner,$(HANDOFF_LOGS)/sdc_check_$${mode}_$$corner.log) \
+				|| failed="$$failed sdc_$${mode}_$$corner"; \
+		done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
+	echo "handoff-check: every view passed"
+
+# The cases must fail: a timing view with one arc 20 ps late, an SDC that
+# names a port the top lacks, and an abstract with a pin on the east edge.
+handoff-cases:
+	@mkdir -p $(HANDOFF_LOGS)/cases
+	$(PYTHON) $(HANDOFF_CASES)/make_cases.py --lib $(HANDOFF)/lib/tcf_top_slow_1p08V_125C.lib \
+		--sdc $(HANDOFF)/sdc/tcf_top_func.sdc --lef $(HANDOFF)/lef/tcf_top.lef --out $(HANDOFF_LOGS)/cases
+	@failed=; \
+	if [ ! -f $(HANDOFF_LOGS)/paths_slow_1p08V_125C.csv ]; then \
+		$(call model_paths,slow_1p08V_125C,$(HANDOFF_LOGS)/paths_slow_1p08V_125C.csv,$(HANDOFF_LOGS)/paths_slow.log); \
+	fi; \
+	if $(PYTHON) scripts/model_check.py --lib $(HANDOFF_LOGS)/cases/late_arc.lib \
+		--paths $(HANDOFF_LOGS)/paths_slow_1p08V_125C.csv > $(HANDOFF_LOGS)/cases/late_arc.log; then \
+		echo "handoff-cases: late_arc.lib was accepted"; failed="$$failed late_arc"; \
+	elif [ "$$(grep -c '^model-check: FAIL ' $(HANDOFF_LOGS)/cases/late_arc.log)" = 1 ] && \
+		grep -q '^model-check: FAIL adc_sample\[100\] setup rise (clk)' $(HANDOFF_LOGS)/cases/late_arc.log; then \
+		echo "handoff-cases: late_arc.lib rejected"; grep '^model-check: FAIL adc' $(HANDOFF_LOGS)/cases/late_arc.log; \
+	else \
+		echo "handoff-cases: late_arc.lib failed for another reason"; failed="$$failed late_arc"; \
+	fi; \
+	if $(call sdc_check,$(HANDOFF_LOGS)/cases/unknown_port.sdc,slow_1p08V_125C,$(HANDOFF_LOGS)/cases/unknown_port.log); then \
+		echo "handoff-cases: unknown_port.sdc was accepted"; failed="$$failed unknown_port"; \
+	else \
+		echo "handoff-cases: unknown_port.sdc rejected"; \
+	fi; \
+	if $(PYTHON) scripts/handoff_views.py check --lef $(HANDOFF_LOGS)/cases/east_pin.lef > $(HANDOFF_LOGS)/cases/east_pin.log; then \
+		echo "handoff-cases: east_pin.lef was accepted"; failed="$$failed east_pin"; \
+	elif grep -q '^handoff-views: FAIL lef pin edges' $(HANDOFF_LOGS)/cases/east_pin.log; then \
+		echo "handoff-cases: east_pin.lef rejected"; grep 'FAIL lef' $(HANDOFF_LOGS)/cases/east_pin.log; \
+	else \
+		echo "handoff-cases: east_pin.lef failed for another reason"; failed="$$failed east_pin"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "handoff-cases: failed:$$failed"; exit 1; fi
 
 # reference model
 .PHONY: model
