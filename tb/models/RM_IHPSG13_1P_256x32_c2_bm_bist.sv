@@ -114,6 +114,37 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   wire             write = A_BIST_EN ? A_BIST_WEN : A_WEN;
   wire             read = A_BIST_EN ? A_BIST_REN : A_REN;
 
+  // check the BIST enable change
+  // The kit's datasheet allows no read or write in the cycle before and the cycle
+  // after A_BIST_EN changes, with A_MEN and A_BIST_MEN both low. The check starts
+  // once A_BIST_EN and A_MEN have been low for four cycles, so that the state
+  // before reset is not judged.
+  reg bist_enable_last;
+  reg enables_last;
+  bit switch_checked;
+  int quiet_cycles;
+
+  initial begin
+    switch_checked = 1'b0;
+    quiet_cycles = 0;
+  end
+
+  always @(posedge A_CLK) begin
+    if (switch_checked && A_BIST_EN !== bist_enable_last
+        && (enables_last !== 1'b0 || A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0))
+      $error("%m: memory enable high in the cycle before or after A_BIST_EN changes");
+    if (A_BIST_EN === 1'b0 && A_MEN === 1'b0) begin
+      if (quiet_cycles < 4)
+        quiet_cycles <= quiet_cycles + 1;
+      else
+        switch_checked <= 1'b1;
+    end else begin
+      quiet_cycles <= 0;
+    end
+    bist_enable_last <= A_BIST_EN;
+    enables_last <= A_MEN || A_BIST_MEN;
+  end
+
   // apply the stuck bit to what the cells hold
   function automatic [WIDTH-1:0] held(input [WIDTH-1:0] value, input [7:0] word);
     held = value;
