@@ -29,7 +29,8 @@ Structure
    * - ``tb/tcf_readout_checker.sv``
      - ``rd_ready`` pattern, word parser and comparison with the expected words
    * - ``tb/models/``
-     - simulation models of the two SRAM macros, with an optional stuck data bit
+     - simulation models of the two SRAM macros, with an optional stuck data
+       bit and a check of the kit's rule around a change of ``A_BIST_EN``
    * - ``tests/gen_cases.py``
      - case generator, which runs ``model/tcf_model.py``
    * - ``tests/cases/RUN/``
@@ -124,6 +125,15 @@ back filled and neither refused nor late. A word taken while ``rst_n`` is
 low or during BIST is an error, and so is ``rd_valid`` high in either case.
 Outside BIST, ``bist_done`` must be low and ``bist_fail`` must hold the
 result of the last BIST run since the last core reset.
+
+Every SRAM model follows the kit's BIST multiplexer, so ``A_BIST_EN`` selects
+which port's enables, address and data the macro takes. The kit's datasheet
+(Operation Tables) allows no read or write in the cycle before and the cycle
+after ``A_BIST_EN`` changes, and asks for ``A_MEN`` and ``A_BIST_MEN`` both
+low there. The model reports an error when either enable is high at one of those
+two clock edges. The check starts once ``A_BIST_EN`` and ``A_MEN`` have been
+low for four cycles, so that a random start state before the resets act is
+not judged. Every run that enters BIST checks the rule at all 26 macros.
 
 Runs
 ----
@@ -258,6 +268,9 @@ The following rules of the interface are each checked in the run named.
    * - BIST entry clears the FIFO and the record buffers, and no word or
        record from before BIST leaves after it
      - ``bist``
+   * - no memory enable is high in the cycle before or after a change of
+       ``A_BIST_EN``
+     - ``bist``, ``bist`` with a fault (in the memory models)
    * - the ``BIST_FAIL`` registers name exactly the failing macro, and
        ``bist_fail`` stays high until a core reset
      - ``bist`` with a fault
@@ -387,6 +400,58 @@ Where the interface leaves a point open, the testbench expects the following.
 - ``THRESHOLD[7]`` and ``ZS_THRESHOLD[8l+7]`` of channels that carry no
   pulses serve as scratch registers in ``ring_reset``, since any value above
   1023 leaves the output unchanged.
+
+Mutant survivors
+----------------
+
+Three mutants of the lane's draw survive every run. Each one changes the
+lane only where ``tcf_top`` never looks, so no test at the ports of the top
+can reach it. The sign-off's bars allow for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no run can catch it
+   * - 9
+     - ``u_core_reset.release_stages`` is never reset, so ``rst_n`` no
+       longer resets the lane's core domain
+     - In ``tcf_top`` the lane's ``bist_mode`` is the top's BIST hold, which
+       the top's own synchronizer sets asynchronously from the same
+       ``rst_n``. The lane's hold then clears every register that the core
+       reset clears, from the first ``clk`` edge of the reset on. After the
+       release the lane's hold falls one cycle after the top's hold, with or
+       without the lane's own synchronizer, so the lane issues its first
+       sample in the same cycle. The lane's outputs differ only in the first
+       cycle of the reset, while the top's zero suppression, record buffers
+       and readout port are in reset themselves. The ring crossing sees the
+       reset up to two ``clk`` cycles later, which can move its recovery by
+       one ring cycle. The interface leaves that time open, and the write
+       sent in the first ring cycle after the release is still taken exactly
+       once (``core_reset``). The registers that only the reset clears
+       (pipeline data, the sample history and the read-back word) are never
+       used before a fresh frame or a new read overwrites them.
+   * - 93
+     - the fit states of ``u_pulse_fit`` rotate in every cycle, not only
+       with a sample
+     - The states rotate out of order only in a cycle without a sample while
+       ``run`` is set and the lane is not held. In step the lane issues a
+       sample in every cycle, so such a cycle comes only before a restart (a
+       late, early or idle strobe). The first frame after a restart is
+       fresh. It takes every channel's state as armed, and its eight samples
+       write all eight states again in channel order. The ``noise`` and
+       ``collisions`` runs have late, early and idle strobes in mid-run.
+   * - 100
+     - the hold no longer clears the slot valid pipeline of template copy 2
+       (the sign-off names the net after the overflow counter's ``hold``
+       port, which is the same net)
+     - With the hold high, at most one slot read enters the pipeline, in the
+       hold's first cycle, and its product reaches the tail sum a few cycles
+       later. The same hold drops every sample in flight and clears
+       ``CONTROL.run``, so no sample is issued again until a ring write sets
+       it, long after the pipeline has emptied. Only the lane's
+       ``sample_out_value`` differs, while ``sample_out_valid`` is low.
 
 Four-state check after reset
 ----------------------------
