@@ -4,15 +4,27 @@ Integration notes
 Komarom-TCF is delivered as one hard block, ``tcf_top``, with four hardened
 ``tcf_lane`` partitions inside it. You place it beside the analog section, with
 its long south edge against the ADC outputs, and connect its readout stream to
-the serializer.
+the serializer. The layout figures below come from the final layout, which is
+the layout of the hand-off views built by ``make handoff`` on commit
+``2e2e8ed``, unless a row names another run.
 
-Placement in the chip
----------------------
+Outline
+-------
 
-The block is a 2:1 rectangle with the ADC bus along its south edge. Its
-south-east corner holds a 300 x 300 um keep-out for the chip's process
-monitor: the block has no cells and no wires below TopMetal2 there, but the
-area holds the block's fill, so the abstract blocks it below TopMetal2.
+The block is 4,400 x 2,200 um, a 2:1 rectangle, with its origin at the
+south-west corner. The lanes stand in a row along the south edge, from
+x = 20 um, and the top's own logic and the two readout FIFO macros fill the
+north strip and the east column. The south-east corner holds the 300 x 300 um
+keep-out for the chip's process monitor, at x = 4,100 to 4,400 um and
+y = 0 to 300 um. The plan put that square at x = 3,660 to 3,960 um on a
+3,960 um die, and it moved with the corner when the die grew
+(:doc:`floorplan`).
+
+Pins
+----
+
+Every signal pin is a 0.30 x 1.00 um rectangle on Metal2 at the die edge
+(``lef/tcf_top.lef`` of the hand-off). The east and west edges have no pins.
 
 .. list-table::
    :header-rows: 1
@@ -20,53 +32,193 @@ area holds the block's fill, so the abstract blocks it below TopMetal2.
    * - Pins
      - Edge
      - Layer
-     - Note
-   * - ``adc_sample[319:0]``, ``adc_strobe``
+     - Place (x, um)
+   * - ``adc_sample[319:0]``
      - south
-     - Metal2 to Metal4
-     - channel ``8*l+c`` lies over lane l, west to east
-   * - ``clk``, ``rst_n``
-     - north, centre
-     - Metal3 to Metal5
-     -
-   * - ``rd_data``, ``rd_valid``, ``rd_ready``
+     - Metal2
+     - in index order, 4.8 um apart, in four groups of 80 that start at
+       263.04, 1,173.12, 2,082.72 and 2,992.80 (one group under each lane)
+   * - ``adc_strobe``
+     - south
+     - Metal2
+     - 1,820.16, in the channel between ``u_lane1`` and ``u_lane2``
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``, ``ring_in_valid``,
+       ``ring_out[7:0]``, ``ring_out_valid``
      - north
-     - Metal3 to Metal5
-     -
-   * - ``ring_*``
-     - north, west part
-     - Metal3 to Metal5
-     -
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``bist_*``
-     - north, east part
-     - Metal3 to Metal5
-     -
+     - Metal2
+     - 200.16 to 291.36, 4.8 um apart, in that order
+   * - ``clk``, ``rst_n``, ``rd_valid``, ``rd_ready``, ``rd_data[31:0]``
+     - north
+     - Metal2
+     - 2,166.24 to 2,233.44, 1.92 um apart, in that order
+   * - ``test_mode``, ``scan_en``, ``bist_mode``, ``bist_done``,
+       ``bist_fail``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - north
+     - Metal2
+     - 3,989.76 to 4,095.36, 4.8 um apart, in that order
    * - ``VDD``, ``VSS``
      - north and south
      - TopMetal2
-     - six taps per net, three on each edge
+     - six taps of each net, and every strap of the block's grid (below)
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` each enter at six taps from the chip's TopMetal2 rails,
-three on the north edge and three on the south edge, at x = 733.3, 2200.0
-and 3666.7 um. Each edge of the block has two 17.5 um TopMetal2 straps of
+three on the north edge and three on the south edge, at x = 733.3, 2,200.0
+and 3,666.7 um. Each edge of the block has two 17.5 um TopMetal2 straps of
 each net, alternating and 5 um apart, and the taps land on the pair nearer
-the die's edge, at the straps' centre lines: ``VDD`` at y = 38.31 and
-2082.69 um, ``VSS`` at y = 60.81 and 2105.19 um (``[power]`` in
-``signoff/tcf_top.toml``). The
-block's own grid runs TopMetal2 straps over the whole die and TopMetal1
-straps north to south, and 10 um TopMetal2 rails along both edges. The
-static drop inside the block is budgeted at 0.8% of the supply for the top's
-grid and 0.8% for each lane's grid, at the peak workload, so that the drop at
-1.25 times the peak workload stays within 2%. The chip's own rails come on top
-of that.
+the die's edge, at the straps' centre lines (``[power]`` in
+``signoff/tcf_top.toml``). Each tap is a 17.5 um square port of the abstract,
+centred on the tap point. The block's own grid runs 8 um TopMetal2 straps
+across the whole die every 80 um for each net, TopMetal1 straps north to
+south, and a 10 um TopMetal2 rail of each net along both edges.
 
-Timing
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Edge
+     - y (um)
+     - Current at x = 733.3 (mA)
+     - at x = 2,200.0 (mA)
+     - at x = 3,666.7 (mA)
+   * - ``VDD``
+     - south
+     - 38.31
+     - 55.7
+     - 56.8
+     - 29.1
+   * - ``VDD``
+     - north
+     - 2,082.69
+     - 41.5
+     - 50.2
+     - 37.2
+   * - ``VSS``
+     - south
+     - 60.81
+     - 59.3
+     - 56.9
+     - 26.7
+   * - ``VSS``
+     - north
+     - 2,105.19
+     - 40.0
+     - 51.7
+     - 35.9
+
+The currents come from the static drop check of the sign-off run of
+commit ``047cce6``, whose layout is the final one. ``scripts/tap_currents.py``
+adds up the current that leaves each tap square in that check's current
+reports (``build/signoff/tcf_top/ir/VDD.current.csv`` and
+``VSS.current.csv`` after ``make signoff``), and its output for that run is
+``runs/tap_currents.generated.csv``. The six taps of each net carry
+270.5 mA, which is the run's total power at 1.20 V. The check feeds each
+lane's power into one node of the top's grid, so the split between the taps
+follows that model.
+
+The power is that of the sign-off's power check at the typical corner
+(1.20 V, 25 C), with the activity of the testbench's ``workload`` run, which
+is the peak workload (every slot busy on all 32 channels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Source
+   * - each lane
+     - 63.62
+     - the lane's own sign-off run of commit ``047cce6``
+   * - four lanes
+     - 254.5
+     - the same figure, four times
+   * - the top's cells and FIFO macros
+     - 70.1
+     - the top's sign-off run of commit ``047cce6``
+   * - block
+     - 324.6
+     - the top's drop check of that run
+
+The static drop inside the block is budgeted at 0.8% of the supply for the
+top's grid and 0.8% for each lane's grid at the peak workload, so that the
+drop at 1.25 times the peak workload stays within 2%. The same run measured
+0.64% on the top's grid (7.74 mV on ``VDD``, 7.62 mV on ``VSS``) and the
+lane's run 0.15% (1.83 mV) inside a lane. At 1.25 times the workload the tap
+currents and drops scale to about 1.25 times these figures (74 mA at the
+busiest tap and 0.99% in all), which is an estimate and was not run. The
+drop of the chip's own rails comes on top.
+
+Clocks
 ------
 
-The ports are timed against the mean clock arrival at the block's registers.
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Corner
+     - Insertion delay, min to max (ns)
+     - Mean at the top's registers (ns)
+   * - ``clk``
+     - 160 MHz, 25 MHz in scan shift
+     - slow, 1.08 V, 125 C
+     - 1.75 to 2.70
+     - 2.656
+   * -
+     -
+     - typical, 1.20 V, 25 C
+     - 1.16 to 1.74
+     - not run
+   * -
+     -
+     - fast, 1.32 V, -40 C
+     - 0.81 to 1.17
+     - 1.135
+   * - ``ring_clk``
+     - 25 MHz, asynchronous to ``clk``
+     - slow
+     - 1.48 to 1.62
+     - 1.594
+   * -
+     -
+     - typical
+     - 0.98 to 1.07
+     - not run
+   * -
+     -
+     - fast
+     - 0.69 to 0.75
+     - 0.710
+
+The insertion delay is the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the hand-off's timing views at an input slew of
+0.097 ns, over every sink of the clock, the macros included. The ``clk``
+macros are clocked about 0.5 ns ahead of their registers, which sets the low
+end of the range. A slower edge adds to every figure (0.15 ns at slow for a
+0.33 ns slew). The mean arrival at the top's own registers is that of flat
+timing (``make flat-timing`` on the final layout), which runs at the slow and
+the fast corner only. It is the reference of every port budget.
+
+Your clock must meet the following:
+
+- Its jitter must stay within the block's uncertainty of 0.19 ns for setup
+  and 0.05 ns for hold, which closed the block's own paths. The timing views
+  hold the block's 5% derates but no uncertainty, so set your own in the
+  chip's constraints.
+- Its edge at each clock pin must be as sharp as that of ``sg13g2_buf_4``,
+  which drove every input in the block's sign-off. At the slow corner that
+  gave 0.063 ns at ``clk`` and 0.053 ns at ``ring_clk`` (the timing reports of
+  the sign-off run of commit ``047cce6``). A slower edge must be timed with
+  the views.
+- The analog section's launching registers and the serializer's registers
+  should see the clock at the mean arrival in the table. The port budgets
+  below count from that arrival, so the block takes an ADC sample that
+  settles within 2.2 ns after it and changes no earlier than it.
+
+Port timing
+-----------
 
 .. list-table::
    :header-rows: 1
@@ -90,24 +242,298 @@ The ports are timed against the mean clock arrival at the block's registers.
      - 18 ns of 40 ns
      - ``shift``
 
-Ports are driven by sg13g2_buf_4 and loaded with 20 fF in the block's own
-constraints. The constraints by mode are in ``constraints/``, and
-:doc:`timing` gives their exceptions and reasons.
+Every minimum delay is 0. Ports are driven by ``sg13g2_buf_4`` and loaded
+with 20 fF in the block's own constraints. The constraints by mode are in
+``constraints/``, and :doc:`timing` gives their exceptions and reasons. The
+resets are asynchronous and bounded by one core period from their pins. Time
+your side of each port with the timing views, which hold the block's side.
 
 Instantiating the block
 -----------------------
 
 Instantiate ``tcf_top`` once, with no parameter. ``TAIL_SLOTS`` is a constant
 of the package ``tcf_pkg``. Tie ``test_mode``, ``scan_en`` and ``bist_mode``
-low for normal operation. ``adc_strobe`` must be high in one cycle of every
-eight, in the cycle in which ``adc_sample`` holds the new frame. ``ring_clk``
-is asynchronous to ``clk``.
+low for normal operation, or drive them from your test controller.
+``adc_strobe`` must be high in one cycle of every eight, in the cycle in
+which ``adc_sample`` holds the new frame. ``ring_clk`` is asynchronous to
+``clk``. :doc:`interface` gives the registers and the ring packets.
 
-After a core reset, configure each lane over the ring (pedestals, thresholds,
-hysteresis), load the templates while ``CONTROL.run`` is clear, set the
-zero-suppression thresholds at the top, and then set ``CONTROL.run`` in every
-lane, for example by one broadcast write. :doc:`interface` gives the registers
-and packets.
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain (the core) and ``ring_rst_n`` the
+``ring_clk`` domain (the ring). Both are active low and asserted
+asynchronously. Each is released through a two-stage synchronizer in each
+partition, so a domain leaves reset on the second edge of its own clock after
+the release. Keep both clocks running while a reset is asserted and
+released. The shortest resets in the testbench are those at power-up, which
+hold ``ring_rst_n`` low for eight ``clk`` cycles and ``rst_n`` for 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Ring
+     - Readout stream
+     - Registers and memories
+   * - ``rst_n`` alone
+     - keeps passing bytes. A write to a core register is refused and sets
+       ``RING_STATUS[1]``, and a read-back answers at once with status
+       ``0x82``. The ring-domain registers (``RING_STATUS``, ``BIST_FAIL``
+       and the top's ``STATUS``) still answer.
+     - ``rd_valid`` is low and ``rd_ready`` is ignored. Words held in the
+       FIFO are lost. The first word after the release is the sync word
+       ``0xF0E1D2C3``.
+     - core registers return to their defaults, ``CONTROL.run`` is cleared,
+       counters, frame number and BIST flags are cleared. Templates and FIFO
+       memory contents are kept.
+   * - ``ring_rst_n`` alone
+     - nodes and parsers are cleared, ``ring_out_valid`` is low and packets
+       in flight are lost. The crossings are reset on both sides, so no
+       stale write is replayed. A packet sent in the first ring cycle after
+       the release is taken once the crossing is up.
+     - not disturbed
+     - core registers keep their values
+
+To start the block after power-up:
+
+1. Start ``clk`` and ``ring_clk``, with ``rst_n`` and ``ring_rst_n`` low and
+   ``test_mode``, ``scan_en`` and ``bist_mode`` low.
+2. Release ``ring_rst_n`` and then ``rst_n``. The testbench releases the
+   core five ``clk`` cycles after the ring.
+3. Read ``RING_STATUS`` (address ``0x0040``) of every node, the top (node 0)
+   and ``u_lane0`` to ``u_lane3`` (nodes 1 to 4), until bit 0 (core in
+   reset) reads 0.
+4. Configure each lane (pedestals, thresholds, hysteresis), load its
+   templates while ``CONTROL.run`` is clear, and set the zero-suppression
+   thresholds at the top. Then read ``STATUS`` of each lane and
+   ``RING_STATUS`` of each node to check that no write was refused.
+5. Set ``CONTROL.run`` in every lane, for example by one broadcast write
+   (command byte ``0xC0``, address ``0x0000``, data ``0x0001``).
+
+After a core reset alone, repeat steps 3 to 5. The templates survive the
+reset, but a ring write that reaches a node within about three ring cycles
+of its core entering reset is lost without a flag (see Known limits), and a
+template word that was being loaded then may hold its old value. So your
+software must either read every template word back from every copy
+(``TEMPLATE_ADDRESS``, ``TEMPLATE_COPY`` and ``TEMPLATE_DATA0`` to ``3``) and
+compare it with the intended word, or load the templates again. After a ring
+reset alone, send again every packet that was in flight and read back what
+it wrote.
+
+Memory BIST
+-----------
+
+BIST tests all 26 macros in parallel with March C- at 160 MHz.
+
+1. With the core out of reset and ``test_mode`` and ``scan_en`` low, raise
+   ``bist_mode``. Every core datapath is then held in reset, ``rd_valid``
+   stays low and the FIFO is cleared.
+2. Wait for ``bist_done``. March C- makes ten accesses to each of the 256
+   words, so a run takes about 2,580 ``clk`` cycles (16 us), as counted
+   from the BIST controller's RTL. Lowering ``bist_mode`` earlier ends the
+   run without ``bist_done``.
+3. ``bist_fail`` is high if any macro failed. To find the macro, read the
+   ``BIST_FAIL`` registers over the ring, which answer during BIST and
+   during a core reset.
+4. Lower ``bist_mode``. ``bist_done`` falls, the core leaves reset as after a
+   core reset, and the first readout word is the sync word. BIST overwrites
+   the templates, so configure the block and load the templates again
+   (steps 3 to 5 above). The fail flags hold until the next core reset or
+   the next rise of ``bist_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Register
+     - Bits
+   * - top (0)
+     - ``STATUS`` (``0x0001``)
+     - ``[0]`` BIST done, ``[1]`` any macro failed
+   * - top (0)
+     - ``BIST_FAIL`` (``0x0010``)
+     - ``[0]`` even FIFO macro, ``[1]`` odd FIFO macro
+   * - ``u_lane0`` to ``u_lane3`` (1 to 4)
+     - ``BIST_FAIL`` (``0x0038``)
+     - ``[4:0]`` template copies of slots 0 to 4, ``[5]`` record queue
+
+A read of node n is the command byte ``0x80 + 8n``, the address high byte
+first, four wait bytes and three bytes that the node fills (status ``0x80``,
+data high, data low).
+
+Scan
+----
+
+The block has nine scan chains, on ``scan_in[8:0]`` and ``scan_out[8:0]``.
+Each chain runs from its ``scan_in`` pin through the top's head segment, a
+lockup latch of the top, ``u_lane0`` to ``u_lane3`` (each leaving through a
+lockup latch of its own) and the top's tail segment to its ``scan_out``
+pin. The lockup latches (``sg13g2_dllrq_1``) are open while their clock is
+low and add no shift cycle. The spare flops are in no chain. The lengths are
+those of the placement's chain tables (``build/tcf_top/scan_chains.txt``
+and ``build/tcf_lane/scan_chains.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``clk``
+     - 3,386, 3,392, 3,391, 3,392, 3,391, 3,391, 3,392 and 3,392
+   * - 8
+     - ``ring_clk``
+     - 1,010
+
+To shift, hold ``test_mode`` and ``scan_en`` high, ``bist_mode`` low and both
+resets high, and run both clocks at 25 MHz. ``test_mode`` bypasses the reset
+synchronizers, so the reset pins clear the flops directly and a low reset
+clears the chains. ``scan_en`` opens every clock gate. ``make scan-shift``
+drives each ``scan_in`` on the falling edge and reads each ``scan_out`` just
+before the rising edge, and each chain returns its pattern delayed by
+exactly its length in flops. In ``shift`` every port has 18 ns of the 40 ns
+cycle.
+
+Keep-out
+--------
+
+The block has no cells, rows, vias or signal wires in the keep-out. The
+merged GDS holds only the block's fill on Metal1 to TopMetal2 there, and
+the TopMetal2 straps and rails of the grid, which cross it. It holds no
+front-end layer. The abstract blocks the whole die on Metal1 to TopMetal1,
+the keep-out included, because the fill stands there on every metal layer.
+On TopMetal2 it blocks all but the straps, which are ports of ``VDD`` and
+``VSS``. So the chip may place nothing over the keep-out below TopMetal2
+and must leave the straps on TopMetal2 as they are. If your process monitor
+needs any metal layer inside the square, the block's fill there has to come
+out of the merged GDS first, and that layer's density must then be checked
+again on the chip. The hand-off has no GDS without that fill.
+
+Fill at the boundary
+--------------------
+
+The block is filled up to its outline on every metal layer, with the kit's
+fill rules as the flow applies them (``flow/metal_fill.json``): fill shapes
+0.42 um apart and 0.42 um from other metal on Metal1 to Metal5, and 3.0 um
+apart and 3.2 um from other metal on TopMetal1 and TopMetal2. The nearest
+fill lies 0.315 um inside the outline on Metal1 to Metal5 and 2.2 um inside
+on TopMetal1 and TopMetal2. Keep your own metal, fill included, at least
+0.11 um outside the outline on Metal1 to Metal5 and 1.0 um outside on the
+top metals, or run your fill with the block's shapes in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Die density
+     - Outermost windows
+     - Keep-out windows
+   * - Metal1
+     - 42.8%
+     - 32.7 to 51.7%
+     - 31.9 to 34.6%
+   * - Metal2
+     - 36.7%
+     - 33.7 to 52.0%
+     - 37.7 to 40.7%
+   * - Metal3
+     - 37.3%
+     - 33.4 to 49.8%
+     - 37.7 to 41.1%
+   * - Metal4
+     - 46.9%
+     - 40.3 to 55.3%
+     - 42.5 to 45.6%
+   * - Metal5
+     - 39.9%
+     - 33.1 to 45.3%
+     - 37.7 to 41.1%
+   * - TopMetal1
+     - 51.6%
+     - 37.8 to 52.9%
+     - 45.6 to 49.0%
+   * - TopMetal2
+     - 51.7%
+     - 45.0 to 75.4%
+     - 45.0 to 75.4%
+
+The figures are read from ``density/density_windows.csv`` of the hand-off,
+whose windows are 100 um squares laid from the die's lower-left corner. The
+outermost windows are those along the four edges. TopMetal2 reaches 75% along
+the south edge, where the rails and edge straps stand. Match your own fill
+near the edges to these windows, so that the step across the boundary stays
+small.
+
+Density maps
+~~~~~~~~~~~~
+
+The hand-off holds one picture of each metal layer
+(``density/density_<layer>.png``) and the window table. Each picture has two
+panels at the same scale, north up. The left panel is the density of each
+100 um window, and the right panel is the effective density, the window
+density averaged over the planarization length, which is what the polish
+sees. Colour runs from 0% (dark blue) to 100% (yellow). Macro outlines are
+drawn in white, the keep-out in dashed white, and a red line on the left
+panel marks a macro or keep-out edge whose step is over 20 points. There is
+none on the final layout, where ``scripts/density_map.py`` on the merged GDS
+found the worst step at 19.0 points (Metal2, at an SRAM edge) and passed all
+14 checks. The table has one row for each layer and window, with its
+column, row, box in um, density and effective density. :doc:`density` gives
+the model and the checks.
+
+Spare cells
+-----------
+
+The block holds 133 groups of 14 spare cells: 57 groups at the top and 19 in
+each lane (``spares/tcf_top_spares.csv``, 1,862 cells). A group holds two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, an
+``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an ``sg13g2_mux2_1``, an
+``sg13g2_buf_2``, two ``sg13g2_dfrbpq_1`` and its own ``sg13g2_tielo`` and
+``sg13g2_tiehi``. No row is more than 150 um from a group. The inputs are
+tied and the outputs are open.
+
+The map has one row for each spare cell: its instance, group, cell, place in
+um (lower left, in the die's coordinates) and orientation, the tie-low and
+tie-high nets of its group, and the net on each input (``pin:net``). Lane
+rows carry the lane's instance name and are moved to its place. The flops'
+``RESET_B`` is on the tie-high net. At the top, the two flops of each group
+have ``D`` and ``CLK`` on a net of their own, a buffered copy of the tie-low
+net, and the map shows that net.
+
+For a metal-only change:
+
+1. Find the group nearest the logic to be changed by the places in the map.
+2. Take the spare's inputs off the group's tie nets and wire them to the
+   signals, and wire its output to the load. Only metal and via layers
+   change.
+3. For a flop, take ``CLK`` from the nearest leaf of the clock tree and
+   ``RESET_B`` from the domain's reset, and time the new paths with the
+   clock skew of the layout.
+4. Extract, time, and check DRC, LVS and equivalence with the changed RTL
+   on the changed database.
+
+A change inside a lane changes ``tcf_lane``, which is one cell for all four
+lanes, so it acts in every lane. Use a group in the lane's own rows (rows of
+``u_lane0`` to ``u_lane3``) for it.
+
+Known limits
+------------
+
+- A ring write that reaches a node within about three ring cycles of its
+  core entering reset or BIST is lost without a flag, because the ring side
+  cannot know of the reset sooner. Send no write around the assertion of
+  ``rst_n`` or the rise of ``bist_mode``, and read back what was written
+  near it.
+- Templates survive a core reset, so a lost template write leaves the old
+  word in place. After every core reset, read the templates back or load
+  them again (see Resets).
+- No capture mode is constrained. Only ``func``, ``shift`` and ``bist`` are
+  timed, and no test pattern has been generated.
+- The tap currents rest on a drop check that feeds each lane's power into
+  one node, and the figures at 1.25 times the workload are scaled, not run.
+- The block is not signed off. The README gives the open items.
 
 Hand-off views
 --------------
@@ -156,8 +582,8 @@ The layout tool's abstract blocks Metal1 to TopMetal2 over the whole die. The
 hand-off keeps that on every layer below TopMetal2, which also blocks the
 keep-out, because the block's fill stands there on every metal layer. On
 TopMetal2 it blocks only the space between the supply straps, which are the
-ports of ``VDD`` and ``VSS`` (27 of each net). Each of the six taps of a net
-is a port of its own, a square as wide as the 40 um edge strap and centred on
+ports of ``VDD`` and ``VSS`` (29 of each net). Each of the six taps of a net
+is a port of its own, a 17.5 um square as wide as the edge strap, centred on
 the tap point of ``[power]`` in ``signoff/tcf_top.toml``.
 
 Timing views
@@ -177,24 +603,14 @@ Constraints
 ~~~~~~~~~~~
 
 The constraints in ``constraints/`` read Tcl variables and the sign-off
-command's helper, which counts the port budgets from the mean clock arrival
-of the layout. The hand-off files hold numbers instead. Each is written by
+command's SDC procedures, which count the port budgets from the mean clock
+arrival of the layout. The hand-off files hold numbers instead. Each is written by
 the timer's ``write_sdc`` from the final database, with its parasitics at
 the slow and the fast corner, after the clock tree, so that every port delay
 names the register nearest the mean arrival at both corners as its
 ``-reference_pin``. The library name is taken off the input drivers, so the
 file reads at every corner. The drivers (``sg13g2_buf_4``) stay in, since
 these are the block's own constraints and not those of its timing views.
-
-Spare cells
-~~~~~~~~~~~
-
-The map has one row for each spare cell: its instance, group, master, place
-in um (lower left) and orientation, the tie-low and tie-high nets of its
-group, and the net on each input (``pin:net``). Lane rows carry the lane's
-instance name and are moved to its place. At the top, the two flops of each
-group have ``D`` and ``CLK`` on a net of their own, not on the group's tie
-net, and the map shows that net.
 
 Checks
 ~~~~~~
@@ -234,7 +650,10 @@ the slow corner and 1.60 ps at the fast corner (1,572 figures at each), and
 every SDC read clean at both corners. The views of the layout flow before
 this change failed every figure: their session extracted the wires but never
 passed them to the timer, and the hold of ``adc_sample[0]`` read 1.070 ns
-against 1.310 ns on the extracted top at the slow corner.
+against 1.310 ns on the extracted top at the slow corner. On the views of
+the final layout (``make handoff`` on commit ``2e2e8ed``) every figure agreed
+within 2.22 ps at the slow corner and 1.19 ps at the fast corner, and every
+SDC read clean.
 
 The lane's own abstract and timing views (``build/tcf_lane/tcf_lane.lef`` and
 ``tcf_lane_<corner>.lib``) are not part of the hand-off, since the chip takes
