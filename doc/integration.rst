@@ -288,8 +288,8 @@ hold ``ring_rst_n`` low for eight ``clk`` cycles and ``rst_n`` for 13.
        counters, frame number and BIST flags are cleared. Templates and FIFO
        memory contents are kept.
    * - ``ring_rst_n`` alone
-     - nodes and parsers are cleared, ``ring_out_valid`` is low and packets
-       in flight are lost. The crossings are reset on both sides, so no
+     - nodes and parsers are cleared, ``ring_in`` is ignored,
+       ``ring_out_valid`` is low and packets in flight are lost. The crossings are reset on both sides, so no
        stale write is replayed. A packet sent in the first ring cycle after
        the release is taken once the crossing is up.
      - not disturbed
