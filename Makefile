@@ -203,9 +203,9 @@ scan-shift: $(BUILD)/scan/tcf_lane.v $(BUILD)/scan/tcf_top.v
 		echo "scan-shift: shifting every chain of $$level"; \
 		log=$(BUILD)/scan/$$level.log; \
 		if [ $$level = tcf_lane ]; then \
-			options="-DSCAN_LANE $$($(SCAN_LENGTHS))"; \
+			options="-DSCAN_LANE +memory_rules_off $$($(SCAN_LENGTHS))"; \
 		else \
-			options="$$($(SCAN_LENGTHS) --top $(BUILD)/tcf_top/scan_chains.txt)"; \
+			options="+memory_rules_off $$($(SCAN_LENGTHS) --top $(BUILD)/tcf_top/scan_chains.txt)"; \
 		fi; \
 		$(call scan_shift,$(BUILD)/scan/$$level.f,$(XCHECK_CELLS),scan_shift_tb,$$options,$$log) && status=0 || status=$$?; \
 		grep -e '^scan:' -e '^SCAN SHIFT' $$log || true; \

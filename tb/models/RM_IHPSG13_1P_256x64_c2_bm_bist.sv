@@ -32,14 +32,38 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   // bit stuck at 1, by default the top bit of word 0, so that the templates,
   // which leave bits 63:60 at zero, keep their function.
   // +bist_fault may list several texts, separated by commas, one for each BIST
-  // run in turn. The model counts the runs on the rising edges of A_BIST_EN,
-  // and the last text stays in force after its run.
+  // run in turn. The model counts the runs on A_BIST_EN, and the last text
+  // stays in force after its run.
   bit faulty;
   int fault_word;
   int fault_bit;
   int bist_runs;
   string path;
   string targets[$];
+
+  // drop every u_ at the start of a name in a path
+  // Gate-level runs rebuild the hierarchy of a flattened netlist with u_ put
+  // before some names (u_u_record_queue, u_g_slot2), so targets and paths are
+  // compared without them.
+  function automatic string plain_names(input string text);
+    string result;
+    int start;
+    result = "";
+    start = 0;
+    while (start < text.len()) begin
+      int stop;
+      stop = start;
+      while (stop < text.len() && text[stop] != ".")
+        stop++;
+      while (start + 1 < stop && text[start] == "u" && text[start + 1] == "_")
+        start += 2;
+      result = {result, text.substr(start, stop - 1)};
+      if (stop < text.len())
+        result = {result, "."};
+      start = stop + 1;
+    end
+    return result;
+  endfunction
 
   // tell whether a target names this copy
   function automatic bit names_path(input string text);
@@ -48,6 +72,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     for (int index = 0; index < text.len(); index++)
       if (text[index] != "[" && text[index] != "]")
         target = {target, text.substr(index, index)};
+    target = plain_names(target);
     if (target.len() == 0)
       return 1'b0;
     for (int index = 0; index + target.len() <= path.len(); index++)
@@ -85,6 +110,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
       else if (name[index] != "\\" && name[index] != " " && name[index] != "["
                && name[index] != "]")
         path = {path, name.substr(index, index)};
+    path = plain_names(path);
 
     // split the list of targets
     if ($value$plusargs("bist_fault=%s", list)) begin
@@ -99,11 +125,20 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     select_target(0);
   end
 
-  always @(posedge A_BIST_EN) begin
-    if (bist_runs > 0)
+  // count the BIST runs
+  // A run counts when A_BIST_EN falls after 64 BIST clocks or more, so that a
+  // short pulse from a random start before reset is not taken for a run.
+  int bist_clocks;
+  always @(posedge A_BIST_EN)
+    bist_clocks = 0;
+  always @(posedge A_BIST_CLK)
+    if (A_BIST_EN)
+      bist_clocks++;
+  always @(negedge A_BIST_EN)
+    if (bist_clocks >= 64) begin
+      bist_runs++;
       select_target(bist_runs);
-    bist_runs++;
-  end
+    end
 
   // multiplex the BIST port
   wire             clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
@@ -118,19 +153,22 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   // The kit's datasheet allows no read or write in the cycle before and the cycle
   // after A_BIST_EN changes, with A_MEN and A_BIST_MEN both low. The check starts
   // once A_BIST_EN and A_MEN have been low for four cycles, so that the state
-  // before reset is not judged.
+  // before reset is not judged. +memory_rules_off turns it off for scan shift,
+  // where the chains drive the macro pins with any pattern.
   reg bist_enable_last;
   reg enables_last;
   bit switch_checked;
+  bit rules_off;
   int quiet_cycles;
 
   initial begin
     switch_checked = 1'b0;
+    rules_off = $test$plusargs("memory_rules_off");
     quiet_cycles = 0;
   end
 
   always @(posedge A_CLK) begin
-    if (switch_checked && A_BIST_EN !== bist_enable_last
+    if (switch_checked && !rules_off && A_BIST_EN !== bist_enable_last
         && (enables_last !== 1'b0 || A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0))
       $error("%m: memory enable high in the cycle before or after A_BIST_EN changes");
     if (A_BIST_EN === 1'b0 && A_MEN === 1'b0) begin
