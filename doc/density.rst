@@ -192,11 +192,11 @@ and the lane alone cannot meet the kit's global rules of those layers.
 Results
 -------
 
-``make density`` on the filled GDS of commit ``7ef9a59`` (the lane's layout
-is that of commit ``a743afc``; the whole sign-off runs are in
-``runs/signoff-top-third.rst``) passed every check at both levels. Die
-density is the layer's metal and fill over the whole die; the step is the
-worst difference between facing 100 um windows.
+``make density`` on the filled GDS of the final layout (commit ``9a40d94``,
+the same GDS as in the whole sign-off run F13 of commit ``a7c64fd``, and run
+again in CI on that commit) passed every check at both levels. Die density is
+the layer's metal and fill over the whole die; the step is the worst
+difference between facing 100 um windows.
 
 .. list-table::
    :header-rows: 1
@@ -207,49 +207,50 @@ worst difference between facing 100 um windows.
      - Lane: die density
      - Lane: worst step at SRAM edges
    * - Metal1
-     - 42.9%
+     - 42.8%
      - 13.2, 12.4
      - 42.1%
      - 11.5
    * - Metal2
-     - 36.8%
-     - 19.2, 3.3
+     - 36.7%
+     - 19.0, 3.3
      - 35.8%
      - 15.6
    * - Metal3
-     - 37.5%
-     - 14.6, 0.8
-     - 37.1%
-     - 14.6
+     - 37.3%
+     - 14.9, 0.8
+     - 36.9%
+     - 14.7
    * - Metal4
      - 46.9%
-     - 17.5, 3.7
-     - 47.7%
-     - 8.8
+     - 13.6, 3.7
+     - 47.6%
+     - 10.1
    * - Metal5
      - 39.9%
-     - 16.7, 1.3
+     - 16.6, 1.3
      - 40.2%
-     - 16.7
+     - 16.6
    * - TopMetal1
-     - 51.4%
-     - 12.1, 3.4
+     - 51.6%
+     - 14.3, 3.4
      - 13.7% (straps only)
      - 2.2
    * - TopMetal2
-     - 52.6%
-     - 14.8, 1.0
+     - 51.7%
+     - 13.5, 1.0
      - 0%
      - 0.0
 
-The top's TopMetal2 windows along the north and south edges reach 85% (the
-rails and the 40 um edge straps, with fill between), against 45 to 50%
-elsewhere; the kit's TopMetal2 density rules are global (25% to 70%), and the
-sign-off's density deck found no marker on this GDS. With both north edge
-straps inside the readout FIFO's outline, a first layout of this grid
-stepped 36 points across the FIFO's south edge (``doc/floorplan.rst``).
+The top's TopMetal2 windows along the north and south edges reach 75% (the
+rails and the edge straps, with fill between), against 45 to 55% elsewhere.
+With one 40 um edge strap of each net (layout of commit ``7ef9a59``) they
+reached 85%. The kit's TopMetal2 density rules are global (25% to 70%), and
+the sign-off's density deck is judged on the whole merged GDS. With both
+north edge straps inside the readout FIFO's outline, a first layout of the
+grid stepped 36 points across the FIFO's south edge (``doc/floorplan.rst``).
 
-The closest margins are the top's Metal2 step at the SRAM edges (19.2
+The closest margins are the top's Metal2 step at the SRAM edges (19.0
 points against 20) and the lane's Metal2 density (35.8% against the kit's
 35%). ``runs/density_top_Metal2.png``, ``runs/density_top_TopMetal1.png`` and
 ``runs/density_top_TopMetal2.png`` are the top's maps of those layers from
