@@ -299,6 +299,28 @@ ir-grid-cases:
 	fi
 	@echo "ir-grid-cases: the case was rejected"
 
+# The kit's minimum-area rules on the merged top GDS with the lanes drawn,
+# since the sign-off's DRC of the top counts nothing inside a lane's
+# outline; the case must fail.
+MIN_AREA := $(BUILD)/min_area
+.PHONY: min-area min-area-cases
+min-area: $(BUILD)/tcf_top/final.gds
+	@mkdir -p $(MIN_AREA)
+	$(PYTHON_KLAYOUT) scripts/min_area.py --gds $< --top tcf_top --threads $(THREADS) 2>&1 | grep -v "^Warning" \
+		| tee $(MIN_AREA)/tcf_top.log; exit $${PIPESTATUS[0]}
+
+min-area-cases:
+	@mkdir -p $(MIN_AREA)/case
+	$(PYTHON_KLAYOUT) tests/cases/min_area/make_case.py $(MIN_AREA)/case/min_area_case.gds
+	@if $(PYTHON_KLAYOUT) scripts/min_area.py --gds $(MIN_AREA)/case/min_area_case.gds --top min_area_case \
+		> $(MIN_AREA)/case/check.log 2>&1; then \
+		echo "min-area-cases: the case was accepted"; cat $(MIN_AREA)/case/check.log; exit 1; \
+	fi; \
+	if ! grep -q "^  Metal3 .* 1 under 0.144 um2  FAIL" $(MIN_AREA)/case/check.log; then \
+		echo "min-area-cases: the case failed for another reason"; cat $(MIN_AREA)/case/check.log; exit 1; \
+	fi
+	@echo "min-area-cases: the case was rejected"
+
 # Clock buffers that reach no sink, at each level's final database; the
 # planted case must fail.
 CLOCK_SINKS := $(BUILD)/clock_sinks
@@ -551,7 +573,7 @@ flat-timing:
 # Each step runs in a make of its own, so that the top's synthesis sees the lane's new views,
 # and every step runs even after one has failed.
 CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" \
-	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases clock-sinks clock-sinks-cases"
+	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases clock-sinks clock-sinks-cases min-area-cases"
 
 .PHONY: ci
 ci:
@@ -573,7 +595,7 @@ signoff: synth-lane $(FLOW_LANE_TARGETS)
 	$(SIGNOFF) run signoff/tcf_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory synth-top $(FLOW_TOP_TARGETS)
 	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory antenna-strict offgrid ir-grid clock-sinks
+	$(MAKE) --no-print-directory antenna-strict offgrid min-area ir-grid clock-sinks
 
 .PHONY: clean
 clean:
