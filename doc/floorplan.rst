@@ -446,18 +446,24 @@ its net's rail and north to its net's first TopMetal2 strap beyond the
 lanes, with a TopVia2 array at each, wherever the piece keeps the layer's
 spacing to the other wires (the stage's log counts the pieces left out), and
 the taps land on the edge straps, which spread the current along each
-edge. The edge straps were first one 40 um strap of each net, which breaks
-the kit's 30 um limit on TopMetal2 without a slit (``Slt.c.TM2``), so each
-became two 17.5 um straps in the same 85 um. A first layout with the north edge straps beside the rails put them
+edge. A first layout with the north edge straps beside the rails put them
 inside the FIFO macros' outline, and the density map found TopMetal2 stepping
-36 points across the FIFO's south edge (85% against 49%); with one strap on
-each side of that edge both windows hold the same metal. The same solve of the new grid with an even 50 mW for the top's cells
-gave 0.42% at the lanes' pins, against the top's share of 0.8%. On the
-final layout of commit ``7ef9a59`` the sign-off's drop check, which feeds
-each lane's power into one node, read 0.54% on ``VDD`` and 0.53% on ``VSS``,
-and ``make ir-grid``, with the top's cells at the sign-off's own power
-figures and each lane's current along its pins, 0.42% on either net, 0.57%
-with the lane's own drop added (``runs/signoff-top-third.rst``).
+36 points across the FIFO's south edge (85% against 49%), so the north edge
+straps straddle that edge. The same solve of that grid with an even 50 mW for
+the top's cells gave 0.42% at the lanes' pins, against the top's share of
+0.8%, and on the layout of commit ``7ef9a59`` the sign-off's drop check, which
+feeds each lane's power into one node, read 0.54% on ``VDD`` and 0.53% on
+``VSS`` (``runs/signoff-top-third.rst``).
+
+The edge straps were then one 40 um strap of each net, which breaks the
+kit's 30 um limit on TopMetal2 without a slit (``Slt.c.TM2``). Each pair
+became four 17.5 um straps, alternating between the nets, in the same 85 um,
+and the taps moved to the pair nearer the die's edge. That leaves 35 um of
+each net on each edge instead of 40, and only one of its two straps under
+the taps. On the final layout the sign-off's drop check read 0.65% on
+``VDD`` and 0.64% on ``VSS`` (run F13, ``runs/signoff-closure.rst``), and
+``make ir-grid``, with each lane's current along its pins, 0.53% on either
+net, 0.68% with the lane's own drop added.
 
 Clock structure
 ---------------

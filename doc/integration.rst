@@ -533,15 +533,14 @@ Known limits
   timed, and no test pattern has been generated.
 - The tap currents rest on a drop check that feeds each lane's power into
   one node, and the figures at 1.25 times the workload are scaled, not run.
-- The block is not signed off. The README gives the open items.
 
 Hand-off views
 --------------
 
 You build the views with ``make handoff``. It takes the final databases of
 both levels from ``build/`` and writes ``build/handoff/``, with a
-``SHA256SUMS`` file over every view. The views are for integration work, and
-the block is not signed off until both levels pass (see the README).
+``SHA256SUMS`` file over every view. Both levels of the layout that they
+come from are signed off (see the README).
 
 .. list-table::
    :header-rows: 1

@@ -308,3 +308,80 @@ decision are linked in the last column.
      -
      -
      - :doc:`rtl-random-points`
+   * - G1
+     - ``0a6aa32`` (layout of ``7ef9a59``)
+     - lane
+     - whole sign-off with the kit's density deck at the top only: PASS
+     - +0.226
+     - 0
+     - +0.047
+     -
+     - 0
+     - 0.551
+     - :doc:`signoff-closure`
+   * - FT3
+     - ``9a40d94``, in CI on ``a7c64fd``
+     - lane, top
+     - flat timing, six runs, on the layout with the split edge straps and no sinkless clock buffers
+     - +0.295
+     - 0
+     - +0.025 (fast)
+     -
+     -
+     -
+     - :doc:`signoff-closure`
+   * - F11
+     - ``047cce6``
+     - lane, top
+     - whole ``make signoff`` from an empty build folder; lane PASS, top stopped in DRC after every other check had passed
+     - +0.270 (lane), +0.241 (top)
+     - 0
+     - +0.047 (lane), +0.050 (top)
+     -
+     - 0 (lane)
+     - 0.551 (lane)
+     - :doc:`signoff-closure`
+   * - F12
+     - ``2e2e8ed``
+     - lane
+     - whole ``make signoff`` from an empty build folder; FAIL on ``gatesim`` of the new BIST fault run
+     - +0.270
+     - 0
+     - +0.047
+     -
+     - 0
+     - 0.551
+     - :doc:`signoff-closure`
+   * - F13
+     - ``a7c64fd``
+     - lane, top
+     - whole ``make signoff`` from an empty build folder: ``SIGNOFF PASS`` at both levels
+     - +0.270 (lane), +0.241 (top)
+     - 0
+     - +0.047 (lane), +0.050 (top)
+     -
+     - 0 (both; 4 uncounted ``M3.d`` markers inside the black-boxed lanes)
+     - 0.551 (lane), 0.818 (top)
+     - :doc:`signoff-closure`
+   * - F14
+     - ``5bb6409``
+     - lane, top
+     - release run: whole ``make signoff`` from a clean checkout with an empty build folder: REL_VERDICT
+     - +0.270 (lane), REL_SETUP (top)
+     - 0
+     - +0.047 (lane), REL_HOLD (top)
+     -
+     - 0 (both)
+     - 0.551 (lane), 0.818 (top)
+     - :doc:`signoff-closure`
+   * - H1
+     - ``cad4d26``
+     - top
+     - hand-off views from a clean checkout, with their checks and planted cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff`
