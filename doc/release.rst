@@ -23,34 +23,33 @@ What is signed off
      - 27 passed; lock, frozen, rebuilt, levels, goals, faults and record not
        applicable
    * - ``tcf_top``
-     - TOP_RELEASE_VERDICT
-     - TOP_RELEASE_CHECKS
+     - ``SIGNOFF PASS``
+     - 29 passed, levels on the lane's run of the same build; lock, frozen,
+       rebuilt, faults and record not applicable
 
 The project's own checks of the same build, run by ``make signoff`` after the
-sign-off runs, gave: OWN_CHECKS
+sign-off runs, all passed: the stricter antenna deck (no marker in 31 rules),
+the grid check outside the kit's SRAM cells, the drop check of the top's
+grid (0.53%, 0.68% with the lane's own drop), and the count of clock buffers
+without sinks (none at either level). The minimum-area check of the merged
+GDS with the lanes drawn passed on the same GDS.
 
 Open items
 ----------
 
-Every open row of ``signoff/pending``, with its figure and cause:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Cause and stand-in
-   * - ``tcf_top:drc:rule/metal1_pin_Offgrid``
-     - OFFGRID_FIGURE
-     - The markers are Metal1 pin shapes off the 5 nm grid inside the kit's
-       own SRAM layouts, nested in the four lanes. The sign-off takes those
-       cells as the kit's black boxes where the lane or the top places them,
-       but reads them as drawn inside a hardened block. ``make offgrid``
-       stands in: no vertex lies off the grid on any layer outside the kit's
-       SRAM cells of the merged GDS.
+``signoff/pending`` holds no row. The off-grid Metal1 pin row of the kit's
+SRAM cells nested in the lanes was taken out after run F13: with the lane
+signed off, the top's DRC takes it as a black box and no longer reads those
+cells, so the row covered nothing. ``make offgrid`` still checks the merged
+GDS outside the kit's SRAM cells, and ``make min-area`` checks the kit's
+minimum metal areas on the merged GDS with the lanes drawn, since the top's
+DRC counts nothing inside a lane's outline.
 
 Weaknesses that no sign-off row holds:
 
+- At the top, timing repair put a buffer between each spare group's tie-low
+  cell and the D and CLK pins of its two spare flops. The flops stay tied
+  low, and the spare map shows the buffered net.
 - Hold margins are thin. The top's sign-off reads +0.050 ns (``bist_mode``
   to ``u_mbist.mode_q``, ``shift`` at fast) and flat timing +0.025 ns on the
   same path. The flow does not repair hold in ``shift``.
@@ -114,5 +113,7 @@ views) gives how each is made, and ``make handoff-check`` and
      - every spare group of both final databases with its cells, location
        and tie nets
 
-The views of the release were built by ``make handoff`` on the layout of
-commit ``a7c64fd`` (HANDOFF_NOTE).
+The views of the release were built by ``make handoff`` from a clean
+checkout of commit ``cad4d26``, whose design inputs are those of
+``a7c64fd`` (run H1, ``runs/handoff.rst``). Its merged GDS is byte-identical
+to that of run F13.
