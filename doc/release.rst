@@ -47,7 +47,7 @@ DRC counts nothing inside a lane's outline.
 
 Weaknesses that no sign-off row holds:
 
-- At the top, timing repair put a buffer between each spare group's tie-low
+- Timing repair put a buffer between each spare group's tie-low
   cell and the D and CLK pins of its two spare flops. The flops stay tied
   low, and the spare map shows the buffered net.
 - Hold margins are thin. The top's sign-off reads +0.050 ns (``bist_mode``
