@@ -4,10 +4,10 @@ Release 1.0
 Komarom-TCF 1.0 is the ion-tail cancellation processor as it leaves the
 closure work: four hardened ``tcf_lane`` partitions under ``tcf_top``, 26 SRAM
 macros, routed, filled and streamed at full size in IHP SG13G2. The design
-inputs of the release are those of commit ``a7c64fd``. The release commit
-adds only this document, records and the README's figures, so every figure
-here comes from run F13, the whole ``make signoff`` of commit ``a7c64fd`` from
-a clean checkout with an empty build folder (``runs/signoff-closure.rst``).
+inputs of the release are those of commit ``5bb6409``, and every figure here
+comes from its release run F14, a whole ``make signoff`` of that commit from a
+clean checkout with an empty build folder (``runs/signoff-closure.rst``).
+The commits after it change only documents and records.
 
 What is signed off
 ------------------
@@ -16,7 +16,7 @@ What is signed off
    :header-rows: 1
 
    * - Level
-     - Verdict of run F13
+     - Verdict of run F14
      - Checks
    * - ``tcf_lane``
      - ``SIGNOFF PASS``
@@ -28,17 +28,17 @@ What is signed off
        rebuilt, faults and record not applicable
 
 The project's own checks of the same build, run by ``make signoff`` after the
-sign-off runs, all passed: the stricter antenna deck (no marker in 31 rules),
+sign-off runs, all passed in F14: the stricter antenna deck (no marker in 31 rules),
 the grid check outside the kit's SRAM cells, the drop check of the top's
 grid (0.53%, 0.68% with the lane's own drop), and the count of clock buffers
 without sinks (none at either level). The minimum-area check of the merged
-GDS with the lanes drawn passed on the same GDS.
+GDS with the lanes drawn passed as well.
 
 Open items
 ----------
 
 ``signoff/pending`` holds no row. The off-grid Metal1 pin row of the kit's
-SRAM cells nested in the lanes was taken out after run F13: with the lane
+SRAM cells nested in the lanes was taken out before run F14: with the lane
 signed off, the top's DRC takes it as a black box and no longer reads those
 cells, so the row covered nothing. ``make offgrid`` still checks the merged
 GDS outside the kit's SRAM cells, and ``make min-area`` checks the kit's
@@ -114,6 +114,6 @@ views) gives how each is made, and ``make handoff-check`` and
        and tie nets
 
 The views of the release were built by ``make handoff`` from a clean
-checkout of commit ``cad4d26``, whose design inputs are those of
-``a7c64fd`` (run H1, ``runs/handoff.rst``). Its merged GDS is byte-identical
-to that of run F13.
+checkout of commit ``cad4d26``, whose layout and view inputs are those of
+``5bb6409`` (run H1, ``runs/handoff.rst``). Its merged GDS is byte-identical
+to that of run F14.

@@ -366,10 +366,10 @@ decision are linked in the last column.
    * - F14
      - ``5bb6409``
      - lane, top
-     - release run: whole ``make signoff`` from a clean checkout with an empty build folder: REL_VERDICT
-     - +0.270 (lane), REL_SETUP (top)
+     - release run: whole ``make signoff`` from a clean checkout with an empty build folder: ``SIGNOFF PASS`` at both levels, every own check passing
+     - +0.270 (lane), +0.241 (top)
      - 0
-     - +0.047 (lane), REL_HOLD (top)
+     - +0.047 (lane), +0.050 (top)
      -
      - 0 (both)
      - 0.551 (lane), 0.818 (top)

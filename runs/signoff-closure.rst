@@ -121,6 +121,31 @@ from 0.42% to 0.53% in ``make ir-grid``, because each net now has 35 um of
 TopMetal2 on each edge instead of 40, and the taps feed only one of its two
 straps there. Both stay within the top's share of 0.8%.
 
+Release run (F14)
+-----------------
+
+F14 is the same whole ``make signoff`` on commit ``5bb6409``, from a clean
+checkout with an empty build folder: the design inputs of F13 with
+``make min-area`` in the checks after the sign-off and the off-grid row out
+of ``signoff/pending``, which is empty. Both levels end ``SIGNOFF PASS``
+again, with no note on a pending row. Its merged top GDS has the checksum of
+F13's, and every figure that the two runs wrote to ``runs/signoff.csv`` is
+the same.
+
+.. code-block:: text
+
+   SIGNOFF PASS tcf_lane: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+   PASS  drc          3 of 3 items passed, 2714 s
+   SIGNOFF PASS tcf_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   antenna: 0 markers in 31 rules, 0 within 1.1 times the limit
+   offgrid: PASS, 37088026 shapes outside the kit's SRAM cells on the 0.005 um grid; 24576 vertices off it inside them
+   min-area: PASS, no metal polygon under the kit's minimum area
+   ir-grid: PASS, worst 0.532 % on the top's grid (at most 0.8)
+   clock-sinks: PASS, none of 1316 clock buffers in tcf_top without sinks
+
+The run took 1 hour 51 minutes at twelve threads, with CI running beside it
+for 20 minutes.
+
 Margins
 -------
 
