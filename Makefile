@@ -590,8 +590,34 @@ ci:
 # SIGNOFF_FLAGS= leaves the record alone.
 SIGNOFF_FLAGS ?= --record
 
+# What the sign-off and the project's own checks after it need, checked before
+# the first stage, since a missing package would otherwise stop the run hours in.
+# Python modules by interpreter: the plain one runs the drop solve, the one with
+# the layout database module runs the GDS checks and the density maps.
+PREREQ_PYTHON_MODULES := scipy.sparse numpy
+PREREQ_KLAYOUT_MODULES := klayout.db klayout.lay numpy
+PREREQ_COMMANDS := $(SIGNOFF) openroad verilator $(TOOL_COMMANDS)
+
+.PHONY: prerequisites
+prerequisites:
+	@missing=; \
+	for command in $(PREREQ_COMMANDS); do \
+		command -v $$command > /dev/null || missing="$$missing\n  the command $$command (see README.rst, Building and testing)"; \
+	done; \
+	for module in $(PREREQ_PYTHON_MODULES); do \
+		$(PYTHON) -c "import $$module" 2> /dev/null || \
+			missing="$$missing\n  the Python module $$module for $(PYTHON): $(PYTHON) -m pip install $${module%%.*}"; \
+	done; \
+	for module in $(PREREQ_KLAYOUT_MODULES); do \
+		$(PYTHON_KLAYOUT) -c "import $$module" 2> /dev/null || \
+			missing="$$missing\n  the Python module $$module for $(PYTHON_KLAYOUT): $(PYTHON_KLAYOUT) -m pip install $${module%%.*}"; \
+	done; \
+	if [ -n "$$missing" ]; then echo -e "prerequisites: missing, install before make signoff:$$missing"; exit 1; fi; \
+	echo "prerequisites: every command and Python module that make signoff uses is present"
+
 .PHONY: signoff
-signoff: synth-lane $(FLOW_LANE_TARGETS)
+signoff: prerequisites
+	$(MAKE) --no-print-directory synth-lane $(FLOW_LANE_TARGETS)
 	$(SIGNOFF) run signoff/tcf_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory synth-top $(FLOW_TOP_TARGETS)
 	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
