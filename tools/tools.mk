@@ -33,3 +33,6 @@ prove_equal = THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 # scan shift run on placed netlists: file list, cell libraries, bench top, defines and plusargs, log
 scan_shift = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS) \
 	$(addprefix -v ,$(2)) -f $(1) --top $(3) $(4) > $(5) 2>&1
+
+# the tools' commands, which make signoff checks for before its first stage
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
