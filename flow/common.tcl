@@ -218,15 +218,23 @@ proc unit_area {units unit} {
   return $area
 }
 
-# Keep the cells of a unit inside a box in microns. The placer closes such a
-# region to every other cell, so the box must leave rows free around it.
-proc fence_unit {name box units unit} {
+# Keep the cells of a unit inside a box in microns, or inside a list of
+# boxes. The placer closes such a region to every other cell, so the boxes
+# must leave rows free around them.
+proc fence_unit {name boxes units unit} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  lassign $box x1 y1 x2 y2
+  if {[llength [lindex $boxes 0]] == 1} {
+    set boxes [list $boxes]
+  }
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set box_area [expr {$box_area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
   set group [odb::dbGroup_create $region $name]
   set count 0
   set area 0.0
@@ -243,9 +251,12 @@ proc fence_unit {name box units unit} {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     incr count
   }
-  set box_area [expr {($x2 - $x1) * ($y2 - $y1)}]
-  puts [format "  %-24s %6d cells, %8.0f um2 in (%.1f, %.1f) to (%.1f, %.1f), %.0f%% full" \
-    $name $count $area $x1 $y1 $x2 $y2 [expr {100.0 * $area / $box_area}]]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    puts [format "  %-24s (%.1f, %.1f) to (%.1f, %.1f)" $name $x1 $y1 $x2 $y2]
+  }
+  puts [format "  %-24s %6d cells, %8.0f um2 in %.0f um2, %.0f%% full" \
+    $name $count $area $box_area [expr {100.0 * $area / $box_area}]]
 }
 
 # Lift the fences once global placement has placed the cells.

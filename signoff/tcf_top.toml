@@ -103,7 +103,12 @@ reason = "read-back answer, held while the acknowledge toggle crosses"
 # nearer the die's edge, and the heights are those straps' centre lines.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 733.3, 38.31], ["TopMetal2", 2200.0, 38.31], ["TopMetal2", 3666.7, 38.31],
-               ["TopMetal2", 733.3, 2082.69], ["TopMetal2", 2200.0, 2082.69], ["TopMetal2", 3666.7, 2082.69]]
-sources.VSS = [["TopMetal2", 733.3, 60.81], ["TopMetal2", 2200.0, 60.81], ["TopMetal2", 3666.7, 60.81],
-               ["TopMetal2", 733.3, 2105.19], ["TopMetal2", 2200.0, 2105.19], ["TopMetal2", 3666.7, 2105.19]]
+sources.VDD = [["TopMetal2", 676.67, 38.31], ["TopMetal2", 2030.0, 38.31], ["TopMetal2", 3383.33, 38.31],
+               ["TopMetal2", 676.67, 1912.59], ["TopMetal2", 2030.0, 1912.59], ["TopMetal2", 3383.33, 1912.59]]
+sources.VSS = [["TopMetal2", 676.67, 60.81], ["TopMetal2", 2030.0, 60.81], ["TopMetal2", 3383.33, 60.81],
+               ["TopMetal2", 676.67, 1935.09], ["TopMetal2", 2030.0, 1935.09], ["TopMetal2", 3383.33, 1935.09]]
+
+# Outline of release 1.1: 4,060 x 2,030 um (doc/floorplan.rst, Top outline).
+[[goal]]
+figure = "die_area_um2"
+max = 8300000

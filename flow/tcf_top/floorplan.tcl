@@ -36,8 +36,8 @@ if {$lanes_top > $north_strip} {
   error "the lanes reach y = $lanes_top, into the north strip"
 }
 
-# Readout FIFO at the north edge centre, pins south to face the packer. The
-# gap between the two macros takes the clock, reset and readout pins.
+# Readout FIFO in the north-west corner, over the first two lanes, pins
+# south.
 set fifos [find_instances $fifo_master *readout_fifo*]
 if {[llength $fifos] != 2} {
   error "expected two FIFO macros, found [llength $fifos]"
@@ -45,12 +45,14 @@ if {[llength $fifos] != 2} {
 set fifo_width [expr {[[[lindex $fifos 0] getMaster] getWidth] / double($dbu)}]
 set fifo_height [expr {[[[lindex $fifos 0] getMaster] getHeight] / double($dbu)}]
 set fifo_gap 80.64
-set centre [snap [expr {$die_width / 2}] $site_width]
+set fifo_west [snap $lane_x $site_width]
+set fifo_east [expr {$fifo_west + $fifo_width + $fifo_gap}]
+set fifo_end [expr {$fifo_east + $fifo_width}]
 set fifo_rows [expr {ceil($fifo_height / $row_height)}]
 set fifo_y [expr {$core_margin + floor(($core_top - $core_margin) / $row_height - $fifo_rows) * $row_height}]
 puts "readout FIFO:"
-fix_macro [lindex $fifos 0] [expr {$centre - $fifo_gap / 2 - $fifo_width}] $fifo_y R0
-fix_macro [lindex $fifos 1] [expr {$centre + $fifo_gap / 2}] $fifo_y R0
+fix_macro [lindex $fifos 0] $fifo_west $fifo_y R0
+fix_macro [lindex $fifos 1] $fifo_east $fifo_y R0
 
 # Rows go from under the macros and from the channels between the lanes,
 # which carry the wires between neighbouring lanes and nothing else. Cells
@@ -100,7 +102,8 @@ foreach lane $lanes {
   regexp {(\d+)} [$lane getName] -> index
   lappend column_members column$index [list g_zero_suppress?$index?.*]
 }
-lappend column_members centre {u_packer.* u_readout_fifo.* u_readout_port.* u_mbist.* u_ring_ends.*} other {*}
+lappend column_members packer {u_packer.* u_mbist.* u_reset_sync.* u_ring_ends.*} \
+  readout {u_readout_fifo.* u_readout_port.*} other {*}
 set column_units [assign_units $column_members]
 set fence_density 0.65
 set strip_bottom [expr {$core_margin + ceil(($north_strip - $core_margin) / $row_height) * $row_height}]
@@ -120,16 +123,35 @@ foreach lane $lanes {
   set columns_top $top
 }
 
-# Fence the packer, the FIFO's own logic, the readout port, the ring ends and
-# the BIST controller into the band between the columns and the FIFO macros,
-# centred under them. Keep the packer whole, since its admission runs through
-# all four lane stages in one cycle, and with each stage over its lane it
-# missed the clock.
-set area [unit_area $column_units centre]
-set centre_top [expr {$fifo_y - $row_height}]
-set centre_width [expr {$area / $fence_density / ($centre_top - $columns_top)}]
-fence_unit centre [list [expr {$centre - $centre_width / 2}] $columns_top \
-  [expr {$centre + $centre_width / 2}] $centre_top] $column_units centre
+# Fence the FIFO's own logic and the readout port into the east end of the
+# band under the FIFO, next to the packer, since the packer's row bus of
+# 128 bits is their widest link. The west end of the band stays free for
+# the first lane's zero-suppress unit and the repairs.
+set row_end_x [expr {[[[lindex $lanes end] getBBox] xMax] / double($dbu) + $lane_channel / 2}]
+set fifo_bottom [expr {$fifo_y - $row_height}]
+set band_height [expr {$fifo_bottom - $columns_top}]
+set readout_west [snap [expr {$fifo_end - [unit_area $column_units readout] / $fence_density / $band_height}] \
+  $site_width]
+fence_unit readout [list $readout_west $columns_top $fifo_end $fifo_bottom] $column_units readout
+
+# Fence the packer, the ring ends and the BIST controller into the strip
+# east of the FIFO, and into as much of the east column next to the strip
+# as a density of 70% needs. The deeper the packer reaches down the east
+# column, the further its admission path runs, and at 65% it missed the
+# clock at placement. The packer stays whole, since its admission
+# runs through all four lane stages in one cycle, and with each stage over
+# its lane it missed the clock.
+set packer_boxes [list [list $fifo_end $columns_top $core_right $core_top]]
+set packer_room [expr {($core_right - $fifo_end) * ($core_top - $columns_top)}]
+set packer_area [unit_area $column_units packer]
+set east_width [expr {$core_right - $row_end_x}]
+set packer_density 0.70
+set missing [expr {$packer_area / $packer_density - $packer_room}]
+if {$missing > 0} {
+  set east_top [expr {$columns_top - ceil($missing / $east_width / $row_height) * $row_height}]
+  lappend packer_boxes [list $row_end_x $east_top $core_right $columns_top]
+}
+fence_unit packer $packer_boxes $column_units packer
 
 # The first cells behind the lane outputs and the registers on the FIFO
 # macros' data pins stand in front of their pins. Each zero-suppress unit is
@@ -162,18 +184,23 @@ puts "$placed ADC pins placed under their lane pins"
 set middle_channel [expr {$lane_x + 2 * $lane_width + 1.5 * $lane_channel}]
 place_pin_row adc_strobe south [snap $middle_channel $site_width] 0
 
-# place the north pins: ring in the west part, clock, reset and readout at the
-# centre, test in the east part
-set ring_pins [concat ring_clk ring_rst_n [bus_bits ring_in 8] ring_in_valid \
-  [bus_bits ring_out 8] ring_out_valid]
-place_pin_row $ring_pins north 200.16 4.8
-set centre_pins [concat clk rst_n rd_valid rd_ready [bus_bits rd_data 32]]
+# Place the north pins: readout just east of the FIFO, where the rows reach
+# the edge, clock and reset over the middle of the lane row, and ring and
+# test at the east end, over the ring ends and the scan chains' tails. The
+# 40 um of rows between the FIFO macros were too few for the readout pins'
+# buffers, which the legalizer then put in the rows under the lanes.
+set readout_pins [concat rd_valid rd_ready [bus_bits rd_data 32]]
 set readout_pitch 1.92
-place_pin_row $centre_pins north \
-  [expr {$centre - $readout_pitch * ([llength $centre_pins] - 1) / 2}] $readout_pitch
+place_pin_row $readout_pins north [snap [expr {$fifo_end + 20.0}] $site_width] $readout_pitch
+set lane_middle [snap [expr {($lane_x + $row_end_x - $lane_channel / 2) / 2}] $site_width]
+place_pin_row {clk rst_n} north $lane_middle 4.8
 set test_pins [concat test_mode scan_en bist_mode bist_done bist_fail \
   [bus_bits scan_in 9] [bus_bits scan_out 9]]
-place_pin_row $test_pins north [expr {$die_width - 300.0 - 4.8 * [llength $test_pins]}] 4.8
+set test_start [snap [expr {$die_width - 60.0 - 4.8 * [llength $test_pins]}] $site_width]
+place_pin_row $test_pins north $test_start 4.8
+set ring_pins [concat ring_clk ring_rst_n [bus_bits ring_in 8] ring_in_valid \
+  [bus_bits ring_out 8] ring_out_valid]
+place_pin_row $ring_pins north [snap [expr {$test_start - 20.0 - 4.8 * [llength $ring_pins]}] $site_width] 4.8
 
 report_utilization floorplan
 save_stage $folder floorplan

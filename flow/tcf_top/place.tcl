@@ -14,6 +14,20 @@ set_dont_touch $adc_nets
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 buffer_open_inputs sg13g2_buf_2
 
+# Pad the packer's own logic by a site on each side. Its packing
+# multiplexers bring eight 32-bit sources to four row words in a band a
+# fifth of a millimetre high, and unpadded they filled every horizontal track
+# across it at global routing.
+set packer_units [assign_units {stages {u_packer.g_lane*} packer {u_packer.*} other {*}}]
+set packer_cells {}
+dict for {name unit} $packer_units {
+  if {$unit eq "packer"} {
+    lappend packer_cells [get_cells $name]
+  }
+}
+set_placement_padding -instances $packer_cells -left 1 -right 1
+puts "padding: [llength $packer_cells] cells of the packer's own logic"
+
 # Place globally inside the floorplan's fences, then lift them, so that the
 # repairs and the clock tree can use every row.
 set start [clock seconds]
