@@ -857,6 +857,82 @@ proc add_spare_groups {limit} {
   puts "spares: $groups groups of $added cells added, so that no row is over $limit um from a group"
 }
 
+# Share each spare group's inputs among tie cells that drive at most a
+# given number of pins, a spare cell's pins always on one of them, and keep
+# those tie cells and nets from repair. A group's tie-low net holds 24
+# pins, and timing repair parted it for the fanout limit by putting a
+# buffer in front of the flops, the only loads that it may touch. Groups
+# already parted keep their ties.
+proc part_spare_ties {limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+_\d+)_(\d+)$} [$inst getName] -> group index]} {
+      dict lappend groups $group [list $index $inst]
+    }
+  }
+  set added 0
+  set nets 0
+  dict for {group members} $groups {
+    set cells [lmap member [lsort -integer -index 0 $members] {lindex $member 1}]
+    foreach {level suffix master pin} {low lo sg13g2_tielo L_LO high hi sg13g2_tiehi L_HI} {
+      set tie [$block findInst ${group}_tie$suffix]
+      set group_net [$block findNet ${group}_$level]
+      if {$tie eq "NULL" || $group_net eq "NULL"} {
+        error "spare ties: group $group has no tie-$level cell"
+      }
+      lassign [$tie getLocation] x y
+      set ties [list $tie]
+      set net $group_net
+
+      # fill each tie up to the limit, a cell at a time
+      set count 0
+      foreach inst $cells {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] eq $group_net} {
+            lappend pins $iterm
+          }
+        }
+        if {[llength $pins] == 0} {
+          continue
+        }
+        if {$count + [llength $pins] > $limit} {
+          set part [llength $ties]
+          set tie [odb::dbInst_create $block [$db findMaster $master] ${group}_tie$suffix$part]
+          $tie setLocation $x $y
+          $tie setPlacementStatus PLACED
+          set net [odb::dbNet_create $block ${group}_$level$part]
+          [$tie findITerm $pin] connect $net
+          lappend ties $tie
+          incr added
+          set count 0
+        }
+        # A dont_touch cell refuses a new connection, so lift it for the move.
+        if {$net ne $group_net} {
+          set kept [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $net
+          }
+          $inst setDoNotTouch $kept
+        }
+        incr count [llength $pins]
+      }
+
+      # keep the ties and their nets from repair
+      foreach tie $ties {
+        $tie setDoNotTouch 1
+        [[$tie findITerm $pin] getNet] setDoNotTouch 1
+        incr nets
+      }
+    }
+  }
+  puts "spares: $added tie cells added, $nets tie nets of at most $limit pins kept from repair"
+}
+
 proc is_clock_net {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] in {CLK A_CLK A_BIST_CLK}} {
@@ -1234,6 +1310,7 @@ proc write_spare_map {file {partitions {}}} {
 
 proc report_spares {} {
   set cells 0
+  set ties 0
   set kept 0
   set scan 0
   set logic 0
@@ -1245,7 +1322,11 @@ proc report_spares {} {
     if {![string match spare_* [$inst getName]]} {
       continue
     }
-    incr cells
+    if {[string match sg13g2_tie* [$master getName]]} {
+      incr ties
+    } else {
+      incr cells
+    }
     if {[$inst isDoNotTouch]} {
       incr kept
     }
@@ -1253,7 +1334,7 @@ proc report_spares {} {
       incr scan
     }
   }
-  puts [format "spares: %d groups, %d cells (%.2f%% of %d instances), %d dont_touch, %d scan flops, farthest row %.0f um" \
-    [llength [spare_centres]] $cells [expr {100.0 * $cells / $logic}] $logic $kept $scan \
+  puts [format "spares: %d groups, %d cells (%.2f%% of %d instances) on %d tie cells, %d dont_touch, %d scan flops, farthest row %.0f um" \
+    [llength [spare_centres]] $cells [expr {100.0 * $cells / $logic}] $logic $ties $kept $scan \
     [lindex [farthest_spare_row] 0]]
 }
