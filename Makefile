@@ -348,6 +348,29 @@ clock-sinks-cases: $(BUILD)/tcf_lane/final.odb
 	fi
 	@echo "clock-sinks-cases: the case was rejected"
 
+# Spare ties of both routed levels. Every spare input must sit on the net
+# of a tie cell, with no buffer between, and no tie net may hold more pins
+# than the cells' fanout limit of 8. The lane was released with the tie-low
+# net of each of its 19 spare groups on all 24 low inputs of the group, so
+# its check lists those nets as known findings and fails on any other.
+SPARE_CHECK := $(BUILD)/spare_check
+SPARE_LANE_RELEASED := fanout 19
+spare_map = SPARE_DATABASE=$(1) SPARE_MAP=$(2) $(call flat_timing,scripts/spare_map.tcl,$(3))
+
+.PHONY: spare-check
+spare-check: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
+	@mkdir -p $(SPARE_CHECK)
+	@failed=; \
+	echo "spare-check: tcf_lane, released with $(SPARE_LANE_RELEASED)"; \
+	SPARE_RELEASED="$(SPARE_LANE_RELEASED)" $(call spare_map,$(BUILD)/tcf_lane/final.odb,$(SPARE_CHECK)/tcf_lane.csv,$(SPARE_CHECK)/tcf_lane.log) \
+		|| failed="$$failed tcf_lane"; \
+	grep -a -E '^spare map: (PASS|KNOWN|FAIL)' $(SPARE_CHECK)/tcf_lane.log || tail -20 $(SPARE_CHECK)/tcf_lane.log; \
+	echo "spare-check: tcf_top"; \
+	$(call spare_map,$(BUILD)/tcf_top/final.odb,$(SPARE_CHECK)/tcf_top.csv,$(SPARE_CHECK)/tcf_top.log) \
+		|| failed="$$failed tcf_top"; \
+	grep -a -E '^spare map: (PASS|KNOWN|FAIL)' $(SPARE_CHECK)/tcf_top.log || tail -20 $(SPARE_CHECK)/tcf_top.log; \
+	if [ -n "$$failed" ]; then echo "spare-check: failed:$$failed"; exit 1; fi
+
 # Pictures of the routed GDS of each level, for the records in runs/
 .PHONY: pictures
 pictures: $(BUILD)/tcf_top/final.gds $(BUILD)/tcf_lane/final.gds
@@ -361,7 +384,8 @@ pictures: $(BUILD)/tcf_top/final.gds $(BUILD)/tcf_lane/final.gds
 # The abstract and the timing views get their tap ports, obstructions and
 # supply pins here, the constraints of each mode are written out by the
 # timer with numbers in place of the sign-off helper, and the spare-cell map
-# lists the tie nets of every spare cell at both levels.
+# lists the tie nets of every spare cell at both levels, once the spare check
+# below has passed on each.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 HANDOFF_MODES := func shift bist
@@ -403,7 +427,8 @@ handoff: top-final $(TOP_VIEWS) $(LANE_LIBS) density
 	@echo "handoff: density maps"
 	cp $(BUILD)/density/tcf_top/*.png $(BUILD)/density/tcf_top/*.csv $(HANDOFF)/density/
 	@echo "handoff: spare-cell map"
-	@SPARE_DATABASE=$(BUILD)/tcf_lane/final.odb SPARE_MAP=$(HANDOFF_LOGS)/tcf_lane_spares.csv \
+	@SPARE_RELEASED="$(SPARE_LANE_RELEASED)" SPARE_DATABASE=$(BUILD)/tcf_lane/final.odb \
+		SPARE_MAP=$(HANDOFF_LOGS)/tcf_lane_spares.csv \
 		$(call handoff_session,scripts/spare_map.tcl,$(HANDOFF_LOGS)/spares_tcf_lane.log)
 	@SPARE_DATABASE=$(BUILD)/tcf_top/final.odb SPARE_MAP=$(HANDOFF)/spares/tcf_top_spares.csv \
 		SPARE_PARTITION=tcf_lane SPARE_PARTITION_MAP=$(HANDOFF_LOGS)/tcf_lane_spares.csv \
@@ -573,7 +598,8 @@ flat-timing:
 # Each step runs in a make of its own, so that the top's synthesis sees the lane's new views,
 # and every step runs even after one has failed.
 CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" \
-	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases clock-sinks clock-sinks-cases min-area-cases"
+	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases clock-sinks clock-sinks-cases min-area-cases \
+	spare-check"
 
 .PHONY: ci
 ci:
