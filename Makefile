@@ -354,10 +354,11 @@ clock-sinks-cases: $(BUILD)/tcf_lane/final.odb
 # net of each of its 19 spare groups on all 24 low inputs of the group, so
 # its check lists those nets as known findings and fails on any other.
 SPARE_CHECK := $(BUILD)/spare_check
+SPARE_CASES := tests/cases/spare_ties
 SPARE_LANE_RELEASED := fanout 19
 spare_map = SPARE_DATABASE=$(1) SPARE_MAP=$(2) $(call flat_timing,scripts/spare_map.tcl,$(3))
 
-.PHONY: spare-check
+.PHONY: spare-check spare-check-cases
 spare-check: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
 	@mkdir -p $(SPARE_CHECK)
 	@failed=; \
@@ -370,6 +371,37 @@ spare-check: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
 		|| failed="$$failed tcf_top"; \
 	grep -a -E '^spare map: (PASS|KNOWN|FAIL)' $(SPARE_CHECK)/tcf_top.log || tail -20 $(SPARE_CHECK)/tcf_top.log; \
 	if [ -n "$$failed" ]; then echo "spare-check: failed:$$failed"; exit 1; fi
+
+# The cases must fail: the top with one spare flop's D and CLK behind a
+# buffer, and the lane checked without its list of released findings.
+spare-check-cases: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
+	@mkdir -p $(SPARE_CHECK)/cases
+	@SPARE_DATABASE=$(BUILD)/tcf_top/final.odb SPARE_CASE=$(SPARE_CHECK)/cases/buffered.odb \
+		$(call flat_timing,$(SPARE_CASES)/plant.tcl,$(SPARE_CHECK)/cases/plant.log) \
+		|| { tail -20 $(SPARE_CHECK)/cases/plant.log; exit 1; }
+	@grep -a '^plant:' $(SPARE_CHECK)/cases/plant.log
+	@failed=; \
+	if $(call spare_map,$(SPARE_CHECK)/cases/buffered.odb,$(SPARE_CHECK)/cases/buffered.csv,$(SPARE_CHECK)/cases/buffered.log); then \
+		echo "spare-check-cases: buffered.odb was accepted"; failed="$$failed buffered"; \
+	elif [ "$$(grep -c '^spare map: FAIL untied ' $(SPARE_CHECK)/cases/buffered.log)" = 2 ] && \
+		[ "$$(grep -c '^spare map: FAIL untied .* on net planted_tie_net, driven by planted_tie_buffer ' $(SPARE_CHECK)/cases/buffered.log)" = 2 ] && \
+		! grep -q '^spare map: FAIL fanout ' $(SPARE_CHECK)/cases/buffered.log; then \
+		echo "spare-check-cases: buffered.odb rejected"; grep -a '^spare map: FAIL' $(SPARE_CHECK)/cases/buffered.log; \
+	else \
+		echo "spare-check-cases: buffered.odb failed for another reason"; tail -20 $(SPARE_CHECK)/cases/buffered.log; \
+		failed="$$failed buffered"; \
+	fi; \
+	if $(call spare_map,$(BUILD)/tcf_lane/final.odb,$(SPARE_CHECK)/cases/unlisted.csv,$(SPARE_CHECK)/cases/unlisted.log); then \
+		echo "spare-check-cases: the lane without its released list was accepted"; failed="$$failed unlisted"; \
+	elif [ "$$(grep -c '^spare map: FAIL fanout ' $(SPARE_CHECK)/cases/unlisted.log)" = $(word 2,$(SPARE_LANE_RELEASED)) ] && \
+		! grep -q '^spare map: FAIL untied ' $(SPARE_CHECK)/cases/unlisted.log; then \
+		echo "spare-check-cases: the lane without its released list rejected"; \
+		grep -a '^spare map: FAIL,' $(SPARE_CHECK)/cases/unlisted.log; \
+	else \
+		echo "spare-check-cases: the lane without its released list failed for another reason"; \
+		tail -20 $(SPARE_CHECK)/cases/unlisted.log; failed="$$failed unlisted"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "spare-check-cases: failed:$$failed"; exit 1; fi
 
 # Pictures of the routed GDS of each level, for the records in runs/
 .PHONY: pictures
@@ -599,7 +631,7 @@ flat-timing:
 # and every step runs even after one has failed.
 CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" \
 	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases clock-sinks clock-sinks-cases min-area-cases \
-	spare-check"
+	spare-check spare-check-cases"
 
 .PHONY: ci
 ci:
