@@ -348,6 +348,61 @@ clock-sinks-cases: $(BUILD)/tcf_lane/final.odb
 	fi
 	@echo "clock-sinks-cases: the case was rejected"
 
+# Spare ties of both routed levels. Every spare input must sit on the net
+# of a tie cell, with no buffer between, and no tie net may hold more pins
+# than the cells' fanout limit of 8. The lane was released with the tie-low
+# net of each of its 19 spare groups on all 24 low inputs of the group, so
+# its check lists those nets as known findings and fails on any other.
+SPARE_CHECK := $(BUILD)/spare_check
+SPARE_CASES := tests/cases/spare_ties
+SPARE_LANE_RELEASED := fanout 19
+spare_map = SPARE_DATABASE=$(1) SPARE_MAP=$(2) $(call flat_timing,scripts/spare_map.tcl,$(3))
+
+.PHONY: spare-check spare-check-cases
+spare-check: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
+	@mkdir -p $(SPARE_CHECK)
+	@failed=; \
+	echo "spare-check: tcf_lane, released with $(SPARE_LANE_RELEASED)"; \
+	SPARE_RELEASED="$(SPARE_LANE_RELEASED)" $(call spare_map,$(BUILD)/tcf_lane/final.odb,$(SPARE_CHECK)/tcf_lane.csv,$(SPARE_CHECK)/tcf_lane.log) \
+		|| failed="$$failed tcf_lane"; \
+	grep -a -E '^spare map: (PASS|KNOWN|FAIL)' $(SPARE_CHECK)/tcf_lane.log || tail -20 $(SPARE_CHECK)/tcf_lane.log; \
+	echo "spare-check: tcf_top"; \
+	$(call spare_map,$(BUILD)/tcf_top/final.odb,$(SPARE_CHECK)/tcf_top.csv,$(SPARE_CHECK)/tcf_top.log) \
+		|| failed="$$failed tcf_top"; \
+	grep -a -E '^spare map: (PASS|KNOWN|FAIL)' $(SPARE_CHECK)/tcf_top.log || tail -20 $(SPARE_CHECK)/tcf_top.log; \
+	if [ -n "$$failed" ]; then echo "spare-check: failed:$$failed"; exit 1; fi
+
+# The cases must fail: the top with one spare flop's D and CLK behind a
+# buffer, and the lane checked without its list of released findings.
+spare-check-cases: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
+	@mkdir -p $(SPARE_CHECK)/cases
+	@SPARE_DATABASE=$(BUILD)/tcf_top/final.odb SPARE_CASE=$(SPARE_CHECK)/cases/buffered.odb \
+		$(call flat_timing,$(SPARE_CASES)/plant.tcl,$(SPARE_CHECK)/cases/plant.log) \
+		|| { tail -20 $(SPARE_CHECK)/cases/plant.log; exit 1; }
+	@grep -a '^plant:' $(SPARE_CHECK)/cases/plant.log
+	@failed=; \
+	if $(call spare_map,$(SPARE_CHECK)/cases/buffered.odb,$(SPARE_CHECK)/cases/buffered.csv,$(SPARE_CHECK)/cases/buffered.log); then \
+		echo "spare-check-cases: buffered.odb was accepted"; failed="$$failed buffered"; \
+	elif [ "$$(grep -c '^spare map: FAIL untied ' $(SPARE_CHECK)/cases/buffered.log)" = 2 ] && \
+		[ "$$(grep -c '^spare map: FAIL untied .* on net planted_tie_net, driven by planted_tie_buffer ' $(SPARE_CHECK)/cases/buffered.log)" = 2 ] && \
+		! grep -q '^spare map: FAIL fanout ' $(SPARE_CHECK)/cases/buffered.log; then \
+		echo "spare-check-cases: buffered.odb rejected"; grep -a '^spare map: FAIL' $(SPARE_CHECK)/cases/buffered.log; \
+	else \
+		echo "spare-check-cases: buffered.odb failed for another reason"; tail -20 $(SPARE_CHECK)/cases/buffered.log; \
+		failed="$$failed buffered"; \
+	fi; \
+	if $(call spare_map,$(BUILD)/tcf_lane/final.odb,$(SPARE_CHECK)/cases/unlisted.csv,$(SPARE_CHECK)/cases/unlisted.log); then \
+		echo "spare-check-cases: the lane without its released list was accepted"; failed="$$failed unlisted"; \
+	elif [ "$$(grep -c '^spare map: FAIL fanout ' $(SPARE_CHECK)/cases/unlisted.log)" = $(word 2,$(SPARE_LANE_RELEASED)) ] && \
+		! grep -q '^spare map: FAIL untied ' $(SPARE_CHECK)/cases/unlisted.log; then \
+		echo "spare-check-cases: the lane without its released list rejected"; \
+		grep -a '^spare map: FAIL,' $(SPARE_CHECK)/cases/unlisted.log; \
+	else \
+		echo "spare-check-cases: the lane without its released list failed for another reason"; \
+		tail -20 $(SPARE_CHECK)/cases/unlisted.log; failed="$$failed unlisted"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "spare-check-cases: failed:$$failed"; exit 1; fi
+
 # Pictures of the routed GDS of each level, for the records in runs/
 .PHONY: pictures
 pictures: $(BUILD)/tcf_top/final.gds $(BUILD)/tcf_lane/final.gds
@@ -361,7 +416,8 @@ pictures: $(BUILD)/tcf_top/final.gds $(BUILD)/tcf_lane/final.gds
 # The abstract and the timing views get their tap ports, obstructions and
 # supply pins here, the constraints of each mode are written out by the
 # timer with numbers in place of the sign-off helper, and the spare-cell map
-# lists the tie nets of every spare cell at both levels.
+# lists the tie nets of every spare cell at both levels, once the spare check
+# below has passed on each.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 HANDOFF_MODES := func shift bist
@@ -403,7 +459,8 @@ handoff: top-final $(TOP_VIEWS) $(LANE_LIBS) density
 	@echo "handoff: density maps"
 	cp $(BUILD)/density/tcf_top/*.png $(BUILD)/density/tcf_top/*.csv $(HANDOFF)/density/
 	@echo "handoff: spare-cell map"
-	@SPARE_DATABASE=$(BUILD)/tcf_lane/final.odb SPARE_MAP=$(HANDOFF_LOGS)/tcf_lane_spares.csv \
+	@SPARE_RELEASED="$(SPARE_LANE_RELEASED)" SPARE_DATABASE=$(BUILD)/tcf_lane/final.odb \
+		SPARE_MAP=$(HANDOFF_LOGS)/tcf_lane_spares.csv \
 		$(call handoff_session,scripts/spare_map.tcl,$(HANDOFF_LOGS)/spares_tcf_lane.log)
 	@SPARE_DATABASE=$(BUILD)/tcf_top/final.odb SPARE_MAP=$(HANDOFF)/spares/tcf_top_spares.csv \
 		SPARE_PARTITION=tcf_lane SPARE_PARTITION_MAP=$(HANDOFF_LOGS)/tcf_lane_spares.csv \
@@ -573,7 +630,8 @@ flat-timing:
 # Each step runs in a make of its own, so that the top's synthesis sees the lane's new views,
 # and every step runs even after one has failed.
 CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" \
-	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases clock-sinks clock-sinks-cases min-area-cases"
+	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases clock-sinks clock-sinks-cases min-area-cases \
+	spare-check spare-check-cases"
 
 .PHONY: ci
 ci:
