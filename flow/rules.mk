@@ -33,7 +33,7 @@ endef
 FLOW_SDC_HELPER ?= /opt/signoff/sdc.tcl
 LANE_STAGE := flow/tcf_lane/setup.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS) $(FLOW_SDC_HELPER) \
   $(filter-out constraints/tcf_top%,$(sort $(wildcard constraints/*.sdc)))
-TOP_STAGE := flow/tcf_top/setup.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS) $(FLOW_SDC_HELPER) \
+TOP_STAGE := flow/tcf_top/setup.tcl flow/tcf_top/hold.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS) $(FLOW_SDC_HELPER) \
   $(filter-out constraints/tcf_lane%,$(sort $(wildcard constraints/*.sdc)))
 stage_stamp = $(call stamp,$(1),$(LAYOUT_VERSION))
 

@@ -1,0 +1,103 @@
+# Hold repair in every mode
+
+set test_mode_constraints {
+  shift constraints/tcf_top.shift.sdc
+  bist constraints/tcf_top.bist.sdc
+}
+
+# Worst slack of a mode over its scenes, in ns.
+proc mode_slack {mode side} {
+  set worst {}
+  foreach scene [get_scenes -modes $mode] {
+    set slack [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Libraries of one flow corner. The macros name their fast view at -55 C.
+proc corner_libraries {corner} {
+  set names {}
+  foreach library [get_libs *] {
+    set name [get_name $library]
+    if {[string match *_$corner $name] || [string match *_[macro_corner $corner] $name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Repair hold in the functional and test modes at once, each at every
+# corner of the session, so that a buffer on a test path is weighed against
+# functional setup too. The estimate is the stage's (-placement or
+# -global_routing).
+proc repair_hold_in_every_mode {folder stage margin estimate} {
+  global corners test_mode_constraints
+
+  # keep the functional constraints as the session has them
+  # The first set_mode drops every constraint of the session's first mode,
+  # and read_sdc adds to a mode without clearing it, so the functional
+  # mode is taken back from its own written copy.
+  set functional $folder/${stage}_func.sdc
+  write_sdc $functional
+  set_mode func
+  read_sdc $functional
+
+  # add a mode and its scenes for each test mode
+  set modes {func}
+  foreach {mode constraints} $test_mode_constraints {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+    lappend modes $mode
+  }
+
+  # New scenes have no wire values or estimates. Set them before the test
+  # constraints are read, because those take the port delays from the
+  # clock arrivals at the registers.
+  source $::platform/setRC.tcl
+  estimate_parasitics $estimate
+  foreach {mode constraints} $test_mode_constraints {
+    set_mode $mode
+    set_timing_context $constraints
+  }
+  set_mode func
+  estimate_parasitics $estimate
+
+  # record the slack ahead of the repair
+  foreach mode $modes {
+    set before($mode) [mode_slack $mode min]
+  }
+  set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
+
+  # Hold buffers may take setup slack only down to the worst setup slack
+  # as it stands. Without a setup margin the repair only keeps setup from
+  # failing.
+  repair_timing -hold -hold_margin $margin -setup_margin [expr {max(0.0, $setup_before)}]
+
+  # report each mode
+  set setup_after [expr {[sta::worst_slack_cmd max] * 1e9}]
+  foreach mode $modes {
+    puts [format "hold in %s: WNS %.3f ns before repair, %.3f ns after" $mode $before($mode) \
+      [mode_slack $mode min]]
+  }
+  puts [format "setup over the modes: WNS %.3f ns before hold repair, %.3f ns after" \
+    $setup_before $setup_after]
+
+  # End in the functional constraints. A scene can't be removed, so each
+  # test mode loses its clocks and port bounds, and with them every check.
+  foreach {mode constraints} $test_mode_constraints {
+    set_mode $mode
+    delete_clock -all
+    unset_path_exceptions -from [all_inputs]
+    foreach side {max min} {
+      if {[mode_slack $mode $side] < 1e6} {
+        error "hold repair: mode $mode is still timed after its constraints went"
+      }
+    }
+  }
+  set_mode func
+}
