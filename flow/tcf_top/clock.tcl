@@ -30,7 +30,8 @@ remove_sinkless_clock_buffers
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+source flow/tcf_top/hold.tcl
+repair_hold_in_every_mode $folder cts 0.1 -placement
 detailed_placement
 check_placement
 estimate_parasitics -placement
