@@ -38,7 +38,8 @@ estimate_parasitics -global_routing
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.1
+source flow/tcf_top/hold.tcl
+repair_hold_in_every_mode $folder global_route 0.1 -global_routing
 
 # Timing repair may remap an input port's buffer into the gates behind it,
 # as it did once to rd_ready, which then met logic straight from the port:
