@@ -31,7 +31,7 @@ estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup -setup_margin 0.05
 source flow/tcf_top/hold.tcl
-repair_hold_in_every_mode $folder cts 0.1 -placement
+repair_hold_in_every_mode $folder cts 0.1 -placement 0.05
 detailed_placement
 check_placement
 estimate_parasitics -placement

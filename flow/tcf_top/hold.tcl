@@ -32,8 +32,8 @@ proc corner_libraries {corner} {
 # Repair hold in the functional and test modes at once, each at every
 # corner of the session, so that a buffer on a test path is weighed against
 # functional setup too. The estimate is the stage's (-placement or
-# -global_routing).
-proc repair_hold_in_every_mode {folder stage margin estimate} {
+# -global_routing), and the setup guard is the stage's setup margin in ns.
+proc repair_hold_in_every_mode {folder stage margin estimate setup_guard} {
   global corners test_mode_constraints
 
   # keep the functional constraints as the session has them
@@ -59,6 +59,7 @@ proc repair_hold_in_every_mode {folder stage margin estimate} {
   # constraints are read, because those take the port delays from the
   # clock arrivals at the registers.
   source $::platform/setRC.tcl
+  correct_layer_rc
   estimate_parasitics $estimate
   foreach {mode constraints} $test_mode_constraints {
     set_mode $mode
@@ -74,9 +75,11 @@ proc repair_hold_in_every_mode {folder stage margin estimate} {
   set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
 
   # Hold buffers may take setup slack only down to the worst setup slack
-  # as it stands. Without a setup margin the repair only keeps setup from
-  # failing.
-  repair_timing -hold -hold_margin $margin -setup_margin [expr {max(0.0, $setup_before)}]
+  # as it stands, and never below the stage's own setup margin. The
+  # estimates at global route read long wires up to 0.7 ns too fast, and a
+  # 0.7 ns delay cell that the estimate allowed on a lane's BIST fail flag
+  # left it 0.36 ns short once extracted.
+  repair_timing -hold -hold_margin $margin -setup_margin [expr {max($setup_guard, $setup_before)}]
 
   # report each mode
   set setup_after [expr {[sta::worst_slack_cmd max] * 1e9}]

@@ -34,13 +34,16 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 # Gates with a weak output drove the long wires of the ring crossing's
 # read mux with slews up to 1.9 ns, under the library's 2.5 ns limit, and
 # lost 0.4 ns once extracted with fill; a flow limit of 1 ns makes repair
-# size them or buffer their wires.
+# size them or buffer their wires. Wires over 800 um get repeaters as
+# well: the BIST fail flags' reduction tree crossed the strip three times
+# on 1.6 mm wires from small gates, which the estimate read 0.7 ns faster
+# than extraction did.
 estimate_parasitics -global_routing
 set_max_transition 1.0 [current_design]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 repair_timing -setup -setup_margin 0.3
 source flow/tcf_top/hold.tcl
-repair_hold_in_every_mode $folder global_route 0.1 -global_routing
+repair_hold_in_every_mode $folder global_route 0.1 -global_routing 0.3
 
 # Timing repair may remap an input port's buffer into the gates behind it,
 # as it did once to rd_ready, which then met logic straight from the port:

@@ -3,6 +3,23 @@
 source flow/common.tcl
 set_thread_count 4
 
+# Raise the estimate's capacitance on the horizontal layers to what the
+# extraction of the routed top gives. The platform's figures, from small
+# designs without metal fill, are 2.1 times too low on Metal5 and 1.3 times
+# on Metal3, where the top's long wires run, and the estimates then read a
+# BIST fail flag's path 0.7 ns faster than extraction did. Metal2 and Metal4
+# stay as the platform has them, which overstates them.
+proc correct_layer_rc {} {
+  set_layer_rc -layer Metal3 -capacitance 2.36E-04
+  set_layer_rc -layer Metal5 -capacitance 1.83E-04
+}
+
+rename set_timing_context platform_timing_context
+proc set_timing_context {sdc} {
+  platform_timing_context $sdc
+  correct_layer_rc
+}
+
 set design tcf_top
 set folder build/tcf_top
 set lane_folder build/tcf_lane
