@@ -103,12 +103,12 @@ reason = "read-back answer, held while the acknowledge toggle crosses"
 # nearer the die's edge, and the heights are those straps' centre lines.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 676.67, 38.31], ["TopMetal2", 2030.0, 38.31], ["TopMetal2", 3383.33, 38.31],
-               ["TopMetal2", 676.67, 1912.59], ["TopMetal2", 2030.0, 1912.59], ["TopMetal2", 3383.33, 1912.59]]
-sources.VSS = [["TopMetal2", 676.67, 60.81], ["TopMetal2", 2030.0, 60.81], ["TopMetal2", 3383.33, 60.81],
-               ["TopMetal2", 676.67, 1935.09], ["TopMetal2", 2030.0, 1935.09], ["TopMetal2", 3383.33, 1935.09]]
+sources.VDD = [["TopMetal2", 679.0, 38.31], ["TopMetal2", 2037.0, 38.31], ["TopMetal2", 3395.0, 38.31],
+               ["TopMetal2", 679.0, 1916.37], ["TopMetal2", 2037.0, 1916.37], ["TopMetal2", 3395.0, 1916.37]]
+sources.VSS = [["TopMetal2", 679.0, 60.81], ["TopMetal2", 2037.0, 60.81], ["TopMetal2", 3395.0, 60.81],
+               ["TopMetal2", 679.0, 1938.87], ["TopMetal2", 2037.0, 1938.87], ["TopMetal2", 3395.0, 1938.87]]
 
-# Outline of release 1.1: 4,060 x 2,030 um (doc/floorplan.rst, Top outline).
+# Outline of release 1.1: 4,074 x 2,037 um (doc/floorplan.rst, Top outline).
 [[goal]]
 figure = "die_area_um2"
 max = 8300000

@@ -59,6 +59,28 @@ fix_macro [lindex $fifos 1] $fifo_east $fifo_y R0
 # there would draw the north strip's logic down the channels.
 cut_rows -halo_width_x [expr {$lane_channel / 2}] -halo_width_y $row_height
 
+# Take a second row from under the FIFO macros, so that the wires into their
+# pins have a gap free of cells. With one row, global routing overflowed on
+# the vertical layers along their pin edge.
+set pin_gap_y [expr {round(($fifo_y - 2 * $row_height) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {abs([$box yMin] - $pin_gap_y) > 1 || [$box xMin] >= round($fifo_end * $dbu)} {
+    continue
+  }
+  set site [$row getSite]
+  set step [$site getWidth]
+  set orient [$row getOrient]
+  set name [$row getName]
+  set x_end [$box xMax]
+  odb::dbRow_destroy $row
+  set x_start [expr {(round(($fifo_end + $lane_channel / 2) * $dbu) + $step - 1) / $step * $step}]
+  if {$x_end > $x_start} {
+    odb::dbRow_create $block $name $site $x_start $pin_gap_y $orient HORIZONTAL \
+      [expr {($x_end - $x_start) / $step}] $step
+  }
+}
+
 # Keep-out of the process monitor. No cells and no wires below TopMetal2, and
 # no rows, so that the grid lays no rails there.
 create_blockage -region $keepout

@@ -49,14 +49,14 @@ if {[info exists ::env(LAYOUT_CORNER)]} {
 }
 
 # outline
-set die_width 4060.0
-set die_height 2030.0
+set die_width 4074.0
+set die_height 2037.0
 set core_margin 7.56
 set lane_x 20.0
 set lane_y 20.0
 set lane_channel 40.0
 set north_strip 1720.0
-set keepout {3760.0 0.0 4060.0 300.0}
+set keepout {3774.0 0.0 4074.0 300.0}
 
 # routing
 set bottom_layer Metal2
