@@ -5,6 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added the cases
 S1 to S4. Each row gives the failing case, its severity, the fix that is now
 part of the specification, and the testbench run or layout run that covers it.
+The rows A1 to A4 come from the review of the smaller top outline of
+release 1.1 against the requirements and the floorplan of release 1.0.
 Testbench runs are named by their ``+test`` argument (:doc:`testbench`).
 
 .. list-table::
@@ -136,3 +138,41 @@ Testbench runs are named by their ``+test`` argument (:doc:`testbench`).
        most four samples gives six samples: three sample words, a trailer and
        a record, five words per pulse and 78% of the port.
      - ``workload``
+   * - A1
+     - high
+     - On 4000 x 2000 um with the arrangement of release 1.0, the north
+       strip holds 711,600 um2 of cells in 939,100 um2 of rows (75.8%), so
+       101,200 um2 must leave it to reach 65%. Run T1 of release 1.0 gave
+       -0.154 ns and 1,120 overflows at that outline.
+     - The FIFO pair moves to the north-west corner, the packer block
+       reaches down the top of the east column at 70%, and the outline is
+       4,074 x 2,037 um, where the strip holds 80 rows. The row budget is
+       in :doc:`floorplan` (Top outline).
+     - runs T7 to T18 of the record *Top floorplan of release 1.1*
+   * - A2
+     - high
+     - With each stage over its own lane the admission path crosses at least
+       2,730 um of strip (T2 of release 1.0, -2.052 ns). A gate of -5% of
+       the period at placement would have let a candidate at -0.23 ns
+       through.
+     - The staging and record buffers stay in the packer block, and a
+       candidate goes on to routing only with no negative slack at
+       placement. The packer block's depth in the east column is held by a
+       density of 70% (T10 at 65% missed by 0.250 ns).
+     - runs T10 and T11
+   * - A3
+     - medium
+     - The FIFO pair's rows over lanes 1 and 2 leave 52,200 and 68,800 um2
+       of headroom at 65%, less than one lane's staging storage of about
+       91,000 um2.
+     - The FIFO stands over lanes 0 and 1, where only the zero-suppress
+       units and the readout band sit under it, and no staging storage
+       has to fit there.
+     - runs T7 and T17
+   * - A4
+     - medium
+     - A die of 3,930 um puts the rows under the lanes 10 um into the
+       keep-out. The geometric bound is 3,940 um.
+     - The floorplan check holds the keep-out clear of every row, and the
+       outline is 4,074 um wide.
+     - ``make check-floorplan``, run T17

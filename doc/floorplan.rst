@@ -266,78 +266,198 @@ Top outline
    * - Region
      - Place (um, origin at the south-west corner of the die)
    * - die
-     - 4400 x 2200, a 2:1 rectangle
+     - 4074 x 2037, a 2:1 rectangle (8.299 mm2)
    * - lanes
      - ``u_lane0`` to ``u_lane3`` from x = 20, 20 um above the south edge,
        40 um apart, up to x = 3620 and y = 1700
+   * - rows under the lanes
+     - y from 7.56 to 20, x up to 3640, for the ADC port buffers
    * - east column
-     - x from 3620 to 4400
+     - x from 3640 to 4074
    * - keep-out
-     - x from 4100 to 4400, y from 0 to 300
+     - x from 3774 to 4074, y from 0 to 300
    * - north strip
-     - y from 1720 to 2200
+     - y from 1723.7 to 2029.4 (core edge)
    * - lane columns
-     - over each lane from y = 1723.7, the lane's zero-suppress unit
-   * - centre band
-     - between the lane columns and the FIFO macros, centred on x = 2200,
-       the packer, the FIFO logic, the readout port, the ring ends and the
-       BIST controller
+     - over each lane from y = 1723.7 to 1806.8, the lane's zero-suppress
+       unit
    * - readout FIFO
-     - two macros at the north edge, 80.64 um apart, centred on x = 2200,
-       pins south to face the packer
+     - two macros in the north-west corner from x = 20.16, 80.64 um apart,
+       y from 1905.1, pins south
+   * - readout band
+     - under the FIFO's east macro and the gap, x from 709.4 to 1669.8, y
+       from 1806.8 to 1901.3: the FIFO's logic and the readout port
+   * - packer block
+     - the strip east of the FIFO (x from 1669.8 to the core's east edge,
+       y from 1806.8) and the top of the east column (y from 1496.9 to
+       1806.8): the packer, the ring ends and the BIST controller
 
-The width of the row of lanes is 20 + 4 x 870 + 3 x 40 = 3620 um. The north
-strip above it carries the top's data flow from south to north: each lane's
-corrected stream leaves the lane's north edge into its zero-suppress unit,
-the four units and the four record ports feed the packer, and the packer
-fills the FIFO, whose pins face south. The packer stays whole in the centre,
-since its admission runs through the stages of all four lanes in one cycle.
-With each stage over its own lane that path crossed the strip three times and
-missed the clock by 0.23 ns at placement. The ring ends and the BIST
-controller join the packer, since they too reach all four lanes. The three
-parts stand one above the other, so they set the height of the strip. With
-the top's synthesis of 35,926 cells, at 65% in each fence:
+The width of the row of lanes is 20 + 4 x 870 + 3 x 40 = 3620 um, and the
+rows under the lanes end 20 um past it. The keep-out must lie clear of those
+rows, so the die is at least 3640 + 300 = 3940 um wide and, at 2:1, 1970 um
+high. The height above that bound is what the north strip needs for the
+top's own logic. The north strip carries the top's data flow from south to
+north: each lane's corrected stream leaves the lane's north edge into its
+zero-suppress unit, the four units and the four record ports feed the
+packer, and the packer fills the FIFO.
+
+Cell area by unit
+~~~~~~~~~~~~~~~~~
+
+The table gives the top's own cell area by unit as the floorplan sizes it
+(the synthesis netlist with scan flops), at placement, and routed, for the
+layout of the release. A gate counts to the unit of the registers that it
+feeds. Timing repair and the clock tree add 16% in all, and 38% to the
+packer's admission and row logic, whose paths are the longest.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Cell area (um2)
-     - Height (um)
-   * - lane column (one zero-suppress unit)
-     - 47,200
-     - 83.1 over 870 um
-   * - centre band
-     - 522,800
-     - 260.9 over 3,084 um
-   * - FIFO macros and one row
+   * - Unit
+     - Floorplan (um2)
+     - Placed (um2)
+     - Routed (um2)
+   * - zero-suppress units, four
+     - 189,478
+     - 196,798
+     - 210,512
+   * - packer staging buffers, four
+     - 240,790
+     - 245,541
+     - 258,285
+   * - packer record buffers, four
+     - 99,379
+     - 104,185
+     - 109,685
+   * - packer admission and row
+     - 52,160
+     - 65,999
+     - 72,246
+   * - FIFO logic
+     - 29,578
+     - 33,378
+     - 38,141
+   * - readout port
+     - 29,410
+     - 29,918
+     - 32,231
+   * - ring ends
+     - 67,338
+     - 69,764
+     - 74,938
+   * - BIST controller and reset synchronizers
+     - 5,605
+     - 6,095
+     - 6,673
+   * - spare cells
      -
-     - 122.6
-   * - core margin and the row grid
      -
-     - 11.3
-   * - north strip
-     -
-     - 478
+     - 9,765
+   * - ADC port buffers, clock tree and the rest
+     - 87
+     - 6,964
+     - 14,688
+   * - total
+     - 713,825
+     - 758,642
+     - 827,164
 
-The die is then 1720 + 478 = 2198 um high, rounded to 2200, and twice that
-wide, 4400 um. The centre band takes the height that is left between the
-columns and the FIFO, and its width follows from its area (x from 658 to
-3742). The east column is 780 um wide, and the keep-out stands in its
-south-east corner, 480 um clear of ``u_lane3``. The top's own cells take
-771,100 um2 at placement, 25.8% of its 2.99 mm2 of rows, because the east
-column is as large as the 2:1 outline makes it and holds little but the cells
-of no fence. The sign-off command's ``utilisation_pct`` counts the lanes and
-the FIFO macros too, over the box of the rows (from y = 302.4, above the
-keep-out), and reads 82.1%.
+Row budget
+~~~~~~~~~~
+
+The north strip holds 80 rows (305.8 um) from y = 1723.7 to the core's
+edge. The FIFO pair is 1649.6 um wide and takes the upper 35 rows (131.9 um,
+the macro and two rows of halo) over the first two lane columns, so the
+column budget at 65% is as below. A lane column is the lane's width and its
+half of each channel, 910 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Rows (um2)
+     - FIFO (um2)
+     - Left (um2)
+     - Holds
+   * - lane 0
+     - 276,000
+     - 119,000
+     - 157,000
+     - zero-suppress unit (72,300 at 66%), west end of the readout band
+       (19,000), 66,000 free for the repairs
+   * - lane 1
+     - 276,000
+     - 100,000
+     - 176,000
+     - zero-suppress unit (72,300), readout band (71,800), packer block
+       (33,000)
+   * - lanes 2 and 3
+     - 276,000 each
+     -
+     - 276,000 each
+     - zero-suppress unit (72,300), packer block (203,000)
+   * - east column, strip
+     - 130,000
+     -
+     - 130,000
+     - packer block
+   * - east column, below the strip
+     - 560,000
+     -
+     - 560,000
+     - packer block from y = 1496.9 (132,000), spare cells and decap
+
+The FIFO is in the north-west corner because there its bite falls where
+the strip has the least to carry: only the first two zero-suppress units
+and the readout band lie west of it, and the packer block meets the east
+column at the strip's full height. A first layout put the FIFO in the
+north-east corner, over the last lane and the east column, with the readout
+band and the ring ends in the east column below it. Everything there then
+had to pass the 177 um left under the FIFO to reach the strip, and global
+routing overflowed in 6,515 places (run T6, in the run record *Top floorplan of release 1.1*).
+
+The readout band takes the FIFO's logic and the readout port, 58,988 um2 at
+65%, at the east end of the band under the FIFO, next to the packer, since
+the packer's row bus of 128 bits is their widest link. At the west end of
+the band the row bus of the east macro ran back east to its pins and
+overflowed the band's mouth (run T9). The FIFO's macros keep their pins
+south, facing the band and the packer, and two rows stay free under them
+for the wires into their pins (runs T16 and T17).
+
+The packer block holds the packer whole, with the ring ends and the BIST
+controller, 465,147 um2. The packer's admission runs from the zero-suppress
+units through the budget, the grant chain and the stage and record heads in
+one cycle. Split over the lanes, that path crossed the strip three times and
+missed the clock by 2.052 ns at placement on a 4200 x 2100 um die (run T2 of
+release 1.0) and by 0.373 ns on 4400 x 2200 um (T3), so the staging and
+record buffers stay in the block. The strip east of the FIFO gives 533,900
+um2 of rows, and the block reaches as far down the east column as a density
+of 70% needs. At 65% it reached 490 um down, the staging buffers of two
+lanes followed it there, and the admission path missed by 0.250 ns at
+placement (run T10). The packer's own logic is padded by one site on each
+side, because its packing multiplexers filled every horizontal track across
+the strip without it (run T8).
+
+The ring ends run on the 25 MHz ring clock, but their 384 threshold
+registers feed the zero-suppress units' comparators at 160 MHz in one
+cycle, and their read-back multiplexer reads all of them. Fenced into the
+east column, 1.6 to 3.4 mm from the zero-suppress units, that path was left
+with 0.068 ns once the clock tree had put 0.28 ns of skew on it (run T8), so
+the ring ends stay in the packer block. No other unit was moved into the east
+column beyond the packer block's reach.
+
+The 2:1 outline is the smallest on which global routing stays within a few
+places of overflow: at 4060 x 2030 um the band under the FIFO, 7 um lower,
+overflowed in 21 places at its mouth (run T18). The top's own cells take
+758,642 um2 at placement, 44.2% of its 1.72 mm2 of rows.
 
 The fences are made in the floorplan by instance query. A cell belongs to a
-zero-suppress unit or to the centre by its name (``g_zero_suppress[N]``,
-``u_packer``, ``u_readout_fifo``, ``u_readout_port``, ``u_mbist``,
-``u_ring_ends``) or by the registers that it feeds. Placement lifts the
-fences after global placement, so that the repairs and the clock tree can use
-every row. Left free, the four zero-suppress units followed the packer into
-the east column.
+zero-suppress unit, the readout band or the packer block by its name
+(``g_zero_suppress[N]``, ``u_readout_fifo``, ``u_readout_port``,
+``u_packer``, ``u_ring_ends``, ``u_mbist``, ``u_reset_sync``) or by the
+registers that it feeds. Placement lifts the fences after global placement,
+so that the repairs and the clock tree can use every row. Left free, the
+four zero-suppress units followed the packer away from their lanes.
 
 The channels between the lanes hold no rows, since cells there draw the north
 strip's logic down the channels. The keep-out has no rows, a placement
@@ -361,18 +481,25 @@ Top pins
    * - ``adc_strobe``
      - south
      - middle of the channel between ``u_lane1`` and ``u_lane2``
+   * - ``rd_valid``, ``rd_ready``, ``rd_data[31:0]``
+     - north
+     - 1.92 um apart from x = 1689.6, east of the FIFO
+   * - ``clk``, ``rst_n``
+     - north
+     - 4.8 um apart from x = 1820.16, over the middle of the lane row
    * - ``ring_*``
      - north
-     - 4.8 um apart from x = 200.16, in the west part
-   * - ``clk``, ``rst_n``, ``rd_valid``, ``rd_ready``, ``rd_data[31:0]``
-     - north
-     - 1.92 um apart, centred on x = 2200, between the FIFO macros
+     - 4.8 um apart, ending 20 um west of the test pins
    * - ``test_mode``, ``scan_en``, ``bist_*``, ``scan_in``, ``scan_out``
      - north
-     - 4.8 um apart, ending 300 um from the east edge
+     - 4.8 um apart, ending 60 um from the east edge
 
-The ADC inputs get no port buffer at the top, since each goes straight up to
-its lane pin 20 um away, behind which the lane has its own buffer.
+The readout pins stand east of the FIFO and not in the gap between its
+macros, because the 40 um of rows in the gap could not take their buffers,
+and the legalizer put some of them in the rows under the lanes, 2 mm away
+(run T11). The ADC inputs get no port buffer at the top, since each goes
+straight up to its lane pin 20 um away, behind which the lane has its own
+buffer.
 
 Top power grid
 --------------
@@ -497,26 +624,28 @@ corner before routing:
      - Insertion (ns)
      - Skew (ns)
    * - ``tcf_lane`` registers on ``clk``
-     - 1.64 to 1.82
-     - 0.18
+     - 1.72 to 1.88
+     - 0.16
    * - ``tcf_lane`` macros on ``clk``
-     - 1.06 to 1.27, 0.42 to 0.65 ahead of their registers
-     - 0.21
+     - 1.19 to 1.42, 0.53 ahead of the registers on average
+     - 0.24
    * - ``tcf_lane`` registers on ``ring_clk``
-     - 0.60 to 0.62
-     - 0.02
+     - 0.71 to 0.77
+     - 0.06
    * - ``tcf_top`` registers on ``clk``
-     - 2.74 to 2.81
-     - 0.08
+     - 2.69 to 2.85
+     - 0.16
    * - ``tcf_top`` FIFO macros on ``clk``
-     - 2.14 to 2.16, 0.61 and 0.62 ahead of their registers
-     - 0.01
+     - 2.13 to 2.29, 0.56 ahead of their registers on average
+     - 0.16
    * - ``tcf_top`` lane clock pins on ``clk``
-     - 0.82 to 0.89
-     - 0.07
+     - 0.81 to 0.91
+     - 0.10
 
-A lane's registers see its clock pin's arrival plus the lane's own 1.72 ns on
-average, so they lie about 0.22 ns ahead of the top's registers.
+The figures are the clock stages' own lines for the released lane and the
+top of release 1.1. A lane's registers see its clock pin's arrival plus the
+lane's own 1.80 ns on average, so they lie about 0.1 ns ahead of the top's
+registers.
 
 Each macro's clock comes from a buffer of its own, hung on the tree at the
 level that gives the advance. Hung on the upper net directly, a macro's clock
