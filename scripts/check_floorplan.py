@@ -2,6 +2,7 @@
 # Floorplan check
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -32,6 +33,13 @@ MAX_LANE_CHANNEL = 50.0
 TOP_STRAP_SHARE = 10.0
 BIST_REACH = 200.0
 ZERO_SUPPRESS_SHARE = 90.0
+
+# top north edge
+FIFO_GAP = 80.64
+FIFO_WEST_REACH = 2.0
+READOUT_REACH = 100.0
+CLOCK_PIN_REACH = 50.0
+TEST_PINS = ("test_mode", "scan_", "bist_")
 
 # scan
 CLOCK_CHAINS = 8
@@ -569,33 +577,70 @@ def check_top(report, layout, sizes, lane_layout):
     report.check("tcf_top keep-out wiring", not wires, f"{len(wires)} supply shapes below TopMetal2 in it"
                  + (f" (first on {wires[0]['layer']})" if wires else ""))
 
-    fifos = [c for c in layout.components if c["master"] == settings["fifo_master"]]
-    centre = (die[0] + die[2]) / 2
-    if len(fifos) == 2:
+    # The readout FIFO stands in the north-west corner over the first two
+    # lanes, in the core's last rows, with its pins south toward the logic.
+    fifos = sorted((c for c in layout.components if c["master"] == settings["fifo_master"]), key=lambda c: c["x"])
+    fifo_east = None
+    if len(fifos) == 2 and len(boxes) >= 2:
         fifo_boxes = [box_of(c, sizes) for c in fifos]
-        middle = (min(b[0] for b in fifo_boxes) + max(b[2] for b in fifo_boxes)) / 2
-        report.check("tcf_top readout FIFO", all(b[1] >= settings["north_strip"] for b in fifo_boxes)
-                     and abs(middle - centre) < 50.0,
-                     f"two macros centred at x = {middle:.2f}, in the north strip from y = {settings['north_strip']:.0f}")
+        fifo_east = fifo_boxes[1][2]
+        gap = fifo_boxes[1][0] - fifo_boxes[0][2]
+        core_top = die[3] - settings["core_margin"]
+        rows_top = settings["core_margin"] + math.floor((core_top - settings["core_margin"]) / ROW_HEIGHT + 1e-6) * ROW_HEIGHT
+        faults = []
+        if abs(fifo_boxes[0][0] - settings["lane_x"]) > FIFO_WEST_REACH:
+            faults.append(f"west end at x = {fifo_boxes[0][0]:.2f}, lanes from {settings['lane_x']:.2f}")
+        if not boxes[1][0] < fifo_east <= boxes[1][2]:
+            faults.append(f"east end at x = {fifo_east:.2f}, not over {lanes[1]['name']}")
+        if abs(gap - FIFO_GAP) > 0.01:
+            faults.append(f"{gap:.2f} um apart, wanted {FIFO_GAP:.2f}")
+        for component, box in zip(fifos, fifo_boxes):
+            name = plain_name(component["name"])
+            if box[1] < settings["north_strip"] or not rows_top - ROW_HEIGHT < box[3] <= rows_top + 1e-6:
+                faults.append(f"{name} from y = {box[1]:.2f} to {box[3]:.2f}, last row {rows_top - ROW_HEIGHT:.2f} to {rows_top:.2f}")
+            if component["orient"] != "N":
+                faults.append(f"{name} {component['orient']}, wanted N (pins south)")
+        report.check("tcf_top readout FIFO", not faults,
+                     ", ".join(faults) if faults else
+                     f"x = {fifo_boxes[0][0]:.2f} to {fifo_east:.2f} over {lanes[0]['name']} and {lanes[1]['name']}, "
+                     f"{gap:.2f} um apart, tops in the last row ({rows_top - ROW_HEIGHT:.2f} to {rows_top:.2f}), both N (pins south)")
     else:
-        report.check("tcf_top readout FIFO", False, f"{len(fifos)} FIFO macros, wanted 2")
+        report.check("tcf_top readout FIFO", False, f"{len(fifos)} FIFO macros over {len(boxes)} lanes, wanted 2 over 4")
 
+    # ADC pins go south and the rest north: readout just east of the FIFO,
+    # clock and reset over the middle of the lane row, ring and test pins in
+    # the east part.
+    lane_middle = (boxes[0][0] + boxes[-1][2]) / 2 if boxes else None
+    east_part = boxes[-1][0] if boxes else None
+    groups = {"readout": [], "clock": [], "ring and test": []}
     wrong = []
-    for name, pin in layout.pins.items():
+    for name, pin in sorted(layout.pins.items()):
         if name in SUPPLIES:
             continue
         edge = edge_of(pin, die)
         wanted = "south" if name.startswith("adc_") else "north"
         if edge != wanted:
             wrong.append(f"{name} on {edge}")
-        elif name.startswith(("ring_",)) and pin["x"] > width / 3:
-            wrong.append(f"{name} not in the west part")
-        elif name.startswith(("test_mode", "scan_", "bist_")) and pin["x"] < 2 * width / 3:
-            wrong.append(f"{name} not in the east part")
-        elif name.startswith(("rd_", "clk", "rst_n")) and abs(pin["x"] - centre) > width / 6:
-            wrong.append(f"{name} not at the centre")
-    report.check("tcf_top pin sides", not wrong and len(layout.pins) > 0,
-                 f"{len(layout.pins)} pins" + (f", {len(wrong)} misplaced ({wrong[0]})" if wrong else ""))
+        elif name.startswith("rd_"):
+            groups["readout"].append(pin["x"])
+            if fifo_east is None or not 0.0 < pin["x"] - fifo_east <= READOUT_REACH:
+                wrong.append(f"{name} at x = {pin['x']:.2f}, not within {READOUT_REACH:.0f} um east of the FIFO")
+        elif name in ("clk", "rst_n"):
+            groups["clock"].append(pin["x"])
+            if lane_middle is None or abs(pin["x"] - lane_middle) > CLOCK_PIN_REACH:
+                wrong.append(f"{name} at x = {pin['x']:.2f}, not within {CLOCK_PIN_REACH:.0f} um of the lane row's middle")
+        elif name.startswith(("ring_",) + TEST_PINS):
+            groups["ring and test"].append(pin["x"])
+            if east_part is None or pin["x"] < east_part:
+                wrong.append(f"{name} at x = {pin['x']:.2f}, not in the east part")
+    missing = [f"no {group} pins" for group, places in groups.items() if not places]
+    if wrong or missing:
+        detail = ", ".join([f"{len(wrong)} misplaced ({wrong[0]})"] if wrong else missing)
+    else:
+        detail = (f"readout x = {min(groups['readout']):.2f} to {max(groups['readout']):.2f} east of the FIFO's end "
+                  f"at {fifo_east:.2f}, clk and rst_n within {CLOCK_PIN_REACH:.0f} um of {lane_middle:.2f}, "
+                  f"ring and test from x = {min(groups['ring and test']):.2f}, east of {east_part:.2f}")
+    report.check("tcf_top pin sides", not wrong and not missing, f"{len(layout.pins)} pins, {detail}")
 
     if lane_layout and lanes:
         misses = []
