@@ -732,9 +732,15 @@ layers, the clock pin, the top routing layer against the limits file, the
 swap to scan flops, each BIST strip's registers (all but the sticky fail
 flag) within 200 um of their macro, the lanes' places and channels, at least
 90% of each zero-suppress unit's cells in the north strip over its own lane,
-the keep-out (cells, rows, blockages and supply wires), the FIFO macros, each
-top ADC pin against its lane pin and the top's TopMetal1 share over each
-lane. It also follows each scan chain through the nets, and through the
+the keep-out (cells, rows, blockages and supply wires), each top ADC pin
+against its lane pin and the top's TopMetal1 share over each lane. Both FIFO
+macros of the top must be unflipped (R0, pins south) with their north edges in
+the core's last row, 80.64 um apart, from within 2 um of the lanes' west edge
+to an east end over ``u_lane1``. Every top pin but the ADC pins must be on the
+north edge, the readout pins within 100 um east of the FIFO, ``clk`` and
+``rst_n`` within 50 um of the middle of the lane row, and the ring and test
+pins east of the west edge of ``u_lane3``. The check also follows each scan
+chain through the nets, and through the
 repair's buffers, from ``scan_in`` to ``scan_out``. Every scan flop must be
 in exactly one chain on the chain's own clock, the eight ``clk`` chains must
 be balanced as given under DFT (at the top with the lane segments of the
