@@ -4,27 +4,35 @@ Integration notes
 Komarom-TCF is delivered as one hard block, ``tcf_top``, with four hardened
 ``tcf_lane`` partitions inside it. You place it beside the analog section, with
 its long south edge against the ADC outputs, and connect its readout stream to
-the serializer. The layout figures below come from the final layout, which is
-the layout of the hand-off views built by ``make handoff`` on commit
-``2e2e8ed``, unless a row names another run.
+the serializer. The layout figures below are those of release 1.1, the
+layout of commit ``761c7c4``, whose hand-off views ``make handoff`` built in
+run H2, unless a figure names another run. The lane is that of release 1.0,
+unchanged.
 
 Outline
 -------
 
-The block is 4,400 x 2,200 um, a 2:1 rectangle, with its origin at the
-south-west corner. The lanes stand in a row along the south edge, from
-x = 20 um, and the top's own logic and the two readout FIFO macros fill the
-north strip and the east column. The south-east corner holds the 300 x 300 um
-keep-out for the chip's process monitor, at x = 4,100 to 4,400 um and
-y = 0 to 300 um. The plan put that square at x = 3,660 to 3,960 um on a
-3,960 um die, and it moved with the corner when the die grew
-(:doc:`floorplan`).
+The block is 4,074 x 2,037 um (8.299 mm2), a 2:1 rectangle, with its origin
+at the south-west corner. The lanes stand in a row along the south edge, from
+x = 20 to 3,620 um and y = 20 to 1,700 um. The two readout FIFO macros are
+placed in the north-west corner over ``u_lane0`` and ``u_lane1``, at
+x = 20.16 to 1,669.76 um and y = 1,905.12 to 2,023.90 um. The top's own logic
+fills the band between the lanes and the north edge and the east column. The
+south-east corner holds the 300 x 300 um keep-out for the chip's process
+monitor, at x = 3,774 to 4,074 um and y = 0 to 300 um, 154 um clear of
+``u_lane3``. These places are those of the final DEF of commit ``761c7c4``.
+
+The keep-out moves with the corner. Release 1.0 had a 4,400 x 2,200 um die
+(9.68 mm2), with the keep-out at x = 4,100 to 4,400 um, so a chip floorplan
+made for that release must be redrawn for the new outline and pins.
 
 Pins
 ----
 
-Every signal pin is a 0.30 x 1.00 um rectangle on Metal2 at the die edge
-(``lef/tcf_top.lef`` of the hand-off). The east and west edges have no pins.
+Every signal pin is a 0.30 x 1.00 um rectangle on Metal2 at the die edge.
+The east and west edges have no pins. The places below are the pins' centres
+in the abstract of run H2 (``lef/tcf_top.lef`` of the hand-off). Buses run
+from the lowest index, and pins listed together stand in the order given.
 
 .. list-table::
    :header-rows: 1
@@ -36,30 +44,38 @@ Every signal pin is a 0.30 x 1.00 um rectangle on Metal2 at the die edge
    * - ``adc_sample[319:0]``
      - south
      - Metal2
-     - in index order, 4.8 um apart, in four groups of 80 that start at
-       263.04, 1,173.12, 2,082.72 and 2,992.80 (one group under each lane)
+     - 4.8 um apart, in four groups of 80 that start at 263.04, 1,173.12,
+       2,082.72 and 2,992.80 (one group under each lane), as in release 1.0
    * - ``adc_strobe``
      - south
      - Metal2
      - 1,820.16, in the channel between ``u_lane1`` and ``u_lane2``
+   * - ``rd_valid``, ``rd_ready``, ``rd_data[31:0]``
+     - north
+     - Metal2
+     - 1,689.60 to 1,752.96, 1.92 um apart, just east of the FIFO macros
+   * - ``clk``, ``rst_n``
+     - north
+     - Metal2
+     - 1,820.16 and 1,824.96, over the middle of the row of lanes
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``, ``ring_in_valid``,
        ``ring_out[7:0]``, ``ring_out_valid``
      - north
      - Metal2
-     - 200.16 to 291.36, 4.8 um apart, in that order
-   * - ``clk``, ``rst_n``, ``rd_valid``, ``rd_ready``, ``rd_data[31:0]``
-     - north
-     - Metal2
-     - 2,166.24 to 2,233.44, 1.92 um apart, in that order
+     - 3,787.68 to 3,878.88, 4.8 um apart
    * - ``test_mode``, ``scan_en``, ``bist_mode``, ``bist_done``,
        ``bist_fail``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - north
      - Metal2
-     - 3,989.76 to 4,095.36, 4.8 um apart, in that order
+     - 3,903.84 to 4,009.44, 4.8 um apart
    * - ``VDD``, ``VSS``
      - north and south
      - TopMetal2
      - six taps of each net, and every strap of the block's grid (below)
+
+The south pins did not move from release 1.0. Every north pin did: the ring
+pins were at the west end and the readout, clock and reset pins between the
+FIFO macros, centred on x = 2,200 um.
 
 Supply
 ------
