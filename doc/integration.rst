@@ -81,62 +81,63 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` each enter at six taps from the chip's TopMetal2 rails,
-three on the north edge and three on the south edge, at x = 733.3, 2,200.0
-and 3,666.7 um. Each edge of the block has two 17.5 um TopMetal2 straps of
-each net, alternating and 5 um apart, and the taps land on the pair nearer
-the die's edge, at the straps' centre lines (``[power]`` in
-``signoff/tcf_top.toml``). Each tap is a 17.5 um square port of the abstract,
-centred on the tap point. The block's own grid runs 8 um TopMetal2 straps
-across the whole die every 80 um for each net, TopMetal1 straps north to
-south, and a 10 um TopMetal2 rail of each net along both edges.
+three on the north edge and three on the south edge, at x = 679, 2,037 and
+3,395 um, a sixth, a half and five sixths of the width. Each edge of the
+block has two 17.5 um TopMetal2 straps of each net, alternating and 5 um
+apart, and the taps land on the pair nearer the die's edge, at the straps'
+centre lines (``[power]`` in ``signoff/tcf_top.toml``). Each tap is a 17.5 um
+square port of the abstract, centred on the tap point. The block's own grid
+runs 8 um TopMetal2 straps across the whole die every 80 um for each net,
+TopMetal1 straps north to south, and a 10 um TopMetal2 rail of each net along
+both edges.
 
 .. list-table::
    :header-rows: 1
 
    * - Net
      - Edge
-     - y (um)
-     - Current at x = 733.3 (mA)
-     - at x = 2,200.0 (mA)
-     - at x = 3,666.7 (mA)
+     - Tap y (um)
+     - Tap x (um)
    * - ``VDD``
      - south
      - 38.31
-     - 55.7
-     - 56.8
-     - 29.1
+     - 679, 2,037 and 3,395
    * - ``VDD``
      - north
-     - 2,082.69
-     - 41.5
-     - 50.2
-     - 37.2
+     - 1,916.37
+     - 679, 2,037 and 3,395
    * - ``VSS``
      - south
      - 60.81
-     - 59.3
-     - 56.9
-     - 26.7
+     - 679, 2,037 and 3,395
    * - ``VSS``
      - north
-     - 2,105.19
-     - 40.0
-     - 51.7
-     - 35.9
+     - 1,938.87
+     - 679, 2,037 and 3,395
 
-The currents come from the static drop check of the sign-off run of
-commit ``047cce6``, whose layout is the final one. ``scripts/tap_currents.py``
-adds up the current that leaves each tap square in that check's current
-reports (``build/signoff/tcf_top/ir/VDD.current.csv`` and
-``VSS.current.csv`` after ``make signoff``), and its output for that run is
-``runs/tap_currents.generated.csv``. The six taps of each net carry
-270.5 mA, which is the run's total power at 1.20 V. The check feeds each
-lane's power into one node of the top's grid, so the split between the taps
-follows that model.
+The taps of release 1.0 stood at x = 733.3, 2,200.0 and 3,666.7 um, with the
+north taps at y = 2,082.69 um (``VDD``) and 2,105.19 um (``VSS``). The south
+taps kept their heights.
+
+The current at each tap comes from the static drop check of the sign-off.
+``scripts/tap_currents.py`` adds up the current that leaves each tap square
+in that check's current reports (``build/signoff/tcf_top/ir/VDD.current.csv``
+and ``VSS.current.csv`` after ``make signoff``), and
+``python3 scripts/tap_currents.py --out runs/tap_currents.generated.csv``
+writes the table. The sign-off has not been run on the layout of release
+1.1, so the build of run H2 holds no such reports, the script stopped on the
+missing ``VDD`` report, and the tap currents of the new taps are not known.
+``runs/tap_currents.generated.csv`` still holds the figures of the release
+1.0 taps from the sign-off run of commit ``047cce6``: 270.5 mA a net, from
+26.7 to 59.3 mA a tap. Those figures are not valid for the new taps. The
+check feeds each lane's power into one node of the top's grid, so the split
+between the taps follows that model.
 
 The power is that of the sign-off's power check at the typical corner
 (1.20 V, 25 C), with the activity of the testbench's ``workload`` run, which
-is the peak workload (every slot busy on all 32 channels).
+is the peak workload (every slot busy on all 32 channels). The lane's figure
+holds for release 1.1, since the lane is unchanged. The top's figure is that
+of the release 1.0 layout and was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -152,19 +153,20 @@ is the peak workload (every slot busy on all 32 channels).
      - the same figure, four times
    * - the top's cells and FIFO macros
      - 70.1
-     - the top's sign-off run of commit ``047cce6``
+     - the top's sign-off run of commit ``047cce6``, release 1.0 layout
    * - block
      - 324.6
-     - the top's drop check of that run
+     - the top's drop check of that run, release 1.0 layout
 
 The static drop inside the block is budgeted at 0.8% of the supply for the
 top's grid and 0.8% for each lane's grid at the peak workload, so that the
-drop at 1.25 times the peak workload stays within 2%. The same run measured
-0.64% on the top's grid (7.74 mV on ``VDD``, 7.62 mV on ``VSS``) and the
-lane's run 0.15% (1.83 mV) inside a lane. At 1.25 times the workload the tap
-currents and drops scale to about 1.25 times these figures (74 mA at the
-busiest tap and 0.99% in all), which is an estimate and was not run. The
-drop of the chip's own rails comes on top.
+drop at 1.25 times the peak workload stays within 2%. The lane's run measured
+0.15% (1.83 mV) inside a lane, which holds for release 1.1. The top's grid
+of release 1.0 measured 0.64% (7.74 mV on ``VDD``, 7.62 mV on ``VSS``) in
+the same run of commit ``047cce6``. The top's grid of release 1.1 has not
+been measured. Its taps and north edge straps moved with the outline, so its
+drop must be taken from a sign-off run of the new layout before you budget
+the chip's rails. The drop of the chip's own rails comes on top.
 
 Clocks
 ------
@@ -547,8 +549,12 @@ Known limits
   them again (see Resets).
 - No capture mode is constrained. Only ``func``, ``shift`` and ``bist`` are
   timed, and no test pattern has been generated.
-- The tap currents rest on a drop check that feeds each lane's power into
-  one node, and the figures at 1.25 times the workload are scaled, not run.
+- The sign-off has not been run on the top of release 1.1. Its DRC, LVS,
+  sign-off timing and static drop, the top's power and the current at each
+  new tap are not yet measured (see Supply).
+- The tap currents, once run, rest on a drop check that feeds each lane's
+  power into one node, and figures at 1.25 times the workload can only be
+  scaled from them, since that load is not run.
 
 Hand-off views
 --------------
