@@ -182,42 +182,47 @@ Clocks
    * - ``clk``
      - 160 MHz, 25 MHz in scan shift
      - slow, 1.08 V, 125 C
-     - 1.75 to 2.70
-     - 2.656
+     - 1.73 to 2.52
+     - 2.440
    * -
      -
      - typical, 1.20 V, 25 C
-     - 1.16 to 1.74
+     - 1.15 to 1.64
      - not run
    * -
      -
      - fast, 1.32 V, -40 C
-     - 0.81 to 1.17
-     - 1.135
+     - 0.81 to 1.14
+     - 1.052
    * - ``ring_clk``
      - 25 MHz, asynchronous to ``clk``
      - slow
-     - 1.48 to 1.62
-     - 1.594
+     - 1.75 to 2.00
+     - 1.957
    * -
      -
      - typical
-     - 0.98 to 1.07
+     - 1.17 to 1.30
      - not run
    * -
      -
      - fast
-     - 0.69 to 0.75
-     - 0.710
+     - 0.83 to 0.91
+     - 0.870
 
 The insertion delay is the ``min_clock_tree_path`` and
-``max_clock_tree_path`` of the hand-off's timing views at an input slew of
-0.097 ns, over every sink of the clock, the macros included. The ``clk``
-macros are clocked about 0.5 ns ahead of their registers, which sets the low
-end of the range. A slower edge adds to every figure (0.15 ns at slow for a
-0.33 ns slew). The mean arrival at the top's own registers is that of flat
-timing (``make flat-timing`` on the final layout), which runs at the slow and
-the fast corner only. It is the reference of every port budget.
+``max_clock_tree_path`` of the hand-off's timing views of run H2 at an input
+slew of 0.097 ns, over every sink of the clock, the macros included, and the
+earlier and later of the rising and falling edge. The ``clk`` macros are
+clocked about 0.5 ns ahead of their registers (0.44 to 0.63 ns at slow),
+which sets the low end of the range. A slower edge adds to every figure
+(0.09 ns at slow for a 0.33 ns slew). The mean arrival at the top's own
+registers is that of flat timing (``make flat-timing`` on commit
+``761c7c4``), which runs at the slow and the fast corner only. It is the
+reference of every port budget. Note that it moved with the outline. At slow
+``clk`` reaches the top's registers 0.22 ns sooner than in release 1.0
+(2.656 ns) and ``ring_clk`` 0.36 ns later (1.594 ns), so the chip's clock
+balancing must be redone against these figures.
 
 Your clock must meet the following:
 
@@ -227,9 +232,10 @@ Your clock must meet the following:
   chip's constraints.
 - Its edge at each clock pin must be as sharp as that of ``sg13g2_buf_4``,
   which drove every input in the block's sign-off. At the slow corner that
-  gave 0.063 ns at ``clk`` and 0.053 ns at ``ring_clk`` (the timing reports of
-  the sign-off run of commit ``047cce6``). A slower edge must be timed with
-  the views.
+  gave 0.063 ns at ``clk`` and 0.053 ns at ``ring_clk`` on the release 1.0
+  layout (the timing reports of the sign-off run of commit ``047cce6``).
+  Both pins moved in release 1.1, and their edge was not measured again. A
+  slower edge must be timed with the views.
 - The analog section's launching registers and the serializer's registers
   should see the clock at the mean arrival in the table. The port budgets
   below count from that arrival, so the block takes an ADC sample that
@@ -390,7 +396,8 @@ lockup latch of its own) and the top's tail segment to its ``scan_out``
 pin. The lockup latches (``sg13g2_dllrq_1``) are open while their clock is
 low and add no shift cycle. The spare flops are in no chain. The lengths are
 those of the placement's chain tables (``build/tcf_top/scan_chains.txt``
-and ``build/tcf_lane/scan_chains.txt``).
+and ``build/tcf_lane/scan_chains.txt``) of commit ``761c7c4``, the top's head
+and tail segments and four times the lane's segment.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +407,7 @@ and ``build/tcf_lane/scan_chains.txt``).
      - Flops
    * - 0 to 7
      - ``clk``
-     - 3,386, 3,392, 3,391, 3,392, 3,391, 3,391, 3,392 and 3,392
+     - 3,387, 3,391, 3,392, 3,391, 3,391, 3,392, 3,391 and 3,392
    * - 8
      - ``ring_clk``
      - 1,010
