@@ -442,11 +442,13 @@ Fill at the boundary
 The block is filled up to its outline on every metal layer, with the kit's
 fill rules as the flow applies them (``flow/metal_fill.json``): fill shapes
 0.42 um apart and 0.42 um from other metal on Metal1 to Metal5, and 3.0 um
-apart and 3.2 um from other metal on TopMetal1 and TopMetal2. The nearest
-fill lies 0.315 um inside the outline on Metal1 to Metal5 and 2.2 um inside
-on TopMetal1 and TopMetal2. Keep your own metal, fill included, at least
-0.11 um outside the outline on Metal1 to Metal5 and 1.0 um outside on the
-top metals, or run your fill with the block's shapes in place.
+apart and 3.2 um from other metal on TopMetal1 and TopMetal2. In the merged
+GDS of run H2 the nearest fill lies 0.315 um inside the outline on Metal2 to
+Metal5, 0.33 um on Metal1, 2.38 um on TopMetal1 and 2.2 um on TopMetal2 (the
+bounding box of each layer's fill shapes). Keep your own metal, fill
+included, at least 0.11 um outside the outline on Metal1 to Metal5 and
+1.0 um outside on the top metals, or run your fill with the block's shapes
+in place.
 
 .. list-table::
    :header-rows: 1
@@ -456,40 +458,43 @@ top metals, or run your fill with the block's shapes in place.
      - Outermost windows
      - Keep-out windows
    * - Metal1
-     - 42.8%
-     - 32.7 to 51.7%
-     - 31.9 to 34.6%
+     - 42.6%
+     - 32.7 to 53.0%
+     - 32.6 to 35.5%
    * - Metal2
-     - 36.7%
-     - 33.7 to 52.0%
-     - 37.7 to 40.7%
+     - 36.2%
+     - 31.1 to 51.8%
+     - 38.8 to 41.3%
    * - Metal3
-     - 37.3%
-     - 33.4 to 49.8%
-     - 37.7 to 41.1%
+     - 37.1%
+     - 32.3 to 53.7%
+     - 38.5 to 41.9%
    * - Metal4
-     - 46.9%
-     - 40.3 to 55.3%
-     - 42.5 to 45.6%
+     - 46.7%
+     - 39.4 to 57.2%
+     - 43.4 to 46.4%
    * - Metal5
-     - 39.9%
-     - 33.1 to 45.3%
-     - 37.7 to 41.1%
+     - 39.7%
+     - 36.5 to 55.8%
+     - 38.5 to 41.8%
    * - TopMetal1
-     - 51.6%
-     - 37.8 to 52.9%
-     - 45.6 to 49.0%
+     - 52.1%
+     - 30.5 to 52.9%
+     - 46.2 to 49.2%
    * - TopMetal2
-     - 51.7%
-     - 45.0 to 75.4%
-     - 45.0 to 75.4%
+     - 51.6%
+     - 44.3 to 75.4%
+     - 44.3 to 75.4%
 
-The figures are read from ``density/density_windows.csv`` of the hand-off,
-whose windows are 100 um squares laid from the die's lower-left corner. The
-outermost windows are those along the four edges. TopMetal2 reaches 75% along
-the south edge, where the rails and edge straps stand. Match your own fill
-near the edges to these windows, so that the step across the boundary stays
-small.
+The figures are read from ``density/density_windows.csv`` of the hand-off of
+run H2, whose windows are 100 um squares laid from the die's lower-left
+corner. The die is not a whole number of windows, so the last column
+(x = 4,000 to 4,074 um) and the top row (y = 2,000 to 2,037 um) are narrower.
+The outermost windows are those along the four edges. The keep-out windows
+are the nine that lie wholly inside the keep-out (x = 3,800 to 4,074 um,
+y = 0 to 300 um). TopMetal2 reaches 75% along the south edge, where the rails
+and edge straps stand. Match your own fill near the edges to these windows,
+so that the step across the boundary stays small.
 
 Density maps
 ~~~~~~~~~~~~
@@ -502,11 +507,12 @@ density averaged over the planarization length, which is what the polish
 sees. Colour runs from 0% (dark blue) to 100% (yellow). Macro outlines are
 drawn in white, the keep-out in dashed white, and a red line on the left
 panel marks a macro or keep-out edge whose step is over 20 points. There is
-none on the final layout, where ``scripts/density_map.py`` on the merged GDS
-found the worst step at 19.0 points (Metal2, at an SRAM edge) and passed all
-14 checks. The table has one row for each layer and window, with its
-column, row, box in um, density and effective density. :doc:`density` gives
-the model and the checks.
+none on the layout of release 1.1, where ``scripts/density_map.py`` on the
+merged GDS (``make density``, which ``make handoff`` runs first) found the
+worst step at 18.6 points (Metal2, at an SRAM edge) and 11.3 points at the
+keep-out (Metal1), and passed all 14 checks. The table has one row for each
+layer and window, with its column, row, box in um, density and effective
+density. :doc:`density` gives the model and the checks.
 
 Spare cells
 -----------
