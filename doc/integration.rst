@@ -517,21 +517,47 @@ density. :doc:`density` gives the model and the checks.
 Spare cells
 -----------
 
-The block holds 133 groups of 14 spare cells: 57 groups at the top and 19 in
-each lane (``spares/tcf_top_spares.csv``, 1,862 cells). A group holds two
-``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, an
-``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an ``sg13g2_mux2_1``, an
-``sg13g2_buf_2``, two ``sg13g2_dfrbpq_1`` and its own ``sg13g2_tielo`` and
-``sg13g2_tiehi``. No row is more than 150 um from a group. The inputs are
-tied and the outputs are open.
+The block holds 122 groups of 12 spare cells: 46 groups at the top and 19
+in each lane (``spares/tcf_top_spares.csv`` of run H2, 1,800 cells with the
+tie cells). A group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
+``sg13g2_inv_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an
+``sg13g2_mux2_1``, an ``sg13g2_buf_2``, two ``sg13g2_dfrbpq_1`` and its own
+tie cells. No row is more than 150 um from a group (143 um at the top and
+142 um in the lane, as the finishing stage of each level reports). The
+inputs are tied and the outputs are open.
 
-The map has one row for each spare cell: its instance, group, cell, place in
-um (lower left, in the die's coordinates) and orientation, the tie-low and
-tie-high nets of its group, and the net on each input (``pin:net``). Lane
-rows carry the lane's instance name and are moved to its place. The flops'
-``RESET_B`` is on the tie-high net. At the top, the two flops of each group
-have ``D`` and ``CLK`` on a net of their own, a buffered copy of the tie-low
-net, and the map shows that net.
+Every spare input sits directly on the net of a tie cell, with no buffer
+between. The cells' fanout limit is 8, so at the top each tie cell drives
+at most 8 spare inputs, and the tie cells and their nets are kept from
+repair. A top group has three ``sg13g2_tielo`` and one ``sg13g2_tiehi``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tie net
+     - Inputs on it
+   * - ``spare_<n>_<m>_low``
+     - both inputs of the two ``nand2`` and the two ``nor2`` (8)
+   * - ``spare_<n>_<m>_low1``
+     - the two ``inv``, the ``a21oi`` and the ``o21ai`` (8)
+   * - ``spare_<n>_<m>_low2``
+     - the ``mux2``, the ``buf_2``, and ``D`` and ``CLK`` of both flops (8)
+   * - ``spare_<n>_<m>_high``
+     - ``RESET_B`` of both flops (2)
+
+A lane group has one ``sg13g2_tielo`` and one ``sg13g2_tiehi``, and its
+tie-low net holds all 24 low inputs of the group, three times the fanout
+limit. The lane was released so and is unchanged. ``make spare-check`` on
+commit ``761c7c4`` passed the top and listed the lane's 19 tie-low nets of
+24 inputs as known findings of the released lane, and
+``make spare-check-cases`` saw the check reject a top with one spare flop's
+``D`` and ``CLK`` behind a planted buffer.
+
+The map has one row for each spare cell and tie cell: its instance, group,
+cell, place in um (lower left, in the die's coordinates) and orientation,
+the tie-low and tie-high nets that the cell's inputs sit on, and the net on
+each input (``pin:net``). Lane rows carry the lane's instance name and are
+moved to its place.
 
 For a metal-only change:
 
