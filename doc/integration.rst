@@ -600,8 +600,11 @@ Hand-off views
 
 You build the views with ``make handoff``. It takes the final databases of
 both levels from ``build/`` and writes ``build/handoff/``, with a
-``SHA256SUMS`` file over every view. Both levels of the layout that they
-come from are signed off (see the README).
+``SHA256SUMS`` file over every view. The lane is the signed-off lane of
+release 1.0. The top of release 1.1 was routed, filled and timed by the flow
+(setup +0.130 ns at slow and hold +0.108 ns at fast in the flow's extracted
+timing), and flat timing passed every mode at both corners (worst setup
++0.129 ns, worst hold +0.093 ns), but the sign-off has not been run on it.
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +645,7 @@ The layout tool's abstract blocks Metal1 to TopMetal2 over the whole die. The
 hand-off keeps that on every layer below TopMetal2, which also blocks the
 keep-out, because the block's fill stands there on every metal layer. On
 TopMetal2 it blocks only the space between the supply straps, which are the
-ports of ``VDD`` and ``VSS`` (29 of each net). Each of the six taps of a net
+ports of ``VDD`` and ``VSS`` (27 of each net). Each of the six taps of a net
 is a port of its own, a 17.5 um square as wide as the edge strap, centred on
 the tap point of ``[power]`` in ``signoff/tcf_top.toml``.
 
@@ -705,15 +708,14 @@ the setup of ``adc_sample[100]`` 20 ps late, an SDC with an input delay on
 edge. The cases are made from the built views by
 ``tests/cases/handoff/make_cases.py``.
 
-On the layout of commit ``7ef9a59`` every figure agreed within 2.83 ps at
-the slow corner and 1.60 ps at the fast corner (1,572 figures at each), and
-every SDC read clean at both corners. The views of the layout flow before
-this change failed every figure: their session extracted the wires but never
-passed them to the timer, and the hold of ``adc_sample[0]`` read 1.070 ns
-against 1.310 ns on the extracted top at the slow corner. On the views of
-the final layout (``make handoff`` on commit ``2e2e8ed``) every figure agreed
-within 2.22 ps at the slow corner and 1.19 ps at the fast corner, and every
-SDC read clean.
+On the views of release 1.1 (run H2, ``make handoff-check`` on commit
+``761c7c4``) every figure agreed within 3.72 ps at the slow corner and
+1.51 ps at the fast corner (1,572 figures at each, each within its
+tolerance), and every SDC read clean at both corners. ``make handoff-cases``
+saw all three cases rejected. The release 1.0 views had agreed within
+2.22 ps and 1.19 ps. Views written before the session passed the extracted
+wires to the timer failed every figure: the hold of ``adc_sample[0]`` read
+1.070 ns against 1.310 ns on the extracted top at the slow corner.
 
 The lane's own abstract and timing views (``build/tcf_lane/tcf_lane.lef`` and
 ``tcf_lane_<corner>.lib``) are not part of the hand-off, since the chip takes
