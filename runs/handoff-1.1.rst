@@ -34,11 +34,12 @@ case still fails for its own reason.
    model-check: 1572 figures compared, largest difference -1.51 ps (rd_data[4] clock_to_output_early rise (clk))
    handoff-check: every view passed
    model-check: FAIL adc_sample[100] setup rise (clk): model -1.08038 ns, top -1.10038 ns at u_lane1/adc_sample[20], +20.00 ps, allowed 11.00 ps
-   [WARNING STA-0366] port 'adc_sample[320]' not found. Near it: adc_sample[32].
+   handoff-cases: unknown_port.sdc rejected
    handoff-views: FAIL lef pin edges: 79 pin shapes on the north edge, 320 on the south, 1 elsewhere (adc_strobe)
 
 The largest difference is 0.1% of its figure (3.772 ns at slow), against the
-1% that the sign-off allows a rebuilt Liberty figure.
+1% that the sign-off allows a rebuilt Liberty figure. The SDC case was
+rejected on the timer's warning that ``adc_sample[320]`` matches no port.
 
 For the integration notes the run also took ``make flat-timing``, which
 passed every mode at both corners and rejected its late lane clock case, and
