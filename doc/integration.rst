@@ -4,27 +4,35 @@ Integration notes
 Komarom-TCF is delivered as one hard block, ``tcf_top``, with four hardened
 ``tcf_lane`` partitions inside it. You place it beside the analog section, with
 its long south edge against the ADC outputs, and connect its readout stream to
-the serializer. The layout figures below come from the final layout, which is
-the layout of the hand-off views built by ``make handoff`` on commit
-``2e2e8ed``, unless a row names another run.
+the serializer. The layout figures below are those of release 1.1, the
+layout of commit ``761c7c4``, whose hand-off views ``make handoff`` built in
+run H2, unless a figure names another run. The lane is that of release 1.0,
+unchanged.
 
 Outline
 -------
 
-The block is 4,400 x 2,200 um, a 2:1 rectangle, with its origin at the
-south-west corner. The lanes stand in a row along the south edge, from
-x = 20 um, and the top's own logic and the two readout FIFO macros fill the
-north strip and the east column. The south-east corner holds the 300 x 300 um
-keep-out for the chip's process monitor, at x = 4,100 to 4,400 um and
-y = 0 to 300 um. The plan put that square at x = 3,660 to 3,960 um on a
-3,960 um die, and it moved with the corner when the die grew
-(:doc:`floorplan`).
+The block is 4,074 x 2,037 um (8.299 mm2), a 2:1 rectangle, with its origin
+at the south-west corner. The lanes stand in a row along the south edge, from
+x = 20 to 3,620 um and y = 20 to 1,700 um. The two readout FIFO macros are
+placed in the north-west corner over ``u_lane0`` and ``u_lane1``, at
+x = 20.16 to 1,669.76 um and y = 1,905.12 to 2,023.90 um. The top's own logic
+fills the band between the lanes and the north edge and the east column. The
+south-east corner holds the 300 x 300 um keep-out for the chip's process
+monitor, at x = 3,774 to 4,074 um and y = 0 to 300 um, 154 um clear of
+``u_lane3``. These places are those of the final DEF of commit ``761c7c4``.
+
+The keep-out moves with the corner. Release 1.0 had a 4,400 x 2,200 um die
+(9.68 mm2), with the keep-out at x = 4,100 to 4,400 um, so a chip floorplan
+made for that release must be redrawn for the new outline and pins.
 
 Pins
 ----
 
-Every signal pin is a 0.30 x 1.00 um rectangle on Metal2 at the die edge
-(``lef/tcf_top.lef`` of the hand-off). The east and west edges have no pins.
+Every signal pin is a 0.30 x 1.00 um rectangle on Metal2 at the die edge.
+The east and west edges have no pins. The places below are the pins' centres
+in the abstract of run H2 (``lef/tcf_top.lef`` of the hand-off). Buses run
+from the lowest index, and pins listed together stand in the order given.
 
 .. list-table::
    :header-rows: 1
@@ -36,91 +44,100 @@ Every signal pin is a 0.30 x 1.00 um rectangle on Metal2 at the die edge
    * - ``adc_sample[319:0]``
      - south
      - Metal2
-     - in index order, 4.8 um apart, in four groups of 80 that start at
-       263.04, 1,173.12, 2,082.72 and 2,992.80 (one group under each lane)
+     - 4.8 um apart, in four groups of 80 that start at 263.04, 1,173.12,
+       2,082.72 and 2,992.80 (one group under each lane), as in release 1.0
    * - ``adc_strobe``
      - south
      - Metal2
      - 1,820.16, in the channel between ``u_lane1`` and ``u_lane2``
+   * - ``rd_valid``, ``rd_ready``, ``rd_data[31:0]``
+     - north
+     - Metal2
+     - 1,689.60 to 1,752.96, 1.92 um apart, just east of the FIFO macros
+   * - ``clk``, ``rst_n``
+     - north
+     - Metal2
+     - 1,820.16 and 1,824.96, over the middle of the row of lanes
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``, ``ring_in_valid``,
        ``ring_out[7:0]``, ``ring_out_valid``
      - north
      - Metal2
-     - 200.16 to 291.36, 4.8 um apart, in that order
-   * - ``clk``, ``rst_n``, ``rd_valid``, ``rd_ready``, ``rd_data[31:0]``
-     - north
-     - Metal2
-     - 2,166.24 to 2,233.44, 1.92 um apart, in that order
+     - 3,787.68 to 3,878.88, 4.8 um apart
    * - ``test_mode``, ``scan_en``, ``bist_mode``, ``bist_done``,
        ``bist_fail``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - north
      - Metal2
-     - 3,989.76 to 4,095.36, 4.8 um apart, in that order
+     - 3,903.84 to 4,009.44, 4.8 um apart
    * - ``VDD``, ``VSS``
      - north and south
      - TopMetal2
      - six taps of each net, and every strap of the block's grid (below)
 
+The south pins did not move from release 1.0. Every north pin did: the ring
+pins were at the west end and the readout, clock and reset pins between the
+FIFO macros, centred on x = 2,200 um.
+
 Supply
 ------
 
 ``VDD`` and ``VSS`` each enter at six taps from the chip's TopMetal2 rails,
-three on the north edge and three on the south edge, at x = 733.3, 2,200.0
-and 3,666.7 um. Each edge of the block has two 17.5 um TopMetal2 straps of
-each net, alternating and 5 um apart, and the taps land on the pair nearer
-the die's edge, at the straps' centre lines (``[power]`` in
-``signoff/tcf_top.toml``). Each tap is a 17.5 um square port of the abstract,
-centred on the tap point. The block's own grid runs 8 um TopMetal2 straps
-across the whole die every 80 um for each net, TopMetal1 straps north to
-south, and a 10 um TopMetal2 rail of each net along both edges.
+three on the north edge and three on the south edge, at x = 679, 2,037 and
+3,395 um, a sixth, a half and five sixths of the width. Each edge of the
+block has two 17.5 um TopMetal2 straps of each net, alternating and 5 um
+apart, and the taps land on the pair nearer the die's edge, at the straps'
+centre lines (``[power]`` in ``signoff/tcf_top.toml``). Each tap is a 17.5 um
+square port of the abstract, centred on the tap point. The block's own grid
+runs 8 um TopMetal2 straps across the whole die every 80 um for each net,
+TopMetal1 straps north to south, and a 10 um TopMetal2 rail of each net along
+both edges.
 
 .. list-table::
    :header-rows: 1
 
    * - Net
      - Edge
-     - y (um)
-     - Current at x = 733.3 (mA)
-     - at x = 2,200.0 (mA)
-     - at x = 3,666.7 (mA)
+     - Tap y (um)
+     - Tap x (um)
    * - ``VDD``
      - south
      - 38.31
-     - 55.7
-     - 56.8
-     - 29.1
+     - 679, 2,037 and 3,395
    * - ``VDD``
      - north
-     - 2,082.69
-     - 41.5
-     - 50.2
-     - 37.2
+     - 1,916.37
+     - 679, 2,037 and 3,395
    * - ``VSS``
      - south
      - 60.81
-     - 59.3
-     - 56.9
-     - 26.7
+     - 679, 2,037 and 3,395
    * - ``VSS``
      - north
-     - 2,105.19
-     - 40.0
-     - 51.7
-     - 35.9
+     - 1,938.87
+     - 679, 2,037 and 3,395
 
-The currents come from the static drop check of the sign-off run of
-commit ``047cce6``, whose layout is the final one. ``scripts/tap_currents.py``
-adds up the current that leaves each tap square in that check's current
-reports (``build/signoff/tcf_top/ir/VDD.current.csv`` and
-``VSS.current.csv`` after ``make signoff``), and its output for that run is
-``runs/tap_currents.generated.csv``. The six taps of each net carry
-270.5 mA, which is the run's total power at 1.20 V. The check feeds each
-lane's power into one node of the top's grid, so the split between the taps
-follows that model.
+The taps of release 1.0 stood at x = 733.3, 2,200.0 and 3,666.7 um, with the
+north taps at y = 2,082.69 um (``VDD``) and 2,105.19 um (``VSS``). The south
+taps kept their heights.
+
+The current at each tap comes from the static drop check of the sign-off.
+``scripts/tap_currents.py`` adds up the current that leaves each tap square
+in that check's current reports (``build/signoff/tcf_top/ir/VDD.current.csv``
+and ``VSS.current.csv`` after ``make signoff``), and
+``python3 scripts/tap_currents.py --out runs/tap_currents.generated.csv``
+writes the table. The sign-off has not been run on the layout of release
+1.1, so the build of run H2 holds no such reports, the script stopped on the
+missing ``VDD`` report, and the tap currents of the new taps are not known.
+``runs/tap_currents.generated.csv`` still holds the figures of the release
+1.0 taps from the sign-off run of commit ``047cce6``: 270.5 mA a net, from
+26.7 to 59.3 mA a tap. Those figures are not valid for the new taps. The
+check feeds each lane's power into one node of the top's grid, so the split
+between the taps follows that model.
 
 The power is that of the sign-off's power check at the typical corner
 (1.20 V, 25 C), with the activity of the testbench's ``workload`` run, which
-is the peak workload (every slot busy on all 32 channels).
+is the peak workload (every slot busy on all 32 channels). The lane's figure
+holds for release 1.1, since the lane is unchanged. The top's figure is that
+of the release 1.0 layout and was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -136,19 +153,20 @@ is the peak workload (every slot busy on all 32 channels).
      - the same figure, four times
    * - the top's cells and FIFO macros
      - 70.1
-     - the top's sign-off run of commit ``047cce6``
+     - the top's sign-off run of commit ``047cce6``, release 1.0 layout
    * - block
      - 324.6
-     - the top's drop check of that run
+     - the top's drop check of that run, release 1.0 layout
 
 The static drop inside the block is budgeted at 0.8% of the supply for the
 top's grid and 0.8% for each lane's grid at the peak workload, so that the
-drop at 1.25 times the peak workload stays within 2%. The same run measured
-0.64% on the top's grid (7.74 mV on ``VDD``, 7.62 mV on ``VSS``) and the
-lane's run 0.15% (1.83 mV) inside a lane. At 1.25 times the workload the tap
-currents and drops scale to about 1.25 times these figures (74 mA at the
-busiest tap and 0.99% in all), which is an estimate and was not run. The
-drop of the chip's own rails comes on top.
+drop at 1.25 times the peak workload stays within 2%. The lane's run measured
+0.15% (1.83 mV) inside a lane, which holds for release 1.1. The top's grid
+of release 1.0 measured 0.64% (7.74 mV on ``VDD``, 7.62 mV on ``VSS``) in
+the same run of commit ``047cce6``. The top's grid of release 1.1 has not
+been measured. Its taps and north edge straps moved with the outline, so its
+drop must be taken from a sign-off run of the new layout before you budget
+the chip's rails. The drop of the chip's own rails comes on top.
 
 Clocks
 ------
@@ -164,42 +182,47 @@ Clocks
    * - ``clk``
      - 160 MHz, 25 MHz in scan shift
      - slow, 1.08 V, 125 C
-     - 1.75 to 2.70
-     - 2.656
+     - 1.73 to 2.52
+     - 2.440
    * -
      -
      - typical, 1.20 V, 25 C
-     - 1.16 to 1.74
+     - 1.15 to 1.64
      - not run
    * -
      -
      - fast, 1.32 V, -40 C
-     - 0.81 to 1.17
-     - 1.135
+     - 0.81 to 1.14
+     - 1.052
    * - ``ring_clk``
      - 25 MHz, asynchronous to ``clk``
      - slow
-     - 1.48 to 1.62
-     - 1.594
+     - 1.75 to 2.00
+     - 1.957
    * -
      -
      - typical
-     - 0.98 to 1.07
+     - 1.17 to 1.30
      - not run
    * -
      -
      - fast
-     - 0.69 to 0.75
-     - 0.710
+     - 0.83 to 0.91
+     - 0.870
 
 The insertion delay is the ``min_clock_tree_path`` and
-``max_clock_tree_path`` of the hand-off's timing views at an input slew of
-0.097 ns, over every sink of the clock, the macros included. The ``clk``
-macros are clocked about 0.5 ns ahead of their registers, which sets the low
-end of the range. A slower edge adds to every figure (0.15 ns at slow for a
-0.33 ns slew). The mean arrival at the top's own registers is that of flat
-timing (``make flat-timing`` on the final layout), which runs at the slow and
-the fast corner only. It is the reference of every port budget.
+``max_clock_tree_path`` of the hand-off's timing views of run H2 at an input
+slew of 0.097 ns, over every sink of the clock, the macros included, and the
+earlier and later of the rising and falling edge. The ``clk`` macros are
+clocked about 0.5 ns ahead of their registers (0.44 to 0.63 ns at slow),
+which sets the low end of the range. A slower edge adds to every figure
+(0.09 ns at slow for a 0.33 ns slew). The mean arrival at the top's own
+registers is that of flat timing (``make flat-timing`` on commit
+``761c7c4``), which runs at the slow and the fast corner only. It is the
+reference of every port budget. Note that it moved with the outline. At slow
+``clk`` reaches the top's registers 0.22 ns sooner than in release 1.0
+(2.656 ns) and ``ring_clk`` 0.36 ns later (1.594 ns), so the chip's clock
+balancing must be redone against these figures.
 
 Your clock must meet the following:
 
@@ -209,9 +232,10 @@ Your clock must meet the following:
   chip's constraints.
 - Its edge at each clock pin must be as sharp as that of ``sg13g2_buf_4``,
   which drove every input in the block's sign-off. At the slow corner that
-  gave 0.063 ns at ``clk`` and 0.053 ns at ``ring_clk`` (the timing reports of
-  the sign-off run of commit ``047cce6``). A slower edge must be timed with
-  the views.
+  gave 0.063 ns at ``clk`` and 0.053 ns at ``ring_clk`` on the release 1.0
+  layout (the timing reports of the sign-off run of commit ``047cce6``).
+  Both pins moved in release 1.1, and their edge was not measured again. A
+  slower edge must be timed with the views.
 - The analog section's launching registers and the serializer's registers
   should see the clock at the mean arrival in the table. The port budgets
   below count from that arrival, so the block takes an ADC sample that
@@ -372,7 +396,8 @@ lockup latch of its own) and the top's tail segment to its ``scan_out``
 pin. The lockup latches (``sg13g2_dllrq_1``) are open while their clock is
 low and add no shift cycle. The spare flops are in no chain. The lengths are
 those of the placement's chain tables (``build/tcf_top/scan_chains.txt``
-and ``build/tcf_lane/scan_chains.txt``).
+and ``build/tcf_lane/scan_chains.txt``) of commit ``761c7c4``, the top's head
+and tail segments and four times the lane's segment.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +407,7 @@ and ``build/tcf_lane/scan_chains.txt``).
      - Flops
    * - 0 to 7
      - ``clk``
-     - 3,386, 3,392, 3,391, 3,392, 3,391, 3,391, 3,392 and 3,392
+     - 3,387, 3,391, 3,392, 3,391, 3,391, 3,392, 3,391 and 3,392
    * - 8
      - ``ring_clk``
      - 1,010
@@ -417,11 +442,13 @@ Fill at the boundary
 The block is filled up to its outline on every metal layer, with the kit's
 fill rules as the flow applies them (``flow/metal_fill.json``): fill shapes
 0.42 um apart and 0.42 um from other metal on Metal1 to Metal5, and 3.0 um
-apart and 3.2 um from other metal on TopMetal1 and TopMetal2. The nearest
-fill lies 0.315 um inside the outline on Metal1 to Metal5 and 2.2 um inside
-on TopMetal1 and TopMetal2. Keep your own metal, fill included, at least
-0.11 um outside the outline on Metal1 to Metal5 and 1.0 um outside on the
-top metals, or run your fill with the block's shapes in place.
+apart and 3.2 um from other metal on TopMetal1 and TopMetal2. In the merged
+GDS of run H2 the nearest fill lies 0.315 um inside the outline on Metal2 to
+Metal5, 0.33 um on Metal1, 2.38 um on TopMetal1 and 2.2 um on TopMetal2 (the
+bounding box of each layer's fill shapes). Keep your own metal, fill
+included, at least 0.11 um outside the outline on Metal1 to Metal5 and
+1.0 um outside on the top metals, or run your fill with the block's shapes
+in place.
 
 .. list-table::
    :header-rows: 1
@@ -431,40 +458,43 @@ top metals, or run your fill with the block's shapes in place.
      - Outermost windows
      - Keep-out windows
    * - Metal1
-     - 42.8%
-     - 32.7 to 51.7%
-     - 31.9 to 34.6%
+     - 42.6%
+     - 32.7 to 53.0%
+     - 32.6 to 35.5%
    * - Metal2
-     - 36.7%
-     - 33.7 to 52.0%
-     - 37.7 to 40.7%
+     - 36.2%
+     - 31.1 to 51.8%
+     - 38.8 to 41.3%
    * - Metal3
-     - 37.3%
-     - 33.4 to 49.8%
-     - 37.7 to 41.1%
+     - 37.1%
+     - 32.3 to 53.7%
+     - 38.5 to 41.9%
    * - Metal4
-     - 46.9%
-     - 40.3 to 55.3%
-     - 42.5 to 45.6%
+     - 46.7%
+     - 39.4 to 57.2%
+     - 43.4 to 46.4%
    * - Metal5
-     - 39.9%
-     - 33.1 to 45.3%
-     - 37.7 to 41.1%
+     - 39.7%
+     - 36.5 to 55.8%
+     - 38.5 to 41.8%
    * - TopMetal1
-     - 51.6%
-     - 37.8 to 52.9%
-     - 45.6 to 49.0%
+     - 52.1%
+     - 30.5 to 52.9%
+     - 46.2 to 49.2%
    * - TopMetal2
-     - 51.7%
-     - 45.0 to 75.4%
-     - 45.0 to 75.4%
+     - 51.6%
+     - 44.3 to 75.4%
+     - 44.3 to 75.4%
 
-The figures are read from ``density/density_windows.csv`` of the hand-off,
-whose windows are 100 um squares laid from the die's lower-left corner. The
-outermost windows are those along the four edges. TopMetal2 reaches 75% along
-the south edge, where the rails and edge straps stand. Match your own fill
-near the edges to these windows, so that the step across the boundary stays
-small.
+The figures are read from ``density/density_windows.csv`` of the hand-off of
+run H2, whose windows are 100 um squares laid from the die's lower-left
+corner. The die is not a whole number of windows, so the last column
+(x = 4,000 to 4,074 um) and the top row (y = 2,000 to 2,037 um) are narrower.
+The outermost windows are those along the four edges. The keep-out windows
+are the nine that lie wholly inside the keep-out (x = 3,800 to 4,074 um,
+y = 0 to 300 um). TopMetal2 reaches 75% along the south edge, where the rails
+and edge straps stand. Match your own fill near the edges to these windows,
+so that the step across the boundary stays small.
 
 Density maps
 ~~~~~~~~~~~~
@@ -477,30 +507,57 @@ density averaged over the planarization length, which is what the polish
 sees. Colour runs from 0% (dark blue) to 100% (yellow). Macro outlines are
 drawn in white, the keep-out in dashed white, and a red line on the left
 panel marks a macro or keep-out edge whose step is over 20 points. There is
-none on the final layout, where ``scripts/density_map.py`` on the merged GDS
-found the worst step at 19.0 points (Metal2, at an SRAM edge) and passed all
-14 checks. The table has one row for each layer and window, with its
-column, row, box in um, density and effective density. :doc:`density` gives
-the model and the checks.
+none on the layout of release 1.1, where ``scripts/density_map.py`` on the
+merged GDS (``make density``, which ``make handoff`` runs first) found the
+worst step at 18.6 points (Metal2, at an SRAM edge) and 11.3 points at the
+keep-out (Metal1), and passed all 14 checks. The table has one row for each
+layer and window, with its column, row, box in um, density and effective
+density. :doc:`density` gives the model and the checks.
 
 Spare cells
 -----------
 
-The block holds 133 groups of 14 spare cells: 57 groups at the top and 19 in
-each lane (``spares/tcf_top_spares.csv``, 1,862 cells). A group holds two
-``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, an
-``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an ``sg13g2_mux2_1``, an
-``sg13g2_buf_2``, two ``sg13g2_dfrbpq_1`` and its own ``sg13g2_tielo`` and
-``sg13g2_tiehi``. No row is more than 150 um from a group. The inputs are
-tied and the outputs are open.
+The block holds 122 groups of 12 spare cells: 46 groups at the top and 19
+in each lane (``spares/tcf_top_spares.csv`` of run H2, 1,800 cells with the
+tie cells). A group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
+``sg13g2_inv_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an
+``sg13g2_mux2_1``, an ``sg13g2_buf_2``, two ``sg13g2_dfrbpq_1`` and its own
+tie cells. No row is more than 150 um from a group (143 um at the top and
+142 um in the lane, as the finishing stage of each level reports). The
+inputs are tied and the outputs are open.
 
-The map has one row for each spare cell: its instance, group, cell, place in
-um (lower left, in the die's coordinates) and orientation, the tie-low and
-tie-high nets of its group, and the net on each input (``pin:net``). Lane
-rows carry the lane's instance name and are moved to its place. The flops'
-``RESET_B`` is on the tie-high net. At the top, the two flops of each group
-have ``D`` and ``CLK`` on a net of their own, a buffered copy of the tie-low
-net, and the map shows that net.
+Every spare input sits directly on the net of a tie cell, with no buffer
+between. The cells' fanout limit is 8, so at the top each tie cell drives
+at most 8 spare inputs, and the tie cells and their nets are kept from
+repair. A top group has three ``sg13g2_tielo`` and one ``sg13g2_tiehi``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tie net
+     - Inputs on it
+   * - ``spare_<n>_<m>_low``
+     - both inputs of the two ``nand2`` and the two ``nor2`` (8)
+   * - ``spare_<n>_<m>_low1``
+     - the two ``inv``, the ``a21oi`` and the ``o21ai`` (8)
+   * - ``spare_<n>_<m>_low2``
+     - the ``mux2``, the ``buf_2``, and ``D`` and ``CLK`` of both flops (8)
+   * - ``spare_<n>_<m>_high``
+     - ``RESET_B`` of both flops (2)
+
+A lane group has one ``sg13g2_tielo`` and one ``sg13g2_tiehi``, and its
+tie-low net holds all 24 low inputs of the group, three times the fanout
+limit. The lane was released so and is unchanged. ``make spare-check`` on
+commit ``761c7c4`` passed the top and listed the lane's 19 tie-low nets of
+24 inputs as known findings of the released lane, and
+``make spare-check-cases`` saw the check reject a top with one spare flop's
+``D`` and ``CLK`` behind a planted buffer.
+
+The map has one row for each spare cell and tie cell: its instance, group,
+cell, place in um (lower left, in the die's coordinates) and orientation,
+the tie-low and tie-high nets that the cell's inputs sit on, and the net on
+each input (``pin:net``). Lane rows carry the lane's instance name and are
+moved to its place.
 
 For a metal-only change:
 
@@ -531,16 +588,23 @@ Known limits
   them again (see Resets).
 - No capture mode is constrained. Only ``func``, ``shift`` and ``bist`` are
   timed, and no test pattern has been generated.
-- The tap currents rest on a drop check that feeds each lane's power into
-  one node, and the figures at 1.25 times the workload are scaled, not run.
+- The sign-off has not been run on the top of release 1.1. Its DRC, LVS,
+  sign-off timing and static drop, the top's power and the current at each
+  new tap are not yet measured (see Supply).
+- The tap currents, once run, rest on a drop check that feeds each lane's
+  power into one node, and figures at 1.25 times the workload can only be
+  scaled from them, since that load is not run.
 
 Hand-off views
 --------------
 
 You build the views with ``make handoff``. It takes the final databases of
 both levels from ``build/`` and writes ``build/handoff/``, with a
-``SHA256SUMS`` file over every view. Both levels of the layout that they
-come from are signed off (see the README).
+``SHA256SUMS`` file over every view. The lane is the signed-off lane of
+release 1.0. The top of release 1.1 was routed, filled and timed by the flow
+(setup +0.130 ns at slow and hold +0.108 ns at fast in the flow's extracted
+timing), and flat timing passed every mode at both corners (worst setup
++0.129 ns, worst hold +0.093 ns), but the sign-off has not been run on it.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +645,7 @@ The layout tool's abstract blocks Metal1 to TopMetal2 over the whole die. The
 hand-off keeps that on every layer below TopMetal2, which also blocks the
 keep-out, because the block's fill stands there on every metal layer. On
 TopMetal2 it blocks only the space between the supply straps, which are the
-ports of ``VDD`` and ``VSS`` (29 of each net). Each of the six taps of a net
+ports of ``VDD`` and ``VSS`` (27 of each net). Each of the six taps of a net
 is a port of its own, a 17.5 um square as wide as the edge strap, centred on
 the tap point of ``[power]`` in ``signoff/tcf_top.toml``.
 
@@ -644,15 +708,14 @@ the setup of ``adc_sample[100]`` 20 ps late, an SDC with an input delay on
 edge. The cases are made from the built views by
 ``tests/cases/handoff/make_cases.py``.
 
-On the layout of commit ``7ef9a59`` every figure agreed within 2.83 ps at
-the slow corner and 1.60 ps at the fast corner (1,572 figures at each), and
-every SDC read clean at both corners. The views of the layout flow before
-this change failed every figure: their session extracted the wires but never
-passed them to the timer, and the hold of ``adc_sample[0]`` read 1.070 ns
-against 1.310 ns on the extracted top at the slow corner. On the views of
-the final layout (``make handoff`` on commit ``2e2e8ed``) every figure agreed
-within 2.22 ps at the slow corner and 1.19 ps at the fast corner, and every
-SDC read clean.
+On the views of release 1.1 (run H2, ``make handoff-check`` on commit
+``761c7c4``) every figure agreed within 3.72 ps at the slow corner and
+1.51 ps at the fast corner (1,572 figures at each, each within its
+tolerance), and every SDC read clean at both corners. ``make handoff-cases``
+saw all three cases rejected. The release 1.0 views had agreed within
+2.22 ps and 1.19 ps. Views written before the session passed the extracted
+wires to the timer failed every figure: the hold of ``adc_sample[0]`` read
+1.070 ns against 1.310 ns on the extracted top at the slow corner.
 
 The lane's own abstract and timing views (``build/tcf_lane/tcf_lane.lef`` and
 ``tcf_lane_<corner>.lib``) are not part of the hand-off, since the chip takes
