@@ -592,6 +592,13 @@ the taps. On the final layout the sign-off's drop check read 0.65% on
 ``make ir-grid``, with each lane's current along its pins, 0.53% on either
 net, 0.68% with the lane's own drop added.
 
+On the outline of release 1.1 the north edge straps straddle the FIFO's
+south edge at y = 1905.1 um, over the first two lanes, and the taps stand
+at x = 679, 2037 and 3395 um. The sign-off's drop check read 0.59% on
+``VDD`` and 0.58% on ``VSS`` (run F15, ``runs/signoff-1.1.rst``), and
+``make ir-grid``, with each lane's current along its pins, 0.47% on ``VDD``
+and 0.48% on ``VSS``, 0.62% with the lane's own drop added.
+
 Clock structure
 ---------------
 
@@ -880,7 +887,11 @@ lists under its key (``floorplan.LEVEL.ITEM``, printed with each failure) is rep
 open. ``make check-floorplan-cases`` runs it on the cases in
 ``tests/cases/floorplan``, which must pass, and on one bad case of each level,
 which must fail. The good cases are placed DEFs written by the flow, cut down
-to what the check reads; each bad case is its good case with its defects put in
-by hand (a cut and unbalanced chain, a synchronizer at a chain end, a missing
-lockup latch, a pin on the wrong edge, a cell in the keep-out, a wide channel
-and a zero-suppress unit away from its lane).
+to what the check reads, the top's by ``tests/cases/floorplan/make_top_cases.py``,
+which you run again when the floorplan changes. Each bad case is its good
+case with its defects put in (a cut and unbalanced chain, a synchronizer at
+a chain end, a missing lockup latch, a pin on the wrong edge, a cell in the
+keep-out, a wide channel, a zero-suppress unit away from its lane and, at
+the top, a FIFO macro moved from its corner and one flipped). The top's bad
+case is checked without the lane's DEF, so its scan balance fails for want
+of the lane segments and not for the chain that was unbalanced.

@@ -124,20 +124,17 @@ The current at each tap comes from the static drop check of the sign-off.
 in that check's current reports (``build/signoff/tcf_top/ir/VDD.current.csv``
 and ``VSS.current.csv`` after ``make signoff``), and
 ``python3 scripts/tap_currents.py --out runs/tap_currents.generated.csv``
-writes the table. The sign-off has not been run on the layout of release
-1.1, so the build of run H2 holds no such reports, the script stopped on the
-missing ``VDD`` report, and the tap currents of the new taps are not known.
-``runs/tap_currents.generated.csv`` still holds the figures of the release
-1.0 taps from the sign-off run of commit ``047cce6``: 270.5 mA a net, from
-26.7 to 59.3 mA a tap. Those figures are not valid for the new taps. The
-check feeds each lane's power into one node of the top's grid, so the split
+writes the table. On the release run F15 of release 1.1 (commit
+``761c7c4``) each net draws 269.6 mA, from 39.7 to 52.0 mA a tap, the south
+taps at x = 679 and 2,037 um taking the most. The check feeds each lane's
+power into one node of the top's grid, so the split
 between the taps follows that model.
 
 The power is that of the sign-off's power check at the typical corner
 (1.20 V, 25 C), with the activity of the testbench's ``workload`` run, which
 is the peak workload (every slot busy on all 32 channels). The lane's figure
-holds for release 1.1, since the lane is unchanged. The top's figure is that
-of the release 1.0 layout and was not run again.
+holds for release 1.1, since the lane is unchanged, and the top's figures
+are those of the release run F15.
 
 .. list-table::
    :header-rows: 1
@@ -147,26 +144,23 @@ of the release 1.0 layout and was not run again.
      - Source
    * - each lane
      - 63.62
-     - the lane's own sign-off run of commit ``047cce6``
+     - the lane's own sign-off in run F15, as in release 1.0
    * - four lanes
      - 254.5
      - the same figure, four times
    * - the top's cells and FIFO macros
-     - 70.1
-     - the top's sign-off run of commit ``047cce6``, release 1.0 layout
+     - 69.0
+     - the top's sign-off in run F15
    * - block
-     - 324.6
-     - the top's drop check of that run, release 1.0 layout
+     - 323.5
+     - the top's drop check in run F15
 
 The static drop inside the block is budgeted at 0.8% of the supply for the
 top's grid and 0.8% for each lane's grid at the peak workload, so that the
 drop at 1.25 times the peak workload stays within 2%. The lane's run measured
 0.15% (1.83 mV) inside a lane, which holds for release 1.1. The top's grid
-of release 1.0 measured 0.64% (7.74 mV on ``VDD``, 7.62 mV on ``VSS``) in
-the same run of commit ``047cce6``. The top's grid of release 1.1 has not
-been measured. Its taps and north edge straps moved with the outline, so its
-drop must be taken from a sign-off run of the new layout before you budget
-the chip's rails. The drop of the chip's own rails comes on top.
+of release 1.1 measured 0.59% (7.03 mV on ``VDD``, 6.99 mV on ``VSS``) in
+run F15, against 0.64% on the grid of release 1.0. The drop of the chip's own rails comes on top.
 
 Clocks
 ------
@@ -588,10 +582,7 @@ Known limits
   them again (see Resets).
 - No capture mode is constrained. Only ``func``, ``shift`` and ``bist`` are
   timed, and no test pattern has been generated.
-- The sign-off has not been run on the top of release 1.1. Its DRC, LVS,
-  sign-off timing and static drop, the top's power and the current at each
-  new tap are not yet measured (see Supply).
-- The tap currents, once run, rest on a drop check that feeds each lane's
+- The tap currents rest on a drop check that feeds each lane's
   power into one node, and figures at 1.25 times the workload can only be
   scaled from them, since that load is not run.
 
@@ -603,8 +594,9 @@ both levels from ``build/`` and writes ``build/handoff/``, with a
 ``SHA256SUMS`` file over every view. The lane is the signed-off lane of
 release 1.0. The top of release 1.1 was routed, filled and timed by the flow
 (setup +0.130 ns at slow and hold +0.108 ns at fast in the flow's extracted
-timing), and flat timing passed every mode at both corners (worst setup
-+0.129 ns, worst hold +0.093 ns), but the sign-off has not been run on it.
+timing), flat timing passed every mode at both corners (worst setup
++0.129 ns, worst hold +0.093 ns), and the release run F15 of the same
+commit signed it off (setup +0.306 ns at slow, hold +0.093 ns at fast).
 
 .. list-table::
    :header-rows: 1

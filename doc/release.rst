@@ -1,5 +1,146 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Komarom-TCF 1.1 is release 1.0 on a smaller top outline: 4,074 x 2,037 um
+(8,298,738 um2) in place of 4,400 x 2,200 um (9,680,000 um2), with both
+levels signed off again. The RTL (commit ``7e33b2d``), the testbench, the
+four lanes and the 26 macros are those of release 1.0, and the lane is not
+implemented again. The design inputs of the release are those of commit
+``761c7c4``, and every figure here comes from its release run F15, a whole
+``make signoff`` of that commit from a clean checkout beside the locked
+files, with an empty build folder (``runs/signoff-1.1.rst``). Release 1.0
+rebuilds from commit ``5bb6409``.
+
+What changed
+~~~~~~~~~~~~
+
+- The top's outline, derived in ``doc/floorplan.rst`` (Top outline) and
+  chosen from the candidates of ``runs/floorplan-1.1.rst``: the readout FIFO
+  macros in the north-west corner over the first two lanes, the FIFO's logic
+  and the readout port in the band under them, and the packer with the ring
+  ends and the BIST controller in one block east of the FIFO that reaches
+  down the top of the east column. The keep-out moved with the south-east
+  corner to x = 3,774 to 4,074 um.
+- The north pins: readout pins east of the FIFO, ``clk`` and ``rst_n`` over
+  the middle of the lane row, ring and test pins at the east end. The ADC
+  pins did not move.
+- The supply taps moved to a sixth, a half and five sixths of the new width,
+  and the north taps with the FIFO's south edge (``doc/integration.rst``,
+  Supply).
+- The spare cells of the top sit on tie cells of at most eight pins, kept
+  from repair, so that each spare input is driven by its tie cell. The spare
+  check (``make spare-check``) rejects a buffered tie net.
+- The top repairs hold in every mode at the fast corner
+  (``runs/hold-modes.rst``).
+- The flow's wire estimates at the top use the extraction's capacitance on
+  Metal3 and Metal5, and wires over 800 um get repeaters at global routing.
+- ``make signoff`` checks the commands and Python modules that it needs
+  before its first stage.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict of run F15
+     - Checks
+   * - ``tcf_lane``
+     - ``SIGNOFF PASS``
+     - 28 passed, the lock check included; frozen, rebuilt, levels, goals,
+       faults and record not applicable
+   * - ``tcf_top``
+     - ``SIGNOFF PASS``
+     - 30 passed, the lock check, the levels check on the lane's run of the
+       same build and both outline goals included; frozen, rebuilt, faults
+       and record not applicable
+
+The project's own checks of the same build, run by ``make signoff`` after the
+sign-off runs, all passed in F15: the stricter antenna deck (no marker in 31 rules, none
+within 1.1 times a limit), the grid check outside the kit's SRAM cells, the
+minimum-area check of the merged GDS with the lanes drawn, the drop check of
+the top's grid (0.48%, 0.62% with the lane's own drop) and the count of
+clock buffers without sinks (none at either level).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (F14)
+     - Release 1.1 (F15)
+   * - die
+     - 4,400 x 2,200 um, 9,680,000 um2
+     - 4,074 x 2,037 um, 8,298,738 um2
+   * - setup at slow, top
+     - +0.241 ns
+     - +0.306 ns
+   * - hold at fast, top
+     - +0.050 ns
+     - +0.093 ns
+   * - flat timing, worst setup and hold
+     - +0.295 ns, +0.025 ns (FT3)
+     - +0.129 ns, +0.093 ns (FT4)
+   * - static drop at the top
+     - 0.65% (``VDD``)
+     - 0.59% (``VDD``)
+   * - power at the workload
+     - 324.7 mW
+     - 323.5 mW
+   * - placed cells, top and four lanes
+     - 159,796
+     - 162,147
+   * - SHA-256 of the lane's GDS
+     - ``40a7cd961cd79433f1884003bcdd58334b199209fecca86ea825e0dd65dbfa85``
+     - the same
+   * - SHA-256 of the merged top GDS
+     - begins ``5c74a26e687881ab``
+     - ``a623d185696096d5f5325a1d97ffb9ad11b48998f3321add64b8ab48a7d19086``
+
+The lane's GDS checksum of release 1.0 was taken from a rebuild of commit
+``8d6e90e``, whose lane inputs are those of ``5bb6409``, and the merged top
+GDS of that rebuild matched run F14's checksum. CI at four threads and a
+build at eight gave the same top GDS as F15 at ten.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds no row. Weaknesses that no sign-off row holds:
+
+- The candidates were judged by a global route free of overflow at
+  placement and after the routing stage's repairs. The release layout keeps
+  four overflows of one track each at the routing stage (release 1.0 had
+  eight), and the detailed route ends with no violation.
+- The released lane keeps its spare tie-low nets, 19 nets of 24 pins each,
+  over the cells' fanout limit of eight, which the sign-off passed. The
+  spare check lists them as known items of the released
+  lane and fails on any other finding.
+- The lane's hold in ``shift`` stays at +0.047 ns as released, and hold is
+  not repaired on extracted parasitics after detailed routing.
+- The release outline, 8,298,738 um2, sits 1,262 um2 under the goal of
+  8,300,000 um2. One step smaller, 4,060 x 2,030 um, overflowed in 21 places
+  at the mouth of the band under the FIFO (run T18).
+- The items of release 1.0 below that concern the mutants, the RTL check's
+  random points, the cell count, the capture mode and the keep-out's fill
+  hold for release 1.1 too.
+
+Correction to the release 1.0 notes: the spare tie net of the lane was not
+buffered. In the lane each spare input sits on its tie cell, on tie-low nets
+of 24 pins; only the top's tie nets went through a repair buffer.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` built the views of release 1.1 from the layout of commit
+``761c7c4``, and ``make handoff-check`` and ``make handoff-cases`` passed on
+them (run H2, ``runs/handoff-1.1.rst``). The views are those of the table
+under Release 1.0, and their merged GDS has the checksum of run F15.
+
 Release 1.0
-===========
+-----------
 
 Komarom-TCF 1.0 is the ion-tail cancellation processor as it leaves the
 closure work: four hardened ``tcf_lane`` partitions under ``tcf_top``, 26 SRAM
@@ -10,7 +151,7 @@ clean checkout with an empty build folder (``runs/signoff-closure.rst``).
 The commits after it change only documents and records.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +176,7 @@ without sinks (none at either level). The minimum-area check of the merged
 GDS with the lanes drawn passed as well.
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` holds no row. The off-grid Metal1 pin row of the kit's
 SRAM cells nested in the lanes was taken out before run F14: with the lane
@@ -69,7 +210,7 @@ Weaknesses that no sign-off row holds:
   there needs that fill removed first (``doc/integration.rst``).
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds the views from the final databases into
 ``build/handoff/``, with ``SHA256SUMS``. ``doc/integration.rst`` (Hand-off

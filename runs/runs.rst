@@ -385,3 +385,179 @@ decision are linked in the last column.
      -
      -
      - :doc:`handoff`
+   * - T6
+     - before ``ac3b130``
+     - top
+     - global route (4060 x 2030, FIFO north-east)
+     - +0.114
+     -
+     -
+     - 6,515
+     -
+     -
+     - :doc:`floorplan-1.1`
+   * - T7
+     - before ``ac3b130``
+     - top
+     - global route (FIFO north-west)
+     - +0.233
+     -
+     -
+     - 131
+     -
+     -
+     - :doc:`floorplan-1.1`
+   * - T8
+     - before ``ac3b130``
+     - top
+     - extraction (packer logic padded)
+     - +0.291 (placement), +0.068 (extracted)
+     -
+     -
+     - 30, 24
+     - 0
+     -
+     - :doc:`floorplan-1.1`
+   * - T9
+     - before ``ac3b130``
+     - top
+     - extraction (ring ends in the packer block)
+     - +0.291, +0.392
+     -
+     -
+     - 29, 66
+     - 0
+     -
+     - :doc:`floorplan-1.1`
+   * - T10
+     - before ``ac3b130``
+     - top
+     - extraction (readout band east, block at 65%)
+     - -0.250, +0.035
+     -
+     -
+     - 9, 20
+     - 0
+     -
+     - :doc:`floorplan-1.1`
+   * - T11
+     - before ``ac3b130``
+     - top
+     - extraction (block at 70%)
+     - +0.291, +0.251
+     -
+     -
+     - 12, 4
+     - 0
+     -
+     - :doc:`floorplan-1.1`
+   * - T12
+     - before ``ac3b130``
+     - top
+     - extraction (pin wires kept from repair, dropped)
+     - -0.096, +0.100
+     -
+     -
+     - 17, 9
+     - 0
+     -
+     - :doc:`floorplan-1.1`
+   * - T13
+     - ``ac3b130``
+     - top
+     - extraction (readout pins east of the FIFO)
+     - +0.196, +0.447
+     -
+     -
+     - 17, 14
+     - 0
+     -
+     - :doc:`floorplan-1.1`
+   * - T14
+     - ``008cea5``
+     - top
+     - extraction (spare ties, hold in every mode)
+     - +0.196, -0.357
+     -
+     -
+     - 17, 19
+     - 0
+     -
+     - :doc:`floorplan-1.1`
+   * - T15
+     - ``cf31f2f``
+     - top
+     - extraction (estimate capacitance, repeaters)
+     - +0.196, +0.401
+     -
+     -
+     - 30, 29
+     - 0
+     -
+     - :doc:`floorplan-1.1`
+   * - T16
+     - before ``761c7c4``
+     - top
+     - extraction (4074 x 2037)
+     - +0.259, +0.547
+     -
+     -
+     - 16, 21
+     - 0
+     -
+     - :doc:`floorplan-1.1`
+   * - T17
+     - ``761c7c4``
+     - top
+     - extraction (second row under the FIFO, release)
+     - +0.269, +0.130
+     -
+     - +0.108
+     - 2, 4
+     - 0
+     - 0.827
+     - :doc:`floorplan-1.1`
+   * - T18
+     - before ``761c7c4``
+     - top
+     - extraction (T17 on 4060 x 2030)
+     - +0.177, +0.562
+     -
+     -
+     - 14, 21
+     - 0
+     -
+     - :doc:`floorplan-1.1`
+   * - H2
+     - ``761c7c4``
+     - top
+     - hand-off views of release 1.1 with their checks and planted cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff-1.1`
+   * - FT4
+     - ``4bbf673``
+     - lane, top
+     - flat timing of the release 1.1 layout in CI, every mode, slow and fast
+     - +0.129
+     - 0
+     - +0.093
+     -
+     -
+     -
+     - :doc:`signoff-1.1`
+   * - F15
+     - ``761c7c4``
+     - lane, top
+     - release run of 1.1: whole ``make signoff`` from a clean checkout beside the locked files: ``SIGNOFF PASS`` at both levels
+     - +0.270 (lane), +0.306 (top)
+     - 0
+     - +0.047 (lane), +0.093 (top)
+     -
+     - 0 (both)
+     - 0.551 (lane), 0.827 (top)
+     - :doc:`signoff-1.1`

@@ -20,16 +20,16 @@ tcf_top,bench_cycles,19200
 tcf_top,bench_drop_count,0
 tcf_top,bench_fifo_high_water,10
 tcf_top,bench_samples_per_cycle,4
-tcf_top,cell_area_um2,817835
-tcf_top,core_area_um2,9.57904e+06
-tcf_top,die_area_um2,9.68e+06
+tcf_top,cell_area_um2,827165
+tcf_top,core_area_um2,8.19196e+06
+tcf_top,die_area_um2,8.29874e+06
 tcf_top,excepted_endpoints,422
 tcf_top,exceptions,14
-tcf_top,hold_slack_ns,0.049832
+tcf_top,hold_slack_ns,0.093166
 tcf_top,max_delays_ns,6.25
 tcf_top,period_ns,6.25
-tcf_top,power_mw,324.713
-tcf_top,setup_slack_ns,0.2408
+tcf_top,power_mw,323.526
+tcf_top,setup_slack_ns,0.30558
 tcf_top,synth_cells,35995
 tcf_top,timed_endpoints,55544
-tcf_top,wire_length_um,2.74151e+06
+tcf_top,wire_length_um,3.40722e+06

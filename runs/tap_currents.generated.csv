@@ -1,13 +1,13 @@
 net,layer,x_um,y_um,current_ma
-VDD,TopMetal2,733.3,38.31,55.71
-VDD,TopMetal2,2200.0,38.31,56.84
-VDD,TopMetal2,3666.7,38.31,29.13
-VDD,TopMetal2,733.3,2082.69,41.49
-VDD,TopMetal2,2200.0,2082.69,50.17
-VDD,TopMetal2,3666.7,2082.69,37.15
-VSS,TopMetal2,733.3,60.81,59.28
-VSS,TopMetal2,2200.0,60.81,56.85
-VSS,TopMetal2,3666.7,60.81,26.70
-VSS,TopMetal2,733.3,2105.19,40.01
-VSS,TopMetal2,2200.0,2105.19,51.72
-VSS,TopMetal2,3666.7,2105.19,35.93
+VDD,TopMetal2,679.0,38.31,49.44
+VDD,TopMetal2,2037.0,38.31,50.38
+VDD,TopMetal2,3395.0,38.31,39.78
+VDD,TopMetal2,679.0,1916.37,41.02
+VDD,TopMetal2,2037.0,1916.37,43.34
+VDD,TopMetal2,3395.0,1916.37,45.62
+VSS,TopMetal2,679.0,60.81,51.95
+VSS,TopMetal2,2037.0,60.81,51.21
+VSS,TopMetal2,3395.0,60.81,39.68
+VSS,TopMetal2,679.0,1938.87,40.60
+VSS,TopMetal2,2037.0,1938.87,42.63
+VSS,TopMetal2,3395.0,1938.87,43.49
