@@ -835,7 +835,12 @@ Groups of 14 spare cells (gates, a buffer, a multiplexer and two flops) stand
 on a 300 um grid in every row area, so that no row is more than 150 um from a
 group. That is about 1% of the instances. Their inputs are tied and their
 outputs open. The gates are kept from repairs, but the flops stay free for the
-tree builder.
+tree builder. At the top each group's inputs are shared among tie cells of
+at most eight pins, never splitting a cell, and those tie cells and nets are
+kept from repairs too. With one tie-low cell for a group's 24 pins, timing
+repair put a buffer between it and the spare flops in every group of
+release 1.0, and ``make spare-check`` now rejects a spare input that is not
+driven by a tie cell. The lane keeps its released tie-low nets of 24 pins.
 
 Routing
 -------
