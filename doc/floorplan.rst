@@ -438,6 +438,16 @@ placement (run T10). The packer's own logic is padded by one site on each
 side, because its packing multiplexers filled every horizontal track across
 the strip without it (run T8).
 
+In the release layout the placer put three staging buffers into the east
+column: those of lanes 1 and 2 in its strip part (61,600 and 61,400 um2 at
+placement) and that of lane 3 below the strip, from y = 1516 to 1663 um
+(60,800 um2). Their writes come from the zero-suppress units over 0.5 mm
+(lane 3) to 2.8 mm (lane 1), and their head registers feed the packer's own
+logic (x = 2714 to 3184 um) over 0.5 to 1.3 mm. These are full-cycle paths
+between registers, and the sign-off of run F15 read the worst of them, from
+``g_zero_suppress[1].u_zero_suppress.trailer_valid`` into lane 1's staging
+storage, at +0.764 ns, and the worst budget path at +0.471 ns.
+
 The ring ends run on the 25 MHz ring clock, but their 384 threshold
 registers feed the zero-suppress units' comparators at 160 MHz in one
 cycle, and their read-back multiplexer reads all of them. Fenced into the
