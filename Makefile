@@ -14,6 +14,7 @@ include tools/tools.mk
 
 # The layout rules add their targets, and may point the early checks at a placed database.
 -include flow/rules.mk
+-include flow/eco1/rules.mk
 
 # design file lists
 read_json = import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; \
