@@ -348,6 +348,18 @@ clock-sinks-cases: $(BUILD)/tcf_lane/final.odb
 	fi
 	@echo "clock-sinks-cases: the case was rejected"
 
+# Routed wire length of the top by net class. Point WIRE_DATABASE at the
+# routed top of another build to compare releases.
+WIRE_DATABASE ?= $(BUILD)/tcf_top/route.odb
+WIRE_CLASSES ?= $(BUILD)/wire_classes/tcf_top.csv
+.PHONY: wire-classes
+wire-classes: $(WIRE_DATABASE)
+	@mkdir -p $(dir $(WIRE_CLASSES))
+	@WIRE_DATABASE=$< WIRE_CLASSES=$(WIRE_CLASSES) \
+		$(call flat_timing,scripts/wire_classes.tcl,$(WIRE_CLASSES:.csv=.log)) \
+		|| { tail -20 $(WIRE_CLASSES:.csv=.log); exit 1; }
+	@grep -a '^wire classes:' $(WIRE_CLASSES:.csv=.log)
+
 # Spare ties of both routed levels. Every spare input must sit on the net
 # of a tie cell, with no buffer between, and no tie net may hold more pins
 # than the cells' fanout limit of 8. The lane was released with the tie-low
