@@ -561,3 +561,14 @@ decision are linked in the last column.
      - 0 (both)
      - 0.551 (lane), 0.827 (top)
      - :doc:`signoff-1.1`
+   * - W1
+     - ``5bb6409``, ``0e639f5``
+     - top
+     - wire length of the routed top by net class, release 1.0 against 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`wirelength-1.1`
