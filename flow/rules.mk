@@ -228,16 +228,59 @@ EARLY_TOP := $(TOP_DIR)/placed.def
 check-floorplan: $(LANE_DIR)/placed.def $(TOP_DIR)/placed.def
 	python3 scripts/check_floorplan.py --lane $(LANE_DIR)/placed.def --top $(TOP_DIR)/placed.def
 
-# The check passes on the good cases and fails on each defect of the bad ones.
-# The open items of the design do not apply to the cases.
+# The check passes on the good cases, and fails on each bad case with
+# exactly the checks that planted.tsv lists, each message holding the
+# planted defect. The top's bad case takes the good lane case, whose chain
+# lengths its scan balance check counts. The open items of the design do
+# not apply to the cases. The check must also fail where a figure that it
+# reads from the flow's scripts is missing or not a number.
 FLOORPLAN_CASES := tests/cases/floorplan
+FLOORPLAN_CASE_LOGS := build/floorplan_cases
 check_cases = python3 scripts/check_floorplan.py --pending /dev/null --lef $(FLOORPLAN_CASES)/test_cells.lef
 check-floorplan-cases:
 	$(check_cases) --lane $(FLOORPLAN_CASES)/lane_placed.def --top $(FLOORPLAN_CASES)/top_placed.def
-	@mkdir -p build/floorplan_cases
-	@for bad in lane top; do \
-	  if $(check_cases) --$$bad $(FLOORPLAN_CASES)/$${bad}_bad.def > build/floorplan_cases/$${bad}_bad.log; then \
-	    echo "check-floorplan-cases: $${bad}_bad.def was accepted"; exit 1; \
+	@mkdir -p $(FLOORPLAN_CASE_LOGS)
+	@failed=; \
+	for bad in lane top; do \
+	  log=$(FLOORPLAN_CASE_LOGS)/$${bad}_bad.log; \
+	  layouts="--lane $(FLOORPLAN_CASES)/lane_bad.def"; \
+	  if [ $$bad = top ]; then layouts="--lane $(FLOORPLAN_CASES)/lane_placed.def --top $(FLOORPLAN_CASES)/top_bad.def"; fi; \
+	  if $(check_cases) $$layouts > $$log; then \
+	    echo "check-floorplan-cases: $${bad}_bad.def was accepted"; failed="$$failed $$bad"; continue; \
 	  fi; \
-	  echo "check-floorplan-cases: $${bad}_bad.def rejected"; grep "^FAIL" build/floorplan_cases/$${bad}_bad.log; \
-	done
+	  planted=$$(awk -F'\t' -v name=$${bad}_bad 'NR > 1 && $$1 == name {print $$2}' $(FLOORPLAN_CASES)/planted.tsv | sort -u | wc -l); \
+	  missed=$$(awk -F'\t' -v name=$${bad}_bad 'NR > 1 && $$1 == name' $(FLOORPLAN_CASES)/planted.tsv | \
+	    while IFS=$$'\t' read -r _ check text; do \
+	      grep -F "FAIL $$check: " $$log | grep -qF -- "$$text" || echo "  not seen: $$check ($$text)"; \
+	    done); \
+	  held=$$(grep -c '^FAIL' $$log || true); \
+	  if [ -n "$$missed" ] || [ "$$held" != "$$planted" ]; then \
+	    echo "check-floorplan-cases: $${bad}_bad.def failed $$held checks, not the $$planted planted"; \
+	    [ -z "$$missed" ] || echo "$$missed"; grep '^FAIL' $$log; failed="$$failed $$bad"; \
+	  else \
+	    echo "check-floorplan-cases: $${bad}_bad.def rejected by exactly its $$planted planted defects"; grep '^FAIL' $$log; \
+	  fi; \
+	done; \
+	rm -rf $(FLOORPLAN_CASE_LOGS)/flow_missing $(FLOORPLAN_CASE_LOGS)/flow_unparsed; \
+	cp -r flow $(FLOORPLAN_CASE_LOGS)/flow_missing && rm $(FLOORPLAN_CASE_LOGS)/flow_missing/tcf_top/floorplan.tcl; \
+	cp -r flow $(FLOORPLAN_CASE_LOGS)/flow_unparsed && \
+	  sed -i 's/^set row_height .*/set row_height 3.78um/' $(FLOORPLAN_CASE_LOGS)/flow_unparsed/common.tcl; \
+	for name in missing unparsed; do \
+	  log=$(FLOORPLAN_CASE_LOGS)/flow_$$name.log; \
+	  case $$name in \
+	    missing) label="without tcf_top/floorplan.tcl"; \
+	      wanted="cannot read $(FLOORPLAN_CASE_LOGS)/flow_missing/tcf_top/floorplan.tcl: No such file or directory";; \
+	    unparsed) label="with row_height 3.78um"; \
+	      wanted="row_height in $(FLOORPLAN_CASE_LOGS)/flow_unparsed/common.tcl is '3.78um', not a number";; \
+	  esac; \
+	  if $(check_cases) --flow $(FLOORPLAN_CASE_LOGS)/flow_$$name --lane $(FLOORPLAN_CASES)/lane_placed.def \
+	      --top $(FLOORPLAN_CASES)/top_placed.def > $$log; then \
+	    echo "check-floorplan-cases: the flow scripts $$label were accepted"; failed="$$failed flow_$$name"; \
+	  elif grep -qxF "FAIL flow settings: $$wanted" $$log; then \
+	    echo "check-floorplan-cases: the flow scripts $$label rejected"; grep '^FAIL' $$log; \
+	  else \
+	    echo "check-floorplan-cases: the flow scripts $$label failed for another reason"; \
+	    tail -5 $$log; failed="$$failed flow_$$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-floorplan-cases: failed:$$failed"; exit 1; fi

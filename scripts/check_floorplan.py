@@ -22,7 +22,11 @@ SCAN_FLOPS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_
 FILL = re.compile(r"sg13g2_(fill|decap)_")
 SUPPLIES = ("VDD", "VSS")
 BLOCKS = set()
-ROW_HEIGHT = 3.78
+
+# Figures that the flow sets, read from its scripts by load_flow()
+FLOW = ROOT / "flow"
+ROW_HEIGHT = None
+FIFO_GAP = None
 
 # Orientation of each macro of the lane stack from the south (DEF names).
 # FS puts the pins on the north edge, N on the south edge.
@@ -35,7 +39,6 @@ BIST_REACH = 200.0
 ZERO_SUPPRESS_SHARE = 90.0
 
 # top north edge
-FIFO_GAP = 80.64
 FIFO_WEST_REACH = 2.0
 READOUT_REACH = 100.0
 CLOCK_PIN_REACH = 50.0
@@ -169,9 +172,39 @@ class Def:
         return match.group(1) if match else ""
 
 
+class FlowSettingError(Exception):
+    pass
+
+
+# Read one number that a flow script sets on a line of its own.
+def flow_number(path, name):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise FlowSettingError(f"cannot read {path}: {error.strerror}")
+    values = re.findall(rf"^\s*set {name} (\S+)\s*$", text, re.M)
+    if len(values) != 1:
+        raise FlowSettingError(f"{len(values)} lines set {name} in {path}, wanted one")
+    try:
+        return float(values[0])
+    except ValueError:
+        raise FlowSettingError(f"{name} in {path} is '{values[0]}', not a number")
+
+
+def load_flow(folder):
+    global FLOW, ROW_HEIGHT, FIFO_GAP
+    FLOW = Path(folder)
+    ROW_HEIGHT = flow_number(FLOW / "common.tcl", "row_height")
+    FIFO_GAP = flow_number(FLOW / "tcf_top" / "floorplan.tcl", "fifo_gap")
+
+
 def read_settings(level):
     settings = {}
-    for line in (ROOT / "flow" / level / "setup.tcl").read_text().splitlines():
+    try:
+        text = (FLOW / level / "setup.tcl").read_text()
+    except OSError as error:
+        raise FlowSettingError(f"cannot read {FLOW / level / 'setup.tcl'}: {error.strerror}")
+    for line in text.splitlines():
         match = re.match(r"set (\w+) (.+)$", line.strip())
         if match:
             value = match.group(2).strip("{}").split()
@@ -675,9 +708,16 @@ def main():
     parser.add_argument("--top", help="placed DEF of tcf_top")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files (the lane abstract)")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"), help="list of open items")
+    parser.add_argument("--flow", default=str(FLOW), help="folder of the flow's scripts, which set the row height and FIFO gap")
     args = parser.parse_args()
     if not args.lane and not args.top:
         parser.error("give --lane, --top or both")
+    try:
+        load_flow(args.flow)
+    except FlowSettingError as error:
+        print(f"FAIL flow settings: {error}", flush=True)
+        return 1
+    print(f"flow settings: row height {ROW_HEIGHT:.2f} um, FIFO gap {FIFO_GAP:.2f} um, from {FLOW}", flush=True)
 
     lefs = KIT_LEFS + [Path(p) for p in args.lef]
     lane_lef = ROOT / "build" / "tcf_lane" / "tcf_lane.lef"
@@ -688,13 +728,17 @@ def main():
     report = Report(read_pending(Path(args.pending)))
 
     lane_layout = None
-    if args.lane:
-        print(f"checking {args.lane}", flush=True)
-        lane_layout = Def(args.lane)
-        check_lane(report, lane_layout, sizes)
-    if args.top:
-        print(f"checking {args.top}", flush=True)
-        check_top(report, Def(args.top), sizes, lane_layout)
+    try:
+        if args.lane:
+            print(f"checking {args.lane}", flush=True)
+            lane_layout = Def(args.lane)
+            check_lane(report, lane_layout, sizes)
+        if args.top:
+            print(f"checking {args.top}", flush=True)
+            check_top(report, Def(args.top), sizes, lane_layout)
+    except FlowSettingError as error:
+        print(f"FAIL flow settings: {error}", flush=True)
+        return 1
 
     print(f"{report.open} open in signoff/pending")
     print(f"{report.passed} passed, {report.failed} failed")

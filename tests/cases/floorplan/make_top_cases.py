@@ -27,6 +27,7 @@ WRONG_EDGE_PIN = "ring_in[0]"
 KEEPOUT_CELL_CHAIN = 8
 WIDE_LANE = "u_lane3"
 WIDE_SHIFT = 15.0
+ADC_BITS = 80
 STRAY_UNIT = 1
 STRAY_SHIFT = 910.0
 FIFO_DROP = 150.0
@@ -199,13 +200,14 @@ def good_case(text, layout, settings):
             "blockages": [f"BLOCKAGES {len(blockages)} ;"] + blockages + ["END BLOCKAGES"]}
 
 
-def bad_case(good, layout, fifo_master):
+def bad_case(good, layout, fifo_master, units):
     components = {c["name"]: dict(c) for c in good["components"]}
     chains = [dict(chain, head=list(chain["head"]), tail=list(chain["tail"])) for chain in good["chains"]]
     pins = dict(good["pins"])
 
-    # cut one chain after its first flop and hang its second on the next
-    # chain, which leaves the two unbalanced
+    # Cut one chain after its first flop and hang its second on the next.
+    # The balance check fails on the broken chain, since one flop more on
+    # the next is within its spread.
     moved = chains[CUT_CHAIN]["head"].pop()
     chains[CUT_CHAIN + 1]["head"].insert(0, moved)
     chains[CUT_CHAIN]["cut"] = 1
@@ -234,9 +236,16 @@ def bad_case(good, layout, fifo_master):
     components[tie].update(x=3900.0, y=102.06)
     print(f"{tie} in the keep-out", flush=True)
 
-    # widen the channel west of the last lane
+    # Widen the channel west of the last lane, and move its ADC pins with
+    # it, so that only the channel fails.
     components[WIDE_LANE]["x"] += WIDE_SHIFT
-    print(f"{WIDE_LANE} {WIDE_SHIFT:.0f} um east", flush=True)
+    lane = int(WIDE_LANE[-1])
+    for bit in range(ADC_BITS):
+        name = f"adc_sample[{ADC_BITS * lane + bit}]"
+        pins[name] = re.sub(r"\+ PLACED \( (-?\d+) (-?\d+) \)",
+                            lambda m: f"+ PLACED ( {int(m.group(1)) + round(WIDE_SHIFT * units)} {m.group(2)} )",
+                            pins[name])
+    print(f"{WIDE_LANE} and its ADC pins {WIDE_SHIFT:.0f} um east", flush=True)
 
     # move one zero-suppress unit over the next lane
     prefix = f"g_zero_suppress[{STRAY_UNIT}]."
@@ -262,6 +271,7 @@ def main():
     args = parser.parse_args()
 
     # read the placed top
+    check.load_flow(check.FLOW)
     _, blocks = check.read_lef_masters(check.KIT_LEFS + [Path(args.lef)])
     check.BLOCKS.update(blocks)
     settings = check.read_settings("tcf_top")
@@ -276,7 +286,7 @@ def main():
 
     good = good_case(text, layout, settings)
     write_case(HERE / "top_placed.def", good, header, rows, straps, layout.units)
-    bad = bad_case(good, layout, settings["fifo_master"])
+    bad = bad_case(good, layout, settings["fifo_master"], layout.units)
     write_case(HERE / "top_bad.def", bad, header, rows, straps, layout.units)
 
 
