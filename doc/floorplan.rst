@@ -904,9 +904,14 @@ open. ``make check-floorplan-cases`` runs it on the cases in
 which must fail. The good cases are placed DEFs written by the flow, cut down
 to what the check reads, the top's by ``tests/cases/floorplan/make_top_cases.py``,
 which you run again when the floorplan changes. Each bad case is its good
-case with its defects put in (a cut and unbalanced chain, a synchronizer at
-a chain end, a missing lockup latch, a pin on the wrong edge, a cell in the
-keep-out, a wide channel, a zero-suppress unit away from its lane and, at
-the top, a FIFO macro moved from its corner and one flipped). The top's bad
-case is checked without the lane's DEF, so its scan balance fails for want
-of the lane segments and not for the chain that was unbalanced.
+case with its defects put in (a cut chain, a synchronizer at a chain end, a
+missing lockup latch, a pin on the wrong edge, a cell in the keep-out, a
+wide channel, a zero-suppress unit away from its lane and, at the top, a
+FIFO macro moved from its corner and one flipped). The top's bad case is
+checked with the good lane case, which gives the lane segments of each
+chain, so its scan balance fails on the cut chain. Each bad case must fail
+exactly the checks that ``tests/cases/floorplan/planted.tsv`` lists, with
+the planted defect in each message. The check takes the row height and the
+FIFO gap from the flow's scripts (``flow/common.tcl`` and
+``flow/tcf_top/floorplan.tcl``) and fails where either is missing or is not
+a number, which the same target also sees on a copy of the scripts.
