@@ -362,30 +362,58 @@ wire-classes: $(WIRE_DATABASE)
 
 # Spare ties of both routed levels. Every spare input must sit on the net
 # of a tie cell, with no buffer between, and no tie net may hold more pins
-# than the cells' fanout limit of 8. The lane was released with the tie-low
+# than the cells' fanout limit. The lane was released with the tie-low
 # net of each of its 19 spare groups on all 24 low inputs of the group, so
-# its check lists those nets as known findings and fails on any other.
+# its check lists those nets as known findings and fails on any other. A
+# metal change names the spares that it uses in a list (SPARE_USED): each
+# of them must have every input on logic and a load on its output, and
+# every other spare must stay tied with its output open. The check reports
+# the spares left by cell and by group, and the farthest row from a group
+# that still holds each cell.
 SPARE_CHECK := $(BUILD)/spare_check
 SPARE_CASES := tests/cases/spare_ties
 SPARE_LANE_RELEASED := fanout 19
-spare_map = SPARE_DATABASE=$(1) SPARE_MAP=$(2) $(call flat_timing,scripts/spare_map.tcl,$(3))
+# The cells' fanout limit comes from the Liberty that the flow times setup with.
+SPARE_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+spare_map = SPARE_LIBERTY=$(SPARE_LIBERTY) SPARE_DATABASE=$(1) SPARE_MAP=$(2) \
+	$(call flat_timing,scripts/spare_map.tcl,$(3))
 
-.PHONY: spare-check spare-check-cases
+.PHONY: spare-check spare-check-cases spare-check-eco
 spare-check: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
 	@mkdir -p $(SPARE_CHECK)
 	@failed=; \
 	echo "spare-check: tcf_lane, released with $(SPARE_LANE_RELEASED)"; \
 	SPARE_RELEASED="$(SPARE_LANE_RELEASED)" $(call spare_map,$(BUILD)/tcf_lane/final.odb,$(SPARE_CHECK)/tcf_lane.csv,$(SPARE_CHECK)/tcf_lane.log) \
 		|| failed="$$failed tcf_lane"; \
-	grep -a -E '^spare map: (PASS|KNOWN|FAIL)' $(SPARE_CHECK)/tcf_lane.log || tail -20 $(SPARE_CHECK)/tcf_lane.log; \
+	grep -a -E '^spare map: (PASS|KNOWN|FAIL|left all)' $(SPARE_CHECK)/tcf_lane.log || tail -20 $(SPARE_CHECK)/tcf_lane.log; \
 	echo "spare-check: tcf_top"; \
 	$(call spare_map,$(BUILD)/tcf_top/final.odb,$(SPARE_CHECK)/tcf_top.csv,$(SPARE_CHECK)/tcf_top.log) \
 		|| failed="$$failed tcf_top"; \
-	grep -a -E '^spare map: (PASS|KNOWN|FAIL)' $(SPARE_CHECK)/tcf_top.log || tail -20 $(SPARE_CHECK)/tcf_top.log; \
+	grep -a -E '^spare map: (PASS|KNOWN|FAIL|left all)' $(SPARE_CHECK)/tcf_top.log || tail -20 $(SPARE_CHECK)/tcf_top.log; \
 	if [ -n "$$failed" ]; then echo "spare-check: failed:$$failed"; exit 1; fi
 
+# The lane after the metal change of release 1.2, with the list of the
+# spares that it uses. The change leaves the released tie-low nets over the
+# fanout limit unless it takes more than 16 inputs off one of them.
+SPARE_ECO_LANE ?= $(BUILD)/eco1/tcf_lane/final.odb
+SPARE_ECO_USED ?= $(BUILD)/eco1/tcf_lane/spares_used.txt
+SPARE_ECO_RELEASED ?= $(SPARE_LANE_RELEASED)
+spare-check-eco: $(SPARE_ECO_LANE) $(SPARE_ECO_USED)
+	@mkdir -p $(SPARE_CHECK)/eco1
+	@echo "spare-check-eco: tcf_lane of $(SPARE_ECO_LANE) with the spares of $(SPARE_ECO_USED)"
+	@SPARE_RELEASED="$(SPARE_ECO_RELEASED)" SPARE_USED=$(SPARE_ECO_USED) \
+		$(call spare_map,$(SPARE_ECO_LANE),$(SPARE_CHECK)/eco1/tcf_lane.csv,$(SPARE_CHECK)/eco1/tcf_lane.log) \
+		&& status=0 || status=$$?; \
+	grep -a -E '^spare (map: (PASS|KNOWN|FAIL|used|left)|group: .*used)' $(SPARE_CHECK)/eco1/tcf_lane.log \
+		|| tail -20 $(SPARE_CHECK)/eco1/tcf_lane.log; \
+	exit $$status
+
 # The cases must fail: the top with one spare flop's D and CLK behind a
-# buffer, and the lane checked without its list of released findings.
+# buffer, the lane checked without its list of released findings, the lane
+# with two spare inverters wired into the logic (used_planted.txt lists one
+# of them and a nand2 that is still tied), and the lane checked against a
+# missing Liberty and one without a whole fanout limit. The same wired lane
+# must pass with both inverters listed (used_wired.txt).
 spare-check-cases: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
 	@mkdir -p $(SPARE_CHECK)/cases
 	@SPARE_DATABASE=$(BUILD)/tcf_top/final.odb SPARE_CASE=$(SPARE_CHECK)/cases/buffered.odb \
@@ -413,6 +441,53 @@ spare-check-cases: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
 		echo "spare-check-cases: the lane without its released list failed for another reason"; \
 		tail -20 $(SPARE_CHECK)/cases/unlisted.log; failed="$$failed unlisted"; \
 	fi; \
+	SPARE_DATABASE=$(BUILD)/tcf_lane/final.odb SPARE_CASE=$(SPARE_CHECK)/cases/used.odb \
+		$(call flat_timing,$(SPARE_CASES)/plant_used.tcl,$(SPARE_CHECK)/cases/plant_used.log) \
+		|| { tail -20 $(SPARE_CHECK)/cases/plant_used.log; exit 1; }; \
+	grep -a '^plant:' $(SPARE_CHECK)/cases/plant_used.log; \
+	if SPARE_RELEASED="$(SPARE_LANE_RELEASED)" SPARE_USED=$(SPARE_CASES)/used_wired.txt \
+		$(call spare_map,$(SPARE_CHECK)/cases/used.odb,$(SPARE_CHECK)/cases/used_wired.csv,$(SPARE_CHECK)/cases/used_wired.log) && \
+		[ "$$(grep -c '^spare map: used spare_0_0_[56] (sg13g2_inv_1), inputs A:' $(SPARE_CHECK)/cases/used_wired.log)" = 2 ] && \
+		grep -q '^spare map: left sg13g2_inv_1 *36 of  38 in 18 groups' $(SPARE_CHECK)/cases/used_wired.log; then \
+		echo "spare-check-cases: the wired lane with both inverters listed passed"; \
+		grep -a -E '^spare (map: used|group: .*used)' $(SPARE_CHECK)/cases/used_wired.log; \
+	else \
+		echo "spare-check-cases: the wired lane with both inverters listed did not pass"; \
+		tail -20 $(SPARE_CHECK)/cases/used_wired.log; failed="$$failed used_wired"; \
+	fi; \
+	if SPARE_RELEASED="$(SPARE_LANE_RELEASED)" SPARE_USED=$(SPARE_CASES)/used_planted.txt \
+		$(call spare_map,$(SPARE_CHECK)/cases/used.odb,$(SPARE_CHECK)/cases/used_planted.csv,$(SPARE_CHECK)/cases/used_planted.log); then \
+		echo "spare-check-cases: the wired lane with a tied spare listed was accepted"; failed="$$failed used_planted"; \
+	elif [ "$$(grep -c '^spare map: FAIL \(listed\|unlisted\|untied\) ' $(SPARE_CHECK)/cases/used_planted.log)" = 3 ] && \
+		grep -q '^spare map: FAIL listed spare_0_0_1 (sg13g2_nand2_1) is listed as used, but its output Y has no load, A is still on tie net spare_0_0_low' \
+			$(SPARE_CHECK)/cases/used_planted.log && \
+		grep -q '^spare map: FAIL unlisted spare_0_0_6/Y drives planted_unlisted_net with a load, but spare_0_0_6 is not listed' \
+			$(SPARE_CHECK)/cases/used_planted.log && \
+		grep -q '^spare map: FAIL untied spare_0_0_6/A is on net ' $(SPARE_CHECK)/cases/used_planted.log && \
+		[ "$$(grep -c '^spare map: FAIL fanout ' $(SPARE_CHECK)/cases/used_planted.log)" = $(word 2,$(SPARE_LANE_RELEASED)) ]; then \
+		echo "spare-check-cases: the wired lane with a tied spare listed rejected"; \
+		grep -a -E '^spare map: FAIL( (listed|unlisted|untied) |,)' $(SPARE_CHECK)/cases/used_planted.log; \
+	else \
+		echo "spare-check-cases: the wired lane with a tied spare listed failed for another reason"; \
+		tail -20 $(SPARE_CHECK)/cases/used_planted.log; failed="$$failed used_planted"; \
+	fi; \
+	head -c 4096 $(SPARE_LIBERTY) | sed 's/default_max_fanout : 8;/default_max_fanout : eight;/' > $(SPARE_CHECK)/cases/no_limit.lib; \
+	for liberty in missing no_limit; do \
+		case $$liberty in \
+			missing) wanted="cannot read $(SPARE_CHECK)/cases/missing.lib";; \
+			no_limit) wanted="no single whole default_max_fanout in $(SPARE_CHECK)/cases/no_limit.lib";; \
+		esac; \
+		if SPARE_RELEASED="$(SPARE_LANE_RELEASED)" SPARE_LIBERTY=$(SPARE_CHECK)/cases/$$liberty.lib \
+			SPARE_DATABASE=$(BUILD)/tcf_lane/final.odb SPARE_MAP=$(SPARE_CHECK)/cases/$$liberty.csv \
+			$(call flat_timing,scripts/spare_map.tcl,$(SPARE_CHECK)/cases/$$liberty.log); then \
+			echo "spare-check-cases: the lane with $$liberty.lib was accepted"; failed="$$failed $$liberty"; \
+		elif grep -q "^spare map: FAIL, $$wanted" $(SPARE_CHECK)/cases/$$liberty.log; then \
+			echo "spare-check-cases: the lane with $$liberty.lib rejected"; grep -a '^spare map: FAIL' $(SPARE_CHECK)/cases/$$liberty.log; \
+		else \
+			echo "spare-check-cases: the lane with $$liberty.lib failed for another reason"; \
+			tail -20 $(SPARE_CHECK)/cases/$$liberty.log; failed="$$failed $$liberty"; \
+		fi; \
+	done; \
 	if [ -n "$$failed" ]; then echo "spare-check-cases: failed:$$failed"; exit 1; fi
 
 # Pictures of the routed GDS of each level, for the records in runs/
@@ -471,10 +546,10 @@ handoff: top-final $(TOP_VIEWS) $(LANE_LIBS) density
 	@echo "handoff: density maps"
 	cp $(BUILD)/density/tcf_top/*.png $(BUILD)/density/tcf_top/*.csv $(HANDOFF)/density/
 	@echo "handoff: spare-cell map"
-	@SPARE_RELEASED="$(SPARE_LANE_RELEASED)" SPARE_DATABASE=$(BUILD)/tcf_lane/final.odb \
+	@SPARE_RELEASED="$(SPARE_LANE_RELEASED)" SPARE_LIBERTY=$(SPARE_LIBERTY) SPARE_DATABASE=$(BUILD)/tcf_lane/final.odb \
 		SPARE_MAP=$(HANDOFF_LOGS)/tcf_lane_spares.csv \
 		$(call handoff_session,scripts/spare_map.tcl,$(HANDOFF_LOGS)/spares_tcf_lane.log)
-	@SPARE_DATABASE=$(BUILD)/tcf_top/final.odb SPARE_MAP=$(HANDOFF)/spares/tcf_top_spares.csv \
+	@SPARE_LIBERTY=$(SPARE_LIBERTY) SPARE_DATABASE=$(BUILD)/tcf_top/final.odb SPARE_MAP=$(HANDOFF)/spares/tcf_top_spares.csv \
 		SPARE_PARTITION=tcf_lane SPARE_PARTITION_MAP=$(HANDOFF_LOGS)/tcf_lane_spares.csv \
 		$(call handoff_session,scripts/spare_map.tcl,$(HANDOFF_LOGS)/spares_tcf_top.log)
 	$(PYTHON_KLAYOUT) scripts/handoff_views.py check --gds $(HANDOFF)/gds/tcf_top.gds \

@@ -5,12 +5,50 @@ set block [ord::get_db_block]
 set level [$block getName]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# The cells' fanout limit, the default_max_fanout of the kit's Liberty
-set fanout_limit 8
+# Take the cells' fanout limit from the kit's Liberty, its default_max_fanout.
+if {![info exists ::env(SPARE_LIBERTY)]} {
+  puts "spare map: FAIL, SPARE_LIBERTY names no Liberty file for the fanout limit"
+  exit 1
+}
+if {[catch {open $::env(SPARE_LIBERTY)} stream]} {
+  puts "spare map: FAIL, cannot read $::env(SPARE_LIBERTY) for the fanout limit"
+  exit 1
+}
+set limits [regexp -all -inline -line {^\s*default_max_fanout\s*:\s*([^;\s]*)\s*;} [read $stream]]
+close $stream
+set fanout_limit [lindex $limits 1]
+if {[llength $limits] != 2 || ![string is integer -strict $fanout_limit] || $fanout_limit < 1} {
+  puts "spare map: FAIL, no single whole default_max_fanout in $::env(SPARE_LIBERTY)"
+  exit 1
+}
+puts "spare map: fanout limit $fanout_limit, the default_max_fanout of $::env(SPARE_LIBERTY)"
+
+# Read the spares that a metal change has put to use, one instance a line.
+set used {}
+if {[info exists ::env(SPARE_USED)]} {
+  if {[catch {open $::env(SPARE_USED)} stream]} {
+    puts "spare map: FAIL, cannot read the list of used spares $::env(SPARE_USED)"
+    exit 1
+  }
+  foreach line [split [read $stream] \n] {
+    if {[string trim $line] ne ""} {
+      dict set used [string trim $line] 1
+    }
+  }
+  close $stream
+  foreach name [dict keys $used] {
+    set inst [$block findInst $name]
+    if {![regexp {^spare_\d+_\d+_\d+$} $name] || $inst eq "NULL"} {
+      puts "spare map: FAIL, $::env(SPARE_USED) names $name, which is no spare gate or flop of $level"
+      exit 1
+    }
+  }
+  puts "spare map: [dict size $used] spares listed as used in $::env(SPARE_USED)"
+}
 
 # Findings that a released level keeps, as pairs of kind and count. They are
 # listed, and the level passes only while it holds exactly these.
-set kinds {untied fanout}
+set kinds {untied fanout listed unlisted}
 set released {}
 if {[info exists ::env(SPARE_RELEASED)]} {
   set released $::env(SPARE_RELEASED)
@@ -43,6 +81,27 @@ proc driver {net} {
   return NULL
 }
 
+# Count the loads of a net other than a driver pin: cell inputs and output ports.
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    incr count [$iterm isInputSignal]
+  }
+  foreach bterm [$net getBTerms] {
+    incr count [expr {[$bterm getIoType] eq "OUTPUT"}]
+  }
+  return $count
+}
+
+proc has_input_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # list each spare cell with its place, its tie nets and the nets on its inputs
 set rows {}
 set findings {}
@@ -55,16 +114,48 @@ foreach inst [$block getInsts] {
   set inputs {}
   set low ${group}_low
   set high ${group}_high
+  set in_use [dict exists $used [$inst getName]]
+  set faults {}
+  set driven {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [tie_level $inst] ne "" && [$iterm getNet] ne "NULL"} {
-      set [tie_level $inst] [[$iterm getNet] getName]
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && [tie_level $inst] ne "" && $net ne "NULL"} {
+      set [tie_level $inst] [$net getName]
+    }
+
+    # A used spare's output must have a load, and an unused one none.
+    if {[$iterm isOutputSignal] && [tie_level $inst] eq ""} {
+      set count [expr {$net eq "NULL" ? 0 : [loads $net]}]
+      if {$in_use && $count == 0} {
+        lappend faults "its output [[$iterm getMTerm] getName] has no load"
+      } elseif {!$in_use && $count > 0} {
+        lappend findings unlisted "$pin drives [$net getName] with [expr {$count == 1 ? "a load" : "$count loads"}],\
+          but [$inst getName] is not listed as used"
+      } elseif {$in_use} {
+        lappend driven "[[$iterm getMTerm] getName] drives [$net getName] ([expr {$count == 1 ? "1 load" : "$count loads"}])"
+      }
     }
     if {![$iterm isInputSignal]} {
       continue
     }
+
+    # A used spare's inputs must come from logic or a port, not from a tie cell.
+    if {$in_use} {
+      set source [expr {$net eq "NULL" ? "NULL" : [driver $net]}]
+      if {$net eq "NULL"} {
+        lappend faults "[[$iterm getMTerm] getName] is open"
+      } elseif {$source ne "NULL" && [tie_level $source] ne ""} {
+        lappend faults "[[$iterm getMTerm] getName] is still on tie net [$net getName] of [$source getName]"
+      } elseif {$source eq "NULL" && ![has_input_port $net]} {
+        lappend faults "[[$iterm getMTerm] getName] is on net [$net getName], which has no driver"
+      } else {
+        lappend inputs [[$iterm getMTerm] getName]:[$net getName]
+      }
+      continue
+    }
+
     incr inputs_checked
-    set pin [$inst getName]/[[$iterm getMTerm] getName]
-    set net [$iterm getNet]
     if {$net eq "NULL"} {
       lappend findings untied "$pin is open"
       continue
@@ -80,6 +171,13 @@ foreach inst [$block getInsts] {
       dict set tie_nets [$net getName] $net
       set [tie_level $source] [$net getName]
     }
+  }
+  if {$in_use && [llength $faults] > 0} {
+    lappend findings listed "[$inst getName] ([[$inst getMaster] getName]) is listed as used, but\
+      [join $faults {, }]"
+  } elseif {$in_use} {
+    puts "spare map: used [$inst getName] ([[$inst getMaster] getName]), inputs [join $inputs { }],\
+      [join $driven {, }]"
   }
   lassign [$inst getLocation] x y
   lappend rows [list [$inst getName] $group [[$inst getMaster] getName] [expr {$x / double($dbu)}] \
@@ -103,9 +201,83 @@ dict for {name net} $tie_nets {
 set cells [llength [lsearch -all -index 2 -not -regexp $rows {^sg13g2_tie(lo|hi)$}]]
 puts "spare map: $level has $cells spare cells with $inputs_checked inputs on [dict size $tie_nets] tie nets"
 
+# Count the spares left by cell and by group. A group's centre is the mean
+# place of all its cells, tie cells included, as the flow takes it for the
+# farthest row that it reports.
+set centres {}
+set left {}
+set left_count {}
+set total {}
+foreach row $rows {
+  lassign $row name group master x y
+  dict lappend centres $group [list $x $y]
+  if {[string match sg13g2_tie* $master]} {
+    continue
+  }
+  dict incr total $master
+  dict incr total all
+  if {![dict exists $used $name]} {
+    dict set left $master $group 1
+    dict set left all $group 1
+    dict incr left_count $master
+    dict incr left_count all
+  }
+}
+dict for {group points} $centres {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  dict set centres $group [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Find the farthest row from a group that still holds a spare of one kind.
+proc farthest_row {block dbu points} {
+  set farthest 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set nearest {}
+    foreach point $points {
+      lassign $point x y
+      set dx [expr {max(0, [$box xMin] / double($dbu) - $x, $x - [$box xMax] / double($dbu))}]
+      set dy [expr {max(0, [$box yMin] / double($dbu) - $y, $y - [$box yMax] / double($dbu))}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne {} && $nearest > $farthest} {
+      set farthest $nearest
+    }
+  }
+  return $farthest
+}
+
+foreach kind [concat all [lsort [lsearch -all -inline -not [dict keys $total] all]]] {
+  if {![dict exists $left_count $kind]} {
+    puts "spare map: left [format %-15s $kind] 0 of [dict get $total $kind], in no group"
+    continue
+  }
+  set groups [dict keys [dict get $left $kind]]
+  set points [lmap group $groups {dict get $centres $group}]
+  puts [format "spare map: left %-15s %3d of %3d in %2d groups, farthest row %.0f um away" $kind \
+    [dict get $left_count $kind] [dict get $total $kind] [llength $groups] [farthest_row $block $dbu $points]]
+}
+foreach group [lsort -dictionary [dict keys $centres]] {
+  set members [lsearch -all -inline -index 1 -exact $rows $group]
+  set spares [lsearch -all -inline -index 2 -not -regexp $members {^sg13g2_tie(lo|hi)$}]
+  set taken [lmap member $spares {
+    expr {[dict exists $used [lindex $member 0]] ? [lindex $member 0] : [continue]}
+  }]
+  lassign [dict get $centres $group] x y
+  puts [format "spare group: %-12s at (%.1f, %.1f) um, %2d of %2d left%s" $group $x $y \
+    [expr {[llength $spares] - [llength $taken]}] [llength $spares] \
+    [expr {[llength $taken] > 0 ? ", used [join $taken {, }]" : ""}]]
+}
+
 # judge the findings against the released ones
 set names [dict create untied "spare inputs not driven directly by a tie cell" \
-  fanout "tie nets over the fanout limit of $fanout_limit"]
+  fanout "tie nets over the fanout limit of $fanout_limit" \
+  listed "spares listed as used but not wired" unlisted "spare outputs with loads but not listed as used"]
 set counts {}
 set expected {}
 foreach kind $kinds {
