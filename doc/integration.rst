@@ -562,8 +562,25 @@ For a metal-only change:
 3. For a flop, take ``CLK`` from the nearest leaf of the clock tree and
    ``RESET_B`` from the domain's reset, and time the new paths with the
    clock skew of the layout.
-4. Extract, time, and check DRC, LVS and equivalence with the changed RTL
+4. List every spare that the change uses in a file, one instance name a
+   line, and run ``make spare-check-eco`` (the database and list are
+   ``SPARE_ECO_LANE`` and ``SPARE_ECO_USED``, by default
+   ``build/eco1/tcf_lane/final.odb`` and
+   ``build/eco1/tcf_lane/spares_used.txt``).
+5. Extract, time, and check DRC, LVS and equivalence with the changed RTL
    on the changed database.
+
+The spare check fails where a listed spare still has an input on a tie
+cell, an open input or no load on its output, and where a spare that the
+list does not name drives a load or has an input off its tie net. It takes
+the fanout limit from ``default_max_fanout`` of the kit's slow Liberty
+(``SPARE_LIBERTY``). It reports the spares left of each cell and in each
+group, and for each cell the farthest row from a group that still holds
+one, measured as the finishing stage measures it. On release 1.1 every
+spare is left, and the farthest row is 142 um in the lane and 143 um at the
+top for every cell. ``make spare-check-cases`` sees the check pass a lane
+with two spare inverters wired in and both listed, and reject it when the
+list names a still-tied ``nand2`` in place of one inverter.
 
 A change inside a lane changes ``tcf_lane``, which is one cell for all four
 lanes, so it acts in every lane. Use a group in the lane's own rows (rows of
