@@ -562,7 +562,7 @@ decision are linked in the last column.
      - 0.551 (lane), 0.827 (top)
      - :doc:`signoff-1.1`
    * - W1
-     - ``5bb6409``, ``0e639f5``
+     - ``5bb6409``, ``9152884``
      - top
      - wire length of the routed top by net class, release 1.0 against 1.1
      -

@@ -19,12 +19,13 @@ databases were rebuilt for it with ``make layout-final THREADS=4``:
      - ``5c74a26e687881ab22f34f30e1a1ccf73f1cd62c9027224ce27e45f25f3897f3``,
        which begins as run F14's does (``doc/release.rst``)
    * - 1.1
-     - ``0e639f5``, whose layout inputs are those of ``761c7c4``
+     - ``9152884``, whose layout inputs are those of ``761c7c4``, with an
+       empty build folder
      - ``a623d185696096d5f5325a1d97ffb9ad11b48998f3321add64b8ab48a7d19086``,
        the same as run F15
 
-The release 1.0 figures come from this commit's script on the clone's
-database, for example
+Both sets of figures come from the script of commit ``0e639f5``, the
+release 1.0 set on the clone's database:
 ``make wire-classes WIRE_DATABASE=<clone>/build/tcf_top/route.odb WIRE_CLASSES=build/wire_classes/rel10_tcf_top.csv``.
 
 Classes
