@@ -761,14 +761,60 @@ prerequisites:
 	if [ -n "$$missing" ]; then echo -e "prerequisites: missing, install before make signoff:$$missing"; exit 1; fi; \
 	echo "prerequisites: every command and Python module that make signoff uses is present"
 
+# The released levels and the ECO levels run side by side in pairs, each on
+# half the threads: both lanes, then both tops, whose levels checks read the
+# lanes' runs. A run's output stands in its log under build/signoff until
+# the pair ends. Both runs of a pair may renew runs/signoff.csv in the same
+# moment, so each pair ends with a check that the record holds both reports'
+# figures.
+SIGNOFF_PAIR_THREADS = $(or $(filter-out 0,$(shell echo $$(( $(THREADS) / 2 )))),1)
+define signoff_pair
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	echo "signoff: $(1) and $(2) side by side, $(SIGNOFF_PAIR_THREADS) threads each"; \
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_PAIR_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(1).log 2>&1 & first=$$!; \
+	$(SIGNOFF) run signoff/$(2).toml -j $(SIGNOFF_PAIR_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(2).log 2>&1 || status=1; \
+	wait $$first || status=1; \
+	cat $(BUILD)/signoff/$(1).log $(BUILD)/signoff/$(2).log; \
+	if [ -n "$(SIGNOFF_FLAGS)" ]; then \
+		$(PYTHON) scripts/record_check.py $(1)=$(BUILD)/signoff/$(1)/report.json \
+			$(2)=$(BUILD)/signoff/$(2)/report.json || status=1; \
+	fi; \
+	exit $$status
+endef
+
 .PHONY: signoff
 signoff: prerequisites
 	$(MAKE) --no-print-directory synth-lane $(FLOW_LANE_TARGETS)
-	$(SIGNOFF) run signoff/tcf_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory synth-top $(FLOW_TOP_TARGETS)
-	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-layout $(ECO_FUNCTION_TARGETS)
+	$(call signoff_pair,tcf_lane,tcf_lane_eco1)
+	$(call signoff_pair,tcf_top,tcf_top_eco1)
 	$(MAKE) --no-print-directory antenna-strict offgrid min-area ir-grid clock-sinks
+	$(MAKE) --no-print-directory eco-checks
+
+# The project's own checks on the ECO design. Those that read the levels'
+# files under BUILD run with BUILD at the ECO folder, where the changed
+# lane's files stand beside links to the top's released ones.
+ECO_BUILD_CHECKS := antenna-strict offgrid min-area ir-grid clock-sinks density flat-timing scan-shift
+ECO_CHECKS := spare-check-eco check-floorplan-eco $(ECO_FUNCTION_CHECKS)
+
+.PHONY: eco-checks check-floorplan-eco
+check-floorplan-eco: $(ECO_LANE)/final.def $(TOP_DIR)/final.def
+	python3 scripts/check_floorplan.py --lane $(ECO_LANE)/final.def --top $(TOP_DIR)/final.def
+
+eco-checks: eco-layout
+	@failed=; \
+	for target in $(ECO_BUILD_CHECKS); do \
+		echo "eco-checks: make $$target on $(ECO_DIR)"; \
+		$(MAKE) --no-print-directory BUILD=$(ECO_DIR) $$target || failed="$$failed $$target"; \
+	done; \
+	for target in $(ECO_CHECKS); do \
+		echo "eco-checks: make $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco-checks: every check passed on the ECO design"
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/tcf_lane $(BUILD)/tcf_top $(BUILD)/bench $(BUILD)/lint $(BUILD)/signoff
+	rm -rf $(BUILD)/tcf_lane $(BUILD)/tcf_top $(BUILD)/eco1 $(BUILD)/bench $(BUILD)/lint $(BUILD)/signoff

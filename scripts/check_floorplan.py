@@ -403,7 +403,7 @@ def tied_high(layout, inst, pin):
     return any(name == "L_HI" for _, name in layout.nets.get(net, []))
 
 
-# The next scan element behind a net, through the repairs' buffers and
+# The next scan element behind a net, through the repairs' buffers, delay cells and
 # inverters: a scan flop's SCD, a lockup latch's D, a lane's scan_in or the
 # scan_out port.
 def scan_successors(layout, net):
@@ -423,7 +423,7 @@ def scan_successors(layout, net):
             elif (master in SCAN_FLOPS and pin == "SCD") or (master == LOCKUP_LATCH and pin == "D") \
                     or (master in BLOCKS and pin.startswith("scan_in")):
                 found.append((owner, pin, inversions))
-            elif re.match(r"sg13g2_buf_", master) and pin == "A":
+            elif re.match(r"sg13g2_(buf|dlygate|dlyb)", master) and pin == "A":
                 queue.append((layout.net_of.get((owner, "X")), inversions))
             elif re.match(r"sg13g2_inv_", master) and pin == "A":
                 queue.append((layout.net_of.get((owner, "Y")), inversions + 1))

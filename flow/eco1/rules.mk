@@ -26,12 +26,14 @@ $(ECO_LANE)/gds.in: FORCE $(ECO_LANE)/final.def
 $(ECO_LANE)/final.gds: $(ECO_LANE)/gds.in
 	@$(call stream_gds,$(ECO_LANE)/final.def,tcf_lane,$(LANE_LEFS),$(LANE_GDS),$@)
 
-# The lane's views, one session a corner; the abstract must equal that of release 1.1.
+# The lane's views, one session a corner, again whenever the netlist is
+# written, since flat timing refuses parasitics older than the netlist. The
+# abstract must equal that of release 1.1.
 ECO_LANE_LIBS := $(foreach corner,$(CORNERS),$(ECO_LANE)/tcf_lane_$(corner).lib)
 ECO_LANE_SPEF := $(foreach corner,$(CORNERS),$(ECO_LANE)/final_$(corner).spef)
 $(ECO_LANE)/views.in: FORCE $(ECO_LANE)/final.odb
 	$(call stage_stamp,flow/eco1/views.tcl $(LANE_STAGE) $(ECO_LANE)/final.odb)
-$(ECO_LANE)/tcf_lane.lef $(ECO_LANE_LIBS) $(ECO_LANE_SPEF) &: $(ECO_LANE)/views.in $(LANE_DIR)/tcf_lane.lef
+$(ECO_LANE)/tcf_lane.lef $(ECO_LANE_LIBS) $(ECO_LANE_SPEF) &: $(ECO_LANE)/views.in $(ECO_LANE)/final.v $(LANE_DIR)/tcf_lane.lef
 	@test -n "$(LAYOUT)" || { echo "LAYOUT is not set; include the tools settings"; exit 1; }
 	@for corner in $(CORNERS); do \
 	  echo "layout: flow/eco1/views.tcl at $$corner"; \
@@ -57,8 +59,35 @@ $(ECO_TOP)/gds.in: FORCE $(TOP_DIR)/final.def $(ECO_LANE)/final.gds
 $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.in
 	@$(call stream_gds,$(TOP_DIR)/final.def,tcf_top,$(TOP_LEFS),$(LANE_GDS) $(ECO_LANE)/final.gds,$@)
 
+# The lane's scan chains are those of release 1.1, since the flag's flop is
+# in no chain, and the sign-off runs of the ECO levels stand where the
+# project's checks look for those of the levels.
+$(ECO_LANE)/scan_chains.txt: $(LANE_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	@ln -sfn ../../tcf_lane/scan_chains.txt $@
+
+ECO_SIGNOFF_LINKS := $(ECO_DIR)/signoff/tcf_lane $(ECO_DIR)/signoff/tcf_top
+$(ECO_SIGNOFF_LINKS): $(ECO_DIR)/signoff/%:
+	@mkdir -p $(@D)
+	@ln -sfn ../../signoff/$*_eco1 $@
+
+# Scan shift on the ECO design takes the changed lane's final netlist and
+# the top's placed one, which the ECO leaves as released.
+$(ECO_DIR)/scan/tcf_lane.v: $(ECO_LANE)/final.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "scan-shift: writing the ECO netlist of tcf_lane"
+	@SCAN_DATABASE=$< SCAN_NETLIST=$@ $(LAYOUT) -exit tests/scan/write_netlist.tcl > $(@D)/tcf_lane.netlist.log 2>&1 \
+		|| { tail -n 20 $(@D)/tcf_lane.netlist.log; false; }
+
+$(ECO_DIR)/scan/tcf_top.v: $(TOP_DIR)/placed.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "scan-shift: writing the placed netlist of tcf_top"
+	@SCAN_DATABASE=$< SCAN_NETLIST=$@ $(LAYOUT) -exit tests/scan/write_netlist.tcl > $(@D)/tcf_top.netlist.log 2>&1 \
+		|| { tail -n 20 $(@D)/tcf_top.netlist.log; false; }
+
 .PHONY: eco-start eco-lane eco-top eco-layout
 eco-start: $(ECO_DIR)/start.txt
 eco-lane: $(ECO_LANE)/final.odb $(ECO_LANE)/final.gds $(ECO_LANE)/tcf_lane.lef
-eco-top: eco-lane $(ECO_TOP)/final.gds $(addprefix $(ECO_TOP)/,$(ECO_TOP_LINKS))
+eco-top: eco-lane $(ECO_TOP)/final.gds $(addprefix $(ECO_TOP)/,$(ECO_TOP_LINKS)) $(ECO_LANE)/scan_chains.txt \
+  $(ECO_SIGNOFF_LINKS)
 eco-layout: eco-top
