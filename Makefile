@@ -512,6 +512,7 @@ HANDOFF_MODES := func shift bist
 HANDOFF_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_SPARES_USED ?=
 # The SRAM's fast view is at -55 C.
 handoff_libs = $(HANDOFF_KIT_LIB)/sg13g2_stdcell_$(1).lib \
 	$(HANDOFF_KIT_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_$$(echo $(1) | sed s/m40C/m55C/).lib \
@@ -548,6 +549,7 @@ handoff: top-final $(TOP_VIEWS) $(LANE_LIBS) density
 	cp $(BUILD)/density/tcf_top/*.png $(BUILD)/density/tcf_top/*.csv $(HANDOFF)/density/
 	@echo "handoff: spare-cell map"
 	@SPARE_RELEASED="$(SPARE_LANE_RELEASED)" SPARE_LIBERTY=$(SPARE_LIBERTY) SPARE_DATABASE=$(BUILD)/tcf_lane/final.odb \
+		$(if $(HANDOFF_SPARES_USED),SPARE_USED=$(HANDOFF_SPARES_USED)) \
 		SPARE_MAP=$(HANDOFF_LOGS)/tcf_lane_spares.csv \
 		$(call handoff_session,scripts/spare_map.tcl,$(HANDOFF_LOGS)/spares_tcf_lane.log)
 	@SPARE_LIBERTY=$(SPARE_LIBERTY) SPARE_DATABASE=$(BUILD)/tcf_top/final.odb SPARE_MAP=$(HANDOFF)/spares/tcf_top_spares.csv \
@@ -557,6 +559,13 @@ handoff: top-final $(TOP_VIEWS) $(LANE_LIBS) density
 		--lef $(HANDOFF)/lef/tcf_top.lef --lib $(HANDOFF)/lib/*.lib
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF), listed with their checksums in SHA256SUMS"
+
+# The hand-off of the ECO design, from the ECO folder, with the spare map
+# marking the spares that the change used.
+.PHONY: eco-handoff
+eco-handoff: eco-layout eco-views
+	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) HANDOFF_SPARES_USED=$(ECO_LANE)/spares_used.txt \
+		handoff handoff-check handoff-cases
 
 # Time the ports of the extracted top at one corner: corner, figures, log.
 model_paths = MODEL_CORNER=$(1) MODEL_OUT=$(2) MODEL_NETLIST=$(HANDOFF)/netlist/tcf_top.v \

@@ -25,6 +25,7 @@ puts "spare map: fanout limit $fanout_limit, the default_max_fanout of $::env(SP
 
 # Read the spares that a metal change has put to use, one instance a line.
 set used {}
+set marked [info exists ::env(SPARE_USED)]
 if {[info exists ::env(SPARE_USED)]} {
   if {[catch {open $::env(SPARE_USED)} stream]} {
     puts "spare map: FAIL, cannot read the list of used spares $::env(SPARE_USED)"
@@ -181,7 +182,8 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   lappend rows [list [$inst getName] $group [[$inst getMaster] getName] [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}] [$inst getOrient] $low $high [join $inputs " "]]
+    [expr {$y / double($dbu)}] [$inst getOrient] $low $high [join $inputs " "] \
+    [expr {$in_use ? "used" : "spare"}]]
 }
 if {[llength $rows] == 0} {
   puts "spare map: FAIL, no spare cell in $level"
@@ -324,22 +326,30 @@ if {[info exists ::env(SPARE_PARTITION_MAP)]} {
     lassign [$inst getLocation] x0 y0
     set stream [open $::env(SPARE_PARTITION_MAP)]
     gets $stream header
+    if {[lindex [split $header ,] end] eq "use"} {
+      set marked 1
+    }
     while {[gets $stream line] >= 0} {
-      lassign [split $line ,] cell group master x y orient low high inputs
+      lassign [split $line ,] cell group master x y orient low high inputs use
       set inputs [lmap input [split $inputs " "] {regsub {:} $input ":$name/"}]
       lappend rows [list $name/$cell $name/$group $master [expr {$x + $x0 / double($dbu)}] \
-        [expr {$y + $y0 / double($dbu)}] $orient $name/$low $name/$high [join $inputs " "]]
+        [expr {$y + $y0 / double($dbu)}] $orient $name/$low $name/$high [join $inputs " "] \
+        [expr {$use eq "" ? "spare" : $use}]]
     }
     close $stream
   }
 }
 
 # write the map
+# A map made with a list of used spares, or from a partition map made so,
+# says for each cell whether it is used.
 set stream [open $::env(SPARE_MAP) w]
-puts $stream "instance,group,cell,x_um,y_um,orientation,tie_low_net,tie_high_net,inputs"
+set header "instance,group,cell,x_um,y_um,orientation,tie_low_net,tie_high_net,inputs"
+puts $stream [expr {$marked ? "$header,use" : $header}]
 foreach row [lsort -index 0 $rows] {
-  lassign $row name group master x y orient low high inputs
-  puts $stream [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s,%s" $name $group $master $x $y $orient $low $high $inputs]
+  lassign $row name group master x y orient low high inputs use
+  set line [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s,%s" $name $group $master $x $y $orient $low $high $inputs]
+  puts $stream [expr {$marked ? "$line,$use" : $line}]
 }
 close $stream
 set groups [llength [lsort -unique [lmap row $rows {lindex $row 1}]]]

@@ -71,6 +71,24 @@ $(ECO_SIGNOFF_LINKS): $(ECO_DIR)/signoff/%:
 	@mkdir -p $(@D)
 	@ln -sfn ../../signoff/$*_eco1 $@
 
+# The top's abstract and timing views again, with the changed lane's views,
+# one session a corner. The top's abstract must equal that of release 1.1.
+ECO_TOP_VIEWS := $(ECO_TOP)/tcf_top.lef $(foreach corner,$(CORNERS),$(ECO_TOP)/tcf_top_$(corner).lib)
+$(ECO_TOP)/views.in: FORCE $(TOP_DIR)/final.odb $(ECO_LANE_LIBS)
+	$(call stage_stamp,flow/eco1/top_views.tcl $(TOP_STAGE) $(TOP_DIR)/final.odb $(ECO_LANE_LIBS))
+$(ECO_TOP_VIEWS) &: $(ECO_TOP)/views.in $(TOP_DIR)/tcf_top.lef
+	@test -n "$(LAYOUT)" || { echo "LAYOUT is not set; include the tools settings"; exit 1; }
+	@mkdir -p $(ECO_TOP)
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  echo "layout: flow/eco1/top_views.tcl at $$corner"; \
+	  $(top_env) LAYOUT_CORNER=$$corner $(LAYOUT) -exit flow/eco1/top_views.tcl \
+	    > $(ECO_TOP)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(ECO_TOP)/views_$$corner.log; exit 1; }; \
+	done
+	@cmp $(ECO_TOP)/tcf_top.lef $(TOP_DIR)/tcf_top.lef \
+		|| { echo "eco: the top's abstract differs from that of release 1.1"; exit 1; }
+	@echo "eco: the top's abstract equals that of release 1.1"
+
 # Scan shift on the ECO design takes the changed lane's final netlist and
 # the top's placed one, which the ECO leaves as released.
 $(ECO_DIR)/scan/tcf_lane.v: $(ECO_LANE)/final.odb tests/scan/write_netlist.tcl
@@ -85,9 +103,10 @@ $(ECO_DIR)/scan/tcf_top.v: $(TOP_DIR)/placed.odb tests/scan/write_netlist.tcl
 	@SCAN_DATABASE=$< SCAN_NETLIST=$@ $(LAYOUT) -exit tests/scan/write_netlist.tcl > $(@D)/tcf_top.netlist.log 2>&1 \
 		|| { tail -n 20 $(@D)/tcf_top.netlist.log; false; }
 
-.PHONY: eco-start eco-lane eco-top eco-layout
+.PHONY: eco-start eco-lane eco-top eco-views eco-layout
 eco-start: $(ECO_DIR)/start.txt
 eco-lane: $(ECO_LANE)/final.odb $(ECO_LANE)/final.gds $(ECO_LANE)/tcf_lane.lef
 eco-top: eco-lane $(ECO_TOP)/final.gds $(addprefix $(ECO_TOP)/,$(ECO_TOP_LINKS)) $(ECO_LANE)/scan_chains.txt \
   $(ECO_SIGNOFF_LINKS)
+eco-views: $(ECO_TOP_VIEWS)
 eco-layout: eco-top
