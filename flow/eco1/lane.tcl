@@ -419,9 +419,9 @@ global_route -end_incremental
 
 # clear the fill
 # The router takes fill for obstructions, and with the fill in place it
-# moved untouched wires far from the change, such as the clk input wire
-# whose double spacing the fill beside it breaks. All fill is taken out for the
-# route, and put back as it was outside a region around the change. The
+# moved untouched wires far from the change, the clk input wire with its
+# double spacing among them. All fill is taken out for the route, and put
+# back as it was outside a region around the change. The
 # region is the box of the touched nets' cells, widened by a margin and
 # snapped out to the 25 um tiles of the fill caps.
 set tile [expr {round(25.0 * $dbu)}]
