@@ -684,3 +684,6 @@ signoff: prerequisites
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/tcf_lane $(BUILD)/tcf_top $(BUILD)/bench $(BUILD)/lint $(BUILD)/signoff
+
+# release 1.2 function: patched copies, cases, benches and synthesis
+include eco/function.mk
