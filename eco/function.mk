@@ -75,12 +75,13 @@ $(ECO)/bench_release/bench.stamp: FORCE $(ECO_SOURCE)/patched $(BUILD)/models/sg
 $(ECO)/bench_release/obj/bench: $(ECO)/bench_release/bench.stamp
 	$(call eco_verilate,$(ECO)/bench_release,$(TOP_RTL))
 
-# Judge a run's log by the rule of make bench: log. It prints passed or failed.
-eco_verdict = if ! grep -q -e 'BENCH FAIL' -e '^%Error' $(1) && \
+# Judge a run's log by the rule of make bench: log. It prints passed or failed. A failed
+# assertion of the RTL fails the run too, as in the sign-off's bench check.
+eco_verdict = if ! grep -q -e 'BENCH FAIL' -e '^%Error' -e '^ERROR: ' $(1) && \
 	[ "$$(grep -v -e '^- ' -e '^FIGURE ' $(1) | tail -n 1)" = 'BENCH PASS' ]; then echo passed; else echo failed; fi
 
 # Note for each run whether its cases expect a set flag anywhere: test name.
-eco_flag = if cat tests/cases/eco1/$(1)/*.hex | grep -q -E $(ECO_FLAG_SET); then echo set; else echo clear; fi
+eco_flag = if grep -q -h -E $(ECO_FLAG_SET) tests/cases/eco1/$(1)/*.hex; then echo set; else echo clear; fi
 
 # Run every run of both design files in Verilator: bench, folder. Each run gets a line in
 # results.txt with its name, verdict and flag.
@@ -147,8 +148,12 @@ ECO_TOP_NETLIST ?= $(BUILD)/tcf_top/final.v
 RELEASE_LANE_NETLIST := $(BUILD)/tcf_lane/final.v
 ECO_PACKAGE := $(filter %/tcf_pkg.sv,$(ECO_TOP_RTL))
 
-# write the file list of each level: lane netlist, RTL of the level rtl, folder
+# Write the file list of each level: lane netlist, RTL of the level rtl, folder. The
+# netlists are not prerequisites, so that these runs never start a layout stage.
 define eco_gate_lists
+	@for netlist in $(1) $(ECO_TOP_NETLIST); do \
+		[ -f $$netlist ] || { echo "eco-gate: $$netlist is missing"; exit 1; }; \
+	done
 	@mkdir -p $(3)
 	@printf '%s\n' $(XCHECK_MACROS) $(2) $(ECO_BENCH_FILES) > $(3)/rtl.f
 	@printf '%s\n' $(XCHECK_MACROS) $(filter-out %/tcf_lane.sv,$(ECO_TOP_RTL)) $(1) $(ECO_BENCH_FILES) > $(3)/lane.f
@@ -167,7 +172,8 @@ define eco_gate_run
 			test=$$(echo "$$arguments" | sed -n 's/^+test=\([a-z_]*\).*/\1/p'); \
 			log=$$folder/run.$$name.log; \
 			printf '%s\n' -f $(1)/$$level.f $$arguments +period_ns=6.25 > $$folder/run.$$name.f; \
-			$(call four_state,$$folder/run.$$name.f,$(XCHECK_CELLS),$(ECO_BENCH_TOP),$$log) || true; \
+			$(call four_state,$$folder/run.$$name.f,$(XCHECK_CELLS),$(ECO_BENCH_TOP),$$log) \
+				|| echo "%Error: the simulator ended with status $$?" >> $$log; \
 			echo "$$name $$($(call eco_verdict,$$log)) $$($(call eco_flag,$$test))" >> $$folder/results.txt; \
 		done < $(ECO_RUN_LIST); \
 		echo "eco-gate: level $$level, $$(wc -l < $$folder/results.txt) runs in $$(( $$(date +%s) - start )) s"; \
@@ -175,13 +181,13 @@ define eco_gate_run
 endef
 
 .PHONY: eco-gate-bench eco-gate-bench-release
-eco-gate-bench: $(ECO_SOURCE)/patched $(ECO_RUN_LIST) $(ECO_LANE_NETLIST) $(ECO_TOP_NETLIST)
+eco-gate-bench: $(ECO_SOURCE)/patched $(ECO_RUN_LIST) $(filter $(ECO)/synth/%,$(ECO_LANE_NETLIST))
 	$(call eco_gate_lists,$(ECO_LANE_NETLIST),$(ECO_TOP_RTL),$(ECO)/gate)
 	$(call eco_gate_run,$(ECO)/gate,lane top)
 	$(call eco_judge_pass,$(ECO)/gate/lane,eco-gate-bench lane)
 	$(call eco_judge_pass,$(ECO)/gate/top,eco-gate-bench top)
 
-eco-gate-bench-release: $(ECO_SOURCE)/patched $(ECO_RUN_LIST) $(RELEASE_LANE_NETLIST) $(ECO_TOP_NETLIST)
+eco-gate-bench-release: $(ECO_SOURCE)/patched $(ECO_RUN_LIST)
 	$(call eco_gate_lists,$(RELEASE_LANE_NETLIST),$(TOP_RTL),$(ECO)/gate_release)
 	$(call eco_gate_run,$(ECO)/gate_release,rtl lane top)
 	$(call eco_judge_release,$(ECO)/gate_release/rtl,eco-gate-bench-release rtl)
@@ -202,7 +208,7 @@ $(ECO)/synth/tcf_lane.v: $(ECO)/synth/tcf_lane/synth.stamp
 	cp $(ECO)/synth/tcf_lane/synth.v $@
 
 # Prove the lane netlist against the patched RTL, with the stages of the patched synthesis.
-eco-equiv: $(ECO_LANE_NETLIST) $(ECO)/synth/tcf_lane.v
+eco-equiv: $(ECO)/synth/tcf_lane.v
 	$(call prove_equal,tcf_lane,$(ECO_LANE_NETLIST),$(ECO)/synth/tcf_lane/stages,$(ECO)/equiv,$(ECO_LANE_RTL))
 
 # function checks of the sign-off command on both levels of release 1.2

@@ -184,7 +184,7 @@
  
      drain("main");
      close_segment("main");
-@@ -1172,9 +1250,70 @@
+@@ -1172,9 +1250,83 @@
      setup_segment("main");
      u_check.ready(READY_LOW);
      u_adc.play(u_adc.frame_count);
@@ -200,6 +200,19 @@
 +  task automatic flag_with_full_queues();
 +    logic [15:0] dropped[4];
 +    logic [15:0] after;
++    int start;
++
++    // STATUS writes among dense overflows, some of which meet one in the same cycle
++    u_adc.wait_frame(eco_plan[11]);
++    start = u_adc.next_frame;
++    for (int write = 0; write < eco_plan[12]; write++)
++      u_ring.write_one(0, STATUS, 16'h0000, 1'b1);
++    u_ring.flush();
++    $display("flag: %0d STATUS writes among overflows in frames %0d to %0d", eco_plan[12], start,
++             u_adc.next_frame);
++    if (u_adc.next_frame >= eco_plan[0])
++      fail($sformatf("the STATUS writes ran until frame %0d", u_adc.next_frame));
++
 +    u_adc.wait_frame(eco_plan[0]);
 +    flag_step("main_full", eco_plan[0], eco_plan[1], 1'b0);
 +    for (int lane = 0; lane < 4; lane++) begin
@@ -255,7 +268,7 @@
    endtask
  
    task automatic run_noise();
-@@ -1209,11 +1348,19 @@
+@@ -1209,11 +1361,19 @@
      if ($value$plusargs("seed=%d", seed))
        void'($urandom(seed));
      folder = {"tests/cases/", test};
@@ -276,7 +289,7 @@
      case (test)
        "workload": run_workload();
        "core_reset": run_core_reset();
-@@ -1228,6 +1375,8 @@
+@@ -1228,6 +1388,8 @@
        "record_overflow": run_record_overflow();
        default: fail("unknown test");
      endcase

@@ -285,6 +285,14 @@ def record_overflow(cases, run):
     cases.closing(stall, writes={lane: (steps[4],) for lane in range(gen.LANES)})
     cases.segments.append(stall)
 
+    # Send broadcast STATUS writes back to back among dense overflows, long before the clear,
+    # so that some meet an overflow in one cycle for the ring node's assertion to judge.
+    sweep_first, sweep_writes = 100, 24
+    for lane in range(gen.LANES):
+        dense = sum(1 for frame in overflows(main, lane) if sweep_first <= frame < sweep_first + 150)
+        require(dense >= 40, f"record_overflow: lane {lane} counts {dense} overflows in the sweep")
+    cases.plan += [sweep_first, sweep_writes]
+
 
 def stall_segment(cases, templates):
     """Overflows that start 1,000 cycles after the setup, with the readout stalled until
