@@ -423,7 +423,8 @@ Counters are 16 bits, saturate at 65535, and are cleared by any write.
      - RO, write clears the sticky bits
      - 0
      - ``[0]`` run, ``[1]`` in step, ``[2]`` template write refused (sticky),
-       ``[3]`` template read-back refused (sticky)
+       ``[3]`` template read-back refused (sticky), ``[4]`` slot overflow
+       (sticky, from release 1.2; reads 0 in release 1.1)
    * - ``0x0002``
      - ``HYSTERESIS``
      - RW
@@ -497,6 +498,16 @@ Counters are 16 bits, saturate at 65535, and are cleared by any write.
      - ring domain, RO, write clears the sticky bit
      - 0
      - ``[0]`` core in reset, ``[1]`` a write was refused (sticky)
+
+``STATUS[4]`` (``slot_overflow``) is set in every cycle in which the lane
+counts an overflow, that is a fitted pulse of any channel that is not
+subtracted for want of a slot. It is set whether or not ``OVERFLOW_COUNT[c]``
+has saturated and whether or not the pulse's record is later dropped at a
+full record queue. A ring write to ``STATUS`` clears it together with bits 2
+and 3. A core reset clears it, BIST holds it clear, and a ring reset alone
+leaves it. A write to ``OVERFLOW_COUNT[c]`` clears only that counter and
+leaves the flag as it is. So a single read of ``STATUS`` tells you whether
+any tail went unsubtracted in the lane since ``STATUS`` was last written.
 
 Top registers
 -------------
@@ -591,7 +602,14 @@ Where requests meet
      - refused: the read-back register keeps its value, ``STATUS[3]`` is set
    * - a fit into a full slot list
      - the pulse is not subtracted, ``OVERFLOW_COUNT[c]`` counts it, and its
-       record is flagged and queued
+       record is flagged and queued. From release 1.2 it also sets
+       ``STATUS[4]``
+   * - an overflow and a ring write to ``STATUS`` in one cycle (release 1.2)
+     - ``STATUS[4]`` ends set, as bits 2 and 3 do when their own event meets
+       the write
+   * - a ``STATUS`` read in the cycle of an overflow (release 1.2)
+     - the read returns ``STATUS[4]`` as it stood before that cycle, as a
+       counter read does; the next read shows the overflow
    * - a ring write to a core domain in reset
      - refused, ``RING_STATUS[1]`` is set, no register changes
    * - a ring read-back from a core domain in reset

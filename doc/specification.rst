@@ -203,6 +203,14 @@ If no slot is free, the channel's ``OVERFLOW_COUNT[c]`` counts one, the pulse
 is not subtracted, and its record is flagged ``not_subtracted``. The record of
 every fitted pulse goes to the record queue either way.
 
+From release 1.2 the same event also sets the lane's sticky ``STATUS[4]``
+(:doc:`interface`, Lane registers). The flag takes the eight counters'
+increments where the counters take them, from the fit's record on its way into
+the record queue, in the cycle in which the overflow is counted. It takes
+nothing that lies behind the queue or behind the counters' saturation, so an
+overflow whose record the full queue drops, or which a counter at 65535 no
+longer counts, still sets it.
+
 The slot and the overflow can be decided when the pulse is fitted, since the
 slots that sample n+2 finds are those after sample n, less any slot whose age
 is 127 at sample n+1. A restart between the fit and sample n+2 cancels the

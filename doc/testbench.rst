@@ -453,6 +453,106 @@ can reach it. The sign-off's bars allow for them.
        it, long after the pipeline has emptied. Only the lane's
        ``sample_out_value`` differs, while ``sample_out_valid`` is low.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``STATUS[4]`` to the lane (:doc:`interface`, Lane
+registers). Its RTL, model and testbench changes are patches in ``eco/``
+(``rtl.patch``, ``model.patch``, ``tb.patch``), which ``make eco-src``
+applies to a copy in ``build/eco1/src/``, so that ``rtl/``, ``tb/`` and
+``model/`` stay those of release 1.1. ``designs/tcf_lane_eco1.json`` and
+``designs/tcf_top_eco1.json`` name the copies, with the same twelve runs.
+
+The patched bench also reads ``tests/cases/eco1/RUN/``, which
+``tests/gen_eco1_cases.py`` writes from the patched model (``make
+eco-cases``). The generator first runs the release 1.1 generator with the
+patched model and stops unless every locked case file comes out unchanged.
+Two script kinds are added: 11 is a read of ``STATUS`` whose bit 4 must equal
+bit 4 of ``DATA``, and 12 is the same read sent at once, without waiting for
+the ring to empty, and repeated while it is refused or late (at most 20
+times), for the first read after a reset or BIST.
+
+Every run reads the flag of every lane when it closes a segment, compares it
+with the model, clears it with a broadcast write and reads it again as zero.
+``template_reset`` does the same at its end. A run that checked no flag
+fails. The design check allows twelve runs and release 1.1 uses all twelve,
+so the flag steps go into the runs whose traffic they need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flag steps
+   * - ``collisions``
+     - lane 2 cleared between two of its overflows and read back as 0; a
+       write of ``OVERFLOW_COUNT[7]`` of lane 1 leaves its flag set and its
+       counter at 0; lanes 0, 1 and 3 read set in mid-traffic, and lane 2
+       reads set again after its next overflows
+   * - ``record_overflow``
+     - 24 broadcast ``STATUS`` writes back to back among dense overflows;
+       a clear once every record queue is full, then the flags read set after
+       overflows whose records are dropped, while ``RECORD_DROP_COUNT`` of
+       every lane counts. After a core reset, the segment ``stall`` of
+       ``tests/cases/eco1/record_overflow/`` starts its overflows 1,000
+       cycles after the last ring access and reads the flags set, checks
+       that the FIFO is full, and clears the flags while the records of the
+       last overflows wait in the lanes' queues. They read 0 after the drain
+   * - ``core_reset``
+     - a set and a clear flag read before the first reset, and every lane's
+       flag read as 0 in the first read after each release
+   * - ``ring_reset``
+     - every lane's flag, set before the ring reset, read set in the first
+       read after the release
+   * - ``bist``, ``bist`` with a fault
+     - every lane's flag read set before BIST, a lane ``STATUS`` read refused
+       during BIST, and every lane's flag read as 0 in the first read after
+       BIST
+
+A step that depends on the traffic runs inside a window of frames that the
+generator gives in ``plan.hex``, in which no overflow lies within four frames
+of the step, and the bench fails a step that runs outside its window.
+
+The bench cannot place a ring write on a given core cycle from the ports, so
+the two cases of "Where requests meet" for the flag are checked by two
+assertions in the patched ring node, in every cycle of every run on the RTL:
+an overflow leaves the flag set after its cycle, whatever else happens, and
+a ``STATUS`` read answers the flag as it stood at the start of its cycle. The
+24 writes of ``record_overflow`` make the first case occur. A copy of the RTL
+in which the write wins over the overflow fails that run on the assertion.
+
+The patched bench starts its run after a ``#0``, so that every other initial
+block has run first. The checker's initial block sets the ready mode that
+``power_up`` changes. Verilator ran the checker's block first, the four-state
+simulator ran the bench's first and kept ``rd_ready`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+   * - ``make eco-bench``
+     - every run of both design files on the patched RTL, in Verilator
+   * - ``make eco-bench-release``
+     - the same on the RTL of release 1.1. Every run whose cases expect a set
+       flag must fail on ``STATUS[4]`` alone, and the others must pass
+   * - ``make eco-gate-bench``
+     - every run at gate level in the four-state simulator, with the kit's
+       cells and without timing: the lane netlist ``ECO_LANE_NETLIST`` under
+       the top's RTL, and under the top's routed netlist ``ECO_TOP_NETLIST``
+   * - ``make eco-gate-bench-release``
+     - the same with the lane netlist of release 1.1, and the RTL of release
+       1.1 in the four-state simulator, each judged as in
+       ``eco-bench-release``
+   * - ``make eco-function``
+     - the sign-off's function checks of ``signoff/tcf_lane_eco1.toml``
+       (lock, design, bench) and ``signoff/tcf_top_eco1.toml`` (with mutants
+       and coverage)
+
+``ECO_LANE_NETLIST`` is ``build/eco1/tcf_lane/final.v`` once the ECO's
+layout stage has written it, and until then the patched lane's synthesized
+netlist ``build/eco1/synth/tcf_lane.v`` from ``make eco-synth``. The run
+record of release 1.2's function checks in ``runs/`` gives the results.
+
 Four-state check after reset
 ----------------------------
 
