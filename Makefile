@@ -631,7 +631,8 @@ flat-timing:
 # and every step runs even after one has failed.
 CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" \
 	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases clock-sinks clock-sinks-cases min-area-cases \
-	spare-check spare-check-cases"
+	spare-check spare-check-cases" \
+	"eco-model eco-function eco-equiv eco-gate-bench eco-gate-bench-release"
 
 .PHONY: ci
 ci:
