@@ -729,7 +729,7 @@ flat-timing:
 CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" \
 	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases clock-sinks clock-sinks-cases min-area-cases \
 	spare-check spare-check-cases" \
-	"eco-model eco-function eco-equiv eco-gate-bench eco-gate-bench-release"
+	"eco-layout eco-model eco-function eco-equiv eco-gate-bench eco-gate-bench-release spare-check-eco check-floorplan-eco"
 
 .PHONY: ci
 ci:
@@ -812,26 +812,6 @@ ECO_CHECKS := spare-check-eco check-floorplan-eco eco-equiv eco-gate-bench xchec
 # and the patched lane's synthesis.
 ECO_FUNCTION_TARGETS := eco-src eco-synth
 
-# The four-state check after each reset on the ECO design: the patched RTL,
-# and the changed lane's netlist under the top's synthesized one.
-.PHONY: xcheck-eco
-xcheck-eco: $(ECO_LANE)/final.v $(BUILD)/tcf_top/synth.v $(ECO_SOURCE)/patched
-	@mkdir -p $(ECO_DIR)/xcheck
-	@printf '%s\n' $(XCHECK_MACROS) $(ECO_TOP_RTL) $(XCHECK_BENCH) > $(ECO_DIR)/xcheck/rtl.f
-	@printf '%s\n' $(XCHECK_MACROS) $(ECO_LANE)/final.v $(BUILD)/tcf_top/synth.v $(XCHECK_BENCH) > $(ECO_DIR)/xcheck/netlist.f
-	@failed=; \
-	for design in rtl netlist; do \
-		echo "xcheck-eco: running the ECO $$design from X"; \
-		log=$(ECO_DIR)/xcheck/$$design.log; \
-		$(call four_state,$(ECO_DIR)/xcheck/$$design.f,$(XCHECK_CELLS),tcf_xcheck_tb,$$log) && status=0 || status=$$?; \
-		grep -e '^xcheck:' -e '^XCHECK' $$log || true; \
-		if [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $$log; then \
-			echo "xcheck-eco: $$design passed"; \
-		else \
-			echo "xcheck-eco: $$design failed, see $$log"; failed="$$failed $$design"; \
-		fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "xcheck-eco: failed:$$failed"; exit 1; fi
 
 .PHONY: eco-checks check-floorplan-eco
 check-floorplan-eco: $(ECO_LANE)/final.def $(TOP_DIR)/final.def
@@ -856,3 +836,24 @@ clean:
 
 # release 1.2 function: patched copies, cases, benches and synthesis
 include eco/function.mk
+
+# The four-state check after each reset on the ECO design: the patched RTL,
+# and the changed lane's netlist under the top's synthesized one.
+.PHONY: xcheck-eco
+xcheck-eco: $(ECO_LANE)/final.v $(BUILD)/tcf_top/synth.v $(ECO_SOURCE)/patched
+	@mkdir -p $(ECO_DIR)/xcheck
+	@printf '%s\n' $(XCHECK_MACROS) $(ECO_TOP_RTL) $(XCHECK_BENCH) > $(ECO_DIR)/xcheck/rtl.f
+	@printf '%s\n' $(XCHECK_MACROS) $(ECO_LANE)/final.v $(BUILD)/tcf_top/synth.v $(XCHECK_BENCH) > $(ECO_DIR)/xcheck/netlist.f
+	@failed=; \
+	for design in rtl netlist; do \
+		echo "xcheck-eco: running the ECO $$design from X"; \
+		log=$(ECO_DIR)/xcheck/$$design.log; \
+		$(call four_state,$(ECO_DIR)/xcheck/$$design.f,$(XCHECK_CELLS),tcf_xcheck_tb,$$log) && status=0 || status=$$?; \
+		grep -e '^xcheck:' -e '^XCHECK' $$log || true; \
+		if [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $$log; then \
+			echo "xcheck-eco: $$design passed"; \
+		else \
+			echo "xcheck-eco: $$design failed, see $$log"; failed="$$failed $$design"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "xcheck-eco: failed:$$failed"; exit 1; fi
