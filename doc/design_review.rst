@@ -6,7 +6,9 @@ working concrete cases through it. A second review of the plan added the cases
 S1 to S4. Each row gives the failing case, its severity, the fix that is now
 part of the specification, and the testbench run or layout run that covers it.
 The rows A1 to A4 come from the review of the smaller top outline of
-release 1.1 against the requirements and the floorplan of release 1.0.
+release 1.1 against the requirements and the floorplan of release 1.0, and
+the rows E1 to E4 from the review of the metal-only change of release 1.2
+(:doc:`eco`).
 Testbench runs are named by their ``+test`` argument (:doc:`testbench`).
 
 .. list-table::
@@ -176,3 +178,44 @@ Testbench runs are named by their ``+test`` argument (:doc:`testbench`).
      - The floorplan check holds the keep-out clear of every row, and the
        outline is 4,074 um wide.
      - ``make check-floorplan``, run T17
+   * - E1
+     - high
+     - With the event taken from records in the lane's north region, an
+       overflow whose record is dropped at a full record queue never sets
+       the flag, and with the queue stalled an overflow at t, a ``STATUS``
+       write at t+1,000 and the record leaving at t+3,000 end with the flag
+       set where it must be clear.
+     - The event is the OR of the eight ``OVERFLOW_COUNT[c]`` increments,
+       taken from the two NAND3 gates that decode them, in the cycle of the
+       fit and ahead of the record queue. No signal after the queue is used.
+     - ``record_overflow`` (flags set while ``RECORD_DROP_COUNT`` counts,
+       and cleared while records wait in the queues), on the patched RTL
+       and the ECO netlists; equivalence of the ECO netlist with the
+       patched RTL
+   * - E2
+     - medium
+     - The nearest ``clk`` leaf can lie behind a clock gate that only a ring
+       write opens, so an overflow without ring traffic gives the flag no
+       edge.
+     - The stage takes the nearest leaf whose path to the ``clk`` pin holds
+       only buffers and inverters, ``clknet_leaf_407_clk``, and lists the
+       trace. The flag's paths are timed with the added load.
+     - the segment ``stall`` of ``record_overflow`` (overflows 1,000 cycles
+       after the last ring access); the stage's trace in ``runs/eco1.rst``;
+       sign-off ``clocks`` and ``slack`` of ``tcf_lane_eco1``
+   * - E3
+     - medium
+     - Renaming the spare flop to the RTL's register name reads as one cell
+       removed and one added in the ``[frozen]`` comparison.
+     - The flop keeps its name ``spare_2_3_11``, and the equivalence check
+       matches it to ``u_ring_node.slot_overflow`` without a map.
+     - ``[frozen]`` of ``tcf_lane_eco1`` with no cell added, removed, moved
+       or resized; ``equiv`` of ``tcf_lane_eco1`` and ``make eco-equiv``
+       with no unmatched register
+   * - E4
+     - held
+     - A GDS writer that stamps the date would make the rebuilt release 1.1
+       GDS differ from F15's checksum, so the ECO could never start.
+     - None needed: the released flow writes fixed dates.
+     - the start check of ``make eco-layout`` (``eco/release-1.1.sha256``),
+       which passed in the release run of 1.2 from an empty build folder
