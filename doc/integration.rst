@@ -586,6 +586,45 @@ A change inside a lane changes ``tcf_lane``, which is one cell for all four
 lanes, so it acts in every lane. Use a group in the lane's own rows (rows of
 ``u_lane0`` to ``u_lane3``) for it.
 
+Release 1.2
+-----------
+
+Release 1.2 adds bit 4 of each lane's ``STATUS`` register (lane address
+``0x0001``), ``slot_overflow``: set in every cycle in which the lane counts
+an overflow, cleared by a ring write to ``STATUS`` (an overflow in the same
+cycle wins), cleared by a core reset and held clear during BIST, and kept
+through a ring reset. One read of ``STATUS`` per lane now tells whether any
+tail went unsubtracted since the last clear, where release 1.1 needed the
+eight ``OVERFLOW_COUNT[c]`` reads. In release 1.1 the bit reads 0
+(``doc/interface.rst``, Lane registers).
+
+The change is metal-only inside ``tcf_lane`` (``doc/eco.rst``). The block's
+outline, pins, abstract, supply straps and taps, timing views' pins and the
+top's own layout are those of release 1.1, so a chip floorplan made for 1.1
+takes 1.2 unchanged. Only the lane's Metal1 to Metal5 around x = 625 to
+775 um and y = 950 to 1,125 um of each lane differ. The views of run H3
+(``runs/handoff-1.2.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 (run F15)
+     - Release 1.2 (run H3)
+   * - lane GDS (``tcf_lane``), SHA-256
+     - ``40a7cd961cd79433f1884003bcdd58334b199209fecca86ea825e0dd65dbfa85``
+     - ``cc0d38f40e3d05440037639613cce7719d178ebb073255962f644d737af12fc6``
+   * - merged top GDS (``gds/tcf_top.gds``), SHA-256
+     - ``a623d185696096d5f5325a1d97ffb9ad11b48998f3321add64b8ab48a7d19086``
+     - ``3b66e5831c8ba18acf14e5501262f0e7871aa880a357000829657467a8df1692``
+
+The change used five spares of the group ``spare_2_3`` in each lane: a
+``nand2``, the ``a21oi``, a ``nor2``, the ``mux2`` and a flop. The spare map
+of the hand-off has a column ``use`` that marks those 20 cells ``used``. Of
+the 228 spare gates and flops of a lane, 223 are left, and every lane row
+is still within 142 um of a group that holds each kind of cell
+(``make spare-check-eco``). The top's 46 groups are untouched.
+
 Known limits
 ------------
 
