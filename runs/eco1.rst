@@ -64,3 +64,53 @@ The flag's own paths from the stage's extracted views:
    * - flag to ``held_response[4]``, through the mux and the buffer north
      - +0.822
      - +0.488
+
+Checks of X2 in the working build
+---------------------------------
+
+Before the release run, the project's own checks ran on the layout of X2 in
+the working build, with ``BUILD`` at ``build/eco1`` where they read the
+levels' files (commits ``46dcd10`` to ``2e54383``, four to eight threads).
+Every one passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the ECO design
+   * - ``make antenna-strict``
+     - 0 markers in 31 rules, none within 1.1 times a limit
+   * - ``make offgrid``, ``make min-area``
+     - pass, as on release 1.1
+   * - ``make density``
+     - every step within 20 points; lane worst 16.8 (Metal5, SRAM edge,
+       16.6 in release 1.1), Metal4 10.7 (10.1); top worst 18.6 (Metal2,
+       as in release 1.1)
+   * - ``make clock-sinks``
+     - no clock buffer without sinks at either level
+   * - ``make flat-timing`` (run FT5)
+     - every mode at slow and fast passes: setup +0.129 ns, hold +0.093 ns,
+       ADC capture registers within 43 ps (slow) and 40 ps (fast) of their
+       mean, as in FT4; the planted late lane clock is rejected
+   * - ``make scan-shift``
+     - every chain of both levels shifts its pattern through
+   * - ``make check-floorplan-eco``
+     - 65 of 65 items on the changed lane's and the top's final DEF
+   * - ``make spare-check-eco``
+     - the five used spares wired, every other spare tied; 223 of 228 left,
+       farthest row 142 um from a group with each kind left; the released
+       19 tie nets over the fanout limit listed as known
+   * - ``make eco-equiv``
+     - the ECO netlist equals the patched RTL (no unmatched register)
+   * - ``make eco-gate-bench``
+     - every run passes with the ECO lane netlist under the top's RTL and
+       under the top's routed netlist
+   * - ``make xcheck-eco``
+     - the patched RTL and the ECO lane netlist under the top's synthesized
+       netlist reach no unknown value after each reset
+
+A whole sign-off run of ``tcf_lane_eco1`` in the working build passed 30
+checks, DRC, LVS, equivalence, frozen and the goals among them, and failed
+only ``record``, since ``runs/signoff.csv`` had no row of the level before a
+``--record`` run: setup +0.270 ns, hold +0.047 ns, 16 nets rerouted (the 15
+touched nets and the fill), no cell added, removed, moved or resized.

@@ -572,3 +572,47 @@ decision are linked in the last column.
      -
      -
      - :doc:`wirelength-1.1`
+   * - X1
+     - before ``7a55335``
+     - lane
+     - ECO 1 with the fill left outside the change during the route: 161 nets changed, the lane's abstract differed
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - :doc:`eco1`
+   * - X2
+     - ``7a55335``
+     - lane
+     - ECO 1 with all fill out during the route: 15 nets changed, abstract equal to release 1.1 (flow's extracted timing)
+     - +0.295
+     - 0
+     - +0.093
+     -
+     - 0
+     - 0.551
+     - :doc:`eco1`
+   * - FT5
+     - ``46dcd10``
+     - lane, top
+     - flat timing of the ECO design (``make flat-timing`` with ``BUILD=build/eco1``), every mode, slow and fast
+     - +0.129
+     - 0
+     - +0.093
+     -
+     -
+     -
+     - :doc:`eco1`
+   * - H3
+     - ``2e54383``
+     - top
+     - hand-off views of release 1.2 with their checks and planted cases (``make eco-handoff``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff-1.2`
