@@ -112,5 +112,7 @@ Every one passed:
 A whole sign-off run of ``tcf_lane_eco1`` in the working build passed 30
 checks, DRC, LVS, equivalence, frozen and the goals among them, and failed
 only ``record``, since ``runs/signoff.csv`` had no row of the level before a
-``--record`` run: setup +0.270 ns, hold +0.047 ns, 16 nets rerouted (the 15
-touched nets and the fill), no cell added, removed, moved or resized.
+``--record`` run: setup +0.270 ns, hold +0.047 ns, 16 nets rerouted by the sign-off's count
+against the 15 that the stage routed again (its layer comparison also names
+the fill as one, which may be the 16th; not traced), and no cell added,
+removed, moved or resized.
