@@ -792,32 +792,60 @@ define signoff_pair
 	exit $$status
 endef
 
-.PHONY: signoff
+# The project's checks of the merged GDS and the layouts run beside the
+# tops' sign-off on a few threads of their own, since neither reads the
+# other. The drop checks of the grids read the tops' power reports, so they
+# run after.
+SIGNOFF_CHECK_THREADS := 4
+SIGNOFF_GDS_CHECKS := antenna-strict offgrid min-area clock-sinks
+
+.PHONY: signoff signoff-pair-lane signoff-pair-top signoff-gds-checks
+signoff-pair-lane:
+	$(call signoff_pair,tcf_lane,tcf_lane_eco1)
+
+signoff-pair-top:
+	$(call signoff_pair,tcf_top,tcf_top_eco1)
+
+signoff-gds-checks:
+	@failed=; \
+	for target in $(SIGNOFF_GDS_CHECKS); do \
+		echo "signoff-gds-checks: make $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory eco-gds-checks || failed="$$failed eco-gds-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-gds-checks: failed:$$failed"; exit 1; fi
+
 signoff: prerequisites
 	$(MAKE) --no-print-directory synth-lane $(FLOW_LANE_TARGETS)
 	$(MAKE) --no-print-directory synth-top $(FLOW_TOP_TARGETS)
 	$(MAKE) --no-print-directory eco-layout $(ECO_FUNCTION_TARGETS)
-	$(call signoff_pair,tcf_lane,tcf_lane_eco1)
-	$(call signoff_pair,tcf_top,tcf_top_eco1)
-	$(MAKE) --no-print-directory antenna-strict offgrid min-area ir-grid clock-sinks
-	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory signoff-pair-lane
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	echo "signoff: the project's layout checks beside the tops, $(SIGNOFF_CHECK_THREADS) threads, log in $(BUILD)/signoff/gds_checks.log"; \
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_CHECK_THREADS) signoff-gds-checks > $(BUILD)/signoff/gds_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory signoff-pair-top || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/signoff/gds_checks.log; \
+	exit $$status
+	$(MAKE) --no-print-directory ir-grid
+	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) ir-grid
 
 # The project's own checks on the ECO design. Those that read the levels'
 # files under BUILD run with BUILD at the ECO folder, where the changed
-# lane's files stand beside links to the top's released ones.
-ECO_BUILD_CHECKS := antenna-strict offgrid min-area ir-grid clock-sinks density flat-timing scan-shift
+# lane's files stand beside links to the top's released ones. The drop
+# check of the grid reads the ECO top's sign-off run.
+ECO_BUILD_CHECKS := antenna-strict offgrid min-area clock-sinks density flat-timing scan-shift
 ECO_CHECKS := spare-check-eco check-floorplan-eco eco-equiv eco-gate-bench xcheck-eco
 
 # What the ECO levels' sign-off reads besides the layout: the patched copies
 # and the patched lane's synthesis.
 ECO_FUNCTION_TARGETS := eco-src eco-synth
 
-
-.PHONY: eco-checks check-floorplan-eco
+.PHONY: eco-checks eco-gds-checks check-floorplan-eco
 check-floorplan-eco: $(ECO_LANE)/final.def $(TOP_DIR)/final.def
 	python3 scripts/check_floorplan.py --lane $(ECO_LANE)/final.def --top $(TOP_DIR)/final.def
 
-eco-checks: eco-layout
+eco-gds-checks: eco-layout
 	@failed=; \
 	for target in $(ECO_BUILD_CHECKS); do \
 		echo "eco-checks: make $$target on $(ECO_DIR)"; \
@@ -829,6 +857,9 @@ eco-checks: eco-layout
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-checks: every check passed on the ECO design"
+
+eco-checks: eco-gds-checks
+	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) ir-grid
 
 .PHONY: clean
 clean:
