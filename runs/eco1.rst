@@ -116,3 +116,18 @@ only ``record``, since ``runs/signoff.csv`` had no row of the level before a
 against the 15 that the stage routed again (its layer comparison also names
 the fill as one, which may be the 16th; not traced), and no cell added,
 removed, moved or resized.
+
+Pictures
+--------
+
+``make eco-pictures`` draws the window x = 600 to 800 um, y = 930 to
+1,145 um of the lane from the GDS of X2 and of release 1.1. The first
+picture shows the wires that differ, Metal1 to Metal5 without fill, the
+second every shape that differs with the fill, which stays inside the
+region of the change (3,585 shapes in the window in all).
+
+.. image:: eco1_wires.png
+   :width: 400
+
+.. image:: eco1_difference.png
+   :width: 400

@@ -3,6 +3,7 @@ fill, solid, and the supply straps on TopMetal1 and TopMetal2 as outlines,
 at a width of about 900 pixels.
 
 Usage: python gds_picture.py GDS PNG [--width 900] [--fill] [--layers Metal2,Metal3]
+       [--window X1,Y1,X2,Y2] [--diff OTHER_GDS]
 """
 
 import argparse
@@ -27,13 +28,21 @@ def main():
     parser.add_argument("--fill", action="store_true", help="draw the fill shapes too")
     parser.add_argument("--layers", default=",".join(name for name, _, _ in LAYERS),
                         help="the layers to draw, by name, comma-separated")
+    parser.add_argument("--window", help="draw only this box, in um: x1,y1,x2,y2")
+    parser.add_argument("--diff", help="draw only what differs from this GDS, inside the window")
     arguments = parser.parse_args()
+    if arguments.diff and not arguments.window:
+        parser.error("--diff needs --window")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    index = view.load_layout(arguments.gds, True)
+    source = arguments.gds
+    if arguments.diff:
+        source = arguments.png + ".diff.gds"
+        write_difference(arguments.gds, arguments.diff, arguments.window, source)
+    index = view.load_layout(source, True)
     view.max_hier()
     view.clear_layers()
     datatypes = [0, 2] + ([FILL_DATATYPE] if arguments.fill else [])
@@ -53,11 +62,43 @@ def main():
             node.name = name
             view.insert_layer(view.end_layers(), node)
     box = view.cellview(index).layout().top_cell().dbbox()
+    if arguments.window:
+        box = db.DBox(*[float(value) for value in arguments.window.split(",")])
     height = max(1, round(arguments.width * box.height() / box.width()))
     view.resize(arguments.width, height)
     view.zoom_box(box)
     view.save_image(arguments.png, arguments.width, height)
     print(f"picture: wrote {arguments.png}, {arguments.width} x {height}")
+
+
+# Write the shapes that differ between two layouts inside a window, flat,
+# layer by layer, as a layout of their own.
+def write_difference(first, second, window, out):
+    box = db.DBox(*[float(value) for value in window.split(",")])
+    layouts = []
+    for path in (first, second):
+        layout = db.Layout()
+        layout.read(path)
+        layouts.append(layout)
+    result = db.Layout()
+    result.dbu = layouts[0].dbu
+    top = result.create_cell("difference")
+    clip = db.Region(box.to_itype(layouts[0].dbu))
+    changed = 0
+    for _, number, _ in LAYERS:
+        for datatype in (0, 2, FILL_DATATYPE):
+            regions = []
+            for layout in layouts:
+                layer = layout.find_layer(number, datatype)
+                region = db.Region()
+                if layer is not None:
+                    region = db.Region(layout.top_cell().begin_shapes_rec_touching(layer, box))
+                regions.append(region & clip)
+            difference = regions[0] ^ regions[1]
+            changed += difference.count()
+            top.shapes(result.layer(number, datatype)).insert(difference)
+    result.write(out)
+    print(f"picture: {changed} shapes differ inside the window")
 
 
 if __name__ == "__main__":

@@ -103,6 +103,17 @@ $(ECO_DIR)/scan/tcf_top.v: $(TOP_DIR)/placed.odb tests/scan/write_netlist.tcl
 	@SCAN_DATABASE=$< SCAN_NETLIST=$@ $(LAYOUT) -exit tests/scan/write_netlist.tcl > $(@D)/tcf_top.netlist.log 2>&1 \
 		|| { tail -n 20 $(@D)/tcf_top.netlist.log; false; }
 
+# Pictures of the region of the change: the wires that differ from release
+# 1.1, and the shapes that differ with the fill included.
+ECO_WINDOW := 600,930,800,1145
+.PHONY: eco-pictures
+eco-pictures: $(LANE_DIR)/final.gds $(ECO_LANE)/final.gds
+	@mkdir -p $(BUILD)/pictures
+	$(PYTHON_KLAYOUT) scripts/gds_picture.py $(ECO_LANE)/final.gds $(BUILD)/pictures/eco1_wires.png \
+		--width 500 --layers Metal1,Metal2,Metal3,Metal4,Metal5 --window $(ECO_WINDOW) --diff $(LANE_DIR)/final.gds
+	$(PYTHON_KLAYOUT) scripts/gds_picture.py $(ECO_LANE)/final.gds $(BUILD)/pictures/eco1_difference.png \
+		--width 500 --fill --layers Metal1,Metal2,Metal3,Metal4,Metal5 --window $(ECO_WINDOW) --diff $(LANE_DIR)/final.gds
+
 .PHONY: eco-start eco-lane eco-top eco-views eco-layout
 eco-start: $(ECO_DIR)/start.txt
 eco-lane: $(ECO_LANE)/final.odb $(ECO_LANE)/final.gds $(ECO_LANE)/tcf_lane.lef
