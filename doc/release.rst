@@ -1,6 +1,131 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Komarom-TCF 1.2 is release 1.1 with one more register bit in each lane:
+``STATUS[4]``, ``slot_overflow``, a sticky flag that an overflow sets and a
+``STATUS`` write clears (``doc/interface.rst``, Lane registers). The bit was
+added as a metal-only change of the lane's routed, filled database of
+release 1.1, through five of the lane's spare cells (``doc/eco.rst``). No
+cell was added, removed, moved or resized, the lane's abstract is that of
+release 1.1 byte for byte, and the top's own database is that of release
+1.1 as it is. The frozen RTL, testbench and model of release 1.1 stay in
+``rtl/``, ``tb/`` and ``model/``; the change to each is a patch under
+``eco/``.
+
+The design inputs of the release are those of commit ``c055fe5``, and every
+figure here comes from its release run F16, a whole ``make signoff`` of that
+commit from a clean checkout beside the locked files, with an empty build
+folder (``runs/signoff-1.2.rst``). The run rebuilt release 1.1 with run
+F15's GDS checksums before the change started, and signed off all four
+levels.
+
+What changed
+~~~~~~~~~~~~
+
+- ``STATUS[4]`` of the lane, from the OR of the eight overflow counters'
+  increments, ahead of the record queue and of the counters' saturation.
+  The reference model and the testbench compare it in every run
+  (``doc/testbench.rst``, Release 1.2).
+- The ECO stage (``flow/eco1/lane.tcl``): it refuses to start unless the
+  rebuilt release 1.1 has F15's checksums, finds its nets and spares by
+  query, routes again only the 15 nets whose pins changed, and redoes the
+  fill only around the change. Its record is ``runs/eco1.rst``.
+- Sign-off configurations of the ECO levels, ``tcf_lane_eco1`` and
+  ``tcf_top_eco1``, with the same locked limits and a ``[frozen]`` table
+  each. ``make signoff`` runs the released and the ECO levels side by side
+  in pairs, and the project's layout checks of both beside the tops.
+- The project's checks on the ECO design: ``make eco-checks``, and in CI the
+  ECO stage, the function checks of the ECO levels with their mutants and
+  coverage, and the equivalence of the ECO netlist with the patched RTL.
+- Hand-off views of the ECO design (``make eco-handoff``, run H3), whose
+  spare map marks the used spares.
+- Findings of the review of release 1.1, with no change to its layout: the
+  top's wire length by net class (run W1, ``runs/wirelength-1.1.rst``: the
+  links from three zero-suppress units to the packer and from the packer to
+  the readout logic grew from 0.09 to 0.79 m, since the packer block moved
+  east of the FIFO); the top's bad floorplan case now fails only on its
+  planted faults; and the checks read the fanout limit from the kit's
+  Liberty and the FIFO gap and row height from the flow's settings.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict of run F16
+     - Checks
+   * - ``tcf_lane``
+     - ``SIGNOFF PASS``
+     - 28 passed, the lock check included
+   * - ``tcf_lane_eco1``
+     - ``SIGNOFF PASS``
+     - 30 passed, the lock check, frozen (no cell added, removed, moved or
+       resized, 16 nets rerouted) and the goals included
+   * - ``tcf_top``
+     - ``SIGNOFF PASS``
+     - 30 passed, the lock check and the levels check included
+   * - ``tcf_top_eco1``
+     - ``SIGNOFF PASS``
+     - 31 passed, the lock check, frozen, the goals and the levels check on
+       ``tcf_lane_eco1``'s run of the same build included
+
+The project's own checks of the same build all passed on both releases:
+the stricter antenna deck (no marker), the grid, minimum-area and drop
+checks of the merged GDS and grid, clock buffers without sinks, and on the
+ECO design also density, flat timing, scan shift, the floorplan and spare
+checks, equivalence, the gate-level runs and the four-state check
+(``runs/signoff-1.2.rst``).
+
+The figures of both releases are in ``runs/signoff-1.2.rst``. Timing at
+both levels, flat timing, DRC and the top's outline are those of release
+1.1. The lane's GDS is ``cc0d38f4...12fc6`` and the merged top GDS
+``3b66e583...1692``.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds no row. Weaknesses that no sign-off row holds:
+
+- The sign-off refuses a ``[frozen]`` start layout that equals the final
+  one (``frozen.start is the final layout itself``), and the top's layout is
+  exactly that of release 1.1. The top's table therefore starts from the
+  released netlist and judges ports, netlist, clock tree and logic, with no
+  cell added, removed or resized. Its placement, wires, pins and outline
+  rest on the ECO's start check, which holds the top's merged GDS of
+  release 1.1, streamed from the same DEF, to F15's checksum, and
+  ``cells_moved`` and ``nets_rerouted`` are not measured at the top.
+- The design check allows twelve testbench runs and release 1.1 uses all
+  twelve, so the flag's cases are steps inside the existing runs, and the
+  two meeting cases of ``doc/interface.rst`` are checked by assertions in
+  the patched RTL, not by directed runs.
+- None of the sign-off's drawn mutants falls on the new lines. Hand-made
+  mutants of the new logic were run (``runs/eco1-function.rst``): every one
+  is caught but "a core reset no longer clears the flag", which no port can
+  show, because the core reset also raises the hold that clears it.
+- The flag's flop is in no scan chain, so no scan test reaches it or its
+  four gates.
+- ``make eco-bench`` and ``make eco-bench-release``, the patched testbench in
+  Verilator outside the sign-off, were not run to their end; the sign-off's
+  bench check runs the patched testbench in Verilator, and the release 1.1
+  RTL ran the patched testbench in the four-state simulator.
+- CI took 47 minutes at four threads with a release run beside it, over the
+  aim of about 30 minutes; the mutants of both releases' top runs take most
+  of it.
+- The items of release 1.1 hold for release 1.2 too.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make eco-handoff`` built the views of release 1.2 (run H3,
+``runs/handoff-1.2.rst``), and its checks and planted cases passed. The
+outline, pins, abstract and taps are those of release 1.1.
+
+
 Release 1.1
 -----------
 

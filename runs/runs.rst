@@ -616,3 +616,25 @@ decision are linked in the last column.
      -
      -
      - :doc:`handoff-1.2`
+   * - CI5
+     - ``2e54383``
+     - lane, top
+     - ``.ci/run`` from a clean clone, empty HOME, four threads, with the release 1.2 step, beside the first release run: passed in 47 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`signoff-1.2`
+   * - F16
+     - ``c055fe5``
+     - lane, top, both ECO levels
+     - release run of 1.2: whole ``make signoff`` from a clean checkout beside the locked files: ``SIGNOFF PASS`` at all four levels
+     - +0.270 (lanes), +0.306 (tops)
+     - 0
+     - +0.047 (lanes), +0.093 (tops)
+     -
+     - 0 (all)
+     - 0.551 (lanes), 0.827 (tops)
+     - :doc:`signoff-1.2`
