@@ -14,7 +14,6 @@ include tools/tools.mk
 
 # The layout rules add their targets, and may point the early checks at a placed database.
 -include flow/rules.mk
--include flow/eco1/rules.mk
 
 # design file lists
 read_json = import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; \
@@ -379,7 +378,7 @@ SPARE_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 spare_map = SPARE_LIBERTY=$(SPARE_LIBERTY) SPARE_DATABASE=$(1) SPARE_MAP=$(2) \
 	$(call flat_timing,scripts/spare_map.tcl,$(3))
 
-.PHONY: spare-check spare-check-cases spare-check-eco
+.PHONY: spare-check spare-check-cases
 spare-check: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
 	@mkdir -p $(SPARE_CHECK)
 	@failed=; \
@@ -392,22 +391,6 @@ spare-check: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
 		|| failed="$$failed tcf_top"; \
 	grep -a -E '^spare map: (PASS|KNOWN|FAIL|left all)' $(SPARE_CHECK)/tcf_top.log || tail -20 $(SPARE_CHECK)/tcf_top.log; \
 	if [ -n "$$failed" ]; then echo "spare-check: failed:$$failed"; exit 1; fi
-
-# The lane after the metal change of release 1.2, with the list of the
-# spares that it uses. The change leaves the released tie-low nets over the
-# fanout limit unless it takes more than 16 inputs off one of them.
-SPARE_ECO_LANE ?= $(BUILD)/eco1/tcf_lane/final.odb
-SPARE_ECO_USED ?= $(BUILD)/eco1/tcf_lane/spares_used.txt
-SPARE_ECO_RELEASED ?= $(SPARE_LANE_RELEASED)
-spare-check-eco: $(SPARE_ECO_LANE) $(SPARE_ECO_USED)
-	@mkdir -p $(SPARE_CHECK)/eco1
-	@echo "spare-check-eco: tcf_lane of $(SPARE_ECO_LANE) with the spares of $(SPARE_ECO_USED)"
-	@SPARE_RELEASED="$(SPARE_ECO_RELEASED)" SPARE_USED=$(SPARE_ECO_USED) \
-		$(call spare_map,$(SPARE_ECO_LANE),$(SPARE_CHECK)/eco1/tcf_lane.csv,$(SPARE_CHECK)/eco1/tcf_lane.log) \
-		&& status=0 || status=$$?; \
-	grep -a -E '^spare (map: (PASS|KNOWN|FAIL|used|left)|group: .*used)' $(SPARE_CHECK)/eco1/tcf_lane.log \
-		|| tail -20 $(SPARE_CHECK)/eco1/tcf_lane.log; \
-	exit $$status
 
 # The cases must fail: the top with one spare flop's D and CLK behind a
 # buffer, the lane checked without its list of released findings, the lane
@@ -559,13 +542,6 @@ handoff: top-final $(TOP_VIEWS) $(LANE_LIBS) density
 		--lef $(HANDOFF)/lef/tcf_top.lef --lib $(HANDOFF)/lib/*.lib
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF), listed with their checksums in SHA256SUMS"
-
-# The hand-off of the ECO design, from the ECO folder, with the spare map
-# marking the spares that the change used.
-.PHONY: eco-handoff
-eco-handoff: eco-layout eco-views
-	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) HANDOFF_SPARES_USED=$(ECO_LANE)/spares_used.txt \
-		handoff handoff-check handoff-cases
 
 # Time the ports of the extracted top at one corner: corner, figures, log.
 model_paths = MODEL_CORNER=$(1) MODEL_OUT=$(2) MODEL_NETLIST=$(HANDOFF)/netlist/tcf_top.v \
@@ -728,8 +704,7 @@ flat-timing:
 # and every step runs even after one has failed.
 CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" \
 	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases clock-sinks clock-sinks-cases min-area-cases \
-	spare-check spare-check-cases" \
-	"eco-layout eco-model eco-function eco-equiv eco-gate-bench eco-gate-bench-release spare-check-eco check-floorplan-eco"
+	spare-check spare-check-cases"
 
 .PHONY: ci
 ci:
@@ -771,23 +746,25 @@ prerequisites:
 	if [ -n "$$missing" ]; then echo -e "prerequisites: missing, install before make signoff:$$missing"; exit 1; fi; \
 	echo "prerequisites: every command and Python module that make signoff uses is present"
 
-# The released levels and the ECO levels run side by side in pairs, each on
-# half the threads: both lanes, then both tops, whose levels checks read the
+# The levels of each kind run side by side, each on an equal share of the
+# threads: the lanes' levels, then the tops', whose levels checks read the
 # lanes' runs. A run's output stands in its log under build/signoff until
-# the pair ends. Both runs of a pair may renew runs/signoff.csv in the same
-# moment, so each pair ends with a check that the record holds both reports'
-# figures.
-SIGNOFF_PAIR_THREADS = $(or $(filter-out 0,$(shell echo $$(( $(THREADS) / 2 )))),1)
-define signoff_pair
-	@mkdir -p $(BUILD)/signoff; status=0; \
-	echo "signoff: $(1) and $(2) side by side, $(SIGNOFF_PAIR_THREADS) threads each"; \
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_PAIR_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(1).log 2>&1 & first=$$!; \
-	$(SIGNOFF) run signoff/$(2).toml -j $(SIGNOFF_PAIR_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(2).log 2>&1 || status=1; \
-	wait $$first || status=1; \
-	cat $(BUILD)/signoff/$(1).log $(BUILD)/signoff/$(2).log; \
+# the group ends. The runs of a group may renew runs/signoff.csv in the same
+# moment, so each group ends with a check that the record holds every
+# report's figures.
+SIGNOFF_LANE_LEVELS := tcf_lane
+SIGNOFF_TOP_LEVELS := tcf_top
+signoff_share = $(or $(filter-out 0,$(shell echo $$(( $(THREADS) / $(words $(1)) )))),1)
+define signoff_levels
+	@mkdir -p $(BUILD)/signoff; status=0; pids=; \
+	echo "signoff: $(1) side by side, $(call signoff_share,$(1)) threads each"; \
+	for level in $(1); do \
+		$(SIGNOFF) run signoff/$$level.toml -j $(call signoff_share,$(1)) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(1); do cat $(BUILD)/signoff/$$level.log; done; \
 	if [ -n "$(SIGNOFF_FLAGS)" ]; then \
-		$(PYTHON) scripts/record_check.py $(1)=$(BUILD)/signoff/$(1)/report.json \
-			$(2)=$(BUILD)/signoff/$(2)/report.json || status=1; \
+		$(PYTHON) scripts/record_check.py $(foreach level,$(1),$(level)=$(BUILD)/signoff/$(level)/report.json) || status=1; \
 	fi; \
 	exit $$status
 endef
@@ -799,12 +776,12 @@ endef
 SIGNOFF_CHECK_THREADS := 4
 SIGNOFF_GDS_CHECKS := antenna-strict offgrid min-area clock-sinks
 
-.PHONY: signoff signoff-pair-lane signoff-pair-top signoff-gds-checks
-signoff-pair-lane:
-	$(call signoff_pair,tcf_lane,tcf_lane_eco1)
+.PHONY: signoff signoff-lanes signoff-tops signoff-gds-checks
+signoff-lanes:
+	$(call signoff_levels,$(SIGNOFF_LANE_LEVELS))
 
-signoff-pair-top:
-	$(call signoff_pair,tcf_top,tcf_top_eco1)
+signoff-tops:
+	$(call signoff_levels,$(SIGNOFF_TOP_LEVELS))
 
 signoff-gds-checks:
 	@failed=; \
@@ -812,79 +789,21 @@ signoff-gds-checks:
 		echo "signoff-gds-checks: make $$target"; \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	$(MAKE) --no-print-directory eco-gds-checks || failed="$$failed eco-gds-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff-gds-checks: failed:$$failed"; exit 1; fi
 
 signoff: prerequisites
 	$(MAKE) --no-print-directory synth-lane $(FLOW_LANE_TARGETS)
 	$(MAKE) --no-print-directory synth-top $(FLOW_TOP_TARGETS)
-	$(MAKE) --no-print-directory eco-layout $(ECO_FUNCTION_TARGETS)
-	$(MAKE) --no-print-directory signoff-pair-lane
+	$(MAKE) --no-print-directory signoff-lanes
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	echo "signoff: the project's layout checks beside the tops, $(SIGNOFF_CHECK_THREADS) threads, log in $(BUILD)/signoff/gds_checks.log"; \
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_CHECK_THREADS) signoff-gds-checks > $(BUILD)/signoff/gds_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory signoff-pair-top || status=1; \
+	$(MAKE) --no-print-directory signoff-tops || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/signoff/gds_checks.log; \
 	exit $$status
 	$(MAKE) --no-print-directory ir-grid
-	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) ir-grid
-
-# The project's own checks on the ECO design. Those that read the levels'
-# files under BUILD run with BUILD at the ECO folder, where the changed
-# lane's files stand beside links to the top's released ones. The drop
-# check of the grid reads the ECO top's sign-off run.
-ECO_BUILD_CHECKS := antenna-strict offgrid min-area clock-sinks density flat-timing scan-shift
-ECO_CHECKS := spare-check-eco check-floorplan-eco eco-equiv eco-gate-bench xcheck-eco
-
-# What the ECO levels' sign-off reads besides the layout: the patched copies
-# and the patched lane's synthesis.
-ECO_FUNCTION_TARGETS := eco-src eco-synth
-
-.PHONY: eco-checks eco-gds-checks check-floorplan-eco
-check-floorplan-eco: $(ECO_LANE)/final.def $(TOP_DIR)/final.def
-	python3 scripts/check_floorplan.py --lane $(ECO_LANE)/final.def --top $(TOP_DIR)/final.def
-
-eco-gds-checks: eco-layout
-	@failed=; \
-	for target in $(ECO_BUILD_CHECKS); do \
-		echo "eco-checks: make $$target on $(ECO_DIR)"; \
-		$(MAKE) --no-print-directory BUILD=$(ECO_DIR) $$target || failed="$$failed $$target"; \
-	done; \
-	for target in $(ECO_CHECKS); do \
-		echo "eco-checks: make $$target"; \
-		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
-	echo "eco-checks: every check passed on the ECO design"
-
-eco-checks: eco-gds-checks
-	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) ir-grid
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/tcf_lane $(BUILD)/tcf_top $(BUILD)/eco1 $(BUILD)/bench $(BUILD)/lint $(BUILD)/signoff
-
-# release 1.2 function: patched copies, cases, benches and synthesis
-include eco/function.mk
-
-# The four-state check after each reset on the ECO design: the patched RTL,
-# and the changed lane's netlist under the top's synthesized one.
-.PHONY: xcheck-eco
-xcheck-eco: $(ECO_LANE)/final.v $(BUILD)/tcf_top/synth.v $(ECO_SOURCE)/patched
-	@mkdir -p $(ECO_DIR)/xcheck
-	@printf '%s\n' $(XCHECK_MACROS) $(ECO_TOP_RTL) $(XCHECK_BENCH) > $(ECO_DIR)/xcheck/rtl.f
-	@printf '%s\n' $(XCHECK_MACROS) $(ECO_LANE)/final.v $(BUILD)/tcf_top/synth.v $(XCHECK_BENCH) > $(ECO_DIR)/xcheck/netlist.f
-	@failed=; \
-	for design in rtl netlist; do \
-		echo "xcheck-eco: running the ECO $$design from X"; \
-		log=$(ECO_DIR)/xcheck/$$design.log; \
-		$(call four_state,$(ECO_DIR)/xcheck/$$design.f,$(XCHECK_CELLS),tcf_xcheck_tb,$$log) && status=0 || status=$$?; \
-		grep -e '^xcheck:' -e '^XCHECK' $$log || true; \
-		if [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $$log; then \
-			echo "xcheck-eco: $$design passed"; \
-		else \
-			echo "xcheck-eco: $$design failed, see $$log"; failed="$$failed $$design"; \
-		fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "xcheck-eco: failed:$$failed"; exit 1; fi
+	rm -rf $(BUILD)/tcf_lane $(BUILD)/tcf_top $(BUILD)/bench $(BUILD)/lint $(BUILD)/signoff

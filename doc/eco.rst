@@ -1,6 +1,10 @@
 ECO 1: the lane's slot-overflow flag
 ====================================
 
+This document describes release 1.2 as it stands at commit ``d08bea1``,
+where the ECO stage, its patches and its make targets live. From release
+2.0 on, the change is part of the sources (``doc/release.rst``).
+
 Release 1.2 adds bit 4 of the lane's ``STATUS`` register, ``slot_overflow``,
 as a metal-only change of the lane's released layout. The bit is set in
 every cycle in which the lane counts an overflow, cleared by a ring write

@@ -1,6 +1,32 @@
 Release notes
 =============
 
+Release 2.0 (in work)
+---------------------
+
+Release 2.0 is release 1.2's function laid out again, so that one layout
+and one set of views serve the specification's 160 MHz and a 180 MHz grade
+with the core clock at 5.55 ns. Nothing of it is signed off yet.
+
+ECO 1's changes are applied to ``rtl/``, ``model/`` and ``tb/`` as their
+patches stood, without fuzz, so the testbench is release 1.2's. The ECO
+stage, its patches, design files and sign-off configurations left the
+sources with that change, since their base, the RTL of release 1.1, is no
+longer there. Their run records stay in ``runs/``.
+
+Release 1.2 rebuilds from commit ``d08bea1``, the last commit that holds
+the ECO stage, with a whole ``make signoff`` there from an empty build
+folder:
+
+.. code-block:: text
+
+   git checkout d08bea1
+   make signoff THREADS=10
+
+That run rebuilds release 1.1, checks its GDS checksums against run F15,
+makes the change and signs off ``tcf_lane``, ``tcf_top``, ``tcf_lane_eco1``
+and ``tcf_top_eco1``, as run F16 did (129 minutes at ten threads).
+
 Release 1.2
 -----------
 

@@ -457,16 +457,14 @@ Release 1.2
 -----------
 
 Release 1.2 adds ``STATUS[4]`` to the lane (:doc:`interface`, Lane
-registers). Its RTL, model and testbench changes are patches in ``eco/``
-(``rtl.patch``, ``model.patch``, ``tb.patch``), which ``make eco-src``
-applies to a copy in ``build/eco1/src/``, so that ``rtl/``, ``tb/`` and
-``model/`` stay those of release 1.1. ``designs/tcf_lane_eco1.json`` and
-``designs/tcf_top_eco1.json`` name the copies, with the same twelve runs.
+registers). Release 1.2 carried its RTL, model and testbench changes as
+patches applied to a copy (commit ``d08bea1``). From release 2.0 they are
+part of ``rtl/``, ``model/`` and ``tb/``, and the testbench is release
+1.2's, with the same twelve runs.
 
-The patched bench also reads ``tests/cases/eco1/RUN/``, which
-``tests/gen_eco1_cases.py`` writes from the patched model (``make
-eco-cases``). The generator first runs the release 1.1 generator with the
-patched model and stops unless every locked case file comes out unchanged.
+The bench also reads ``tests/cases/eco1/RUN/``, which
+``tests/gen_eco1_cases.py`` writes from the model. The generator first runs
+the generator of the other cases with this model and stops unless every locked case file comes out unchanged.
 Two script kinds are added: 11 is a read of ``STATUS`` whose bit 4 must equal
 bit 4 of ``DATA``, and 12 is the same read sent at once, without waiting for
 the ring to empty, and repeated while it is refused or late (at most 20
@@ -514,44 +512,23 @@ of the step, and the bench fails a step that runs outside its window.
 
 The bench cannot place a ring write on a given core cycle from the ports, so
 the two cases of "Where requests meet" for the flag are checked by two
-assertions in the patched ring node, in every cycle of every run on the RTL:
+assertions in the ring node, in every cycle of every run on the RTL:
 an overflow leaves the flag set after its cycle, whatever else happens, and
 a ``STATUS`` read answers the flag as it stood at the start of its cycle. The
 24 writes of ``record_overflow`` make the first case occur. A copy of the RTL
 in which the write wins over the overflow fails that run on the assertion.
 
-The patched bench starts its run after a ``#0``, so that every other initial
+The bench starts its run after a ``#0``, so that every other initial
 block has run first. The checker's initial block sets the ready mode that
 ``power_up`` changes. Verilator ran the checker's block first, the four-state
 simulator ran the bench's first and kept ``rd_ready`` low.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - What it runs
-   * - ``make eco-bench``
-     - every run of both design files on the patched RTL, in Verilator
-   * - ``make eco-bench-release``
-     - the same on the RTL of release 1.1. Every run whose cases expect a set
-       flag must fail on ``STATUS[4]`` alone, and the others must pass
-   * - ``make eco-gate-bench``
-     - every run at gate level in the four-state simulator, with the kit's
-       cells and without timing: the lane netlist ``ECO_LANE_NETLIST`` under
-       the top's RTL, and under the top's routed netlist ``ECO_TOP_NETLIST``
-   * - ``make eco-gate-bench-release``
-     - the same with the lane netlist of release 1.1, and the RTL of release
-       1.1 in the four-state simulator, each judged as in
-       ``eco-bench-release``
-   * - ``make eco-function``
-     - the sign-off's function checks of ``signoff/tcf_lane_eco1.toml``
-       (lock, design, bench) and ``signoff/tcf_top_eco1.toml`` (with mutants
-       and coverage)
-
-``ECO_LANE_NETLIST`` is ``build/eco1/tcf_lane/final.v`` once the ECO's
-layout stage has written it, and until then the patched lane's synthesized
-netlist ``build/eco1/synth/tcf_lane.v`` from ``make eco-synth``. The run
-record of release 1.2's function checks in ``runs/`` gives the results.
+Release 1.2's own targets (``make eco-bench``, ``eco-bench-release``,
+``eco-gate-bench``, ``eco-gate-bench-release`` and ``eco-function``) ran
+the patched bench on the patched RTL and on the RTL of release 1.1. They
+stand at commit ``d08bea1``, and their results in the run record of release
+1.2's function checks in ``runs/``. From release 2.0 the targets of this
+document run the same bench on the sources.
 
 Four-state check after reset
 ----------------------------

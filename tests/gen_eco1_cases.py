@@ -28,7 +28,7 @@ FIFO_ROWS = 256
 
 
 def load(source):
-    """Import the patched model, then the release 1.1 generator, which takes it."""
+    """Import the model, then the generator of the other cases, which takes it."""
     sys.path.insert(0, str(source))
     from model import tcf_model
     if Path(tcf_model.__file__).resolve().parents[1] != Path(source).resolve():
@@ -355,8 +355,8 @@ RUNS = {
 
 def main():
     parser = argparse.ArgumentParser(description="write the flag steps of every run")
-    parser.add_argument("--model", type=Path, default=ROOT / "build" / "eco1" / "src",
-                        help="folder that holds the patched model/ package")
+    parser.add_argument("--model", type=Path, default=ROOT,
+                        help="folder that holds the model/ package")
     parser.add_argument("runs", nargs="*", help="runs to write, all by default")
     arguments = parser.parse_args()
     model, gen = load(arguments.model)

@@ -1,18 +1,11 @@
 # Reference model tests of STATUS[4]
 
-import os
 import sys
 from pathlib import Path
 
-# Take the patched copy, which make eco-src writes, ahead of the model of release 1.1.
-SOURCE = Path(os.environ.get("ECO_SOURCE", Path(__file__).resolve().parents[1] / "build" / "eco1" / "src"))
-sys.path.insert(0, str(SOURCE.resolve()))
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model import tcf_model as m  # noqa: E402
-
-
-def test_model_is_the_patched_copy():
-    assert Path(m.__file__).resolve().parents[1] == SOURCE.resolve()
 
 
 def flat_frames(count, pedestal=0):
