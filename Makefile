@@ -10,6 +10,10 @@ PYTHON := python3
 SIGNOFF := signoff
 BUILD := build
 
+# Synthesis and layout are built against the 180 MHz grade's core period,
+# and the design is signed off at both ratings.
+CORE_PERIOD_NS ?= 5.55
+
 include tools/tools.mk
 
 # The layout rules add their targets, and may point the early checks at a placed database.
@@ -74,7 +78,7 @@ synth-top: $(BUILD)/tcf_top/synth.v
 	@cat $(BUILD)/tcf_top/synth_cells.txt
 
 $(BUILD)/tcf_lane/synth.stamp: FORCE
-	$(call stamp,$(LANE_RTL) tools/synthesis.tcl $(filter-out constraints/tcf_top%,$(CONSTRAINTS)) $(SIGNOFF_SDC),$(SYNTHESIS_VERSION))
+	$(call stamp,$(LANE_RTL) tools/synthesis.tcl $(filter-out constraints/tcf_top%,$(CONSTRAINTS)) $(SIGNOFF_SDC),$(SYNTHESIS_VERSION) CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 
 $(BUILD)/tcf_lane/synth.v: $(BUILD)/tcf_lane/synth.stamp
 	@echo "synthesis: tcf_lane"
@@ -84,7 +88,7 @@ $(BUILD)/tcf_lane/synth.v: $(BUILD)/tcf_lane/synth.stamp
 LANE_SLOW_VIEW := $(wildcard $(BUILD)/tcf_lane/tcf_lane_slow_1p08V_125C.lib)
 
 $(BUILD)/tcf_top/synth.stamp: FORCE
-	$(call stamp,$(TOP_RTL) tools/synthesis.tcl $(filter-out constraints/tcf_lane%,$(CONSTRAINTS)) $(SIGNOFF_SDC) $(LANE_SLOW_VIEW),$(SYNTHESIS_VERSION))
+	$(call stamp,$(TOP_RTL) tools/synthesis.tcl $(filter-out constraints/tcf_lane%,$(CONSTRAINTS)) $(SIGNOFF_SDC) $(LANE_SLOW_VIEW),$(SYNTHESIS_VERSION) CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 
 $(BUILD)/tcf_top/synth.v: $(BUILD)/tcf_top/synth.stamp
 	@echo "synthesis: tcf_top"

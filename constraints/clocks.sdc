@@ -1,11 +1,20 @@
 # Clocks
 
+# take the rating's core period
+# CORE_PERIOD_NS chooses the rating: 6.25 ns for 160 MHz, the default, and
+# 5.55 ns for the 180 MHz grade. The flow and the sign-off set it.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period_ns $::env(CORE_PERIOD_NS)
+} else {
+    set core_period_ns 6.25
+}
+
 # define the core clock
 # Scan shift runs the core clock at the tester's 25 MHz.
 if {$sdc_mode eq "shift"} {
     set core_period 40.0
 } else {
-    set core_period 6.25
+    set core_period $core_period_ns
 }
 create_clock -name clk -period $core_period [get_ports clk]
 

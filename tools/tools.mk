@@ -4,7 +4,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # synthesis
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
-synthesize = gatesyn tools/synthesis.tcl $(1) $(2) $(THREADS) $(3) > $(2)/synth.log 2>&1 \
+synthesize = CORE_PERIOD_NS=$(CORE_PERIOD_NS) gatesyn tools/synthesis.tcl $(1) $(2) $(THREADS) $(3) > $(2)/synth.log 2>&1 \
 	|| { grep -E 'ERROR|FLOW-04[0-2]' $(2)/synth.log; false; }
 
 # check hand-written RTL: top, sources, and the cell and macro models that declare the kit's cells

@@ -49,7 +49,8 @@ buffer_open_inputs sg13g2_buf_2
 
 # Delay the core reset into its synchronizer. In shift the reset is timed as
 # an input with no hold margin against a late clock, and the delay cell
-# costs nothing in functional mode, where the path has a 6.25 ns bound.
+# costs nothing in functional mode, where the path is bounded by one core
+# period.
 set reset_loads [get_pins u_reset_sync.release_stages*/RESET_B]
 set reset_delay [insert_buffer -load_pins $reset_loads -buffer_cell sg13g2_dlygate4sd3_1 \
   -buffer_name reset_sync_delay -net_name reset_sync_delayed]
