@@ -625,27 +625,39 @@ model:
 EARLY_LANE ?= $(BUILD)/tcf_lane/synth.v
 EARLY_TOP ?= $(BUILD)/tcf_top/synth.v
 
-.PHONY: early early-lane early-top
-early: early-lane early-top
+# The early checks and the function checks run at both ratings: the
+# 160 MHz levels and the 180 MHz grade's, whose bench runs at 5.55 ns.
+.PHONY: early early-lane early-top early-lane-180mhz early-top-180mhz
+early: early-lane early-top early-lane-180mhz early-top-180mhz
 
-early-lane: $(EARLY_LANE)
-	$(SIGNOFF) run signoff/tcf_lane.toml -j $(THREADS) --early $(EARLY_LANE) --out $(BUILD)/signoff/tcf_lane.early
+early-lane early-lane-180mhz: early-%: $(EARLY_LANE)
+	$(SIGNOFF) run signoff/tcf_$*.toml -j $(THREADS) --early $(EARLY_LANE) --out $(BUILD)/signoff/tcf_$*.early
 
-early-top: $(EARLY_TOP)
-	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS) --early $(EARLY_TOP) --out $(BUILD)/signoff/tcf_top.early
+early-top early-top-180mhz: early-%: $(EARLY_TOP)
+	$(SIGNOFF) run signoff/tcf_$*.toml -j $(THREADS) --early $(EARLY_TOP) --out $(BUILD)/signoff/tcf_$*.early
 
 # function checks of the sign-off command
 FUNCTION_CHECKS := lock,design,bench
 
-.PHONY: function function-lane function-top
-function: function-lane function-top
+.PHONY: function function-lane function-top function-lane-180mhz function-top-180mhz
+function: function-lane function-top function-lane-180mhz function-top-180mhz
 
-function-lane:
-	$(SIGNOFF) run signoff/tcf_lane.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/tcf_lane.function
+function-lane function-lane-180mhz function-top-180mhz: function-%:
+	$(SIGNOFF) run signoff/tcf_$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/tcf_$*.function
 
 # Mutants and coverage are drawn over the whole design, the lanes included, so the top's run holds them.
 function-top:
 	$(SIGNOFF) run signoff/tcf_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS),mutants,coverage --out $(BUILD)/signoff/tcf_top.function
+
+# design files of the 180 MHz grade
+RATING_DESIGNS := designs/tcf_lane.json:designs/tcf_lane_180mhz.json design.json:designs/tcf_top_180mhz.json
+
+.PHONY: ratings ratings-check
+ratings:
+	@for pair in $(RATING_DESIGNS); do $(PYTHON) scripts/rating_design.py --period 5.55 $${pair%%:*} $${pair##*:}; done
+
+ratings-check:
+	@for pair in $(RATING_DESIGNS); do $(PYTHON) scripts/rating_design.py --check --period 5.55 $${pair%%:*} $${pair##*:}; done
 
 # flat timing across the hierarchy
 # A level gives its routed netlist and parasitics once its flow has written
@@ -756,8 +768,8 @@ prerequisites:
 # the group ends. The runs of a group may renew runs/signoff.csv in the same
 # moment, so each group ends with a check that the record holds every
 # report's figures.
-SIGNOFF_LANE_LEVELS := tcf_lane
-SIGNOFF_TOP_LEVELS := tcf_top
+SIGNOFF_LANE_LEVELS := tcf_lane tcf_lane_180mhz
+SIGNOFF_TOP_LEVELS := tcf_top tcf_top_180mhz
 signoff_share = $(or $(filter-out 0,$(shell echo $$(( $(THREADS) / $(words $(1)) )))),1)
 define signoff_levels
 	@mkdir -p $(BUILD)/signoff; status=0; pids=; \

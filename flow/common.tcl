@@ -618,6 +618,19 @@ proc report_clock_skew_by_kind {clock} {
   }
 }
 
+# Carry the macros' planned clock advance as an ideal latency on their clock
+# pins until the tree is built. Placement times ideal clocks, so without it
+# every read path shows the advance as a miss that no repair can mend.
+proc advance_macro_clocks {instances pins advance} {
+  foreach inst $instances {
+    foreach pin $pins {
+      set_clock_latency [expr {-$advance}] [get_pins "[$inst getName]/$pin"]
+    }
+  }
+  puts [format "macro clocks: %d macros ideally %.2f ns ahead until the tree is built" \
+    [llength $instances] $advance]
+}
+
 # Clock a macro at least an advance in ns ahead of the registers on its data
 # pins. The clock moves up the tree, through buffers only, until it is that
 # far ahead or reaches the root, and a buffer of its own there drives the

@@ -19,12 +19,12 @@ set ::clock_tree_built 1
 set_timing_context $sdc
 estimate_parasitics -placement
 
-# Clock each macro about 0.5 ns ahead of its registers by moving its clock
-# pins up the tree. The read path gains that margin, and the macro inputs'
+# Clock each macro the planned advance ahead of its registers by moving its
+# clock pins up the tree, in place of the ideal latency of placement. The read path gains that margin, and the macro inputs'
 # hold of up to 1.05 ns at slow needs far fewer delay cells.
 puts "macro clocks:"
-foreach inst [concat [find_instances $template_master *g_slot*] [find_instances $queue_master *record_queue*]] {
-  move_clock_pins_up $inst {A_CLK A_BIST_CLK} 0.5
+foreach inst [macro_instances] {
+  move_clock_pins_up $inst {A_CLK A_BIST_CLK} $macro_advance
 }
 remove_sinkless_clock_buffers
 

@@ -30,6 +30,14 @@ if {[info exists ::env(LAYOUT_CORNER)]} {
   set corners [list $corner]
 }
 
+# Clock the macros this far ahead of their read data registers, so that
+# the read path closes at 5.55 ns (Timing constraints, Macro clock advance).
+set macro_advance 0.7
+proc macro_instances {} {
+  global template_master queue_master
+  return [concat [find_instances $template_master *g_slot*] [find_instances $queue_master *record_queue*]]
+}
+
 # outline
 set die_width 870.0
 set die_height 1680.0

@@ -21,8 +21,8 @@ estimate_parasitics -placement
 
 # clock the FIFO macros ahead of their registers, as in the lanes
 puts "macro clocks:"
-foreach inst [find_instances $fifo_master *readout_fifo*] {
-  move_clock_pins_up $inst {A_CLK A_BIST_CLK} 0.5
+foreach inst [macro_instances] {
+  move_clock_pins_up $inst {A_CLK A_BIST_CLK} $macro_advance
 }
 remove_sinkless_clock_buffers
 

@@ -3,6 +3,7 @@
 source flow/tcf_top/setup.tcl
 read_db $folder/power.odb
 set_timing_context $sdc
+advance_macro_clocks [macro_instances] {A_CLK A_BIST_CLK} $macro_advance
 set_routing_layers -signal $bottom_layer-$top_layer
 set_route_adjustments
 

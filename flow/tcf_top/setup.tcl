@@ -48,6 +48,14 @@ if {[info exists ::env(LAYOUT_CORNER)]} {
   set corners [list $corner]
 }
 
+# Clock the macros this far ahead of their read data registers, so that
+# the read path closes at 5.55 ns (Timing constraints, Macro clock advance).
+set macro_advance 0.7
+proc macro_instances {} {
+  global fifo_master
+  return [find_instances $fifo_master *readout_fifo*]
+}
+
 # outline
 set die_width 4074.0
 set die_height 2037.0
