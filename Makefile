@@ -121,22 +121,24 @@ $(BUILD)/lint/kit.vlt: FORCE
 	$(call write_file,'`verilator_config' 'lint_off -file "$(KIT)/*"')
 
 # testbench
-# A run passes when the last line that it prints itself is BENCH PASS.
+# A run passes when the last line that it prints itself is BENCH PASS. Every
+# run runs at both ratings' core periods.
+BENCH_PERIODS := 6.25 5.55
 .PHONY: bench
 bench: $(BUILD)/bench/obj/bench
-	@echo "bench: running every run of $(BENCH_TOP)"
+	@echo "bench: running every run of $(BENCH_TOP) at $(BENCH_PERIODS) ns"
 	@failed=; \
-	while read -r arguments; do \
-		name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
+	for period in $(BENCH_PERIODS); do while read -r arguments; do \
+		name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ',')_$$period; \
 		log=$(BUILD)/bench/run.$$name.log; \
-		if $(BUILD)/bench/obj/bench $$arguments +period_ns=6.25 > $$log 2>&1 && \
+		if $(BUILD)/bench/obj/bench $$arguments +period_ns=$$period > $$log 2>&1 && \
 			! grep -q -e 'BENCH FAIL' -e '^%Error' $$log && \
 			[ "$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1)" = 'BENCH PASS' ]; then \
 			echo "bench: $$name passed"; \
 		else \
 			echo "bench: $$name failed, see $$log"; failed="$$failed $$name"; \
 		fi; \
-	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); done; \
 	if [ -n "$$failed" ]; then echo "bench: failed:$$failed"; exit 1; fi
 	@echo "bench: every run passed"
 
@@ -276,18 +278,24 @@ offgrid-cases:
 # drop check feeds each lane's power into one node. The standard cells' power
 # comes from the sign-off's power report of the top, each lane's power and
 # own drop from the lane's sign-off report, and the sources from [power] in
-# signoff/tcf_top.toml. It needs the scipy package and both sign-off runs;
+# signoff/tcf_top.common.toml. It needs the scipy package and the sign-off runs;
 # the case must fail.
 IR_GRID := $(BUILD)/ir_grid
 IR_GRID_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(BUILD)/tcf_lane/tcf_lane.lef
 .PHONY: ir-grid ir-grid-cases
+# Each rating's drop comes from its own levels' sign-off runs, at its own
+# workload's power.
 ir-grid: $(BUILD)/tcf_top/final.def
-	@mkdir -p $(IR_GRID)
-	$(PYTHON) scripts/ir_grid.py --def $< --lef $(IR_GRID_LEFS) \
-		--power $(BUILD)/signoff/tcf_top/power/instances.tsv --sources signoff/tcf_top.toml \
-		--block tcf_lane=$(BUILD)/signoff/tcf_lane/report.json 2>&1 | tee $(IR_GRID)/tcf_top.log; \
-		exit $${PIPESTATUS[0]}
+	@mkdir -p $(IR_GRID); failed=; \
+	for rating in "" _180mhz; do \
+		echo "ir-grid: tcf_top$$rating"; \
+		$(PYTHON) scripts/ir_grid.py --def $< --lef $(IR_GRID_LEFS) \
+			--power $(BUILD)/signoff/tcf_top$$rating/power/instances.tsv --sources signoff/tcf_top.common.toml \
+			--block tcf_lane=$(BUILD)/signoff/tcf_lane$$rating/report.json 2>&1 | tee $(IR_GRID)/tcf_top$$rating.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed tcf_top$$rating"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ir-grid: failed:$$failed"; exit 1; fi
 
 ir-grid-cases:
 	@mkdir -p $(IR_GRID)/case
@@ -496,6 +504,8 @@ pictures: $(BUILD)/tcf_top/final.gds $(BUILD)/tcf_lane/final.gds
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 HANDOFF_MODES := func shift bist
+# core period and name suffix of each rating's constraints
+HANDOFF_RATINGS := 6.25: 5.55:_180mhz
 HANDOFF_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -526,12 +536,13 @@ handoff: top-final $(TOP_VIEWS) $(LANE_LIBS) density
 		$(PYTHON) scripts/handoff_views.py liberty $(BUILD)/tcf_top/tcf_top_$$corner.lib \
 			$(HANDOFF)/lib/tcf_top_$$corner.lib || exit 1; \
 	done
-	@for mode in $(HANDOFF_MODES); do \
-		echo "handoff: constraints of $$mode"; \
+	@for rating in $(HANDOFF_RATINGS); do for mode in $(HANDOFF_MODES); do \
+		name=tcf_top$${rating#*:}_$$mode; \
+		echo "handoff: constraints $$name.sdc, core period $${rating%%:*} ns"; \
 		case $$mode in func) source=constraints/tcf_top.sdc;; *) source=constraints/tcf_top.$$mode.sdc;; esac; \
-		HANDOFF_FOLDER=$(BUILD)/tcf_top HANDOFF_SDC=$$source HANDOFF_OUT=$(HANDOFF)/sdc/tcf_top_$$mode.sdc \
-			$(call handoff_session,scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$$mode.log); \
-	done
+		CORE_PERIOD_NS=$${rating%%:*} HANDOFF_FOLDER=$(BUILD)/tcf_top HANDOFF_SDC=$$source HANDOFF_OUT=$(HANDOFF)/sdc/$$name.sdc \
+			$(call handoff_session,scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$$name.log); \
+	done; done
 	@echo "handoff: density maps"
 	cp $(BUILD)/density/tcf_top/*.png $(BUILD)/density/tcf_top/*.csv $(HANDOFF)/density/
 	@echo "handoff: spare-cell map"
@@ -573,11 +584,12 @@ handoff-check:
 			--paths $(HANDOFF_LOGS)/paths_$$corner.csv > $(HANDOFF_LOGS)/model_$$corner.log \
 			|| failed="$$failed model_$$corner"; \
 		grep -v 'not compared' $(HANDOFF_LOGS)/model_$$corner.log | tail -n 4; \
-		for mode in $(HANDOFF_MODES); do \
-			echo "handoff-check: tcf_top_$$mode.sdc at $$corner"; \
-			$(call sdc_check,$(HANDOFF)/sdc/tcf_top_$$mode.sdc,$$corner,$(HANDOFF_LOGS)/sdc_check_$${mode}_$$corner.log) \
-				|| failed="$$failed sdc_$${mode}_$$corner"; \
-		done; \
+		for rating in $(HANDOFF_RATINGS); do for mode in $(HANDOFF_MODES); do \
+			name=tcf_top$${rating#*:}_$$mode; \
+			echo "handoff-check: $$name.sdc at $$corner"; \
+			$(call sdc_check,$(HANDOFF)/sdc/$$name.sdc,$$corner,$(HANDOFF_LOGS)/sdc_check_$${name}_$$corner.log) \
+				|| failed="$$failed sdc_$${name}_$$corner"; \
+		done; done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi; \
 	echo "handoff-check: every view passed"
@@ -689,47 +701,76 @@ flat_estimates = $(if $(call flat_routed,$(1)),, \
 	fi;)
 
 # Run one session: mode, corner, constraints, name. It prints its own lines from the log.
-flat_run = echo "flat-timing: $(1) at $(2)"; \
-	if FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_FOLDER=$(FLAT)/$(4) \
+flat_run = echo "flat-timing: $(1) at $(2), core period $(5) ns"; \
+	if CORE_PERIOD_NS=$(5) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_FOLDER=$(FLAT)/$(4) \
 		FLAT_LANE_NETLIST=$(call flat_netlist,tcf_lane) FLAT_TOP_NETLIST=$(call flat_netlist,tcf_top) \
 		FLAT_LANE_SPEF=$(call flat_spef,tcf_lane,$(2)) FLAT_TOP_SPEF=$(call flat_spef,tcf_top,$(2)) \
 		$(call flat_timing,scripts/flat_timing.tcl,$(FLAT)/$(4).log); then status=0; else status=$$?; fi; \
 	grep -a -E '^(flat |clock |  )' $(FLAT)/$(4).log || tail -20 $(FLAT)/$(4).log;
 
-# Every mode runs at both corners, each in a session of its own, and the
-# clock check must then fail on the case with a late lane clock.
+# Every mode runs at both corners and at both ratings' core periods, each in
+# a session of its own, and the clock check must then fail on the case with
+# a late lane clock.
+FLAT_PERIODS := 6.25 5.55
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT); $(call flat_check,tcf_lane) $(call flat_check,tcf_top) \
 	$(call flat_estimates,tcf_lane) $(call flat_estimates,tcf_top) \
 	failed=; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
-		$(call flat_run,$(mode),$(corner),$(call flat_sdc,$(mode)),$(mode)_$(corner)) \
-		[ $$status -eq 0 ] || failed="$$failed $(mode)_$(corner)";)) \
-	$(call flat_run,func,slow_1p08V_125C,$(FLAT_CASES)/late_lane_clock.sdc,late_lane_clock) \
+	$(foreach period,$(FLAT_PERIODS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+		$(call flat_run,$(mode),$(corner),$(call flat_sdc,$(mode)),$(mode)_$(corner)_$(period),$(period)) \
+		[ $$status -eq 0 ] || failed="$$failed $(mode)_$(corner)_$(period)";))) \
+	$(call flat_run,func,slow_1p08V_125C,$(FLAT_CASES)/late_lane_clock.sdc,late_lane_clock,5.55) \
 	if grep -q '^clock .*: FAIL' $(FLAT)/late_lane_clock.log; then \
 		echo "flat-timing: late_lane_clock.sdc rejected"; \
 	else \
 		echo "flat-timing: late_lane_clock.sdc was accepted"; failed="$$failed late_lane_clock"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "flat-timing: failed:$$failed"; exit 1; fi; \
-	echo "flat-timing: every mode and corner passed"
+	echo "flat-timing: every mode, corner and period passed"
 
 # continuous integration
-# Each step runs in a make of its own, so that the top's synthesis sees the lane's new views,
-# and every step runs even after one has failed.
-CI_STEPS := function model "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)" \
-	"$(FLOW_CI_TARGETS) early equiv xcheck scan-shift flat-timing density antenna-strict-cases offgrid-cases ir-grid-cases clock-sinks clock-sinks-cases min-area-cases \
-	spare-check spare-check-cases"
+# Each step runs in a make of its own, so that the top's synthesis sees the
+# lane's new views, and every step runs even after one has failed. The
+# function checks run beside the layout, and the checks of the routed
+# design in four groups beside each other, each group on its own pinned
+# thread count, with its output in build/ci/GROUP.log until it ends.
+CI_FUNCTION_STEPS := function model ratings-check
+CI_LAYOUT_STEPS := "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)"
+comma := ,
+CI_CHECK_GROUPS := routed:$(subst $() ,$(comma),$(FLOW_CI_TARGETS)),early,equiv \
+	simulation:xcheck,scan-shift \
+	flat:flat-timing \
+	layout:density,antenna-strict-cases,offgrid-cases,ir-grid-cases,clock-sinks,clock-sinks-cases,min-area-cases,spare-check,spare-check-cases
+CI_FUNCTION_THREADS := 6
+CI_LAYOUT_THREADS := 8
+CI_CHECK_THREADS := 3
+
+# Run steps one after another: group name, threads, steps.
+define ci_group
+	failed=; for step in $(3); do \
+		echo "ci: make $$step"; \
+		$(MAKE) --no-print-directory -k THREADS=$(2) $$step || failed="$$failed, $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$${failed#, }" > $(BUILD)/ci/$(1).failed; fi
+endef
 
 .PHONY: ci
 ci:
-	@failed=; \
-	for step in $(CI_STEPS); do \
-		echo "ci: make $$step"; \
-		$(MAKE) --no-print-directory -k $$step || failed="$$failed, $$step"; \
+	@rm -rf $(BUILD)/ci; mkdir -p $(BUILD)/ci; \
+	( $(call ci_group,function,$(CI_FUNCTION_THREADS),$(CI_FUNCTION_STEPS)) ) > $(BUILD)/ci/function.log 2>&1 & function=$$!; \
+	echo "ci: function checks beside the layout, log in $(BUILD)/ci/function.log"; \
+	$(call ci_group,layout_flow,$(CI_LAYOUT_THREADS),$(CI_LAYOUT_STEPS)); \
+	pids=; \
+	for group in $(CI_CHECK_GROUPS); do \
+		name=$${group%%:*}; steps=$$(echo "$${group#*:}" | tr ',' ' '); \
+		echo "ci: checks $$name beside each other, log in $(BUILD)/ci/$$name.log"; \
+		( $(call ci_group,$$name,$(CI_CHECK_THREADS),$$steps) ) > $(BUILD)/ci/$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "ci: failed: $${failed#, }"; exit 1; fi; \
+	for pid in $$pids $$function; do wait $$pid || true; done; \
+	for log in $(BUILD)/ci/*.log; do echo "ci: $$log"; cat $$log; done; \
+	failed=$$(cat $(BUILD)/ci/*.failed 2> /dev/null | paste -sd, -); \
+	if [ -n "$$failed" ]; then echo "ci: failed: $$failed"; exit 1; fi; \
 	echo "ci: every step passed"
 
 # sign-off, lane before top: the top's levels check reads the lane's run

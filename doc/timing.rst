@@ -46,12 +46,32 @@ Clocks and modes
      - Period in ``shift``
    * - ``clk``
      - ``clk``
-     - 6.25 ns (160 MHz)
+     - 6.25 ns (160 MHz), 5.55 ns in the 180 MHz grade
      - 40 ns (25 MHz)
    * - ``ring_clk``
      - ``ring_clk``
      - 40 ns (25 MHz)
      - 40 ns (25 MHz)
+
+One layout serves two ratings, which differ only in the core period of
+``func`` and ``bist``. ``clocks.sdc`` takes it from the environment variable
+``CORE_PERIOD_NS``, 6.25 ns when it is not set. Synthesis and the layout
+flow are run with 5.55 ns, so that the layout closes the 180 MHz grade, and
+the sign-off judges the same layout at both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off level
+     - ``CORE_PERIOD_NS``
+   * - ``tcf_lane``, ``tcf_top``
+     - 6.25
+   * - ``tcf_lane_180mhz``, ``tcf_top_180mhz``
+     - 5.55
+
+Each level's configuration sets the variable in every mode's ``vars``. The
+port budgets are the same in ns at both ratings, and every bound of one core
+period follows the rating.
 
 Every clock has an uncertainty of 0.19 ns for setup and 0.05 ns for hold.
 Cells and nets are derated by 5%, early and late. Once the flow has built the
@@ -96,13 +116,13 @@ Apart from the case analysis of each mode, whose reasons stand in
      - Exception
      - Reason
    * - from ``ring_clk`` to ``clk`` and from ``clk`` to ``ring_clk``
-     - ``set_max_delay -ignore_clock_latency 6.25``, ``set_false_path -hold``
+     - ``set_max_delay -ignore_clock_latency`` of one core period, ``set_false_path -hold``
      - The clocks are asynchronous. The paths are the Gray-coded write FIFO,
        the read-back handshake with held data, and the synchronized reset
        state. The bound of one core period keeps the skew between the bits of
        a pointer or a held word below the time that the receiving side waits.
    * - from ``rst_n`` and ``ring_rst_n``
-     - ``set_max_delay -ignore_clock_latency 6.25``, ``set_false_path -hold``
+     - ``set_max_delay -ignore_clock_latency`` of one core period, ``set_false_path -hold``
      - Both resets are asserted asynchronously and released through a
        two-stage synchronizer in each partition and domain. In ``shift`` the
        port drives the registers' clears directly, and the bound keeps that
@@ -110,6 +130,46 @@ Apart from the case analysis of each mode, whose reasons stand in
 
 Clock groups are never used, because they would leave the crossings without
 a bound.
+
+Macro clock advance
+-------------------
+
+Every macro's read data goes straight into a register at its pins, in every
+mode, BIST compare included. The read path is the macro's clock-to-output,
+up to 5.52 ns at the slow corner with the late derate
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``, run C1), and the capture register's
+setup of about 0.32 ns. With the uncertainty of 0.19 ns it needs 6.03 ns
+from the macro's clock to the register's, more than either period allows,
+so each macro is clocked ahead of the registers on its pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Period
+     - Advance needed
+     - Advance built
+   * - 6.25 ns
+     - none beyond the skew
+     - 0.7 ns
+   * - 5.55 ns
+     - 0.48 ns and the skew of the capture registers' leaves, up to 0.73 ns
+     - 0.7 ns
+
+The flow makes the advance when it builds the clock tree. Each macro's clock
+pins move up the tree through buffers, onto a buffer of their own, until
+they arrive 0.7 ns ahead of the mean arrival at the registers on the
+macro's data pins or reach the root. Placement times ideal clocks, so until
+the tree is built the macros' clock pins carry the advance as an ideal
+latency of -0.7 ns (``set_clock_latency`` on ``A_CLK`` and
+``A_BIST_CLK``), in every mode. Without it every read endpoint shows the
+advance as a miss at placement (352 in each lane and 128 at the top, at
+-0.41 ns in run B1), which the repair cannot mend. The clock tree stage
+prints the advance that it built for each macro.
+
+The input side gains from the advance. The address, enables and write data
+come from registers at the macro's pins, so their setup has more than 3 ns
+to spare at 5.55 ns, and their hold at the fast corner needs fewer delay
+cells, since the macro's clock now arrives before the data's launch.
 
 Crossings
 ---------
@@ -289,7 +349,7 @@ ADC pins of a lane lie about 20 um above the die's south edge.
 The budgets follow from these rules:
 
 - The core ports take 3.1 ns, about half of the 6.06 ns that the uncertainty
-  leaves. The longest path outside needs 1.31 ns, and the lane side of a port
+  leaves at 6.25 ns, and 58% of the 5.36 ns at 5.55 ns. The longest path outside needs 1.31 ns, and the lane side of a port
   path (pin, buffer, register at the lane edge) needs well under 1 ns, so both
   sides keep more than 1.7 ns of margin.
 - The ADC inputs take the top's 2.2 ns, the port buffer and wire (0.25 ns),
@@ -412,7 +472,7 @@ port registers and the macros:
   and those that capture ``rd_ready``.
 - Each macro's ``A_CLK`` is compared with the mean arrival at the registers
   that launch into its pins or capture from them. The macros are meant to run
-  about 0.5 ns ahead.
+  0.7 ns ahead (Macro clock advance).
 
 The run passes only if every ADC capture register of the four lanes lies
 within 300 ps of the mean arrival over all of them, at each corner, and if

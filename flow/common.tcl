@@ -622,6 +622,7 @@ proc report_clock_skew_by_kind {clock} {
 # pins until the tree is built. Placement times ideal clocks, so without it
 # every read path shows the advance as a miss that no repair can mend.
 proc advance_macro_clocks {instances pins advance} {
+  set ::macro_latency [list $instances $pins $advance]
   foreach inst $instances {
     foreach pin $pins {
       set_clock_latency [expr {-$advance}] [get_pins "[$inst getName]/$pin"]
@@ -701,8 +702,29 @@ proc move_clock_pins_up {macro pins advance} {
     $iterm connect $macro_net
   }
   estimate_parasitics -placement
-  puts [format "  %s: %.3f ns, registers %.3f ns, on its own buffer %d levels up" \
-    [$macro getName] [pin_arrival $macro [lindex $pins 0]] $registers $moves]
+
+  # Climb on while the new buffer and its wire left the macro late. Their
+  # delay is up to 0.25 ns more than the estimate above, which left four of
+  # a lane's six macros 0.6 ns ahead instead of 0.7.
+  set arrival [pin_arrival $macro [lindex $pins 0]]
+  while {$arrival > $target} {
+    set upper {}
+    foreach other [[[$buffer findITerm A] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set upper [$other getInst]
+      }
+    }
+    if {$upper eq {} || ![is_clock_buffer $upper]} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$upper findITerm A] getNet]
+    incr moves
+    estimate_parasitics -placement
+    set arrival [pin_arrival $macro [lindex $pins 0]]
+  }
+  puts [format "  %s: %.3f ns, registers %.3f ns, advance %.3f ns, on its own buffer %d levels up" \
+    [$macro getName] $arrival $registers [expr {$registers - $arrival}] $moves]
 }
 
 # Remove the clock buffers that a macro's move up the tree left without a

@@ -10,7 +10,7 @@ TOP_NETLIST ?= $(TOP_DIR)/synth.v
 LANE_SDC ?= constraints/tcf_lane.sdc
 TOP_SDC ?= constraints/tcf_top.sdc
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-FLOW_COMMON := flow/common.tcl flow/scan.tcl
+FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/modes.tcl
 
 lane_env = CORE_PERIOD_NS=$(CORE_PERIOD_NS) LAYOUT_NETLIST=$(LANE_NETLIST) LAYOUT_SDC=$(LANE_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 top_env = CORE_PERIOD_NS=$(CORE_PERIOD_NS) LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
@@ -33,7 +33,7 @@ endef
 FLOW_SDC_HELPER ?= /opt/signoff/sdc.tcl
 LANE_STAGE := flow/tcf_lane/setup.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS) $(FLOW_SDC_HELPER) \
   $(filter-out constraints/tcf_top%,$(sort $(wildcard constraints/*.sdc)))
-TOP_STAGE := flow/tcf_top/setup.tcl flow/tcf_top/hold.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS) $(FLOW_SDC_HELPER) \
+TOP_STAGE := flow/tcf_top/setup.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS) $(FLOW_SDC_HELPER) \
   $(filter-out constraints/tcf_lane%,$(sort $(wildcard constraints/*.sdc)))
 stage_stamp = $(call stamp,$(1),$(LAYOUT_VERSION) CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 

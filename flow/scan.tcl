@@ -390,16 +390,14 @@ proc stitch_top_chains {chains lanes report} {
   set final [lindex $lanes end]
   set east [[$final getBBox] xMax]
 
-  # Put the lockup latches in the lowest row above the first lane's west
-  # end, the nearest row to its scan inputs, so that the path from the
-  # falling edge into the lane is as short as the rows allow.
-  set lane_box [$first getBBox]
-  set place {}
+  # Put each lockup latch in the row that the floorplan laid for it, west of
+  # the first lane beside the scan input that it feeds, so that the path
+  # from the falling edge into the lane is short.
+  set latch_places [dict create]
   foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= [$lane_box yMax] && [$box xMin] <= [$lane_box xMin]
-        && ($place eq {} || [$box yMin] < [lindex $place 1])} {
-      set place [list [$lane_box xMin] [$box yMin]]
+    if {[regexp {^ROW_latch_([0-9]+)$} [$row getName] -> bit]} {
+      set box [$row getBBox]
+      dict set latch_places $bit [list [$box xMin] [$box yMin]]
     }
   }
   foreach {clock bits} $chains {
@@ -437,7 +435,10 @@ proc stitch_top_chains {chains lanes report} {
         $lane_input disconnect
         set net [stitch_segment $entries $net]
         set last [lindex $entries end 2]
-        $lane_input connect [add_lockup_latch scan_lockup_$bit $net $last $place]
+        if {![dict exists $latch_places $bit]} {
+          error "no lockup latch row for chain $bit"
+        }
+        $lane_input connect [add_lockup_latch scan_lockup_$bit $net $last [dict get $latch_places $bit]]
         report_segment "chain $bit head ($clock)" $entries
         puts "scan chain $bit lockup latch scan_lockup_$bit after [$last getName], into [$first getName]"
       }

@@ -31,8 +31,8 @@ remove_sinkless_clock_buffers
 # repair and legalize
 estimate_parasitics -placement
 repair_clock_nets
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+source flow/modes.tcl
+repair_in_every_mode $folder cts -placement 0.05 0.1 0.05
 detailed_placement
 check_placement
 estimate_parasitics -placement

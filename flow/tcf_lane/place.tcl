@@ -82,6 +82,12 @@ repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 repair_design -slew_margin 30 -cap_margin 30
 
+# Repair setup in the test modes too, whose paths can be longer than the
+# functional ones.
+source flow/modes.tcl
+repair_in_every_mode $folder placed -placement 0.1 {} 0.1 -skip_pin_swap
+repair_design -slew_margin 30 -cap_margin 30
+
 # legalize
 detailed_placement
 optimize_mirroring

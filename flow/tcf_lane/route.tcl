@@ -23,8 +23,8 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 # repair timing on the global routes
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+source flow/modes.tcl
+repair_in_every_mode $folder global_route -global_routing 0.05 0.1 0.05
 detailed_placement
 check_placement
 route_globally $folder route

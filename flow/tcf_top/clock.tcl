@@ -6,6 +6,20 @@ set_timing_context $sdc
 set_routing_layers -signal $bottom_layer-$top_layer
 set_route_adjustments
 
+# Take the lockup latches off the tree. They stand west of the first lane,
+# far from every other sink, and the tree builder's branch to them over the
+# lanes took the top's tree from 13 levels to 25 and its insertion delay
+# from 2.3 to 4.1 ns.
+source flow/scan.tcl
+set lockup_latches {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_lockup_* [$inst getName]] && [[$inst getMaster] getName] eq $lockup_master} {
+    [$inst findITerm GATE_N] disconnect
+    lappend lockup_latches $inst
+  }
+}
+puts "lockup latches off the tree: [llength $lockup_latches]"
+
 # The lanes' clock pins are sinks whose insertion delay comes from the lane
 # timing view, so the top's own clusters are balanced against it.
 set start [clock seconds]
@@ -19,6 +33,51 @@ set ::clock_tree_built 1
 set_timing_context $sdc
 estimate_parasitics -placement
 
+# Clock each lockup latch from the tree of the flop that feeds it, through a
+# buffer of its own, no later than that flop. The latch then closes after
+# its data's launch and opens with half a period for the short path into
+# the lane.
+foreach latch $lockup_latches {
+  set driver [driver_of [[$latch findITerm D] getNet]]
+  while {$driver ne {} && [[$driver getInst] findITerm CLK] eq "NULL"} {
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq {}} {
+    error "no flop drives [$latch getName]"
+  }
+  set leaf [[[$driver getInst] findITerm CLK] getNet]
+  set name [$latch getName]_clock
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set latch_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $latch_net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm X] connect $latch_net
+  [$latch findITerm GATE_N] connect $latch_net
+  $buffer setLocation {*}[[[driver_of $leaf] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+
+  # Climb the tree until the latch is clocked no later than the flop. The
+  # wire down to the latch took 1.1 ns, which opened the latch too late for
+  # the half period into the lane.
+  set target [pin_arrival [$driver getInst] CLK]
+  set arrival [pin_arrival $latch GATE_N]
+  set moves 0
+  while {$arrival > $target} {
+    set upper [driver_of [[$buffer findITerm A] getNet]]
+    if {$upper eq {} || ![is_clock_buffer [$upper getInst]]} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[[$upper getInst] findITerm A] getNet]
+    incr moves
+    estimate_parasitics -placement
+    set arrival [pin_arrival $latch GATE_N]
+  }
+  puts [format "  %s: %.3f ns, its flop %s %.3f ns, %d levels above the flop's leaf" \
+    [$latch getName] $arrival [[$driver getInst] getName] $target $moves]
+}
+
 # clock the FIFO macros ahead of their registers, as in the lanes
 puts "macro clocks:"
 foreach inst [macro_instances] {
@@ -29,9 +88,8 @@ remove_sinkless_clock_buffers
 # repair and legalize
 estimate_parasitics -placement
 repair_clock_nets
-repair_timing -setup -setup_margin 0.05
-source flow/tcf_top/hold.tcl
-repair_hold_in_every_mode $folder cts 0.1 -placement 0.05
+source flow/modes.tcl
+repair_in_every_mode $folder cts -placement 0.05 0.1 0.05
 detailed_placement
 check_placement
 estimate_parasitics -placement

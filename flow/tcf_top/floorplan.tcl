@@ -113,6 +113,25 @@ for {set y $core_margin} {$y + 2 * $row_height <= $lane_y + 1e-6} {set y [expr {
 }
 puts "rows under the lanes: $south_rows, up to x = [expr {$row_end / double($dbu)}]"
 
+# Lay a row west of the first lane beside each of its scan inputs, for the
+# lockup latch that feeds it. From the north strip the latch drove 1,100 um
+# of wire in the half period after the falling edge, which 5.55 ns leaves
+# too short.
+set lane_west [[[lindex $lanes 0] getBBox] xMin]
+set latch_x [expr {(round($core_margin * $dbu) + $site_step - 1) / $site_step * $site_step}]
+set latch_sites [expr {($lane_west - $latch_x) / $site_step - 1}]
+set latch_rows {}
+foreach bit {0 1 2 3 4 5 6 7 8} {
+  set pin_y [lindex [iterm_centre [[lindex $lanes 0] findITerm "scan_in\[$bit\]"]] 1]
+  set index [expr {int(floor(($pin_y / double($dbu) - $core_margin) / $row_height))}]
+  set y [expr {round(($core_margin + $index * $row_height) * $dbu)}]
+  odb::dbRow_create $block ROW_latch_$bit $core_site $latch_x $y \
+    [expr {$index % 2 == 0 ? "R0" : "MX"}] HORIZONTAL $latch_sites $site_step
+  lappend latch_rows [expr {$y / double($dbu)}]
+}
+puts [format "lockup latch rows west of %s: %d sites wide at y = %s" [[lindex $lanes 0] getName] \
+  $latch_sites [join [lmap y $latch_rows {format %.2f $y}] ", "]]
+
 # Swap in the scan flops before any register is placed, since they are wider.
 swap_scan_flops scan_en
 

@@ -41,9 +41,8 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 estimate_parasitics -global_routing
 set_max_transition 1.0 [current_design]
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
-repair_timing -setup -setup_margin 0.3
-source flow/tcf_top/hold.tcl
-repair_hold_in_every_mode $folder global_route 0.1 -global_routing 0.3
+source flow/modes.tcl
+repair_in_every_mode $folder global_route -global_routing 0.3 0.1 0.3
 
 # Timing repair may remap an input port's buffer into the gates behind it,
 # as it did once to rd_ready, which then met logic straight from the port:
