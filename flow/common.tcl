@@ -719,6 +719,7 @@ proc move_clock_pins_up {macro pins advance} {
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [[$upper findITerm A] getNet]
+    $buffer setLocation {*}[$upper getLocation]
     incr moves
     estimate_parasitics -placement
     set arrival [pin_arrival $macro [lindex $pins 0]]

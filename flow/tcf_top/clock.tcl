@@ -59,7 +59,9 @@ foreach latch $lockup_latches {
 
   # Climb the tree until the latch is clocked no later than the flop. The
   # wire down to the latch took 1.1 ns, which opened the latch too late for
-  # the half period into the lane.
+  # the half period into the lane. The buffer moves beside the buffer whose
+  # input net it joins, since its own input wire on an upper net slowed
+  # 1,356 registers below it by 0.3 ns.
   set target [pin_arrival [$driver getInst] CLK]
   set arrival [pin_arrival $latch GATE_N]
   set moves 0
@@ -70,6 +72,7 @@ foreach latch $lockup_latches {
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [[[$upper getInst] findITerm A] getNet]
+    $buffer setLocation {*}[[$upper getInst] getLocation]
     incr moves
     estimate_parasitics -placement
     set arrival [pin_arrival $latch GATE_N]

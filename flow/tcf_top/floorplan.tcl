@@ -143,6 +143,16 @@ foreach lane $lanes {
   regexp {(\d+)} [$lane getName] -> index
   lappend column_members column$index [list g_zero_suppress?$index?.*]
 }
+# The admission takes each unit's request, the packer's grant and the
+# unit's registers that take the grant around one cycle, so those registers
+# join the packer's fence. Over their lanes they put two crossings of up to
+# 3 mm into that cycle, which missed 5.55 ns by 0.34 ns.
+set admission_registers {}
+foreach name {decision_* admitted_state* captured_drops* pending_drops* sample_word* trailer_valid*
+    trailer_word* cluster_drop_event*} {
+  lappend admission_registers g_zero_suppress*.u_zero_suppress.$name
+}
+set column_members [concat [list packer $admission_registers] $column_members]
 lappend column_members packer {u_packer.* u_mbist.* u_reset_sync.* u_ring_ends.*} \
   readout {u_readout_fifo.* u_readout_port.*} other {*}
 set column_units [assign_units $column_members]
