@@ -144,12 +144,15 @@ foreach lane $lanes {
   lappend column_members column$index [list g_zero_suppress?$index?.*]
 }
 # The admission takes each unit's request, the packer's grant and the
-# unit's registers that take the grant around one cycle, so those registers
-# join the packer's fence. Over their lanes they put two crossings of up to
-# 3 mm into that cycle, which missed 5.55 ns by 0.34 ns.
+# unit's registers that take the grant around one cycle, so the registers
+# that take the grant join the packer's fence. Over their lanes they put a
+# second crossing of up to 3 mm into that cycle, which missed 5.55 ns by
+# 0.34 ns. The request registers stay over the lanes: in the fence they drew
+# the compare logic and its wide state after them, and 1,142 nets had to
+# cross the FIFO's east end, where global routing overflowed.
 set admission_registers {}
-foreach name {decision_* admitted_state* captured_drops* pending_drops* sample_word* trailer_valid*
-    trailer_word* cluster_drop_event*} {
+foreach name {admitted_state* captured_drops* pending_drops* sample_word* trailer_valid* trailer_word*
+    cluster_drop_event*} {
   lappend admission_registers g_zero_suppress*.u_zero_suppress.$name
 }
 set column_members [concat [list packer $admission_registers] $column_members]
