@@ -72,18 +72,12 @@ module tcf_packer
     );
   end
 
-  // compare the budget against fixed amounts
+  // Room flags of the budget, one for each number of grants in a cycle. Each
+  // is registered as its compare of the next budget, so that a grant waits
+  // on a flag select and not on a compare.
   logic [BUDGET_BITS-1:0] budget;
   logic [LANES-1:0]       cluster_room;
   logic [LANES:0]         record_room;
-
-  for (genvar count = 0; count < LANES; count++) begin : g_cluster_room
-    assign cluster_room[count] = budget >= BUDGET_BITS'(CLUSTER_MAX_WORDS * (count + 1));
-  end
-
-  for (genvar count = 0; count <= LANES; count++) begin : g_record_room
-    assign record_room[count] = budget >= BUDGET_BITS'(CLUSTER_MAX_WORDS * count + RECORD_ROOM);
-  end
 
   // admit clusters in lane order
   logic [2:0] grant_count;
@@ -247,24 +241,54 @@ module tcf_packer
 
   // keep the budget of FIFO words not yet promised
   logic [BUDGET_BITS+1:0]        budget_next;
+  logic [BUDGET_BITS+1:0]        budget_gained;
   logic [5:0]                    budget_gain;
   logic [5:0]                    budget_loss;
 
   assign budget_gain = 6'(released_words) + (row_freed ? 6'(ROW_WORDS) : 6'd0);
   assign budget_loss = 6'(CLUSTER_MAX_WORDS) * 6'(grant_count) + 6'(record_count)
                        + (filler_due ? 6'(filler_count) : 6'd0);
-  assign budget_next = (BUDGET_BITS + 2)'(budget) + (BUDGET_BITS + 2)'(budget_gain)
-                       - (BUDGET_BITS + 2)'(budget_loss);
+  assign budget_gained = (BUDGET_BITS + 2)'(budget) + (BUDGET_BITS + 2)'(budget_gain);
+  assign budget_next = budget_gained - (BUDGET_BITS + 2)'(budget_loss);
+
+  // Compare the gained budget against each amount plus each loss that a
+  // cycle can take, ahead of the grants, and let the loss select the
+  // answer. The grants decide the loss late in the cycle, so no adder or
+  // compare follows them.
+  localparam int LOSS_MAX = CLUSTER_MAX_WORDS * LANES + LANES + ROW_WORDS - 1;
+  localparam int AMOUNT_MAX = CLUSTER_MAX_WORDS * LANES + RECORD_ROOM;
+
+  logic [AMOUNT_MAX+LOSS_MAX:CLUSTER_MAX_WORDS] budget_reaches;
+  logic [LANES-1:0]             cluster_room_next;
+  logic [LANES:0]               record_room_next;
+
+  for (genvar amount = CLUSTER_MAX_WORDS; amount <= AMOUNT_MAX + LOSS_MAX; amount++) begin : g_reaches
+    assign budget_reaches[amount] = budget_gained >= (BUDGET_BITS + 2)'(amount);
+  end
+
+  for (genvar count = 0; count < LANES; count++) begin : g_cluster_room
+    assign cluster_room_next[count] = budget_reaches[CLUSTER_MAX_WORDS * (count + 1) + int'(budget_loss)];
+  end
+
+  for (genvar count = 0; count <= LANES; count++) begin : g_record_room
+    assign record_room_next[count] = budget_reaches[CLUSTER_MAX_WORDS * count + RECORD_ROOM + int'(budget_loss)];
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       budget <= BUDGET_BITS'(FIFO_WORDS);
+      cluster_room <= '1;
+      record_room <= '1;
       open_clusters <= '0;
     end else if (clear) begin
       budget <= BUDGET_BITS'(FIFO_WORDS);
+      cluster_room <= '1;
+      record_room <= '1;
       open_clusters <= '0;
     end else begin
       budget <= budget_next[BUDGET_BITS-1:0];
+      cluster_room <= cluster_room_next;
+      record_room <= record_room_next;
       open_clusters <= open_clusters + OPEN_BITS'(grant_count) - OPEN_BITS'(trailer_count);
     end
   end
@@ -279,6 +303,25 @@ module tcf_packer
   assert_filler_closed: assert property (@(posedge clk) disable iff (!reset_n)
                                          filler_due |-> open_clusters == '0)
     else $error("tcf_packer: filler row written while a cluster is open");
+
+  // Every flag equals the compare of the budget that it stands for, and the
+  // loss stays within the amounts compared ahead.
+  for (genvar count = 0; count < LANES; count++) begin : g_cluster_room_check
+    assert_cluster_room: assert property (@(posedge clk) disable iff (!reset_n)
+                                          cluster_room[count]
+                                          == (budget >= BUDGET_BITS'(CLUSTER_MAX_WORDS * (count + 1))))
+      else $error("tcf_packer: cluster room flag %0d differs from the budget %0d", count, budget);
+  end
+
+  for (genvar count = 0; count <= LANES; count++) begin : g_record_room_check
+    assert_record_room_flag: assert property (@(posedge clk) disable iff (!reset_n)
+                                              record_room[count]
+                                              == (budget >= BUDGET_BITS'(CLUSTER_MAX_WORDS * count + RECORD_ROOM)))
+      else $error("tcf_packer: record room flag %0d differs from the budget %0d", count, budget);
+  end
+
+  assert_loss_compared: assert property (@(posedge clk) disable iff (!reset_n) budget_loss <= 6'(LOSS_MAX))
+    else $error("tcf_packer: a loss of %0d words lies beyond the compared amounts", budget_loss);
 
   assert_fifo_room: assert property (@(posedge clk) disable iff (!reset_n)
                                      !budget_next[BUDGET_BITS+1]
