@@ -37,6 +37,10 @@ MAX_LANE_CHANNEL = 50.0
 TOP_STRAP_SHARE = 10.0
 BIST_REACH = 200.0
 ZERO_SUPPRESS_SHARE = 90.0
+# registers of each zero-suppress unit that take the packer's grant, and
+# stand in the packer's block
+ADMISSION_REGISTERS = ("admitted_state", "captured_drops", "pending_drops", "sample_word", "trailer_valid",
+                       "trailer_word", "cluster_drop_event")
 
 # top north edge
 FIFO_WEST_REACH = 2.0
@@ -584,10 +588,15 @@ def check_top(report, layout, sizes, lane_layout):
         report.check("tcf_top lane order", order == [f"u_lane{i}" for i in range(len(lanes))],
                      f"west to east {', '.join(order)}")
 
-    # Each zero-suppress unit lies in the north strip above its own lane.
+    # Each zero-suppress unit lies in the north strip above its own lane, but
+    # for its registers that take the grant.
+    admission = []
     for index, box in enumerate(boxes):
         prefix = f"g_zero_suppress[{index}].u_zero_suppress."
         cells = [c for c in layout.components if c["name"].replace("\\", "").startswith(prefix)]
+        takers = [c for c in cells if c["name"].replace("\\", "")[len(prefix):].startswith(ADMISSION_REGISTERS)]
+        admission.extend(takers)
+        cells = [c for c in cells if c not in takers]
         above = [c for c in cells if box[0] <= c["x"] <= box[2] and c["y"] >= settings["north_strip"]]
         share = 100.0 * len(above) / len(cells) if cells else 0.0
         report.check(f"tcf_top zero-suppress {index} above its lane", cells and share >= ZERO_SUPPRESS_SHARE,
@@ -674,6 +683,13 @@ def check_top(report, layout, sizes, lane_layout):
                   f"at {fifo_east:.2f}, clk and rst_n within {CLOCK_PIN_REACH:.0f} um of {lane_middle:.2f}, "
                   f"ring and test from x = {min(groups['ring and test']):.2f}, east of {east_part:.2f}")
     report.check("tcf_top pin sides", not wrong and not missing, f"{len(layout.pins)} pins, {detail}")
+
+    # The units' registers that take the grant stand east of the FIFO, in
+    # the packer's block.
+    west = [c["name"] for c in admission if fifo_east is None or c["x"] < fifo_east]
+    report.check("tcf_top admission registers with the packer", admission and not west,
+                 f"{len(admission) - len(west)} of {len(admission)} registers that take the grant east of "
+                 f"x = {fifo_east if fifo_east is not None else 0:.2f}" + (f" ({west[0]} first)" if west else ""))
 
     if lane_layout and lanes:
         misses = []

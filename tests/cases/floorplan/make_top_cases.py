@@ -28,6 +28,8 @@ KEEPOUT_CELL_CHAIN = 8
 WIDE_LANE = "u_lane3"
 WIDE_SHIFT = 15.0
 ADC_BITS = 80
+ADMISSION_TAKER = r"g_zero_suppress\[0\].u_zero_suppress.captured_drops\[0\]$_DFFE_PP0P_"
+ADMISSION_TAKER_X = 400.0
 STRAY_UNIT = 1
 STRAY_SHIFT = 910.0
 FIFO_DROP = 150.0
@@ -175,8 +177,11 @@ def good_case(text, layout, settings):
     fifo_master = settings["fifo_master"]
     lanes = [c for c in layout.components if c["master"] == settings["lane_master"]]
     fifos = [c for c in layout.components if c["master"] == fifo_master]
-    flops = [component_of(layout, rf"g_zero_suppress\[{unit}\].u_zero_suppress.captured_drops\[{bit}\]$_DFFE_PP0P_")
+    flops = [component_of(layout, rf"g_zero_suppress\[{unit}\].u_zero_suppress.previous_state\[{bit}\]$_DFFE_PP0P_")
              for unit in range(LANES) for bit in range(ZERO_SUPPRESS_FLOPS)]
+    # one register of each unit that takes the grant, in the packer's block
+    flops += [component_of(layout, rf"g_zero_suppress\[{unit}\].u_zero_suppress.captured_drops\[0\]$_DFFE_PP0P_")
+              for unit in range(LANES)]
     # Take the ring chain's first flops other than synchronizer stages, which
     # would end a chain cut this short.
     ring_chain = chain_of(layout, check.CLOCK_CHAINS)
@@ -253,6 +258,11 @@ def bad_case(good, layout, fifo_master, units):
         if check.plain_name(component["name"]).startswith(prefix):
             component["x"] += STRAY_SHIFT
     print(f"zero-suppress {STRAY_UNIT} over u_lane{STRAY_UNIT + 1}", flush=True)
+
+    # put one unit's register that takes the grant back over its lane
+    taker = components[ADMISSION_TAKER]
+    taker.update(x=ADMISSION_TAKER_X)
+    print(f"{check.plain_name(ADMISSION_TAKER)} at x = {ADMISSION_TAKER_X:.0f}, west of the FIFO's end", flush=True)
 
     # take the west FIFO macro out of the corner and flip the east one
     west, east = sorted((c for c in components.values() if c["master"] == fifo_master),
