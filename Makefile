@@ -643,10 +643,10 @@ EARLY_TOP ?= $(BUILD)/tcf_top/synth.v
 early: early-lane early-top early-lane-180mhz early-top-180mhz
 
 early-lane early-lane-180mhz: early-%: $(EARLY_LANE)
-	$(SIGNOFF) run signoff/tcf_$*.toml -j $(THREADS) --early $(EARLY_LANE) --out $(BUILD)/signoff/tcf_$*.early
+	$(SIGNOFF) run signoff/tcf_$(subst -,_,$*).toml -j $(THREADS) --early $(EARLY_LANE) --out $(BUILD)/signoff/tcf_$(subst -,_,$*).early
 
 early-top early-top-180mhz: early-%: $(EARLY_TOP)
-	$(SIGNOFF) run signoff/tcf_$*.toml -j $(THREADS) --early $(EARLY_TOP) --out $(BUILD)/signoff/tcf_$*.early
+	$(SIGNOFF) run signoff/tcf_$(subst -,_,$*).toml -j $(THREADS) --early $(EARLY_TOP) --out $(BUILD)/signoff/tcf_$(subst -,_,$*).early
 
 # function checks of the sign-off command
 FUNCTION_CHECKS := lock,design,bench
@@ -655,7 +655,7 @@ FUNCTION_CHECKS := lock,design,bench
 function: function-lane function-top function-lane-180mhz function-top-180mhz
 
 function-lane function-lane-180mhz function-top-180mhz: function-%:
-	$(SIGNOFF) run signoff/tcf_$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/tcf_$*.function
+	$(SIGNOFF) run signoff/tcf_$(subst -,_,$*).toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/tcf_$(subst -,_,$*).function
 
 # Mutants and coverage are drawn over the whole design, the lanes included, so the top's run holds them.
 function-top:
@@ -831,7 +831,8 @@ endef
 # other. The drop checks of the grids read the tops' power reports, so they
 # run after.
 SIGNOFF_CHECK_THREADS := 4
-SIGNOFF_GDS_CHECKS := antenna-strict offgrid min-area clock-sinks
+SIGNOFF_GDS_CHECKS := antenna-strict offgrid min-area clock-sinks density flat-timing scan-shift xcheck \
+	check-floorplan spare-check
 
 .PHONY: signoff signoff-lanes signoff-tops signoff-gds-checks
 signoff-lanes:

@@ -33,10 +33,46 @@ set ::clock_tree_built 1
 set_timing_context $sdc
 estimate_parasitics -placement
 
+# Climb a latch's clock buffer up the tree until the latch is clocked no
+# later than the flop that feeds it. The buffer moves beside the buffer
+# whose input net it joins, since its own input wire on an upper net slowed
+# 1,356 registers below it by 0.3 ns.
+proc climb_latch_clock {latch buffer target} {
+  set arrival [pin_arrival $latch GATE_N]
+  set moves 0
+  while {$arrival > $target} {
+    set upper [driver_of [[$buffer findITerm A] getNet]]
+    if {$upper eq {} || ![is_clock_buffer [$upper getInst]]} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[[$upper getInst] findITerm A] getNet]
+    $buffer setLocation {*}[[$upper getInst] getLocation]
+    incr moves
+    estimate_parasitics -placement
+    set arrival [pin_arrival $latch GATE_N]
+  }
+  return [list $arrival $moves]
+}
+
 # Clock each lockup latch from the tree of the flop that feeds it, through a
 # buffer of its own, no later than that flop. The latch then closes after
-# its data's launch and opens with half a period for the short path into
-# the lane.
+# its data leaves the flop, and the data into the lane have the half period.
+# From the leaf alone, the wire down to the latch took 1.1 ns, which opened
+# the latch too late for that half period.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lane_box [[lindex [find_instances $lane_master u_lane*] 0] getBBox]
+set drop_x {}
+set drop_y {}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [$lane_box yMax] && [$box xMin] < [$lane_box xMin]
+      && ($drop_y eq {} || [$box yMin] < $drop_y)} {
+    set drop_x [$box xMin]
+    set drop_y [$box yMin]
+  }
+}
+set repeat_step 500.0
 foreach latch $lockup_latches {
   set driver [driver_of [[$latch findITerm D] getNet]]
   while {$driver ne {} && [[$driver getInst] findITerm CLK] eq "NULL"} {
@@ -56,29 +92,31 @@ foreach latch $lockup_latches {
   $buffer setLocation {*}[[[driver_of $leaf] getInst] getLocation]
   $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
-
-  # Climb the tree until the latch is clocked no later than the flop. The
-  # wire down to the latch took 1.1 ns, which opened the latch too late for
-  # the half period into the lane. The buffer moves beside the buffer whose
-  # input net it joins, since its own input wire on an upper net slowed
-  # 1,356 registers below it by 0.3 ns.
   set target [pin_arrival [$driver getInst] CLK]
-  set arrival [pin_arrival $latch GATE_N]
-  set moves 0
-  while {$arrival > $target} {
-    set upper [driver_of [[$buffer findITerm A] getNet]]
-    if {$upper eq {} || ![is_clock_buffer [$upper getInst]]} {
-      break
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[[$upper getInst] findITerm A] getNet]
-    $buffer setLocation {*}[[$upper getInst] getLocation]
-    incr moves
-    estimate_parasitics -placement
-    set arrival [pin_arrival $latch GATE_N]
+  lassign [climb_latch_clock $latch $buffer $target] arrival moves
+
+  # Repeat the wire from the buffer west along the north strip every
+  # 500 um, and drive the drop past the lane from the strip's west end.
+  # One buffer in the strip left a slew of 175 ps at a latch, over the
+  # limit of 150 ps.
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set loads [get_pins "[$latch getName]/GATE_N"]
+  set repeater [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+    -location [list [expr {$drop_x / double($dbu)}] [expr {$drop_y / double($dbu)}]] \
+    -buffer_name ${name}_drop -net_name ${name}_drop]
+  set loads [get_pins "[get_full_name $repeater]/A"]
+  set leg [expr {abs($buffer_x - $drop_x) + abs($buffer_y - $drop_y)}]
+  set count [expr {int($leg / $dbu / $repeat_step)}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {($drop_x + ($buffer_x - $drop_x) * $step / ($count + 1.0)) / $dbu}]
+    set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x [expr {$buffer_y / double($dbu)}]] \
+      -buffer_name ${name}_repeat -net_name ${name}_repeat]
+    set loads [get_pins "[get_full_name $repeater]/A"]
   }
-  puts [format "  %s: %.3f ns, its flop %s %.3f ns, %d levels above the flop's leaf" \
-    [$latch getName] $arrival [[$driver getInst] getName] $target $moves]
+  estimate_parasitics -placement
+  lassign [climb_latch_clock $latch $buffer $target] arrival more
+  puts [format "  %s: %.3f ns, its flop %s %.3f ns, %d levels above the flop's leaf, %d repeaters" \
+    [$latch getName] $arrival [[$driver getInst] getName] $target [expr {$moves + $more}] [expr {$count + 1}]]
 }
 
 # clock the FIFO macros ahead of their registers, as in the lanes
