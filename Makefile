@@ -384,7 +384,7 @@ wire-classes: $(WIRE_DATABASE)
 # that still holds each cell.
 SPARE_CHECK := $(BUILD)/spare_check
 SPARE_CASES := tests/cases/spare_ties
-SPARE_LANE_RELEASED := fanout 19
+SPARE_LANE_RELEASED :=
 # The cells' fanout limit comes from the Liberty that the flow times setup with.
 SPARE_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 spare_map = SPARE_LIBERTY=$(SPARE_LIBERTY) SPARE_DATABASE=$(1) SPARE_MAP=$(2) \
@@ -405,7 +405,7 @@ spare-check: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
 	if [ -n "$$failed" ]; then echo "spare-check: failed:$$failed"; exit 1; fi
 
 # The cases must fail: the top with one spare flop's D and CLK behind a
-# buffer, the lane checked without its list of released findings, the lane
+# buffer, the lane with one group's parted tie-low nets joined again, the lane
 # with two spare inverters wired into the logic (used_planted.txt lists one
 # of them and a nand2 that is still tied), and the lane checked against a
 # missing Liberty and one without a whole fanout limit. The same wired lane
@@ -427,15 +427,20 @@ spare-check-cases: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
 		echo "spare-check-cases: buffered.odb failed for another reason"; tail -20 $(SPARE_CHECK)/cases/buffered.log; \
 		failed="$$failed buffered"; \
 	fi; \
-	if $(call spare_map,$(BUILD)/tcf_lane/final.odb,$(SPARE_CHECK)/cases/unlisted.csv,$(SPARE_CHECK)/cases/unlisted.log); then \
-		echo "spare-check-cases: the lane without its released list was accepted"; failed="$$failed unlisted"; \
-	elif [ "$$(grep -c '^spare map: FAIL fanout ' $(SPARE_CHECK)/cases/unlisted.log)" = $(word 2,$(SPARE_LANE_RELEASED)) ] && \
-		! grep -q '^spare map: FAIL untied ' $(SPARE_CHECK)/cases/unlisted.log; then \
-		echo "spare-check-cases: the lane without its released list rejected"; \
-		grep -a '^spare map: FAIL,' $(SPARE_CHECK)/cases/unlisted.log; \
+	SPARE_DATABASE=$(BUILD)/tcf_lane/final.odb SPARE_CASE=$(SPARE_CHECK)/cases/fanout.odb \
+		$(call flat_timing,$(SPARE_CASES)/plant_fanout.tcl,$(SPARE_CHECK)/cases/plant_fanout.log) \
+		|| { tail -20 $(SPARE_CHECK)/cases/plant_fanout.log; exit 1; }; \
+	grep -a '^plant:' $(SPARE_CHECK)/cases/plant_fanout.log; \
+	if $(call spare_map,$(SPARE_CHECK)/cases/fanout.odb,$(SPARE_CHECK)/cases/fanout.csv,$(SPARE_CHECK)/cases/fanout.log); then \
+		echo "spare-check-cases: the lane with a joined tie net was accepted"; failed="$$failed fanout"; \
+	elif [ "$$(grep -c '^spare map: FAIL fanout ' $(SPARE_CHECK)/cases/fanout.log)" = 1 ] && \
+		grep -q '^spare map: FAIL fanout tie net spare_0_0_low ' $(SPARE_CHECK)/cases/fanout.log && \
+		! grep -q '^spare map: FAIL untied ' $(SPARE_CHECK)/cases/fanout.log; then \
+		echo "spare-check-cases: the lane with a joined tie net rejected"; \
+		grep -a '^spare map: FAIL' $(SPARE_CHECK)/cases/fanout.log; \
 	else \
-		echo "spare-check-cases: the lane without its released list failed for another reason"; \
-		tail -20 $(SPARE_CHECK)/cases/unlisted.log; failed="$$failed unlisted"; \
+		echo "spare-check-cases: the lane with a joined tie net failed for another reason"; \
+		tail -20 $(SPARE_CHECK)/cases/fanout.log; failed="$$failed fanout"; \
 	fi; \
 	SPARE_DATABASE=$(BUILD)/tcf_lane/final.odb SPARE_CASE=$(SPARE_CHECK)/cases/used.odb \
 		$(call flat_timing,$(SPARE_CASES)/plant_used.tcl,$(SPARE_CHECK)/cases/plant_used.log) \
@@ -460,7 +465,7 @@ spare-check-cases: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
 		grep -q '^spare map: FAIL unlisted spare_0_0_6/Y drives planted_unlisted_net with a load, but spare_0_0_6 is not listed' \
 			$(SPARE_CHECK)/cases/used_planted.log && \
 		grep -q '^spare map: FAIL untied spare_0_0_6/A is on net ' $(SPARE_CHECK)/cases/used_planted.log && \
-		[ "$$(grep -c '^spare map: FAIL fanout ' $(SPARE_CHECK)/cases/used_planted.log)" = $(word 2,$(SPARE_LANE_RELEASED)) ]; then \
+		! grep -q '^spare map: FAIL fanout ' $(SPARE_CHECK)/cases/used_planted.log; then \
 		echo "spare-check-cases: the wired lane with a tied spare listed rejected"; \
 		grep -a -E '^spare map: FAIL( (listed|unlisted|untied) |,)' $(SPARE_CHECK)/cases/used_planted.log; \
 	else \

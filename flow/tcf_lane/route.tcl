@@ -10,6 +10,7 @@ set_route_adjustments
 # Add spare groups where the grid of the spare stage left rows too far
 # from one, where a grid point fell over a macro.
 add_spare_groups 150
+part_spare_ties 8
 detailed_placement
 check_placement
 
