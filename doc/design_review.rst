@@ -8,7 +8,8 @@ part of the specification, and the testbench run or layout run that covers it.
 The rows A1 to A4 come from the review of the smaller top outline of
 release 1.1 against the requirements and the floorplan of release 1.0, and
 the rows E1 to E4 from the review of the metal-only change of release 1.2
-(:doc:`eco`).
+(:doc:`eco`), and the rows G1 to G3 from the review of the 180 MHz grade of
+release 2.0.
 Testbench runs are named by their ``+test`` argument (:doc:`testbench`).
 
 .. list-table::
@@ -219,3 +220,43 @@ Testbench runs are named by their ``+test`` argument (:doc:`testbench`).
      - None needed: the released flow writes fixed dates.
      - the start check of ``make eco-layout`` (``eco/release-1.1.sha256``),
        which passed in the release run of 1.2 from an empty build folder
+   * - G1
+     - high
+     - The packer's admission grants each unit's request in its cycle from
+       the word budget, and the budget is a one-cycle loop through the
+       grants, about -0.40 ns at 5.55 ns. A registered grant drops every
+       cluster while charging its five words, and a registered budget
+       lets two lanes in successive cycles be granted the same free words.
+     - Neither takes a register. The room flags are registers, compared
+       ahead of the grants for every loss that a cycle can take and
+       selected by the loss, so a grant is one flag select deep, and
+       assertions hold each flag to its compare of the budget. The units'
+       registers that take the grant stand in the packer's fence.
+     - path classes at placement and after the tree in runs C4 to C6
+       (``runs/closure-2.0.rst``); sign-off of ``tcf_top_180mhz``; the
+       testbench at both periods (``admission``, ``calibration``,
+       ``workload``), with the packer's flag, room and no-overflow
+       assertions
+   * - G2
+     - medium
+     - The top's worst path at 6.25 ns is the falling-edge link from a
+       lockup latch in the north strip to ``u_lane0``'s scan inputs 1,100 um
+       away, about -0.04 ns at 5.55 ns.
+     - Each latch stands in a row of its own west of ``u_lane0`` beside the
+       scan input that it feeds, off the clock tree and clocked no later
+       than the flop that feeds it.
+     - run C6 (the lockup links pass after the tree); setup of the links in
+       ``func``, ``bist`` and ``shift`` in the sign-off of
+       ``tcf_top_180mhz``; ``make scan-shift``
+   * - G3
+     - medium
+     - Placement times ideal clocks, so every read endpoint (352 in each
+       lane, 128 at the top) shows about -0.41 ns at 5.55 ns, and the
+       repair works on endpoints that it cannot mend.
+     - The macros' clock pins carry the planned advance of 0.7 ns as an
+       ideal latency until the tree is built, which then builds it and
+       prints it for each macro.
+     - runs B1 and C1 (placement with and without the latency); the built
+       advance in C6, 0.70 to 0.80 ns in the lane and 0.73 to 0.81 ns at
+       the top; ``make flat-timing``, which compares each macro's clock with
+       its registers' at slow and fast

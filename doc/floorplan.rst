@@ -448,6 +448,17 @@ between registers, and the sign-off of run F15 read the worst of them, from
 ``g_zero_suppress[1].u_zero_suppress.trailer_valid`` into lane 1's staging
 storage, at +0.764 ns, and the worst budget path at +0.471 ns.
 
+For release 2.0 at 5.55 ns the block also takes each zero-suppress unit's
+registers that hold its admission request and take the grant: the
+``decision_*`` registers, ``admitted_state``, the drop counts, and the
+sample and trailer words with their valid flags. The request, the grant
+and the registers that take it then make one round trip inside the block,
+where over the lanes they crossed up to 3 mm twice in one cycle. The
+compare stage of each unit stays over its lane and feeds these registers
+over one full cycle. With the packer's room flags compared ahead of the
+grant, this took the top's placement from -0.270 to -0.053 ns (runs C4 and
+C5 in ``runs/closure-2.0.rst``).
+
 The ring ends run on the 25 MHz ring clock, but their 384 threshold
 registers feed the zero-suppress units' comparators at 160 MHz in one
 cycle, and their read-back multiplexer reads all of them. Fenced into the
@@ -717,9 +728,22 @@ margin whatever the skew between the two trees. The lane's latches stand at
 the east edge beside ``scan_out``, so that the wire back from a band is timed
 from the rising edge and only a short path starts at the falling edge.
 
-The top's latches stand in front of ``u_lane0``, in the lowest row of the
-north strip above its west end, since the lane's registers are clocked about
-0.2 ns ahead of the top's own and that link is the one with a hold hazard.
+The top's latches stand in front of ``u_lane0``, since the lane's registers
+are clocked about 0.2 ns ahead of the top's own and that link is the one
+with a hold hazard. Each stands in a row of its own west of the lane, at the
+height of the scan input that it feeds, so that the path from the falling
+edge into the lane is a few um long. The floorplan lays these nine rows of
+24 sites between the core's edge and the lane, and a TopMetal1 pair 2 um
+wide over them supplies their rails, since the core's first TopMetal1 strap
+stands over the lane. In the north strip, 1,100 um from the pins, a latch
+left that half-period path 0.04 ns short at 5.55 ns.
+
+The latches are kept off the clock tree, which reached them over the lanes
+with 12 more levels. After the tree is built, each latch is clocked through
+a buffer of its own from the tree of the flop that feeds it, as high up as
+it takes to clock the latch no later than that flop. The latch then closes
+after its data leaves the flop, and the data into the lane have the half
+period.
 The top puts no latch behind ``u_lane3``: the lane's own latch already holds
 the data for the low phase, and the top's registers are clocked later than
 the lane's.
@@ -736,7 +760,7 @@ the lane's.
    * - ``tcf_top``
      - ``scan_lockup_0`` to ``scan_lockup_8``, each driving
        ``u_lane0.scan_in[i]``
-     - x = 8 to 31, y = 1705 to 1716
+     - x = 7.7 to 19.2, y = 521.6 to 657.7, beside the pins
 
 Chains
 ~~~~~~

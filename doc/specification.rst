@@ -13,6 +13,14 @@ The top level (``tcf_top``) zero-suppresses the four corrected streams, merges
 them with the pulse records and drives a 32-bit valid/ready stream to the
 serializer.
 
+The block has two ratings with one RTL, one layout and one set of views.
+At the specification's rating the analog section samples at 20 MSps and
+``clk`` runs at 160 MHz (6.25 ns). The 180 MHz grade serves an analog
+section that samples at 22.5 MSps, with ``clk`` at 5.55 ns, again eight
+times the sample rate. Every other target is the same at both ratings, and
+every figure in cycles below holds at both. The constraints of each rating
+are derived in :doc:`timing`.
+
 The ports, registers, ring protocol and readout words are given in
 :doc:`interface`. This document gives the function, the number formats and the
 implementation plan. The floorplan, power grid, clock structure and scan are
@@ -299,7 +307,9 @@ Counted from the cycle in which sample n reads its slots:
      -
 
 The record is inserted at cycle 16, when sample n+2 reads its slots, so two
-cycles are spare. No register may be added to this loop without taking one
+cycles are spare. The loop is the same at both ratings: 16 cycles are
+100 ns at 6.25 ns and 88.8 ns at 5.55 ns, two sample periods in either
+case, and release 2.0 closed 5.55 ns without using the spare cycles. No register may be added to this loop without taking one
 from the spare. One channel never fits on two consecutive samples (a fit needs
 ``y[n-1] > y[n-2]`` and is followed by the falling state), so an insertion never
 meets another insertion of the same channel.
@@ -397,6 +407,19 @@ reset clears it, and its words wait in the row being assembled.
 
 A record is taken from a lane's record buffer only if the free words as above
 are at least 5. Records have lower priority than sample words.
+
+The admission is decided in the cycle of the request, and the free words
+are a one-cycle loop through the grants, so neither can take a register.
+A registered grant would drop every cluster while still charging its five
+words, and a registered count would let two lanes in successive cycles be
+granted the same free words. ``tcf_packer`` instead keeps one registered
+room flag for each number of grants in a cycle (four for clusters, five for
+records). Each flag is the compare of the next cycle's free words with its
+amount, computed ahead of the grants for every loss that a cycle can take
+and selected by the loss, so that a grant is a flag select and the grants
+feed no adder or compare. Assertions check in every cycle that each flag
+equals its compare of the free words. The units' registers that take the
+grant stand with the packer (:doc:`floorplan`).
 
 Readout
 ~~~~~~~

@@ -638,3 +638,91 @@ decision are linked in the last column.
      - 0 (all)
      - 0.551 (lanes), 0.827 (tops)
      - :doc:`signoff-1.2`
+   * - B1
+     - ``18522d0``
+     - lane, top
+     - clock tree at 5.55 ns: the flow of release 1.1 with the folded RTL (baseline)
+     - -0.256 (lane), -0.315 (top)
+     - -14.0, -1.5
+     - +0.100
+     -
+     -
+     - 0.550 (lane)
+     - :doc:`baseline-2.0`
+   * - C1
+     - 47b62ae
+     - lane
+     - clock tree: planned macro advance as an ideal latency at placement
+     - +0.072
+     - 0
+     - +0.100
+     -
+     -
+     -
+     - :doc:`closure-2.0`
+   * - C2
+     - ``ee84083``
+     - lane, top
+     - clock tree: repair in every mode, lockup latch rows beside ``u_lane0``
+     - -0.092 (lane), +0.122 (top)
+     -
+     - +0.100
+     -
+     -
+     -
+     - :doc:`closure-2.0`
+   * - C3
+     - ``ee84083``
+     - lane, top
+     - clock tree: macro buffers climb to 0.7 ns, latches off the tree
+     - +0.031 (lane), -0.601 (top)
+     -
+     - +0.100
+     -
+     -
+     -
+     - :doc:`closure-2.0`
+   * - C4
+     - ``ee84083``
+     - top
+     - clock tree: packer room flags compared ahead of the grant (RTL)
+     - -0.340
+     - -2.3
+     - +0.101
+     -
+     -
+     -
+     - :doc:`closure-2.0`
+   * - C5
+     - ``b5737ad``
+     - top
+     - clock tree: admission registers in the packer's fence
+     - -0.319
+     - -0.3
+     - +0.100
+     -
+     -
+     -
+     - :doc:`closure-2.0`
+   * - C6
+     - ``b5737ad``
+     - lane, top
+     - clock tree: climbing clock buffers beside the buffer whose net they join
+     - +0.072 (lane), -0.066 (top)
+     - 0, -0.2
+     - +0.100
+     -
+     -
+     -
+     - :doc:`closure-2.0`
+   * - C7
+     - ``1cf44b5``
+     - top
+     - detailed route: the units' request registers back over their lanes, C6 having overflowed global routing
+     - +0.061 (tree), -0.059 (global route)
+     - 0, -0.2
+     - +0.094
+     - 16
+     -
+     - 0.846
+     - :doc:`closure-2.0`
