@@ -491,6 +491,43 @@ spare-check-cases: $(BUILD)/tcf_lane/final.odb $(BUILD)/tcf_top/final.odb
 	done; \
 	if [ -n "$$failed" ]; then echo "spare-check-cases: failed:$$failed"; exit 1; fi
 
+# The packer's room flags over the whole range of the budget: a unit bench
+# fills the FIFO until clusters are refused and drains it again, three
+# times, while the packer's assertions hold each flag to its compare of the
+# budget. The bench runs on the RTL, and on a copy whose compares lose bit 8
+# of the budget, which must fail.
+PACKER := $(BUILD)/packer
+PACKER_RTL := rtl/tcf_pkg.sv rtl/tcf_staging_buffer.sv rtl/tcf_record_buffer.sv
+# Cap each log at 20 MB: the planted copy fails its assertions in every
+# cycle, and its log once filled the disk.
+PACKER_LOG_BLOCKS := 20000
+.PHONY: packer-bench
+packer-bench:
+	@mkdir -p $(PACKER)
+	@sed "s/budget_gained >= (BUDGET_BITS + 2)'(amount)/(budget_gained \& ~13'd256) >= (BUDGET_BITS + 2)'(amount)/" \
+		rtl/tcf_packer.sv > $(PACKER)/tcf_packer_planted.sv
+	@cmp -s rtl/tcf_packer.sv $(PACKER)/tcf_packer_planted.sv && { echo "packer-bench: the plant found no compare"; exit 1; } || true
+	@printf '%s\n' $(PACKER_RTL) rtl/tcf_packer.sv tests/packer/tcf_packer_tb.sv > $(PACKER)/rtl.f
+	@printf '%s\n' $(PACKER_RTL) $(PACKER)/tcf_packer_planted.sv tests/packer/tcf_packer_tb.sv > $(PACKER)/planted.f
+	@failed=; \
+	echo "packer-bench: running the RTL"; \
+	( ulimit -f $(PACKER_LOG_BLOCKS); $(call four_state,$(PACKER)/rtl.f,,tcf_packer_tb,$(PACKER)/rtl.log) ) && status=0 || status=$$?; \
+	grep -a -e '^packer:' -e '^PACKER' -e 'tcf_packer:' $(PACKER)/rtl.log | head -20; \
+	if [ $$status -eq 0 ] && grep -qx 'PACKER PASS' $(PACKER)/rtl.log && ! grep -q 'tcf_packer:' $(PACKER)/rtl.log; then \
+		echo "packer-bench: the RTL passed"; \
+	else \
+		echo "packer-bench: the RTL failed, see $(PACKER)/rtl.log"; failed="$$failed rtl"; \
+	fi; \
+	echo "packer-bench: running the copy without bit 8 in the compares, which must fail"; \
+	( ulimit -f $(PACKER_LOG_BLOCKS); $(call four_state,$(PACKER)/planted.f,,tcf_packer_tb,$(PACKER)/planted.log) ) || true; \
+	grep -a -m 3 'tcf_packer:' $(PACKER)/planted.log || true; \
+	if grep -q 'tcf_packer: \(cluster\|record\) room flag' $(PACKER)/planted.log; then \
+		echo "packer-bench: the planted copy failed as it must"; \
+	else \
+		echo "packer-bench: the planted copy was not caught, see $(PACKER)/planted.log"; failed="$$failed planted"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "packer-bench: failed:$$failed"; exit 1; fi
+
 # Pictures of the routed GDS of each level, for the records in runs/
 .PHONY: pictures
 pictures: $(BUILD)/tcf_top/final.gds $(BUILD)/tcf_lane/final.gds
@@ -744,7 +781,7 @@ CI_FUNCTION_STEPS := function model ratings-check
 CI_LAYOUT_STEPS := "synth-lane $(FLOW_LANE_TARGETS)" "synth-top $(FLOW_TOP_TARGETS)"
 comma := ,
 CI_CHECK_GROUPS := routed:$(subst $() ,$(comma),$(FLOW_CI_TARGETS)),early,equiv \
-	simulation:xcheck,scan-shift \
+	simulation:xcheck,scan-shift,packer-bench \
 	flat:flat-timing \
 	layout:density,antenna-strict-cases,offgrid-cases,ir-grid-cases,clock-sinks,clock-sinks-cases,min-area-cases,spare-check,spare-check-cases
 CI_FUNCTION_THREADS := 6
@@ -774,7 +811,7 @@ ci:
 	done; \
 	for pid in $$pids $$function; do wait $$pid || true; done; \
 	for log in $(BUILD)/ci/*.log; do echo "ci: $$log"; cat $$log; done; \
-	failed=$$(cat $(BUILD)/ci/*.failed 2> /dev/null | paste -sd, -); \
+	failed=$$(cat $(BUILD)/ci/*.failed 2> /dev/null | paste -sd, - || true); \
 	if [ -n "$$failed" ]; then echo "ci: failed: $$failed"; exit 1; fi; \
 	echo "ci: every step passed"
 

@@ -222,7 +222,7 @@ def main():
     lef = commands.add_parser("lef", help="add the tap ports and the obstructions to the abstract")
     lef.add_argument("input")
     lef.add_argument("output")
-    lef.add_argument("--sources", default=str(ROOT / "signoff" / "tcf_top.toml"))
+    lef.add_argument("--sources", default=str(ROOT / "signoff" / "tcf_top.common.toml"))
     liberty = commands.add_parser("liberty", help="relate every pin of a timing view to its supplies")
     liberty.add_argument("input")
     liberty.add_argument("output")
@@ -230,7 +230,7 @@ def main():
     check.add_argument("--gds")
     check.add_argument("--lef")
     check.add_argument("--lib", nargs="*", default=[])
-    check.add_argument("--sources", default=str(ROOT / "signoff" / "tcf_top.toml"))
+    check.add_argument("--sources", default=str(ROOT / "signoff" / "tcf_top.common.toml"))
     arguments = parser.parse_args()
     if arguments.command == "lef":
         edit_lef(arguments)

@@ -32,7 +32,7 @@ def tap_currents(path, taps, half):
 
 def main():
     parser = argparse.ArgumentParser(description="Current at each supply tap from the sign-off's drop reports")
-    parser.add_argument("--config", default="signoff/tcf_top.toml")
+    parser.add_argument("--config", default="signoff/tcf_top.common.toml")
     parser.add_argument("--reports", default="build/signoff/tcf_top/ir")
     parser.add_argument("--width", type=float, default=17.5, help="tap square side in um")
     parser.add_argument("--out", help="CSV to write")
