@@ -9,6 +9,52 @@ layout of commit ``761c7c4``, whose hand-off views ``make handoff`` built in
 run H2, unless a figure names another run. The lane is that of release 1.0,
 unchanged.
 
+Release 2.0
+-----------
+
+Release 2.0 is laid out again so that the same block runs with ``clk`` at
+160 MHz (6.25 ns) or at 180 MHz (5.55 ns), the grade for an analog section
+that samples at 22.5 MSps. One GDS, one abstract and one set of timing
+views serve both. Use the constraints of the rating that your chip runs
+at: ``sdc/tcf_top_MODE.sdc`` for 160 MHz and ``sdc/tcf_top_180mhz_MODE.sdc``
+for 180 MHz, each for ``func``, ``shift`` and ``bist``. They differ only in
+the period of ``clk`` in ``func`` and ``bist`` and in the bound of the
+crossings, one core period. The port budgets are the same in ns at both
+ratings (``doc/timing.rst``).
+
+The outline, pins, keep-out and supply taps are those of release 1.1, so a
+chip floorplan made for release 1.1 or 1.2 takes release 2.0 unchanged,
+but the inside is new: the GDS, the netlists and the timing views all
+differ. The figures of the release are those of run F17
+(``runs/signoff-2.0.rst``) and the hand-off of run H4
+(``runs/handoff-2.0.rst``), and flat timing of the same layout at both
+ratings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+   * - ``clk`` insertion at the top's registers, slow
+     - 2.271 to 2.466 ns, mean 2.343
+   * - ``clk`` insertion at all registers, fast
+     - 0.976 to 1.070 ns, mean 1.017
+   * - ``ring_clk`` insertion at the top's registers, slow and fast
+     - 1.867 to 1.912 ns, 0.834 to 0.849 ns
+   * - macros ahead of their registers, slow and fast
+     - 0.733 to 0.800 ns, 0.305 to 0.331 ns
+   * - ADC capture registers from their mean, slow and fast
+     - 0.036 ns, 0.018 ns
+   * - flat setup and hold, every mode, at 6.25 ns
+     - +0.867 ns (slow), +0.077 ns (fast)
+   * - flat setup and hold, every mode, at 5.55 ns
+     - +0.196 ns (slow), +0.077 ns (fast)
+   * - merged top GDS (``gds/tcf_top.gds``), SHA-256
+     - ``a3b39e438d2328015ffdff7ce1f98fea5f639e68ad532046ec68ab257c0d38e7``
+
+The clock figures in the sections below are those of release 1.1 unless
+they name release 2.0.
+
 Outline
 -------
 

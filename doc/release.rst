@@ -1,22 +1,52 @@
 Release notes
 =============
 
-Release 2.0 (in work)
----------------------
+Release 2.0
+-----------
 
-Release 2.0 is release 1.2's function laid out again, so that one layout
-and one set of views serve the specification's 160 MHz and a 180 MHz grade
-with the core clock at 5.55 ns. Nothing of it is signed off yet.
+Release 2.0 is release 1.2's function laid out again, so that one RTL, one
+layout and one set of views serve two ratings: the specification's 160 MHz
+(``clk`` at 6.25 ns) and a 180 MHz grade (``clk`` at 5.55 ns) for an analog
+section that samples at 22.5 MSps. No other target moves. The outline,
+pins, keep-out and supply taps are those of release 1.1.
 
-ECO 1's changes are applied to ``rtl/``, ``model/`` and ``tb/`` as their
-patches stood, without fuzz, so the testbench is release 1.2's. The ECO
-stage, its patches, design files and sign-off configurations left the
-sources with that change, since their base, the RTL of release 1.1, is no
-longer there. Their run records stay in ``runs/``.
+FIGURES_OF_THE_RELEASE_RUN
 
-Release 1.2 rebuilds from commit ``d08bea1``, the last commit that holds
-the ECO stage, with a whole ``make signoff`` there from an empty build
-folder:
+What changed
+~~~~~~~~~~~~
+
+- ECO 1 is part of the sources: its patches to ``rtl/``, ``model/`` and
+  ``tb/`` were applied as they stood, so the testbench is release 1.2's.
+  The ECO stage and its configurations left the sources, and release 1.2
+  rebuilds from commit ``d08bea1`` (below).
+- One variable, ``CORE_PERIOD_NS``, gives the constraints their core
+  period. Synthesis and layout are built at 5.55 ns, and four sign-off
+  levels judge the one layout: ``tcf_lane`` and ``tcf_top`` at 6.25 ns,
+  ``tcf_lane_180mhz`` and ``tcf_top_180mhz`` at 5.55 ns with the goal
+  ``period_ns`` at most 5.55 (``doc/timing.rst``).
+- The packer's room flags are registers, compared ahead of the grants for
+  every loss that a cycle can take, so a grant is one flag select deep
+  (``doc/specification.rst``, Packing and admission). Behaviour at the
+  ports is unchanged; assertions hold each flag to its compare, and
+  ``make packer-bench`` sweeps the budget through its whole range.
+- Layout (``runs/closure-2.0.rst``): the macros' planned clock advance of
+  0.7 ns stands as an ideal latency at placement and is built at the tree
+  (0.70 to 0.81 ns); setup and hold are repaired in every mode at both
+  levels; the top's lockup latches stand in rows of their own beside
+  ``u_lane0``'s scan inputs, off the clock tree, with repeated clock wires;
+  the zero-suppress units' registers that take the grant stand in the
+  packer's fence; the lane's spare tie nets hold at most eight pins.
+- Checks: the testbench at both periods, flat timing and the drop check of
+  the grid at both ratings, hand-off constraints of each rating, the
+  floorplan check of the admission registers, the spare check without a
+  released list, and CI runs its function checks beside the layout and its
+  routed checks in four groups.
+
+Release 1.2 from its commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 rebuilds from commit ``d08bea1``, the last commit that holds the
+ECO stage, with a whole ``make signoff`` there from an empty build folder:
 
 .. code-block:: text
 

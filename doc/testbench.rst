@@ -318,6 +318,12 @@ Then run every test, also from the project root:
    build/bench/tb/tcf_tb +test=bist +bist_fault=u_lane,u_lane1.g_slot3,u_readout_fifo.g_macro1 \
      +bist_fail_nodes=1e,04,01 +bist_fail_flags=3f,08,02 +period_ns=6.25 | grep -E "^(ERROR|BENCH)"
 
+Release 2.0 runs every test at both ratings' core periods: ``make bench``
+runs each at ``+period_ns=6.25`` and ``+period_ns=5.55``, and the sign-off
+runs the bench at 5.55 ns for ``tcf_lane_180mhz`` and ``tcf_top_180mhz``,
+whose design files give ``clk`` that period. The bench counts in cycles, so
+the same cases hold at both.
+
 A memory model holds a stuck bit when its instance path, without brackets,
 contains the text of ``+bist_fault``. The bit is stuck at 1 and is bit 63 (31
 in the record queue) of word 0, unless ``+bist_fault_bit`` and
@@ -613,3 +619,26 @@ states with the kit's cells and without timing, comparing what comes out with
 the chain length from the stitching report. It ends with ``SCAN SHIFT PASS``
 or ``SCAN SHIFT FAIL``, and failed as it should on a netlist with one chain
 cut.
+
+Packer unit bench
+-----------------
+
+The packer's room flags must equal their compares of the budget at every
+value that the budget can take, but the testbench never brings the budget
+into every range: a sign-off mutant that drops bit 8 of the budget from the
+flags' compares survives it. ``tests/packer/tcf_packer_tb.sv`` drives
+``tcf_packer`` alone. It requests clusters on every lane until the budget
+is nearly gone and clusters are refused, closes them with trailers, and
+then frees rows until it is full again, three times, with records taken
+throughout. The packer's assertions compare every flag with its compare of
+the budget in every cycle, and the bench fails unless the budget has been
+at 5 words or fewer, at 1,019 or more, and in at least 16 of the 17 bands
+of 64 words.
+
+``make packer-bench`` runs it in the four-state simulator on the RTL, where
+it must pass, and on a copy of ``tcf_packer.sv`` whose compares lose bit 8
+of the budget, where an assertion must fire. Each log is capped at 20 MB,
+since the copy fails in every cycle. The bench models the FIFO's reads only
+as rows freed at random, so each sweep ends with words still promised; it
+checks the flags and not the packing.
+

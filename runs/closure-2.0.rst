@@ -139,3 +139,27 @@ With the latch buffers first placed at the leaves (C5), their input wires on
 upper nets of the tree slowed 1,356 registers by about 0.3 ns, and the top's
 skew grew to 0.45 ns at ``clk``, which the readout port paths lost. A
 climbing buffer now stands beside the buffer whose input net it joins (C6).
+
+After the closure
+-----------------
+
+The sign-off's timing checks on the layout of C7 (commit ``1cf44b5`` with
+the packer's RTL) passed slack, parasitics, corners, electrical, SDC,
+exceptions and constraints at both levels and both ratings, with lane
+setup +0.825 ns at 6.25 ns and +0.125 ns at 5.55 ns and hold +0.071 ns.
+The top's ``clocks`` check failed at both ratings on the lockup latches'
+clock slew at typ, 174.6 ps at ``scan_lockup_7/GATE_N`` against 150 ps,
+six pins over. Each latch's clock wire is now repeated every 500 um along
+the north strip and driven down past the lane by a ``sg13g2_buf_16`` at the
+strip's west end, and the check passed on the next layout (commit
+``7e09fda``).
+
+``make spare-check`` then failed in the lane: timing repair, now run over
+every mode, had put a buffer in front of the spare flops on 72 inputs of
+the 21 to 24 pin tie-low nets, which release 1.1 had kept as known items
+over the fanout limit. The lane now shares each group's inputs among tie
+cells of at most eight pins and keeps them from repair, as the top does
+(commit ``b7e9f19``). The lane's second global route of that run counted 355
+places of overflow, against 18 in its first, and detailed routing still
+ended with no violation.
+

@@ -726,3 +726,58 @@ decision are linked in the last column.
      -
      - 0.846
      - :doc:`closure-2.0`
+   * - CI6
+     - ``754032a``
+     - lane, top
+     - ``.ci/run`` from a clean clone, empty HOME, beside F17a: every step passed in 19 minutes, but ``make ci`` failed when no group had failed, since it read the groups' failure files under ``pipefail``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`signoff-2.0`
+   * - F17a
+     - ``754032a``
+     - lane, top, both ratings
+     - release run of 2.0, stopped in the lanes' sign-off when a planted bench's log filled the disk
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`signoff-2.0`
+   * - CI7
+     - ``c85235a``
+     - lane, top
+     - ``.ci/run`` from a clean clone, empty HOME, with the CI's own pinned thread counts, beside F17: passed in 19 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`signoff-2.0`
+   * - F17
+     - ``c85235a``
+     - lane, top, both ratings
+     - release run of 2.0: whole ``make signoff`` from a clean checkout beside the locked files: ``SIGNOFF PASS`` at all four levels
+     - +0.825, +0.125 (lanes at 6.25 and 5.55 ns), +0.833, +0.182 (tops)
+     - 0
+     - +0.079 (lanes), +0.061 (tops)
+     -
+     - 0 (all)
+     - 0.554 (lanes), 0.834 (tops)
+     - :doc:`signoff-2.0`
+   * - H4
+     - ``c85235a``
+     - top
+     - hand-off views of release 2.0 with the constraints of both ratings, their checks and planted cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff-2.0`

@@ -1,0 +1,96 @@
+Sign-off of release 2.0
+=======================
+
+Run F17 is the release run of 2.0: a whole ``make signoff`` at ten threads of
+commit ``c85235a``, from a clean checkout beside the locked files, so that the
+sign-off's lock check ran, with an empty build folder. It took 92 minutes. It synthesized and laid out
+both levels at 5.55 ns, ran the lanes' two levels side by side at five
+threads each, then the tops' two levels the same way with the project's
+layout and simulation checks beside them at four threads, and the drop check
+of the grid at both ratings after them. All four levels end ``SIGNOFF PASS``,
+and every check of the project's own that ``make signoff`` runs passes.
+``runs/signoff.csv`` holds the figures that F17 recorded, and no longer the
+rows of the ECO levels of release 1.2, which F16 recorded
+(``runs/signoff-1.2.rst``).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   SIGNOFF PASS tcf_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tcf_lane_180mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   record: PASS
+   SIGNOFF PASS tcf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS tcf_top_180mhz: 30 passed; not applicable: frozen, rebuilt, faults, record
+   antenna: 0 markers in 31 rules, 0 within 1.1 times the limit
+   offgrid: PASS   min-area: PASS   clock-sinks: PASS (both levels)
+   density: PASS, 7 checks   density: PASS, 14 checks
+   flat-timing: every mode, corner and period passed
+   SCAN SHIFT PASS (both levels)   xcheck: rtl passed   xcheck: netlist passed
+   66 passed, 0 failed (floorplan check)
+   spare map: PASS, every spare input of tcf_lane is driven directly by a tie cell of at most 8 pins
+   spare map: PASS, every spare input of tcf_top is driven directly by a tie cell of at most 8 pins
+   ir-grid: PASS, worst 0.478 % on the top's grid (at most 0.8)   (tcf_top)
+   ir-grid: PASS, worst 0.526 % on the top's grid (at most 0.8)   (tcf_top_180mhz)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 160 MHz (``tcf_lane``, ``tcf_top``)
+     - 180 MHz grade (``tcf_lane_180mhz``, ``tcf_top_180mhz``)
+   * - core period, goal
+     - 6.25 ns
+     - 5.55 ns, goal ``period_ns`` at most 5.55 met
+   * - lane setup at slow, hold at fast, every mode
+     - +0.825 ns, +0.079 ns
+     - +0.125 ns, +0.079 ns
+   * - top setup at slow, hold at fast, every mode
+     - +0.833 ns, +0.061 ns
+     - +0.182 ns, +0.061 ns
+   * - flat timing, worst setup at slow and hold at fast
+     - +0.867 ns, +0.077 ns
+     - +0.196 ns, +0.077 ns
+   * - power at the workload (top, each lane at its own run)
+     - 324.9 mW, lane 63.8 mW
+     - 358.3 mW, lane 70.1 mW
+   * - static drop, sign-off (lane, top)
+     - 0.150%, 0.588% (7.05 mV)
+     - 0.169%, 0.646% (7.75 mV)
+   * - drop on the top's grid with the lanes' current on their pins
+     - 0.478%, 0.614% with a lane's own
+     - 0.526%, 0.679% with a lane's own
+   * - testbench workload
+     - 4.0 samples per cycle, no drop, FIFO high-water mark 10 rows
+     - the same at 5.55 ns
+   * - coverage, lines and branches (top; lane)
+     - 98.8%, 98.2%; 99.5%, 98.3%
+     - the same
+   * - mutants caught (top; lane)
+     - 29 of 30 and 20 of 20; 29 of 30 and 18 of 20
+     - the same draws
+
+The layout is the same at both ratings: 4,074 x 2,037 um (8,298,738 um2),
+lanes of 870 x 1,680 um, 121,084 logic cells over all levels and
+48,576 placed cells at the top and 28,662 in each lane (163,224 placed in
+all), DRC and LVS clean at both levels with no router violation, the
+merged top GDS ``a3b39e43...38e7`` and the lane GDS ``c35f1ec3...aaaa``.
+CI (run CI7) and the build of run H4 wrote the same two GDS files byte for
+byte. The macros run 0.733 to 0.800 ns ahead of their registers at slow and
+0.305 to 0.331 ns at fast. The worst density step is 17.6 points (Metal2
+and Metal4 at SRAM edges).
+
+The sign-off's mutant draw at the top leaves one survivor on new lines,
+survivor 21: bit 8 of the packer's gained budget stuck at 0 in the room
+flags' compares. The testbench never brings the budget into the range where
+that bit decides, and the sign-off runs its mutants without assertions.
+``make packer-bench`` sweeps the budget through its whole range and fails on
+that mutant (``doc/testbench.rst``, Packer unit bench). The lane's draw keeps
+its three survivors of release 1.1 (9, 93 and 100).
+
+A first attempt of this run, F17a on commit ``754032a``, stopped when a log of the
+packer bench's planted copy, in another build folder on the same
+disk, filled it: the lanes'
+parasitics check failed with ``openroad exited with 1: no output``. The
+bench now caps its logs at 20 MB, and F17 started again from an empty
+build folder.
