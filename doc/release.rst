@@ -10,7 +10,74 @@ layout and one set of views serve two ratings: the specification's 160 MHz
 section that samples at 22.5 MSps. No other target moves. The outline,
 pins, keep-out and supply taps are those of release 1.1.
 
-FIGURES_OF_THE_RELEASE_RUN
+The design inputs of the release are those of commit ``c85235a``, and every
+figure here comes from its release run F17, a whole ``make signoff`` of that
+commit from a clean checkout beside the locked files, with an empty build
+folder (``runs/signoff-2.0.rst``). The RTL is frozen again at that commit.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core period
+     - Verdict of run F17
+     - Setup at slow, hold at fast
+   * - ``tcf_lane``
+     - 6.25 ns
+     - ``SIGNOFF PASS``, 28 checks, the lock check included
+     - +0.825 ns, +0.079 ns
+   * - ``tcf_lane_180mhz``
+     - 5.55 ns
+     - ``SIGNOFF PASS``, 29 checks, the goal ``period_ns`` at most 5.55
+       included
+     - +0.125 ns, +0.079 ns
+   * - ``tcf_top``
+     - 6.25 ns
+     - ``SIGNOFF PASS``, 30 checks, the levels check on ``tcf_lane``
+     - +0.833 ns, +0.061 ns
+   * - ``tcf_top_180mhz``
+     - 5.55 ns
+     - ``SIGNOFF PASS``, 30 checks, the goal and the levels check on
+       ``tcf_lane_180mhz``
+     - +0.182 ns, +0.061 ns
+
+The project's own checks of the same build all passed at both ratings: flat
+timing (+0.867 and +0.196 ns setup, +0.077 ns hold), the drop check of the
+top's grid at each rating's power (0.478% and 0.526%), scan shift through
+every chain, the four-state check, the density maps (worst step 17.6
+points), the stricter antenna deck (no marker), off-grid and minimum-area
+on the merged GDS, clock buffers without sinks, and the floorplan and spare
+checks. The power at the workload is 324.9 mW at 160 MHz and 358.3 mW at
+180 MHz. The merged top GDS is ``a3b39e43...38e7`` and the lane's
+``c35f1ec3...aaaa``. CI (``.ci/run``) took 19 minutes beside the release
+run, at its own pinned thread counts.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds no row. Weaknesses that no sign-off row holds:
+
+- The nine rows that hold the top's lockup latches west of ``u_lane0``
+  have room for their latch and tie cell only, and stand 287 um from the
+  nearest spare group that holds each kind of cell, over the 150 um of the
+  specification; every other row of both levels is within 150 um (lane
+  144 um). The spare check reports the distance but does not fail on it.
+- The sign-off's mutant that drops bit 8 of the packer's gained budget from
+  the room flags' compares survives the locked testbench; the project's
+  packer bench catches it.
+- The lane's placement stage ends at -0.58 ns on the tail sum, which its
+  clock tree stage mends; the cause was not traced.
+- Global routing after repair counts 355 places of overflow in the lane
+  and 38 at the top; detailed routing ends with no violation.
+- Hold is not repaired on extracted parasitics after routing.
+- ``make bench`` builds one large C++ file and took about 50 minutes; the
+  sign-off's bench check does not use it. ``make lint`` fails in its
+  synthesis rules on the testbench's SRAM models, as before.
+- No capture mode is constrained and no test patterns exist; the design
+  has about 163,000 placed cells against the plan's 124,000.
 
 What changed
 ~~~~~~~~~~~~
