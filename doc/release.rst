@@ -61,10 +61,15 @@ Open items
 ``signoff/pending`` holds no row. Weaknesses that no sign-off row holds:
 
 - The nine rows that hold the top's lockup latches west of ``u_lane0``
-  have room for their latch and tie cell only, and stand 287 um from the
-  nearest spare group that holds each kind of cell, over the 150 um of the
-  specification; every other row of both levels is within 150 um (lane
-  144 um). The spare check reports the distance but does not fail on it.
+  have room for their latch and tie cell only, and no spare group can
+  stand in them. The spare check reports the top's farthest row at 287 um
+  from a group that holds each kind of cell, over the specification's
+  150 um, and does not fail on it. Measured from the spare cells' own
+  places (a query of F17's top, not a project check), the latch rows are
+  590 to 650 um from a spare of each kind, and every other row of the top
+  is within 152 um (143.6 um for every kind but ``sg13g2_mux2_1``, 151.2
+  um for it). The lane's farthest row is 144 um. Rows of spare space
+  beside the latch rows, with a group placed in them, would close it.
 - The sign-off's mutant that drops bit 8 of the packer's gained budget from
   the room flags' compares survives the locked testbench; the project's
   packer bench catches it.
