@@ -68,8 +68,10 @@ Open items
   places (a query of F17's top, not a project check), the latch rows are
   590 to 650 um from a spare of each kind, and every other row of the top
   is within 152 um (143.6 um for every kind but ``sg13g2_mux2_1``, 151.2
-  um for it). The lane's farthest row is 144 um. Rows of spare space
-  beside the latch rows, with a group placed in them, would close it.
+  um for it). The lane's farthest row is 144 um. A spare flop
+  (``sg13g2_dfrbpq_1``, 12.96 um) does not fit in the 11.52 um of row
+  between the core's edge and the lane, so closing this needs the lanes
+  moved east or the latches placed elsewhere.
 - The sign-off's mutant that drops bit 8 of the packer's gained budget from
   the room flags' compares survives the locked testbench; the project's
   packer bench catches it.
