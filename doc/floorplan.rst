@@ -634,9 +634,12 @@ the lane's tree spread its sinks over 0.88 ns, with the registers within
 all sinks within 0.20 ns, and the macros then move ahead as below.
 ``ring_clk`` gets its own small tree.
 
-Each macro is clocked about 0.5 ns ahead of the registers on its data pins.
-Once the tree is built, each macro clock pin moves up the tree, through
-buffers, until its clock arrives that far ahead. The read path gains that
+Each macro is clocked 0.7 ns ahead of the registers on its data pins, the
+advance that the read path needs at 5.55 ns (``doc/timing.rst``, Macro
+clock advance). Placement carries it as an ideal latency on the macros'
+clock pins. Once the tree is built, each macro clock pin moves up the tree,
+through buffers, until its clock arrives that far ahead, measured after
+each move. The read path gains that
 margin, and the macro inputs' hold of up to 1.05 ns at slow needs far fewer
 delay cells. The top's FIFO macros are treated alike. The lanes' clock pins
 are sinks of the top's tree with the insertion delay of the lane timing view.
@@ -652,28 +655,29 @@ corner before routing:
      - Insertion (ns)
      - Skew (ns)
    * - ``tcf_lane`` registers on ``clk``
-     - 1.72 to 1.88
-     - 0.16
+     - 1.69 to 1.83
+     - 0.14
    * - ``tcf_lane`` macros on ``clk``
-     - 1.19 to 1.42, 0.53 ahead of the registers on average
-     - 0.24
-   * - ``tcf_lane`` registers on ``ring_clk``
-     - 0.71 to 0.77
+     - 0.95 to 1.01, 0.72 to 0.78 ahead of their registers
      - 0.06
-   * - ``tcf_top`` registers on ``clk``
-     - 2.69 to 2.85
-     - 0.16
+   * - ``tcf_lane`` registers on ``ring_clk``
+     - 0.72 to 0.74
+     - 0.02
+   * - ``tcf_top`` registers and lockup latches on ``clk``
+     - 2.45 to 2.82
+     - 0.37
    * - ``tcf_top`` FIFO macros on ``clk``
-     - 2.13 to 2.29, 0.56 ahead of their registers on average
-     - 0.16
+     - 1.93 to 1.94, 0.76 and 0.79 ahead of their registers
+     - 0.01
    * - ``tcf_top`` lane clock pins on ``clk``
-     - 0.81 to 0.91
-     - 0.10
+     - 0.86 to 0.92
+     - 0.06
 
-The figures are the clock stages' own lines for the released lane and the
-top of release 1.1. A lane's registers see its clock pin's arrival plus the
-lane's own 1.80 ns on average, so they lie about 0.1 ns ahead of the top's
-registers.
+The figures are the clock stages' own lines in run F17 (release 2.0). A
+lane's registers see its clock pin's arrival plus the lane's own 1.75 ns
+on average. Flat timing of the same layout puts the top's registers at
+2.27 to 2.47 ns and every lane's at 2.23 to 2.41 ns at slow, within
+0.24 ns over all levels.
 
 Each macro's clock comes from a buffer of its own, hung on the tree at the
 level that gives the advance. Hung on the upper net directly, a macro's clock

@@ -51,6 +51,8 @@ ratings:
      - +0.196 ns (slow), +0.077 ns (fast)
    * - merged top GDS (``gds/tcf_top.gds``), SHA-256
      - ``a3b39e438d2328015ffdff7ce1f98fea5f639e68ad532046ec68ab257c0d38e7``
+   * - lane GDS (``tcf_lane``), SHA-256
+     - ``c35f1ec3b5b415b141657902a2493cf6d2896f08b97650ccd72425503ec1aaaa``
 
 The clock figures in the sections below are those of release 1.1 unless
 they name release 2.0.
