@@ -70,8 +70,14 @@ Open items
   is within 152 um (143.6 um for every kind but ``sg13g2_mux2_1``, 151.2
   um for it). The lane's farthest row is 144 um. A spare flop
   (``sg13g2_dfrbpq_1``, 12.96 um) does not fit in the 11.52 um of row
-  between the core's edge and the lane, so closing this needs the lanes
-  moved east or the latches placed elsewhere.
+  between the core's edge and the lane. Run CI8 tried rows of 28 sites
+  there, with the core's west edge 1.8 um nearer the die's edge and the
+  TopMetal1 straps in their places: a spare group stood beside the latches
+  and the top's farthest row came to 144 um, with setup at 5.55 ns still
+  met after extraction, but ``make density`` then found a Metal4 step of
+  21.3 points at an SRAM edge of ``u_lane0`` (x = 62.72 um, y = 1,190.6 um),
+  over the limit of 20. That change did not land; it needs the fill beside
+  the lane looked at first.
 - The sign-off's mutant that drops bit 8 of the packer's gained budget from
   the room flags' compares survives the locked testbench; the project's
   packer bench catches it.

@@ -163,3 +163,19 @@ cells of at most eight pins and keeps them from repair, as the top does
 places of overflow, against 18 in its first, and detailed routing still
 ended with no violation.
 
+
+Spare rows beside the latches
+-----------------------------
+
+The sign-off run F17 left the nine lockup latch rows 287 um from a spare
+group that holds each kind of cell, since a spare flop (12.96 um) does not
+fit in their 11.52 um. A trial moved the core's west edge from 7.56 to
+5.76 um, kept the TopMetal1 straps in their places on the die, and laid 37
+rows of 28 sites from the lowest scan input of ``u_lane0`` to the highest,
+nine of them for the latches. The route stage put a spare group there, the
+spare check's farthest row at the top came to 144 um, the floorplan check
+passed, and the sign-off's timing checks of ``tcf_top_180mhz`` passed on its
+layout. Its CI run, CI8, failed ``make density``: Metal4 across an SRAM
+edge of ``u_lane0`` stepped 21.3 points at x = 62.72 um, y = 1,190.6 um,
+over the limit of 20, where F17 had 17.6 at worst. The release run of the
+trial was stopped, and the change did not land.

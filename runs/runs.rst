@@ -781,3 +781,14 @@ decision are linked in the last column.
      -
      -
      - :doc:`handoff-2.0`
+   * - CI8
+     - (not landed)
+     - lane, top
+     - ``.ci/run`` of the trial with spare rows beside the lockup latches (core's west edge at 5.76 um): failed ``make density``, Metal4 step 21.3 points at an SRAM edge of ``u_lane0``; the trial's release run was stopped
+     -
+     -
+     -
+     - 15
+     - 0
+     -
+     - :doc:`closure-2.0`
