@@ -49,19 +49,21 @@ $(BUILD)/models/sg13g2_slgcp_1.v: FORCE
 	$(call write_file,$(CLOCK_GATE_MODEL))
 
 # Rewrite a stamp only when the content of its inputs or its settings change, so that
-# a stage is redone for a new content and never for a new date alone.
+# a stage is redone for a new content and never for a new date alone. Each
+# make writes a temporary file of its own and renames it, since CI runs makes
+# side by side on one build folder, and a shared temporary file let one make
+# compare another's half-written stamp and redo synthesis.
 define stamp
-	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $@ changed"; fi
+	@mkdir -p $(@D); new=$$(mktemp $@.XXXXXX); \
+	{ sha256sum $(1) && echo '$(2)'; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else chmod 644 $$new; mv $$new $@; echo "make: inputs of $@ changed"; fi
 endef
 
 # write a generated file only when its text changes
 define write_file
-	@mkdir -p $(@D)
-	@printf '%s\n' $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$$(mktemp $@.XXXXXX); \
+	printf '%s\n' $(1) > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else chmod 644 $$new; mv $$new $@; fi
 endef
 
 .PHONY: FORCE
