@@ -13,7 +13,7 @@ set core_right [expr {$die_width - $core_margin}]
 set core_top [expr {$die_height - $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin $core_right $core_top]
+  -core_area [list $core_west $core_margin $core_right $core_top]
 make_cell_tracks
 
 # place the lanes in a row from the west
@@ -113,24 +113,42 @@ for {set y $core_margin} {$y + 2 * $row_height <= $lane_y + 1e-6} {set y [expr {
 }
 puts "rows under the lanes: $south_rows, up to x = [expr {$row_end / double($dbu)}]"
 
-# Lay a row west of the first lane beside each of its scan inputs, for the
-# lockup latch that feeds it. From the north strip the latch drove 1,100 um
-# of wire in the half period after the falling edge, which 5.55 ns leaves
-# too short.
+# Lay rows west of the first lane beside its scan inputs, one at the height
+# of each input for the lockup latch that feeds it, and the rows between
+# them for a spare group. From the north strip the latch drove 1,100 um of
+# wire in the half period after the falling edge, which 5.55 ns leaves too
+# short, and a latch row alone left no room for a spare group within
+# 150 um.
 set lane_west [[[lindex $lanes 0] getBBox] xMin]
-set latch_x [expr {(round($core_margin * $dbu) + $site_step - 1) / $site_step * $site_step}]
+set latch_x [expr {(round($core_west * $dbu) + $site_step - 1) / $site_step * $site_step}]
 set latch_sites [expr {($lane_west - $latch_x) / $site_step - 1}]
-set latch_rows {}
+set latch_index {}
 foreach bit {0 1 2 3 4 5 6 7 8} {
   set pin_y [lindex [iterm_centre [[lindex $lanes 0] findITerm "scan_in\[$bit\]"]] 1]
-  set index [expr {int(floor(($pin_y / double($dbu) - $core_margin) / $row_height))}]
-  set y [expr {round(($core_margin + $index * $row_height) * $dbu)}]
-  odb::dbRow_create $block ROW_latch_$bit $core_site $latch_x $y \
-    [expr {$index % 2 == 0 ? "R0" : "MX"}] HORIZONTAL $latch_sites $site_step
-  lappend latch_rows [expr {$y / double($dbu)}]
+  dict set latch_index [expr {int(floor(($pin_y / double($dbu) - $core_margin) / $row_height))}] $bit
 }
-puts [format "lockup latch rows west of %s: %d sites wide at y = %s" [[lindex $lanes 0] getName] \
-  $latch_sites [join [lmap y $latch_rows {format %.2f $y}] ", "]]
+set indices [lsort -integer [dict keys $latch_index]]
+set west_rows 0
+for {set index [lindex $indices 0]} {$index <= [lindex $indices end]} {incr index} {
+  set name [expr {[dict exists $latch_index $index] ? "ROW_latch_[dict get $latch_index $index]" : "ROW_west_$index"}]
+  odb::dbRow_create $block $name $core_site $latch_x [expr {round(($core_margin + $index * $row_height) * $dbu)}] \
+    [expr {$index % 2 == 0 ? "R0" : "MX"}] HORIZONTAL $latch_sites $site_step
+  incr west_rows
+}
+puts [format "rows west of %s: %d of %d sites from y = %.2f to %.2f, %d with a lockup latch" \
+  [[lindex $lanes 0] getName] $west_rows $latch_sites \
+  [expr {$core_margin + [lindex $indices 0] * $row_height}] [expr {$core_margin + [lindex $indices end] * $row_height}] \
+  [dict size $latch_index]]
+
+# Keep Metal4 wires out of the strip between the die's west edge and the
+# other edges' core margin. The router took that strip for the long
+# north-south wires beside the first lane, and the fill that it left there
+# is what holds Metal4 within 20 points across the west edges of the first
+# lane's SRAMs: with the core's west edge at 5.76 um and the wires 2 um
+# further west, the step reached 21.3 points. The fill passes the
+# obstruction.
+create_obstruction -region [list 0 0 $core_margin $die_height] -layer Metal4
+puts [format "Metal4 obstruction west of x = %.2f um" $core_margin]
 
 # Swap in the scan flops before any register is placed, since they are wider.
 swap_scan_flops scan_en

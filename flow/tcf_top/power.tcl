@@ -53,12 +53,13 @@ foreach {edge centre} [list south $south_edge north $north_edge] {
 puts "$strap_pairs pairs of TopMetal2 straps between the edges"
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 9.0 -pitch 85.44 -offset 20.0 \
+add_pdn_stripe -grid core -layer TopMetal1 -width 9.0 -pitch 85.44 -offset [expr {27.68 - $core_west}] \
   -spacing [expr {85.44 / 2 - 9.0}]
 
-# Supply the lockup latches' rows west of the first lane with a narrow pair,
-# since the core's first TopMetal1 strap stands over the lane.
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.0 -spacing 2.0 -pitch 85.44 -offset 1.64 \
+# Supply the rows west of the first lane with a narrow pair, since the
+# core's first TopMetal1 strap stands over the lane. The straps keep their
+# places on the die, whatever the core's west edge.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.0 -spacing 2.0 -pitch 85.44 -offset [expr {9.32 - $core_west}] \
   -number_of_straps 1 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal2 -width $rail_width -spacing 2.0 \
   -pitch 100.0 -offset 0 -number_of_straps 1 -starts_with POWER

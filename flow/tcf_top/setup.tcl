@@ -60,6 +60,10 @@ proc macro_instances {} {
 set die_width 4074.0
 set die_height 2037.0
 set core_margin 7.56
+# The core's west edge lies 1.8 um nearer the die's edge than the others,
+# so that the rows between it and the first lane hold a spare flop
+# (12.96 um) beside the lockup latches.
+set core_west 5.76
 set lane_x 20.0
 set lane_y 20.0
 set lane_channel 40.0
