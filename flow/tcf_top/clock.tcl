@@ -73,6 +73,9 @@ foreach row [[ord::get_db_block] getRows] {
   }
 }
 set repeat_step 500.0
+set latch_buffers {}
+set latch_targets {}
+set buffer_latches {}
 foreach latch $lockup_latches {
   set driver [driver_of [[$latch findITerm D] getNet]]
   while {$driver ne {} && [[$driver getInst] findITerm CLK] eq "NULL"} {
@@ -84,6 +87,7 @@ foreach latch $lockup_latches {
   set leaf [[[$driver getInst] findITerm CLK] getNet]
   set name [$latch getName]_clock
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  lappend latch_buffers $buffer
   set latch_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $latch_net setSigType CLOCK
   [$buffer findITerm A] connect $leaf
@@ -93,6 +97,8 @@ foreach latch $lockup_latches {
   $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
   set target [pin_arrival [$driver getInst] CLK]
+  dict set latch_targets [$latch getName] $target
+  dict set buffer_latches $name [list $latch]
   lassign [climb_latch_clock $latch $buffer $target] arrival moves
 
   # Repeat the wire from the buffer west along the north strip every
@@ -117,6 +123,128 @@ foreach latch $lockup_latches {
   lassign [climb_latch_clock $latch $buffer $target] arrival more
   puts [format "  %s: %.3f ns, its flop %s %.3f ns, %d levels above the flop's leaf, %d repeaters" \
     [$latch getName] $arrival [[$driver getInst] getName] $target [expr {$moves + $more}] [expr {$count + 1}]]
+}
+
+# The Liberty's fanout limit of 8 binds the clock nets too, and the climbs
+# can bring a latch's buffer onto a full net: in one layout five of them
+# joined a net with five buffers of the tree. Where a net has more than
+# eight loads, a latch buffer on it hands its repeater chains to another
+# latch buffer on the same net, which then drives them from the same place;
+# a latch buffer alone on a full net climbs one level more, which only
+# clocks its latches earlier. A buffer that took over chains then climbs
+# again until each of its latches is clocked no later than its flop, and
+# the passes repeat until no net is over the limit and no latch is late.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc climb_one_level {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  set upper [driver_of $net]
+  if {$upper eq {} || ![is_clock_buffer [$upper getInst]]} {
+    return 0
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[[$upper getInst] findITerm A] getNet]
+  $buffer setLocation {*}[[$upper getInst] getLocation]
+  return 1
+}
+
+# Latest arrival at a buffer's latches over their flops, in ns.
+proc latch_lateness {latches targets} {
+  set worst -1e9
+  foreach latch $latches {
+    set late [expr {[pin_arrival $latch GATE_N] - [dict get $targets [$latch getName]]}]
+    set worst [expr {max($worst, $late)}]
+  }
+  return $worst
+}
+
+set merged 0
+set climbed 0
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set changed 0
+  # fanout: merge or climb until every latch buffer's net is within the limit
+  set busy 1
+  while {$busy} {
+    set busy 0
+    foreach buffer $latch_buffers {
+      set net [[$buffer findITerm A] getNet]
+      if {[llength [input_loads $net]] <= 8} {
+        continue
+      }
+      set keeper {}
+      foreach other $latch_buffers {
+        if {$other ne $buffer && [[$other findITerm A] getNet] eq $net
+            && [llength [input_loads [[$other findITerm X] getNet]]]
+               + [llength [input_loads [[$buffer findITerm X] getNet]]] <= 8} {
+          set keeper $other
+          break
+        }
+      }
+      if {$keeper ne {}} {
+        set output [[$buffer findITerm X] getNet]
+        foreach iterm [input_loads $output] {
+          $iterm disconnect
+          $iterm connect [[$keeper findITerm X] getNet]
+        }
+        puts "  [$buffer getName] hands its chains to [$keeper getName] on [$net getName]"
+        dict set buffer_latches [$keeper getName] \
+          [concat [dict get $buffer_latches [$keeper getName]] [dict get $buffer_latches [$buffer getName]]]
+        dict unset buffer_latches [$buffer getName]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        set latch_buffers [lsearch -all -inline -not -exact $latch_buffers $buffer]
+        incr merged
+      } elseif {[climb_one_level $buffer]} {
+        puts "  [$buffer getName] climbs from [$net getName], which drives over 8 pins"
+        incr climbed
+      } else {
+        error "[$buffer getName] stands on [$net getName], which drives over 8 pins, with no clock buffer above"
+      }
+      set busy 1
+      set changed 1
+      break
+    }
+  }
+  # lateness: climb each buffer until its latches are clocked no later than their flops
+  estimate_parasitics -placement
+  foreach buffer $latch_buffers {
+    set latches [dict get $buffer_latches [$buffer getName]]
+    while {[latch_lateness $latches $latch_targets] > 0 && [climb_one_level $buffer]} {
+      puts [format "  %s climbs a level: its latest latch now %+.3f ns against its flop" [$buffer getName] [latch_lateness $latches $latch_targets]]
+      estimate_parasitics -placement
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+set over {}
+foreach buffer $latch_buffers {
+  foreach pin {A X} {
+    set net [[$buffer findITerm $pin] getNet]
+    set count [llength [input_loads $net]]
+    puts [format "  %s %s on %s, %d loads" [$buffer getName] $pin [$net getName] $count]
+    if {$count > 8} {
+      lappend over [$net getName]
+    }
+  }
+}
+if {[llength $over] > 0} {
+  error "latch clock nets over the fanout limit after $pass passes: $over"
+}
+puts "latch clock buffers: [llength $latch_buffers], $merged merged, $climbed climbed for the fanout limit, $pass passes"
+foreach latch $lockup_latches {
+  puts [format "  %s: %.3f ns, its flop %.3f ns" [$latch getName] [pin_arrival $latch GATE_N] \
+    [dict get $latch_targets [$latch getName]]]
 }
 
 # clock the FIFO macros ahead of their registers, as in the lanes
