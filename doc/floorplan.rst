@@ -270,8 +270,13 @@ Top outline
    * - lanes
      - ``u_lane0`` to ``u_lane3`` from x = 20, 20 um above the south edge,
        40 um apart, up to x = 3620 and y = 1700
+   * - core
+     - 7.56 um from the die's edges, 5.76 um on the west
    * - rows under the lanes
      - y from 7.56 to 20, x up to 3640, for the ADC port buffers
+   * - rows west of ``u_lane0``
+     - x from 5.76 to 19.2, y from 521.6 to 661.5: the lockup latches and a
+       spare group
    * - east column
      - x from 3640 to 4074
    * - keep-out
@@ -734,20 +739,33 @@ from the rising edge and only a short path starts at the falling edge.
 
 The top's latches stand in front of ``u_lane0``, since the lane's registers
 are clocked about 0.2 ns ahead of the top's own and that link is the one
-with a hold hazard. Each stands in a row of its own west of the lane, at the
-height of the scan input that it feeds, so that the path from the falling
-edge into the lane is a few um long. The floorplan lays these nine rows of
-24 sites between the core's edge and the lane, and a TopMetal1 pair 2 um
-wide over them supplies their rails, since the core's first TopMetal1 strap
-stands over the lane. In the north strip, 1,100 um from the pins, a latch
-left that half-period path 0.04 ns short at 5.55 ns.
+with a hold hazard. Each stands in a row west of the lane, at the height of
+the scan input that it feeds, so that the path from the falling edge into
+the lane is a few um long. The top's core begins at x = 5.76 um on the west,
+1.8 um nearer the die's edge than on the other sides, and the floorplan lays
+37 rows of 28 sites (13.44 um) between that edge and the lane, from the row
+of the lowest scan input to that of the highest. Nine of them hold the
+latches, and the rows between leave room for a spare group, whose flops
+(12.96 um) do not fit in fewer than 27 sites, so that no row of the top lies
+over 150 um from a spare group of each kind. A TopMetal1 pair 2 um wide over
+the rows supplies their rails, since the core's first TopMetal1 strap stands
+over the lane; the straps keep their places on the die. A routing
+obstruction keeps Metal4 wires out of x = 0 to 7.56 um, so that the fill
+there holds Metal4 within 20 points across the west edges of the lane's
+SRAMs (``runs/closure-2.0.rst``, Spare rows beside the latches). In the
+north strip, 1,100 um from the pins, a latch left the half-period path
+0.04 ns short at 5.55 ns.
 
 The latches are kept off the clock tree, which reached them over the lanes
 with 12 more levels. After the tree is built, each latch is clocked through
 a buffer of its own from the tree of the flop that feeds it, as high up as
 it takes to clock the latch no later than that flop. The latch then closes
 after its data leaves the flop, and the data into the lane have the half
-period.
+period. The climbs keep to the Liberty's fanout limit of eight: where one
+brings a latch's buffer onto a full net of the tree, the buffer hands its
+repeater chains to another latch's buffer on that net, or climbs a level
+more, and a buffer that took chains over climbs again until each of its
+latches is clocked no later than its flop.
 The top puts no latch behind ``u_lane3``: the lane's own latch already holds
 the data for the low phase, and the top's registers are clocked later than
 the lane's.
@@ -764,7 +782,7 @@ the lane's.
    * - ``tcf_top``
      - ``scan_lockup_0`` to ``scan_lockup_8``, each driving
        ``u_lane0.scan_in[i]``
-     - x = 7.7 to 19.2, y = 521.6 to 657.7, beside the pins
+     - x = 5.76, y = 521.6 to 657.7, beside the pins
 
 Chains
 ~~~~~~
@@ -878,7 +896,8 @@ at most eight pins, never splitting a cell, and those tie cells and nets are
 kept from repairs too. With one tie-low cell for a group's 24 pins, timing
 repair put a buffer between it and the spare flops in every group of
 release 1.0, and ``make spare-check`` now rejects a spare input that is not
-driven by a tie cell. The lane keeps its released tie-low nets of 24 pins.
+driven by a tie cell. The lane shares its groups' inputs among tie cells of
+at most eight pins in the same way since release 2.0.
 
 Routing
 -------

@@ -179,3 +179,54 @@ layout. Its CI run, CI8, failed ``make density``: Metal4 across an SRAM
 edge of ``u_lane0`` stepped 21.3 points at x = 62.72 um, y = 1,190.6 um,
 over the limit of 20, where F17 had 17.6 at worst. The release run of the
 trial was stopped, and the change did not land.
+
+Run C8 took the trial's floorplan again with one change, from a reading of
+the Metal4 that CI8 measured. The outer window of the failing pair runs
+from the die's west edge to the SRAM's edge at x = 62.72 um. In F17 the
+strip between the die's edge and the first vertical wires, x = 0 to
+5.5 um, held two columns of fill; the router takes the die's margin
+outside the core for the long north-south wires beside the first lane, so
+with the core's west edge at 5.76 um those wires moved 2 um west and the
+strip held one column. Metal4 over x = 0 to 100 um fell from 35.1% in F17
+to 32.9% in the trial, while the SRAM side of the pair stayed the same.
+The top now keeps Metal4 wires out of x = 0 to 7.56 um, the other edges'
+core margin, by a routing obstruction on Metal4 alone, which the fill
+passes; the other layers stay open to the router there.
+
+C8 is the top's flow of commit ``ce666db`` on F17's lane, to its final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F17
+     - trial (CI8)
+     - C8
+   * - Metal4, worst step across an SRAM edge at the top
+     - 17.6 points
+     - 21.3 points (fails)
+     - 15.5 points
+   * - worst step on any layer at the top
+     - 17.6 points
+     - 21.3 points
+     - 17.6 points (Metal2)
+   * - farthest row from a spare group of each kind, top
+     - 287 um
+     - 144 um
+     - 145 um
+   * - top setup at slow, 5.55 ns, extracted by the flow
+     - (sign-off +0.182 ns)
+     - (sign-off passed)
+     - +0.203 ns
+   * - top hold at fast, extracted by the flow
+     - (sign-off +0.061 ns)
+     -
+     - +0.062 ns
+   * - floorplan check
+     - 66 passed
+     - 66 passed
+     - 66 passed
+
+The detailed route ended with no violation. The change went to the release
+run F18 and the CI run CI10 (``runs/signoff-2.0.rst``).

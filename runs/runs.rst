@@ -792,3 +792,58 @@ decision are linked in the last column.
      - 0
      -
      - :doc:`closure-2.0`
+   * - CI9
+     - ``a280d87``
+     - lane, top
+     - the project's CI on the records of F17: failed after 16 minutes in ``make density``, which redid synthesis on a stamp that another check group's make had half written (``mv: cannot stat 'build/tcf_top/synth.stamp.new'``); each make now writes its stamps through a temporary file of its own (commit ``0bab915``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`signoff-2.0`
+   * - C8
+     - ``ce666db``
+     - top
+     - the trial's rows beside the latches with a Metal4 obstruction west of x = 7.56 um, on F17's lane, to the final database: Metal4 step 15.5 points, farthest spare row 145 um, floorplan check passed
+     - +0.203 (5.55 ns, extracted by the flow)
+     - 0
+     - +0.062
+     - 34
+     - 0
+     -
+     - :doc:`closure-2.0`
+   * - CI10
+     - ``ce666db``
+     - lane, top
+     - ``.ci/run`` from a clean clone, empty HOME, with the CI's own pinned thread counts, beside F18: passed in 18 minutes; the same lane GDS as F17 and the same top GDS as F18
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`signoff-2.0`
+   * - F18
+     - ``ce666db``
+     - lane, top, both ratings
+     - release run with the spare rows beside the latches: lanes ``SIGNOFF PASS``; both tops ``SIGNOFF FAIL`` on ``electrical`` alone, fanout 10 at ``clkbuf_10_0_0_clk/X`` with five latch clock buffers on it; the project's checks beside the tops passed
+     - +0.825, +0.125 (lanes), +0.838, +0.138 (tops)
+     - 0
+     - +0.079 (lanes), +0.053 (tops)
+     -
+     - 0 (all)
+     -
+     - :doc:`signoff-2.0`
+   * - C9
+     - ``76edfef``
+     - top
+     - the latches' clock buffers kept to the fanout limit (two merged, one climbed a level), on F17's lane, to the final database; the sign-off's ``electrical`` and ``slack`` checks of ``tcf_top_180mhz`` passed
+     - +0.145 (5.55 ns, sign-off)
+     - 0
+     - +0.069
+     -
+     - 0
+     -
+     - :doc:`signoff-2.0`

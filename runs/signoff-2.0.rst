@@ -94,3 +94,62 @@ disk, filled it: the lanes'
 parasitics check failed with ``openroad exited with 1: no output``. The
 bench now caps its logs at 20 MB, and F17 started again from an empty
 build folder.
+
+
+Spare rows beside the latches: runs F18 and F19
+-----------------------------------------------
+
+F17 left the top's lockup latch rows 287 um from a spare group of each
+kind. Commit ``ce666db`` laid rows for a spare group beside them, with a
+Metal4 obstruction west of x = 7.56 um that keeps the Metal4 density step
+at the lane's SRAM edges within the limit (``runs/closure-2.0.rst``, Spare
+rows beside the latches).
+
+Before it, the project's CI on the records of F17 (run CI9, commit
+``a280d87``) failed after 16 minutes in ``make density``: CI's four check
+groups are four makes on one build folder, each rewrote the synthesis
+stamps through the same temporary file, and one make compared another's
+half-written stamp, took the inputs for changed and redid synthesis, which
+then failed on ``mv: cannot stat 'build/tcf_top/synth.stamp.new'``. Each
+make now writes its stamps and generated files through a temporary file of
+its own (commit ``0bab915``).
+
+Run F18, a whole ``make signoff`` at ten threads of commit ``ce666db`` from
+a clean checkout beside the locked files with an empty build folder, took
+87 minutes and did not sign off:
+
+.. code-block:: text
+
+   SIGNOFF PASS tcf_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tcf_lane_180mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL  electrical   19 of 28 items passed, 1437 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_10_0_0_clk/X 10 (at most 8)
+   SIGNOFF FAIL tcf_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF FAIL tcf_top_180mhz (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+
+The nine failing items at each top are the same pin in every mode and
+corner. The clock stage had moved five of the latches' clock buffers, each
+climbing from the leaf of the flop that feeds its latch, onto the same net
+of the tree, which already drove five of the tree's buffers. Every other
+check passed at both tops (top setup +0.838 ns at 6.25 ns and +0.138 ns at
+5.55 ns, hold +0.053 ns), and so did the project's checks that ran beside
+them: the stricter antenna deck (0 markers), off-grid, minimum area, clock
+sinks, the density maps (worst step 17.6 points, Metal4 15.5), flat timing
+at both periods, scan shift, the four-state check, the floorplan check (66
+passed) and the spare check, whose farthest row at the top is 145 um. The
+drop check of the grid did not run, since ``make signoff`` stops after a
+failed level. The lane's GDS was F17's byte for byte.
+
+CI10, ``.ci/run`` of ``ce666db`` from a clean clone with an empty HOME beside
+F18, passed in 18 minutes and wrote F18's two GDS files byte for byte. A
+first start of it with the whole environment emptied, not HOME alone,
+stopped at synthesis without the kit's path and was started again.
+
+The clock stage now keeps the latches' clock buffers to the fanout limit of
+eight (commit ``76edfef``, ``doc/floorplan.rst``, Lockup latches). Run C9,
+the top's flow of that commit on F17's lane, merged the chains of
+``scan_lockup_0`` and ``scan_lockup_1`` into the buffer of
+``scan_lockup_2``, which then climbed a level, so that every latch is
+clocked 0.05 to 0.28 ns ahead of its flop; the sign-off's ``electrical``
+and ``slack`` checks of ``tcf_top_180mhz`` on that layout passed (28 of 28
+and 72 of 72 items, setup +0.145 ns, hold +0.069 ns).
