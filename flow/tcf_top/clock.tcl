@@ -247,6 +247,33 @@ foreach latch $lockup_latches {
     [dict get $latch_targets [$latch getName]]]
 }
 
+# Route each latch's clock chain, from its buffer on the tree to the latch,
+# at twice the width and spacing of the layers. The drop of about 1,100 um
+# past the lane has no row for a repeater, and on plain wires one layout
+# brought the clock slew at scan_lockup_3 to 151.4 ps at typ, over the
+# limit of 150 ps, and at scan_lockup_7 to 144.2 ps, where the other
+# latches had 59 to 103 ps and the same chains 79 and 80 ps in the layout
+# before.
+create_ndr -name LATCH_CLOCK -width {Metal2:Metal5 0.4 TopMetal1 3.28} \
+  -spacing {Metal2:Metal5 0.56 TopMetal1 3.28}
+set chain_nets {}
+foreach latch $lockup_latches {
+  set net [[$latch findITerm GATE_N] getNet]
+  while {1} {
+    lappend chain_nets [$net getName]
+    set driver [driver_of $net]
+    if {$driver eq {} || [lsearch -exact $latch_buffers [$driver getInst]] >= 0} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set chain_nets [lsort -unique $chain_nets]
+foreach name $chain_nets {
+  assign_ndr -ndr LATCH_CLOCK -net $name
+}
+puts "latch clock chains: [llength $chain_nets] nets on the rule LATCH_CLOCK"
+
 # clock the FIFO macros ahead of their registers, as in the lanes
 puts "macro clocks:"
 foreach inst [macro_instances] {
