@@ -76,8 +76,15 @@ Open items
   and the top's farthest row came to 144 um, with setup at 5.55 ns still
   met after extraction, but ``make density`` then found a Metal4 step of
   21.3 points at an SRAM edge of ``u_lane0`` (x = 62.72 um, y = 1,190.6 um),
-  over the limit of 20. That change did not land; it needs the fill beside
-  the lane looked at first.
+  over the limit of 20. Later commits add a Metal4 obstruction west of
+  x = 7.56 um (worst Metal4 step 15.5 points), keep the latches' clock
+  buffers to the fanout limit and route their clock chains at twice the
+  width and spacing. Release runs F18 and F19 of the first two failed the
+  tops (fanout 10 on one latch clock net; clock slew 151.4 ps at one latch
+  at typ), with both lanes and every project check passing; the head,
+  commit ``e5e5508``, passed the sign-off's clocks, electrical and slack
+  checks on its top layout (run C10) and has no whole release run yet
+  (``runs/signoff-2.0.rst``). Release 2.0 stays as signed off by F17.
 - The sign-off's mutant that drops bit 8 of the packer's gained budget from
   the room flags' compares survives the locked testbench; the project's
   packer bench catches it.

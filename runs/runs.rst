@@ -847,3 +847,36 @@ decision are linked in the last column.
      - 0
      -
      - :doc:`signoff-2.0`
+   * - CI11
+     - ``76edfef``
+     - lane, top
+     - ``.ci/run`` from a clean clone, empty HOME, beside F19: passed in 21 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`signoff-2.0`
+   * - F19
+     - ``76edfef``
+     - lane, top, both ratings
+     - release run: lanes ``SIGNOFF PASS``; both tops ``SIGNOFF FAIL`` on ``clocks`` alone, clock slew 151.4 ps at ``scan_lockup_3/GATE_N`` at typ (at most 150)
+     - +0.825, +0.125 (lanes)
+     - 0
+     - +0.079 (lanes)
+     -
+     - 0 (all)
+     -
+     - :doc:`signoff-2.0`
+   * - C10
+     - ``e5e5508``
+     - top
+     - latch clock chains at twice the width and spacing, on F17's lane: the sign-off's ``clocks``, ``electrical`` and ``slack`` checks of ``tcf_top_180mhz`` passed, latch clock slews 77 to 88 ps at typ
+     - +0.145 (5.55 ns, sign-off)
+     - 0
+     - +0.065
+     -
+     - 0
+     -
+     - :doc:`signoff-2.0`

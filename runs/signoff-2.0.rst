@@ -153,3 +153,38 @@ the top's flow of that commit on F17's lane, merged the chains of
 clocked 0.05 to 0.28 ns ahead of its flop; the sign-off's ``electrical``
 and ``slack`` checks of ``tcf_top_180mhz`` on that layout passed (28 of 28
 and 72 of 72 items, setup +0.145 ns, hold +0.069 ns).
+
+Run F19, a whole ``make signoff`` of commit ``76edfef`` at ten threads from
+a clean checkout beside the locked files with an empty build folder, took
+93 minutes. Both lanes passed again (28 and 29 checks) and the fanout
+limit held, but both tops failed one check:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 727 s
+   FAIL  clocks       21 of 24 items passed, 1304 s
+           fail slew/func/typ_1p20V_25C: 151.44 ps (at most 150), scan_lockup_3/GATE_N; 1 of 7211 pins over
+   SIGNOFF FAIL tcf_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF FAIL tcf_top_180mhz (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record
+
+The three failing items are the same pin in each mode at typ. The latch's
+clock drop from the north strip runs about 1,100 um past ``u_lane0`` on
+Metal4 with no row for a repeater; at typ it gave 151.4 ps at
+``scan_lockup_3`` and 144.2 ps at ``scan_lockup_7``, where F18, with
+nearly the same wire lengths, gave 79 and 80 ps. The cause of that
+difference was not traced. The project's checks beside the tops passed as
+in F18.
+
+Each latch's clock chain is now routed at twice the width and spacing of
+the layers (commit ``e5e5508``, rule ``LATCH_CLOCK``). Run C10, the top's
+flow of that commit on F17's lane, routed with no violation, and the
+sign-off's ``clocks``, ``electrical`` and ``slack`` checks of
+``tcf_top_180mhz`` passed on it (24 of 24, 28 of 28 and 72 of 72 items;
+latch clock slews 77 to 88 ps at typ, setup +0.145 ns, hold +0.065 ns).
+CI11, ``.ci/run`` of ``76edfef`` from a clean clone with an empty HOME,
+passed in 21 minutes beside F19.
+
+The release run of ``e5e5508`` (F20) and its CI run were started at the
+end of this work and have no result here. Until a whole run passes, the
+layout of ``main`` is not signed off; release 2.0 stands as signed off by
+F17 on commit ``c85235a``.
