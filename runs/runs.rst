@@ -880,3 +880,14 @@ decision are linked in the last column.
      - 0
      -
      - :doc:`signoff-2.0`
+   * - CI12
+     - ``e5e5508``
+     - lane, top
+     - ``.ci/run`` from a clean clone, empty HOME, beside the release run F20: passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`signoff-2.0`

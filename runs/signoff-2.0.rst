@@ -184,7 +184,8 @@ latch clock slews 77 to 88 ps at typ, setup +0.145 ns, hold +0.065 ns).
 CI11, ``.ci/run`` of ``76edfef`` from a clean clone with an empty HOME,
 passed in 21 minutes beside F19.
 
-The release run of ``e5e5508`` (F20) and its CI run were started at the
-end of this work and have no result here. Until a whole run passes, the
+CI12, ``.ci/run`` of ``e5e5508`` from a clean clone with an empty HOME,
+passed beside the release run F20. F20 was started at the end of this work
+and has no result here. Until a whole run passes, the
 layout of ``main`` is not signed off; release 2.0 stands as signed off by
 F17 on commit ``c85235a``.
