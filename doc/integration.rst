@@ -311,7 +311,8 @@ Port timing
 Every minimum delay is 0. Ports are driven by ``sg13g2_buf_4`` and loaded
 with 20 fF in the block's own constraints. The constraints by mode are in
 ``constraints/``, and :doc:`timing` gives their exceptions and reasons. The
-resets are asynchronous and bounded by one core period from their pins. Time
+resets are asynchronous and bounded by one core period from their pins
+outside ``shift``. In ``shift`` they are timed as inputs with 18 ns. Time
 your side of each port with the timing views, which hold the block's side.
 
 Instantiating the block

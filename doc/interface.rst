@@ -53,8 +53,9 @@ write in flight completes on every copy or on none.
        values, and the corrected stream and readout are not disturbed.
    * - first cycle after a reset ends
      - A ring byte in the first ring cycle after ``ring_rst_n`` is released
-       and synchronized is parsed. A write sent once the core has left reset
-       takes effect exactly once.
+       and synchronized is parsed. A write that reaches its node before
+       ``RING_STATUS[0]`` reads 0 after a core reset is refused and sets
+       ``RING_STATUS[1]``. Every later write takes effect exactly once.
 
 Modes
 -----
@@ -422,7 +423,9 @@ Counters are 16 bits, saturate at 65535, and are cleared by any write.
      - ``STATUS``
      - RO, write clears the sticky bits
      - 0
-     - ``[0]`` run, ``[1]`` in step, ``[2]`` template write refused (sticky),
+     - ``[0]`` run, ``[1]`` in step: set by a strobe eight cycles after the
+       previous one, cleared by any other strobe, by an idle lane and while
+       run is clear, ``[2]`` template write refused (sticky),
        ``[3]`` template read-back refused (sticky), ``[4]`` slot overflow
        (sticky, from release 1.2; reads 0 in release 1.1)
    * - ``0x0002``
@@ -434,7 +437,8 @@ Counters are 16 bits, saturate at 65535, and are cleared by any write.
      - ``FRAME``
      - RO
      - 0
-     - ``[11:0]`` frame number
+     - ``[11:0]`` frames issued since the core reset (1 once frame 0 has been
+       issued)
    * - ``0x0010`` + c
      - ``PEDESTAL[c]``
      - RW
@@ -476,7 +480,8 @@ Counters are 16 bits, saturate at 65535, and are cleared by any write.
      - 
      - ``[2:0]`` copy k: a write reads word ``TEMPLATE_ADDRESS`` of copy k into
        the read-back register. While ``STATUS[3]`` is set, reads of
-       ``TEMPLATE_DATA0`` to ``3`` answer refused
+       ``TEMPLATE_DATA0`` to ``3`` answer refused. Reads of ``TEMPLATE_COPY``
+       answer ``0x80`` with zero data
    * - ``0x0034`` to ``0x0037``
      - ``TEMPLATE_DATA0`` to ``3``
      - RW
@@ -595,7 +600,9 @@ Where requests meet
    * - a FIFO row write and an entry read in one cycle
      - a row write uses both macros and takes the cycle; the read is made in
        the next cycle without a row write. The port's prefetch of three
-       entries hides the delay (a read takes four cycles from request to use)
+       entries hides an isolated row write (a read takes four cycles from
+       request to use). While rows are written in consecutive cycles,
+       ``rd_valid`` can be low for a cycle although the FIFO holds words
    * - a template write while running
      - refused: no copy is written, ``STATUS[2]`` is set
    * - a template read-back while running, or of a copy that does not exist

@@ -172,15 +172,15 @@ channel's ``THRESHOLD[c]`` and ``H`` the lane's ``HYSTERESIS``:
 
 A pulse is thus fitted on sample n, the first sample that is not higher than
 its predecessor after an onset, and its peak is sample n-1. In a fit,
-``a < b`` and ``c <= b`` always hold, and ``b > T >= 0``. Note that ``y[n-2]``
-and ``y[n-1]`` are the channel's earlier samples in time even when they were
-taken before a restart; the history is cleared to 0 at a restart, a core reset
-and while ``run`` is clear, and the state is set to armed.
+``c <= b`` and ``b > 0`` always hold, and ``a < b`` holds unless
+``THRESHOLD[c]`` was lowered while the channel was armed. The amplitude and
+phase of such a fit are free. The history is cleared to 0 at a restart, a
+core reset and while ``run`` is clear, and the state is set to armed.
 
 .. code-block:: text
 
-   D      = 2*b - a - c                  # > 0
-   N      = b - a                        # > 0, N <= D
+   D      = 2*b - a - c                  # > 0 where a < b
+   N      = b - a                        # > 0 and N <= D where a < b
    f      = min(15, floor(16 * N / D))   # phase
    k      = PHASE_GAIN[f]                # table below
    A      = min(4095, b + ((D * k) >> 8))
@@ -427,7 +427,8 @@ Readout
 ``tcf_readout_port`` reads the FIFO entry by entry and presents each 32-bit
 word on ``rd_data`` with ``rd_valid``, in FIFO order, word 0 of an entry
 first. A word is transferred in a cycle in which ``rd_valid`` and
-``rd_ready`` are both high. The first word after each core reset and after
+``rd_ready`` are both high. While ``rd_ready`` is low, ``rd_valid`` stays
+high and ``rd_data`` holds its word. The first word after each core reset and after
 each BIST run is the sync word.
 
 Peak workload and readout budget

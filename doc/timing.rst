@@ -124,9 +124,10 @@ Apart from the case analysis of each mode, whose reasons stand in
    * - from ``rst_n`` and ``ring_rst_n``
      - ``set_max_delay -ignore_clock_latency`` of one core period, ``set_false_path -hold``
      - Both resets are asserted asynchronously and released through a
-       two-stage synchronizer in each partition and domain. In ``shift`` the
-       port drives the registers' clears directly, and the bound keeps that
-       reset tree within a core period.
+       two-stage synchronizer in each partition and domain. The bound
+       applies outside ``shift``. In ``shift`` the resets are timed as
+       inputs, since one core period from the port cannot hold across both
+       levels' reset trees.
 
 Clock groups are never used, because they would leave the crossings without
 a bound.
@@ -248,9 +249,9 @@ specification's.
      - 3.1 ns in and out
      - 18 ns in and out
    * - ``rst_n``, ``ring_rst_n``
-     - none
+     - none, ``clk`` and ``ring_clk`` in ``shift``
      - bounded as above
-     - bounded as above
+     - 18 ns in
 
 Lane port budgets
 -----------------
@@ -343,7 +344,7 @@ ADC pins of a lane lie about 20 um above the die's south edge.
      - ``clk``, ``ring_clk`` for bit 8
      - 40 um to 1.5 mm
      - 0.99 ns
-     - 3.1 ns
+     - 0.5 ns
      - 18 ns
 
 The budgets follow from these rules:
