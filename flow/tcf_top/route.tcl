@@ -63,7 +63,40 @@ place_decap
 set start [clock seconds]
 detailed_route -output_drc $folder/route_drc.rpt -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
-puts "antenna violations after detailed routing: [check_antennas -report_file $folder/route_antenna.rpt]"
+set antennas [check_antennas -report_file $folder/route_antenna.rpt]
+puts "antenna violations after detailed routing: $antennas"
+
+# List what the route check reads besides the two reports: the router's
+# own counts, every net with pins in two places and no wire, every supply
+# pin of a cell on no net, and the supply grids' connection check.
+set opens [open $folder/route_opens.rpt w]
+puts $opens "router violations [detailed_route_num_drvs]"
+puts $opens "antenna violations $antennas"
+set checked 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr checked
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins > 1 && [$net getWire] eq "NULL"} {
+    puts $opens "unrouted net [$net getName]"
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts $opens "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  set grid [expr {[catch {check_power_grid -net $net}] ? "open" : "connected"}]
+  puts $opens "supply grid $net $grid"
+}
+puts $opens "design routed [expr {[design_is_routed] ? "yes" : "no"}]"
+puts $opens "nets checked $checked"
+close $opens
 
 report_utilization route
 save_stage $folder route
