@@ -875,8 +875,8 @@ endef
 # other. The drop checks of the grids read the tops' power reports, so they
 # run after.
 SIGNOFF_CHECK_THREADS := 4
-SIGNOFF_GDS_CHECKS := antenna-strict offgrid min-area clock-sinks density flat-timing scan-shift xcheck \
-	check-floorplan spare-check
+SIGNOFF_GDS_CHECKS := route-check antenna-strict offgrid min-area clock-sinks density flat-timing scan-shift \
+	xcheck check-floorplan spare-check
 
 .PHONY: signoff signoff-lanes signoff-tops signoff-gds-checks
 signoff-lanes:

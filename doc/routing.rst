@@ -70,6 +70,47 @@ Each routing stage runs in this order:
    space that they fit.
 6. Detailed routing, which must end with no violation.
 
+Route check
+-----------
+
+``make route-check`` judges the routed design of both levels, and CI runs
+it right after the layout flow. The route stage writes three files beside
+its database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``route_drc.rpt``
+     - the router's violations left at the end, one block each
+   * - ``route_antenna.rpt``
+     - each net that breaks an antenna ratio after detailed routing
+   * - ``route_opens.rpt``
+     - the router's and the antenna check's counts, every net with pins in
+       two places or more and no wire, every supply pin of a cell on no net,
+       the connection check of the VDD and VSS grids, and whether the
+       router takes the design as wholly routed
+
+A clean route leaves the first two files empty, so the check holds each of
+them to the count in ``route_opens.rpt``, and a truncated report fails. A
+missing file or a line that the check does not understand also fails. Each
+failure is printed with its key, ``route.LEVEL.KIND.NAME``, for example
+``route.tcf_top.drc.short.metal2`` for a short on Metal2, or
+``route.tcf_lane.antenna.NET``. An item that ``signoff/pending`` lists
+under its key, where ``*`` stands for any text, is reported as open, and a
+row of the level under which nothing fails must be removed.
+
+``make route-check-cases`` runs the check on the reports in
+``tests/cases/route``, and ``expected.tsv`` there gives the lines that each
+run must print. The clean reports must pass. The bad ones hold a short, a
+spacing violation and an open from the router, an antenna violation, an
+unrouted net, a supply pin on no net with an open grid, a missing antenna
+report, a box line without its layer, and an empty DRC report where the
+router counted three, and each must fail with exactly its own items. The
+router's three violations pass once a pending list holds them, and the same
+rows fail against the clean reports.
+
 Gaps of one to three sites take plain fill cells after routing. The kit's
 decap cells break its Metal1 spacing rule (M1.b) when they are placed on a
 routed design, and are clean when placed before routing.

@@ -203,7 +203,8 @@ $(TOP_DIR)/routed.png: $(TOP_DIR)/final.def flow/picture.tcl $(LANE_DIR)/tcf_lan
 	@$(call picture,$<,$@,RM_IHPSG13_1P_256x64_c2_bm_bist,$(LANE_DIR)/tcf_lane.lef)
 
 .PHONY: lane-place lane-abstract lane-clock lane-route lane-final top-place top-clock top-route \
-  top-final layout-place layout-clock layout-route layout-final check-floorplan check-floorplan-cases
+  top-final layout-place layout-clock layout-route layout-final check-floorplan check-floorplan-cases \
+  route-check route-check-cases
 lane-place: $(LANE_DIR)/placed.odb $(LANE_DIR)/placed.png
 lane-abstract: $(LANE_VIEWS)
 lane-clock: $(LANE_DIR)/cts.odb
@@ -221,7 +222,7 @@ layout-final: layout-route lane-final top-final
 # what the build and CI take from the layout
 FLOW_LANE_TARGETS := lane-place lane-route lane-final lane-abstract
 FLOW_TOP_TARGETS := top-place top-route top-final
-FLOW_CI_TARGETS := layout-place check-floorplan check-floorplan-cases
+FLOW_CI_TARGETS := route-check route-check-cases layout-place check-floorplan check-floorplan-cases
 EARLY_LANE := $(LANE_DIR)/placed.def
 EARLY_TOP := $(TOP_DIR)/placed.def
 
@@ -284,3 +285,49 @@ check-floorplan-cases:
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-floorplan-cases: failed:$$failed"; exit 1; fi
+
+# The routed design of each level fails on a router violation, an antenna
+# violation after detailed routing, an unrouted net, a supply pin on no net
+# or an open supply grid, unless signoff/pending lists the item under
+# route.LEVEL.KIND.NAME. The route stage writes the DRC and antenna reports
+# and a summary of the opens beside them.
+route-check: $(LANE_DIR)/route.odb $(TOP_DIR)/route.odb
+	python3 scripts/route_check.py tcf_lane=$(LANE_DIR) tcf_top=$(TOP_DIR)
+
+# Each run of the cases names a folder of reports and a pending list, and
+# gives the lines that the check must print. A run with a FAIL line must
+# fail with exactly those item failures, and any other run must pass. The
+# bad cases hold a router short, spacing and open, an antenna violation,
+# an unrouted net, a supply pin on no net with an open grid, a missing
+# antenna report, a box line without its layer, and an empty DRC report
+# where the router counted three. The same violations pass once the
+# pending list holds them, and its rows fail where nothing fails under them.
+ROUTE_CASES := tests/cases/route
+ROUTE_CASE_LOGS := build/route_cases
+route-check-cases:
+	@mkdir -p $(ROUTE_CASE_LOGS)
+	@failed=; \
+	for run in $$(awk -F'\t' 'NR > 1 && !seen[$$1]++ {print $$1}' $(ROUTE_CASES)/expected.tsv); do \
+	  rows=$$(awk -F'\t' -v run=$$run 'NR > 1 && $$1 == run' $(ROUTE_CASES)/expected.tsv); \
+	  folder=$$(printf '%s\n' "$$rows" | head -1 | cut -f2); \
+	  pending=$$(printf '%s\n' "$$rows" | head -1 | cut -f3); \
+	  if [ "$$pending" = - ]; then pending=/dev/null; else pending=$(ROUTE_CASES)/$$pending; fi; \
+	  log=$(ROUTE_CASE_LOGS)/$$run.log; \
+	  python3 scripts/route_check.py --pending $$pending case=$(ROUTE_CASES)/$$folder > $$log && status=0 || status=$$?; \
+	  wanted=$$(printf '%s\n' "$$rows" | cut -f4 | grep -c '^FAIL ' || true); \
+	  held=$$(grep -c '^route-check: case: FAIL [^,]' $$log || true); \
+	  missed=$$(printf '%s\n' "$$rows" | cut -f4 | while IFS= read -r text; do \
+	    if [ "$$text" = PASS ]; then text="route-check: PASS"; else text="route-check: case: $$text"; fi; \
+	    grep -qF -- "$$text" $$log || echo "  not seen: $$text"; \
+	  done); \
+	  if [ "$$wanted" = 0 ] && [ $$status = 0 ] && [ -z "$$missed" ]; then \
+	    echo "route-check-cases: $$run passed"; grep -a ': OPEN ' $$log || true; \
+	  elif [ "$$wanted" != 0 ] && [ $$status = 1 ] && [ "$$held" = "$$wanted" ] && [ -z "$$missed" ]; then \
+	    echo "route-check-cases: $$run rejected by exactly its $$wanted failures"; grep -a '^route-check: case: FAIL [^,]' $$log; \
+	  else \
+	    echo "route-check-cases: $$run ended with status $$status and $$held failures, not as $(ROUTE_CASES)/expected.tsv gives"; \
+	    [ -z "$$missed" ] || echo "$$missed"; cat $$log; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "route-check-cases: failed:$$failed"; exit 1; fi; \
+	echo "route-check-cases: every case gave its expected result"
