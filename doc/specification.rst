@@ -400,10 +400,13 @@ eight channels, which stages two words per cycle for 16 cycles. A head
 register ahead of the 16 entries of each staging buffer covers it exactly, and
 an assertion in ``tcf_packer`` checks that no staging buffer overflows.
 
-A filler row is written only while no admitted cluster is open, so fillers
-never use reserved space. A cluster that is still open when its lane stops
-issuing (``run`` cleared) stays open until the lane issues again or a core
-reset clears it, and its words wait in the row being assembled.
+Filler words are charged to the free words like any other word. Because the
+free words already exclude the words reserved for open clusters, fillers never
+use reserved space, and a part row is written after its timeout whether or not
+a cluster is open. A cluster that is still open when its lane stops issuing
+(``run`` cleared, or no more strobes) stays open until the lane issues again or
+a core reset clears it. The words of the clusters that closed before the stop,
+and the records, still leave with the next part row.
 
 A record is taken from a lane's record buffer only if the free words as above
 are at least 5. Records have lower priority than sample words.

@@ -55,7 +55,8 @@ naming their runs.
    * - File
      - Content
    * - ``SEGMENT_frames.hex``
-     - one 320-bit frame per line, channel ``8*l+c`` in bits ``10*(8*l+c) +: 10``
+     - one 320-bit frame per line, channel ``8*l+c`` in bits ``10*(8*l+c) +: 10``,
+       with zero frames where a run strobes while ``run`` is clear
    * - ``SEGMENT_clusters.hex``
      - the model's cluster words, grouped by channel id, clusters in time order
    * - ``SEGMENT_order.hex``
@@ -174,7 +175,11 @@ Runs
      - ``rd_ready`` low until 12 FIFO entries are free, then all 32 channels
        over threshold in one frame, a second burst once the FIFO has drained,
        and one channel over threshold for 300 samples (capped and
-       continuation clusters). Drops are allowed and accounted.
+       continuation clusters). Drops are allowed and accounted. After a core
+       reset, the ``stopped`` segment holds a cluster of lane 0 open while the
+       lanes stop twice, once with ``run`` cleared and once with the strobes
+       stopped. Every cluster closed and every record fitted before a stop
+       must have left the port 150 cycles after the last strobe.
      - 0.3
    * - ``calibration``
      - all 32 channels over threshold in the same sample with 8-sample
@@ -286,6 +291,9 @@ The following rules of the interface are each checked in the run named.
      - ``ring_reset``, ``bist``
    * - admission and the drop counts
      - ``admission``, ``noise``
+   * - the words of closed clusters and the records leave after a stop while
+       another cluster stays open
+     - ``admission`` (``stopped`` segment)
    * - record order, the record queue's 256 places and dropped records
      - ``records``, ``record_overflow``
    * - the cases of "Where requests meet"

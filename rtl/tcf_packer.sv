@@ -26,7 +26,6 @@ module tcf_packer
   localparam int BUDGET_BITS = 11;
   localparam int FIFO_WORDS = FIFO_ROWS * ROW_WORDS;
   localparam int TIMER_BITS = $clog2(ROW_TIMEOUT);
-  localparam int OPEN_BITS = $clog2(LANES * CHANNELS + 1);
 
   // Records need room for themselves and for every cluster admitted in the
   // same cycle. Three words are added so that all four record buffers can be
@@ -150,18 +149,17 @@ module tcf_packer
   assign row_full = total_count >= 3'(ROW_WORDS);
 
   // write a part row with filler after the timeout
-  // Filler waits until every admitted cluster has closed, so that it never
-  // takes a place that a cluster has reserved.
+  // Fillers are charged to the budget, which already excludes the five words
+  // of every open cluster, so a filler never takes a reserved place and the
+  // row need not wait for a cluster of a stopped lane to close.
   logic [TIMER_BITS-1:0]               row_timer;
-  logic [OPEN_BITS-1:0]                open_clusters;
   logic [2:0]                          filler_count;
   logic                                filler_due;
   logic [ROW_WORDS-1:0][WORD_BITS-1:0] filled_row;
 
   assign filler_count = 3'(ROW_WORDS) - row_count;
   assign filler_due = row_count != '0 && new_count == '0 && row_timer == '1
-                      && admission_request == '0 && open_clusters == '0
-                      && budget >= BUDGET_BITS'(filler_count);
+                      && admission_request == '0 && budget >= BUDGET_BITS'(filler_count);
 
   always_comb begin
     for (int place = 0; place < ROW_WORDS; place++) begin
@@ -217,17 +215,14 @@ module tcf_packer
 
   // release what each closed cluster did not use
   logic [3:0] released_words;
-  logic [2:0] trailer_count;
   logic [2:0] record_count;
 
   always_comb begin
     released_words = '0;
-    trailer_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (trailer_valid[lane]) begin
         released_words = released_words + 4'(CLUSTER_MAX_WORDS - 1)
                          - 4'((trailer_word[lane][21:18] + 1'b1) >> 1);
-        trailer_count = trailer_count + 1'b1;
       end
     end
   end
@@ -279,17 +274,14 @@ module tcf_packer
       budget <= BUDGET_BITS'(FIFO_WORDS);
       cluster_room <= '1;
       record_room <= '1;
-      open_clusters <= '0;
     end else if (clear) begin
       budget <= BUDGET_BITS'(FIFO_WORDS);
       cluster_room <= '1;
       record_room <= '1;
-      open_clusters <= '0;
     end else begin
       budget <= budget_next[BUDGET_BITS-1:0];
       cluster_room <= cluster_room_next;
       record_room <= record_room_next;
-      open_clusters <= open_clusters + OPEN_BITS'(grant_count) - OPEN_BITS'(trailer_count);
     end
   end
 
@@ -299,10 +291,6 @@ module tcf_packer
 
   assert_record_room: assert property (@(posedge clk) disable iff (!reset_n) record_overflow == '0)
     else $error("tcf_packer: record buffer overflow");
-
-  assert_filler_closed: assert property (@(posedge clk) disable iff (!reset_n)
-                                         filler_due |-> open_clusters == '0)
-    else $error("tcf_packer: filler row written while a cluster is open");
 
   // Every flag equals the compare of the budget that it stands for, and the
   // loss stays within the amounts compared ahead.

@@ -399,6 +399,21 @@ module tcf_readout_checker #(
     active = 1'b0;
   endfunction
 
+  // clusters of a lane matched so far
+  function automatic int lane_clusters(input int lane);
+    int count;
+    count = 0;
+    for (int id = 8 * lane; id < 8 * lane + 8; id++)
+      for (int cluster = id_first[id]; cluster < id_first[id] + id_count[id]; cluster++)
+        count += (cluster_state[cluster] == CLUSTER_MATCHED);
+    return count;
+  endfunction
+
+  // records of a lane taken so far
+  function automatic int lane_records(input int lane);
+    return lane_next[lane] - lane_first[lane];
+  endfunction
+
   // set how the serializer takes words
   function automatic void ready(input int mode, input int percent = 100);
     ready_mode = mode;

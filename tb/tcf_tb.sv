@@ -798,6 +798,76 @@ module tcf_tb;
     $display("%0d clusters dropped at admission", missing);
     if (missing == 0)
       fail("no cluster was dropped at admission");
+
+    core_reset_between();
+    stop_with_open_cluster();
+  endtask
+
+  // Stop the lanes while lane 0 holds a cluster open, first by clearing run and
+  // then by stopping the strobes. The words and records made before each stop
+  // must leave within the deadline, while the cluster stays open.
+  task automatic stop_with_open_cluster();
+    int first_stop;
+    int run_clear;
+    int second_stop;
+    longint stopped;
+    first_stop = plan[5];
+    run_clear = plan[6];
+    second_stop = plan[7] + run_clear;
+    open_segment("stopped");
+    setup_segment("stopped");
+
+    // pause the strobes, clear run and strobe again
+    u_adc.play(first_stop);
+    u_adc.wait_frame(first_stop - 1);
+    stopped = u_check.cycle;
+    repeat (40) @(posedge clk);
+    u_ring.write_one(0, CONTROL, 16'h0000, 1'b1);
+    expect_delivered("run cleared", stopped, plan[9], plan[10]);
+    expect_run(1'b0);
+    u_adc.play(first_stop + run_clear);
+
+    // set run between strobes, then stop the strobes
+    u_adc.wait_frame(first_stop + run_clear - 1);
+    repeat (40) @(posedge clk);
+    u_ring.write_one(0, CONTROL, 16'h0001, 1'b1);
+    expect_run(1'b1);
+    u_adc.play(second_stop);
+    u_adc.wait_frame(second_stop - 1);
+    stopped = u_check.cycle;
+    expect_delivered("strobes stopped", stopped, plan[11], plan[12]);
+    repeat (400) @(posedge clk);
+
+    drain("stopped");
+    close_segment("stopped");
+  endtask
+
+  // read run back from every lane, so that the broadcast has reached them all
+  task automatic expect_run(input bit run);
+    u_ring.flush();
+    for (int lane = 1; lane <= 4; lane++)
+      expect_register(lane, CONTROL, {15'h0000, run});
+  endtask
+
+  // wait until the deadline after a stop, then count every lane's clusters and records
+  task automatic expect_delivered(input string stop, input longint stopped,
+                                  input logic [31:0] clusters, input logic [31:0] records);
+    while (u_check.cycle < stopped + plan[8])
+      @(posedge clk);
+    $display("%s: last word %0d cycles after the last strobe", stop,
+             u_check.last_word_cycle - stopped);
+    for (int lane = 0; lane < 4; lane++) begin
+      int due_clusters;
+      int due_records;
+      due_clusters = clusters[8 * lane +: 8];
+      due_records = records[8 * lane +: 8];
+      $display("%s: lane %0d delivered %0d of %0d clusters and %0d of %0d records", stop, lane,
+               u_check.lane_clusters(lane), due_clusters, u_check.lane_records(lane), due_records);
+      if (u_check.lane_clusters(lane) != due_clusters || u_check.lane_records(lane) != due_records)
+        fail($sformatf("%s: lane %0d has %0d clusters and %0d records out %0d cycles after the stop, %0d and %0d are due",
+                       stop, lane, u_check.lane_clusters(lane), u_check.lane_records(lane),
+                       plan[8], due_clusters, due_records));
+    end
   endtask
 
   task automatic run_calibration();

@@ -31,6 +31,10 @@ TOP = 0
 
 FIFO_ROWS = 256
 
+# cycles from the last strobe before a stop by which every closed cluster and record
+# of that stop must have left the port
+STOP_DEADLINE = 150
+
 # lane registers
 CONTROL = 0x0000
 STATUS = 0x0001
@@ -174,8 +178,9 @@ class Segment:
 
     def __init__(self, name, setup, frames, restarts=None, allow_drops=False,
                  template_channels=(), run=True, first_frame=0, allow_record_drops=False,
-                 strobes=None):
+                 strobes=None, run_clear_frames=None):
         self.name = name
+        self.run_clear_frames = dict(run_clear_frames or {})
         self.strobes = dict(strobes or {})
         restarts = dict(restarts or {})
         restarts.update(spacing_restarts(self.strobes))
@@ -241,9 +246,18 @@ class Segment:
         lines.append(script_entry(SHOW, TOP, FIFO_HIGH_WATER, 0))
         return lines
 
+    def played_frames(self):
+        """The frames as strobed, with zero frames where run is clear before a frame."""
+        played = []
+        for index, frame in enumerate(self.frames):
+            played += [[0] * (LANES * CHANNELS)] * self.run_clear_frames.get(index, 0)
+            played.append(frame)
+        return played
+
     def write(self, folder, final=None):
         prefix = folder / self.name
-        write_lines(Path(f"{prefix}_frames.hex"), [frame_hex(frame) for frame in self.frames])
+        played = self.played_frames()
+        write_lines(Path(f"{prefix}_frames.hex"), [frame_hex(frame) for frame in played])
 
         # clusters grouped by channel id, global index in that order
         words = []
@@ -263,7 +277,7 @@ class Segment:
         write_lines(Path(f"{prefix}_setup.hex"),
                     self.setup.script(self.template_channels, self.run))
         write_lines(Path(f"{prefix}_final.hex"), final if final is not None else self.final_script())
-        sizes = [len(self.frames), len(words), len(records), len(order),
+        sizes = [len(played), len(words), len(records), len(order),
                  int(self.allow_drops), samples, len(index_of), int(self.allow_record_drops),
                  len(self.strobes)]
         write_lines(Path(f"{prefix}_sizes.hex"), [f"{value:08x}" for value in sizes])
@@ -390,8 +404,53 @@ def admission():
             stimulus.pulse(channel, burst + 0.1 * generator.random(), 300, NARROW)
     stimulus.plateau(10, 520, 820, 200)
     segment = Segment("main", setup, stimulus.frames(), allow_drops=True)
-    # fill end, controlled drain frame, target rows, first burst, ready high
-    write_run("admission", [segment], setup.templates, plan=[120, 150, 250, 300, 320])
+    stopped, stops = stopped_segment()
+    # fill end, controlled drain frame, target rows, first burst, ready high, then the
+    # stopped segment's first stop, frames strobed while run is clear, second stop,
+    # deadline, and the clusters and records due at each stop (a byte per lane)
+    write_run("admission", [segment, stopped], setup.templates,
+              plan=[120, 150, 250, 300, 320] + stops)
+
+
+def stopped_segment():
+    """Lane 0 holds a cluster open on channel 0 while the lanes stop, first with run
+    cleared and then with the strobes stopped. Lanes 1 to 3 close a short cluster on
+    channel 0 and fit a pulse on channel 1 in the last four frames before each stop."""
+    thresholds = [150 if index % CHANNELS == 1 else 4095 for index in range(LANES * CHANNELS)]
+    setup = Setup([0] * (LANES * CHANNELS), thresholds, 20, [100] * (LANES * CHANNELS),
+                  model.tail_template(model.DEFAULT_SHAPE))
+    first_stop, second_stop, frame_count = 30, 60, 90
+    run_clear = 20
+    frames = [[0] * (LANES * CHANNELS) for _ in range(frame_count)]
+    for frame in range(second_stop + 6):
+        frames[frame][0] = 500
+    for stop in (first_stop, second_stop):
+        for lane in range(1, LANES):
+            for frame in range(stop - 2 - lane, stop - 2):
+                frames[frame][CHANNELS * lane] = 300
+            for offset, value in enumerate((200, 400, 200)):
+                frames[stop - 5 + offset][CHANNELS * lane + 1] = value
+    restarts = {first_stop: model.Restart(False), second_stop: model.Restart(False)}
+    segment = Segment("stopped", setup, frames, restarts=restarts, template_channels=[1],
+                      run_clear_frames={first_stop: run_clear})
+
+    # clusters closed and records fitted in each lane before each stop
+    stops = [first_stop, run_clear, second_stop, STOP_DEADLINE]
+    for stop in (first_stop, second_stop):
+        clusters = 0
+        records = 0
+        for lane in range(LANES):
+            unit = model.ZeroSuppress(lane, setup.top_config().lane_thresholds(lane))
+            closed = sum(1 for frame, channel, value in segment.lanes[lane].corrected
+                         if frame < stop and unit.push(frame, channel, value) is not None)
+            if lane == 0 and unit.open_samples(0) is None:
+                raise AssertionError("stopped: no cluster of lane 0 is open at a stop")
+            fitted = sum(1 for record in segment.lanes[lane].records if record.frame < stop)
+            clusters |= closed << (8 * lane)
+            records |= fitted << (8 * lane)
+        stops += [clusters, records]
+        print(f"  stopped: at frame {stop} clusters {clusters:08x} records {records:08x}")
+    return segment, stops
 
 
 def calibration():
