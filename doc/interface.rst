@@ -434,7 +434,8 @@ Counters are 16 bits, saturate at 65535, and are cleared by any write.
      - ``FRAME``
      - RO
      - 0
-     - ``[11:0]`` frame number
+     - ``[11:0]`` frame number, the count of channel-0 samples that have left
+       on the corrected stream
    * - ``0x0010`` + c
      - ``PEDESTAL[c]``
      - RW

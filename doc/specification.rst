@@ -87,7 +87,7 @@ Number formats
      - 12 bits unsigned
      - 0 to 4095
    * - frame number
-     - 12 bits, counts issued frames, wraps
+     - 12 bits, counts frames, wraps
      - 0 to 4095
 
 Lane function
@@ -114,13 +114,15 @@ counted. Without a strobe the lane issues nothing.
 Samples are issued only while ``CONTROL.run`` is set. While it is clear, the
 slot lists and fit state are held clear, no template is read for the datapath,
 ``sample_out_valid`` stays low and no record is made. Records already queued
-still leave.
+still leave. A sample that was issued but has not left on the corrected stream
+when ``run`` is cleared is dropped, and so is any fit on it.
 
-The frame number counts the frames whose channel 0 was issued since the last
-core reset. It is 12 bits wide and wraps, and every channel-sample of a frame
-carries the same number, the first frame after a reset being frame 0. Both the
-lane (for records) and the top (for cluster trailers) count it from the issued
-channel-0 samples, so the two always agree.
+The frame number counts the frames whose channel 0 left the lane on the
+corrected stream since the last core reset. It is 12 bits wide and wraps, and
+every channel-sample of a frame carries the same number, the first frame after
+a reset being frame 0. The lane (for ``FRAME`` and records) and the top (for
+cluster trailers) both count it from the channel-0 samples on the corrected
+stream, so a sample dropped at a clear of ``run`` is counted by neither.
 
 A restart takes effect before channel 0 of the new frame: the samples issued
 before it are processed in full. An early strobe, s cycles after the previous

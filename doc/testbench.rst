@@ -211,6 +211,13 @@ Runs
    * - ``records``
      - pulses on the same samples in all four lanes, ``rd_ready`` low until
        the FIFO is full and then random: every record must arrive, in order.
+       After a core reset, channel 0 of every lane carries the number of its
+       strobe with a zero-suppression threshold of 0, and ``run`` is set for
+       10 to 30 frames and cleared with the strobes running, ten times.
+       ``FRAME`` is read 100 cycles after each clear and must equal the
+       number of channel-0 samples that reached the top, and every trailer
+       must give the place of its first sample among them. A pulse fitted on
+       channel 0 at the end must carry the frame number of its fitted sample.
      - 0.6
    * - ``collisions``
      - a fit into a full slot list, a template write and read-backs while
@@ -288,6 +295,9 @@ The following rules of the interface are each checked in the run named.
      - ``admission``, ``noise``
    * - record order, the record queue's 256 places and dropped records
      - ``records``, ``record_overflow``
+   * - the lane and the top count the same frames across clears of ``run``
+       in traffic
+     - ``records``
    * - the cases of "Where requests meet"
      - ``collisions``, ``core_reset``, ``bist``
 

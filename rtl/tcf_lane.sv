@@ -65,7 +65,6 @@ module tcf_lane
   logic [2:0]                        issue_channel;
   logic                              issue_fresh;
   logic                              issue_settled;
-  logic [5:0]                        issue_frame;
   logic signed [SUBTRACTED_BITS-1:0] issue_sample;
   logic                              in_step;
   logic                              strobe_error_event;
@@ -178,7 +177,6 @@ module tcf_lane
     .issue_channel(issue_channel),
     .issue_fresh(issue_fresh),
     .issue_settled(issue_settled),
-    .issue_frame(issue_frame),
     .issue_sample(issue_sample),
     .in_step(in_step),
     .strobe_error_event(strobe_error_event)
@@ -267,7 +265,6 @@ module tcf_lane
     .issue_valid(issue_valid),
     .issue_channel(issue_channel),
     .issue_fresh(issue_fresh),
-    .issue_frame(issue_frame),
     .issue_free(issue_free),
     .config_strobe(config_strobe),
     .config_high(config_high),

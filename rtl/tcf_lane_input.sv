@@ -19,7 +19,6 @@ module tcf_lane_input
   output logic [2:0]                        issue_channel,
   output logic                              issue_fresh,
   output logic                              issue_settled,
-  output logic [5:0]                        issue_frame,
   output logic signed [SUBTRACTED_BITS-1:0] issue_sample,
   output logic                              in_step,
   output logic                              strobe_error_event
@@ -27,7 +26,6 @@ module tcf_lane_input
 
   localparam int FRAME_CYCLES = CHANNELS;
   localparam int IDLE_SPACING = 2 * CHANNELS + 1;
-  localparam logic [7:0] FRAME_ADDRESS = 8'h03;
   localparam logic [4:0] PEDESTAL_PAGE = 5'b00010;
 
   logic [CHANNELS*SAMPLE_BITS-1:0] sample_q;
@@ -38,7 +36,6 @@ module tcf_lane_input
   logic [4:0]                      spacing;
   logic                            tracking;
   logic [1:0]                      frames_since_restart;
-  logic [FRAME_BITS-1:0]           frame_number;
 
   logic strobe;
   logic strobe_in_step;
@@ -148,12 +145,10 @@ module tcf_lane_input
     end
   end
 
-  // answer reads of the pedestals and the frame number
+  // answer reads of the pedestals
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       readback <= '0;
-    end else if (config_read && config_address == FRAME_ADDRESS) begin
-      readback <= 16'(frame_number);
     end else if (config_read && config_address[7:3] == PEDESTAL_PAGE) begin
       readback <= 16'(pedestal_registers[config_address[2:0]]);
     end else begin
@@ -172,28 +167,13 @@ module tcf_lane_input
       issue_channel <= '0;
       issue_fresh <= 1'b0;
       issue_settled <= 1'b0;
-      issue_frame <= '0;
       issue_sample <= '0;
     end else begin
       issue_valid <= issue_now;
       issue_channel <= next_channel;
       issue_fresh <= (frames_since_restart == 2'd0);
       issue_settled <= (frames_since_restart == 2'd2);
-      if (issue_now && next_channel == 3'd0) begin
-        issue_frame <= frame_number[5:0];
-      end
       issue_sample <= $signed({1'b0, sample_now}) - $signed({1'b0, pedestal_now});
-    end
-  end
-
-  // count issued frames
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      frame_number <= '0;
-    end else if (hold) begin
-      frame_number <= '0;
-    end else if (issue_now && next_channel == 3'd0) begin
-      frame_number <= frame_number + 1'b1;
     end
   end
 

@@ -10,7 +10,6 @@ module tcf_pulse_fit
   input  logic                                issue_valid,
   input  logic [2:0]                          issue_channel,
   input  logic                                issue_fresh,
-  input  logic [5:0]                          issue_frame,
   input  logic [TAIL_SLOTS-1:0]               issue_free,
   input  logic                                config_strobe,
   input  logic                                config_high,
@@ -39,6 +38,7 @@ module tcf_pulse_fit
   localparam int RAW_AMP_BITS = AMP_BITS + 1;
   localparam int PENDING_STAGES = 3;
   localparam logic [7:0] HYSTERESIS_ADDRESS = 8'h02;
+  localparam logic [7:0] FRAME_ADDRESS = 8'h03;
   localparam logic [4:0] THRESHOLD_PAGE = 5'b00011;
   localparam logic [THRESHOLD_BITS-1:0] THRESHOLD_RESET = '1;
 
@@ -50,7 +50,6 @@ module tcf_pulse_fit
     logic                  valid;
     logic [2:0]            channel;
     logic                  fresh;
-    logic [5:0]            frame;
     logic [TAIL_SLOTS-1:0] free;
   } sequence_t;
 
@@ -77,6 +76,8 @@ module tcf_pulse_fit
   logic [THRESHOLD_BITS-9:0]               high_bits;
   logic                                    write_low;
   logic [15:0]                             own_readback;
+  logic [FRAME_BITS-1:0]                   frame_number;
+  logic [5:0]                              head_frame;
 
   logic [THRESHOLD_BITS-1:0]        threshold_next;
   logic [THRESHOLD_BITS-1:0]        threshold_q;
@@ -178,6 +179,8 @@ module tcf_pulse_fit
       own_readback = 16'(threshold_registers[config_address[2:0]]);
     end else if (config_read && config_address == HYSTERESIS_ADDRESS) begin
       own_readback = 16'(hysteresis);
+    end else if (config_read && config_address == FRAME_ADDRESS) begin
+      own_readback = 16'(frame_number);
     end
   end
 
@@ -199,7 +202,6 @@ module tcf_pulse_fit
       sequence_pipe[0].valid <= issue_valid && run && !hold;
       sequence_pipe[0].channel <= issue_channel;
       sequence_pipe[0].fresh <= issue_fresh;
-      sequence_pipe[0].frame <= issue_frame;
       sequence_pipe[0].free <= issue_free;
       for (int i = 1; i < SEQUENCE_STAGES; i++) begin
         sequence_pipe[i] <= sequence_pipe[i-1];
@@ -210,6 +212,20 @@ module tcf_pulse_fit
 
   assign sample_valid = sequence_pipe[SEQUENCE_STAGES-1].valid;
   assign sample_channel = sequence_pipe[SEQUENCE_STAGES-1].channel;
+
+  // Count a frame when its channel 0 leaves on the corrected stream, as the top counts it. A
+  // sample issued before run falls can still be dropped on its way here.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_number <= '0;
+    end else if (hold) begin
+      frame_number <= '0;
+    end else if (sample_valid && run && sample_channel == 3'd0) begin
+      frame_number <= frame_number + 1'b1;
+    end
+  end
+
+  assign head_frame = (sample_channel == 3'd0) ? frame_number[5:0] : frame_number[5:0] - 6'd1;
 
   // select the thresholds one cycle ahead
   assign threshold_next = threshold_registers[sequence_pipe[SEQUENCE_STAGES-2].channel];
@@ -297,7 +313,7 @@ module tcf_pulse_fit
     end else begin
       numerator_q.valid <= sample_valid && fit && run && !hold;
       numerator_q.channel <= sequence_pipe[SEQUENCE_STAGES-1].channel;
-      numerator_q.frame <= sequence_pipe[SEQUENCE_STAGES-1].frame;
+      numerator_q.frame <= head_frame;
       numerator_q.free <= sequence_pipe[SEQUENCE_STAGES-1].free;
       numerator_q.peak <= head_previous[AMP_BITS-1:0];
       numerator_q.curvature <= curvature;

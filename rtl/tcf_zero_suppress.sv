@@ -55,7 +55,7 @@ module tcf_zero_suppress
   assign threshold = thresholds[THRESHOLD_BITS*input_channel +: THRESHOLD_BITS];
   assign over = !input_value[CORRECTED_BITS-1] && (input_value[THRESHOLD_BITS-1:0] > threshold);
 
-  // count frames from the issued channel-0 samples
+  // count frames from the channel-0 samples on the stream
   assign frame_next = (input_valid && input_channel == 3'd0) ? frame + 1'b1 : frame;
 
   logic                      compare_valid;

@@ -43,6 +43,10 @@ module tcf_readout_checker #(
   bit allow_drops;
   bit allow_record_drops;
   bit active;
+
+  // words kept for the testbench to check itself
+  bit collecting;
+  logic [31:0] collected[$];
   string segment;
 
   // received words
@@ -90,6 +94,7 @@ module tcf_readout_checker #(
     bist_cycles = 0;
     expect_sync = 1'b1;
     active = 1'b0;
+    collecting = 1'b0;
     allow_drops = 1'b0;
     allow_record_drops = 1'b0;
     segment = "none";
@@ -331,6 +336,8 @@ module tcf_readout_checker #(
       fail("sync word without a reset");
     end else if (word == FILLER) begin
       fillers++;
+    end else if (collecting) begin
+      collected.push_back(word);
     end else if (!active) begin
       fail($sformatf("word %08h while no data are due", word));
     end else if (!word[31]) begin

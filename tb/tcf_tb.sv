@@ -1161,6 +1161,160 @@ module tcf_tb;
     u_check.ready(READY_RANDOM, plan[1]);
     drain("main");
     close_segment("main");
+    clears_in_traffic();
+  endtask
+
+  // Clear run ten times with the strobes running, then fit a pulse on channel 0. FRAME and
+  // the record frame numbers must count exactly the channel-0 samples that reach the top.
+  task automatic clears_in_traffic();
+    localparam int CLEARS = 10;
+    localparam int FRAMES = 4096;
+    localparam int NUMBERS = 1000;
+    logic [31:0] clears[CLEARS + 8];
+    logic [15:0] frame_reads[CLEARS][4];
+    int read_frames[CLEARS];
+    int last;
+
+    $display("clears: run cleared %0d times in traffic", CLEARS);
+    $readmemh({folder, "/clears.hex"}, clears);
+    core_reset_between();
+    run_script({folder, "/clears_setup.hex"});
+
+    // number the strobes on channel 0 of every lane
+    for (int index = 0; index < FRAMES; index++) begin
+      logic [319:0] frame;
+      frame = '0;
+      for (int lane = 0; lane < 4; lane++)
+        frame[80 * lane +: 10] = 10'(index % NUMBERS + 1);
+      u_adc.frames[index] = frame;
+    end
+    u_adc.frame_count = FRAMES;
+    u_adc.next_frame = 0;
+    u_check.collected.delete();
+    u_check.collecting = 1'b1;
+    u_adc.play(FRAMES);
+
+    // set run, clear it after the stretch, and read FRAME 100 cycles later
+    for (int clear = 0; clear < CLEARS; clear++) begin
+      int start;
+      u_ring.write_one(0, CONTROL, 16'h0001, 1'b1);
+      u_ring.flush();
+      start = u_adc.next_frame;
+      u_adc.wait_frame(start + clears[clear] - 1);
+      u_ring.write_one(0, CONTROL, 16'h0000, 1'b1);
+      u_ring.flush();
+      repeat (100) @(posedge clk);
+      read_frames[clear] = u_adc.next_frame;
+      for (int lane = 0; lane < 4; lane++)
+        read_value(lane + 1, FRAME, frame_reads[clear][lane]);
+      $display("clears: clear %0d after frames %0d to %0d, FRAME %0d %0d %0d %0d", clear, start,
+               read_frames[clear], frame_reads[clear][0], frame_reads[clear][1],
+               frame_reads[clear][2], frame_reads[clear][3]);
+      if (read_frames[clear] >= FRAMES - 200)
+        fail("clears: the strobes ran out");
+    end
+
+    // place the pulse a few frames ahead and stop the strobes after it
+    u_ring.write_one(0, CONTROL, 16'h0001, 1'b1);
+    u_ring.flush();
+    u_adc.wait_frame(u_adc.next_frame + 4);
+    last = u_adc.next_frame + 4;
+    for (int step = 0; step < 4; step++)
+      for (int lane = 0; lane < 4; lane++)
+        u_adc.frames[last + step][80 * lane +: 10] = 10'(clears[CLEARS + step]);
+    u_adc.play(last + 4);
+    while (u_adc.next_frame < last + 4)
+      @(posedge clk);
+    repeat (QUIET_CYCLES) @(posedge clk);
+    while (u_check.cycle - u_check.last_word_cycle < QUIET_CYCLES)
+      @(posedge clk);
+    u_check.collecting = 1'b0;
+
+    // only channel 0 of each lane has a zero-suppression threshold below its samples
+    foreach (u_check.collected[index]) begin
+      logic [31:0] word;
+      word = u_check.collected[index];
+      if ((!word[31] && word[28:26] != 3'd0) || (word[31:29] == 3'b100 && word[26:24] != 3'd0))
+        fail($sformatf("clears: word %08h of a channel other than 0", word));
+    end
+    for (int lane = 0; lane < 4; lane++)
+      check_clears(lane, clears, frame_reads, read_frames);
+  endtask
+
+  // compare one lane's counts with its channel-0 samples and trailers on the port
+  task automatic check_clears(input int lane, input logic [31:0] clears[18],
+                              input logic [15:0] frame_reads[10][4], input int read_frames[10]);
+    int strobe[$];
+    int value[$];
+    int cluster_start;
+    int fitted;
+    int records;
+    int previous;
+    cluster_start = 0;
+    fitted = -1;
+    records = 0;
+    previous = 0;
+
+    // gather the samples in order, and hold each trailer to its samples' place in the stream
+    foreach (u_check.collected[index]) begin
+      logic [31:0] word;
+      word = u_check.collected[index];
+      if (!word[31] && word[30:26] == 5'(8 * lane)) begin
+        value.push_back(int'($signed(word[25:13])));
+        if (word[12:0] != 13'h1000)
+          value.push_back(int'($signed(word[12:0])));
+      end else if (word[31:29] == 3'b100 && word[28:24] == 5'(8 * lane)) begin
+        if (word[11:0] != 12'(cluster_start))
+          fail($sformatf("clears: lane %0d trailer %08h gives frame %0d for sample %0d", lane, word,
+                         word[11:0], cluster_start));
+        if (word[21:18] != 4'(value.size() - cluster_start))
+          fail($sformatf("clears: lane %0d trailer %08h after %0d samples", lane, word,
+                         value.size() - cluster_start));
+        cluster_start = value.size();
+      end else if (word[31:29] == 3'b101 && word[28:27] == 2'(lane)) begin
+        records++;
+        if ((word & ~32'h3F) != clears[14 + lane])
+          fail($sformatf("clears: lane %0d record %08h, expected %08h", lane, word,
+                         clears[14 + lane]));
+        fitted = word[5:0];
+      end
+    end
+    if (cluster_start != value.size())
+      fail($sformatf("clears: lane %0d ends with %0d samples without a trailer", lane,
+                     value.size() - cluster_start));
+
+    // number the strobes of the ramp, which wraps at 1000
+    foreach (value[index]) begin
+      if (value[index] < 1 || value[index] > 1000)
+        break;
+      previous = (index == 0) ? value[index] - 1
+                              : previous + (value[index] - value[index - 1] + 999) % 1000 + 1;
+      strobe.push_back(previous);
+    end
+    if (value.size() != strobe.size() + 4)
+      fail($sformatf("clears: lane %0d has %0d samples after the ramp, not the 4 of the pulse",
+                     lane, value.size() - strobe.size()));
+
+    // FRAME counts the channel-0 samples that the top took before the read
+    for (int clear = 0; clear < 10; clear++) begin
+      int taken;
+      taken = 0;
+      foreach (strobe[index])
+        if (strobe[index] < read_frames[clear])
+          taken++;
+      if (frame_reads[clear][lane] != 16'(taken))
+        fail($sformatf("clears: lane %0d FRAME reads %0d after clear %0d, the top took %0d samples",
+                       lane, frame_reads[clear][lane], clear, taken));
+    end
+
+    // the record carries the frame number of the fitted sample, the third of the pulse
+    if (records != 1)
+      fail($sformatf("clears: lane %0d gave %0d records, not 1", lane, records));
+    else if (fitted != (strobe.size() + 2) % 64)
+      fail($sformatf("clears: lane %0d record frame %0d, the fitted sample is frame %0d", lane,
+                     fitted, strobe.size() + 2));
+    else
+      $display("clears: lane %0d took %0d samples, record frame %0d", lane, value.size(), fitted);
   endtask
 
   task automatic run_collisions();

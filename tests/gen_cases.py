@@ -452,6 +452,29 @@ def records():
             raise AssertionError("records: a lane has more records than the queue holds")
     # stall end, ready percentage
     write_run("records", [segment], setup.templates, plan=[420, 60])
+    run_clears(generator)
+
+
+def run_clears(generator):
+    """Ten stretches of traffic, each ended by a clear of CONTROL.run, and a pulse that
+    channel 0 of every lane fits once run is set again. Channel 0 of every lane carries the
+    number of its strobe, from 1 to 1000, below the fit threshold."""
+    folder = CASES / "records"
+    threshold = 1000
+    lines = []
+    for lane in range(LANES):
+        lines.append(script_entry(WRITE, TOP, ZS_THRESHOLD + CHANNELS * lane, 0))
+        lines.append(script_entry(WRITE, lane + 1, THRESHOLD, threshold))
+    write_lines(folder / "clears_setup.hex", lines)
+
+    # frames of each stretch, the pulse's samples, and each lane's record without its frame
+    stretches = [generator.randint(10, 30) for _ in range(10)]
+    pulse = [1008, 1020, 1012, 0]
+    amplitude, phase = model.fit_pulse(*pulse[:3])
+    records = [model.encode_record(lane, 0, False, False, amplitude, phase, 0)
+               for lane in range(LANES)]
+    write_lines(folder / "clears.hex", [f"{value:08x}" for value in stretches + pulse + records])
+    print(f"  clears: stretches {stretches}, pulse amplitude {amplitude} phase {phase}")
 
 
 def collisions():
