@@ -437,8 +437,8 @@ Counters are 16 bits, saturate at 65535, and are cleared by any write.
      - ``FRAME``
      - RO
      - 0
-     - ``[11:0]`` frames issued since the core reset (1 once frame 0 has been
-       issued)
+     - ``[11:0]`` frames whose channel-0 sample has left on the corrected
+       stream since the core reset (1 once frame 0's has left)
    * - ``0x0010`` + c
      - ``PEDESTAL[c]``
      - RW
