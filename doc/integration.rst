@@ -378,10 +378,10 @@ To start the block after power-up:
    (command byte ``0xC0``, address ``0x0000``, data ``0x0001``).
 
 After a core reset alone, repeat steps 3 to 5. The templates survive the
-reset, but a ring write that reaches a node within about three ring cycles
-of its core entering reset is lost without a flag (see Known limits), and a
-template word that was being loaded then may hold its old value. So your
-software must either read every template word back from every copy
+reset. A ring write that reaches a node after its core entered reset is
+refused and sets ``RING_STATUS[1]``, but one that reached it just before can
+be lost with the reset, and a template word that was being loaded then may
+hold its old value. So your software must either read every template word back from every copy
 (``TEMPLATE_ADDRESS``, ``TEMPLATE_COPY`` and ``TEMPLATE_DATA0`` to ``3``) and
 compare it with the intended word, or load the templates again. After a ring
 reset alone, send again every packet that was in flight and read back what
@@ -676,11 +676,6 @@ is still within 142 um of a group that holds each kind of cell
 Known limits
 ------------
 
-- A ring write that reaches a node within about three ring cycles of its
-  core entering reset or BIST is lost without a flag, because the ring side
-  cannot know of the reset sooner. Send no write around the assertion of
-  ``rst_n`` or the rise of ``bist_mode``, and read back what was written
-  near it.
 - Templates survive a core reset, so a lost template write leaves the old
   word in place. After every core reset, read the templates back or load
   them again (see Resets).

@@ -391,9 +391,13 @@ Writes leave the ring domain through an asynchronous FIFO with Gray-coded
 pointers and take effect in the core in arrival order. Each register of a
 write packet is taken or refused when its second data byte arrives, so a
 packet sent in the first ring cycles after a ring reset is taken once the
-crossing is up, a few ring cycles later. A write that reaches a node within
-about three ring cycles of its core entering reset or BIST is lost with the
-reset and not flagged, because the ring side cannot know of the reset sooner. Read-backs cross by a
+crossing is up, a few ring cycles later. A write that reaches a node after
+its core has entered reset or BIST is refused and sets ``RING_STATUS[1]``.
+The node's copy of the core state follows the reset two ring cycles late, so
+the writes that it passes to the crossing in those cycles are cleared from
+the FIFO and flagged as refused too. A write that reached the node before the
+reset is taken or lost with the reset, and one that reached it in the ring
+cycle before may also set the flag. Read-backs cross by a
 request/acknowledge handshake with held data. Each crossing is reset as one
 unit, on both sides, while either domain is in reset. The ring side keeps a
 synchronized copy of the core's reset state, and a write or read-back sent to

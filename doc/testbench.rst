@@ -158,6 +158,11 @@ Runs
        ``TEMPLATE_ADDRESS`` exactly once. In every lane the registers read
        their defaults and the counters and frame number read zero. ``run``
        stays clear and no word but the sync word leaves for 1,000 cycles.
+       After the last segment, ten more core resets of 100 to 160 cycles
+       each meet a one-register write to one node, which reaches the node at
+       the first or the second ring edge after the reset. After the release,
+       ``RING_STATUS`` must read 0x0002 at that node and 0x0000 at the
+       others, and the register must keep its default.
      - 0.6
    * - ``ring_reset``
      - ``ring_rst_n`` alone in mid-traffic, with one write in the crossing and
@@ -189,7 +194,9 @@ Runs
        the end leaves the flags clear. Twelve short BIST runs follow, each
        after one or two reads of ``u_lane0``. A read of ``HYSTERESIS`` is
        sent before ``bist_mode`` falls, 0 to 5 ring cycles earlier, and must
-       come back refused, late or fresh, never with an earlier answer.
+       come back refused, late or fresh, never with an earlier answer. Ten
+       BIST entries of 200 to 400 cycles then meet a write as in
+       ``core_reset``.
      - 0.8
    * - ``bist`` with a fault
      - the same with a stuck bit in every macro of the lanes, or of
@@ -284,6 +291,9 @@ The following rules of the interface are each checked in the run named.
    * - a read-back that meets a ring reset or the end of BIST is refused or
        answered with the register's value
      - ``ring_reset``, ``bist``
+   * - a write that reaches its node just after the core enters reset or
+       BIST is refused and flagged at that node alone
+     - ``core_reset``, ``bist``
    * - admission and the drop counts
      - ``admission``, ``noise``
    * - record order, the record queue's 256 places and dropped records

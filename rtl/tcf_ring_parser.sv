@@ -69,6 +69,9 @@ module tcf_ring_parser
   logic [7:0]            status_byte;
   logic [15:0]           answer_next;
   logic [7:0]            ring_out_next;
+  logic                  ring_up_last;
+  logic [2:0]            push_history;
+  logic                  write_dropped;
 
   // decode the command byte
   assign operation = ring_in[7:6];
@@ -192,11 +195,26 @@ module tcf_ring_parser
     end
   end
 
+  // Count the writes of the last three ring cycles as refused when ring_up falls. ring_up follows
+  // a core reset or BIST hold two ring cycles late, and the crossing clears the writes pushed
+  // meanwhile, or one pushed just before that the core had not taken yet.
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      ring_up_last <= 1'b0;
+      push_history <= '0;
+    end else begin
+      ring_up_last <= ring_up;
+      push_history <= {push_history[1:0], write_push};
+    end
+  end
+
+  assign write_dropped = ring_up_last && !ring_up && |push_history;
+
   // keep the refused-write flag
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       write_refused <= 1'b0;
-    end else if (write_refuse) begin
+    end else if (write_refuse || write_dropped) begin
       write_refused <= 1'b1;
     end else if (status_write) begin
       write_refused <= 1'b0;

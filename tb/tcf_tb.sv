@@ -618,6 +618,79 @@ module tcf_tb;
       fail($sformatf("%0d words left the port while run was clear", u_check.words_since_sync));
   endtask
 
+  // send one write so that its last byte reaches the node just after the core enters reset or BIST
+  // The write is queued on an idle ring at a falling edge, so its last byte is driven 180 ns later
+  // and reaches node n at the (n + 1)th ring edge after that. The core reset is placed lead ns
+  // before that edge. bist_mode rises at the first clk edge after that point, and the top holds
+  // its core three clk cycles later and the lanes four. Each lead puts the arrival at the first
+  // or the second ring edge after the core entered reset or BIST, and the write must be refused.
+  task automatic write_into_reset(input int node, input int lead, input bit bist, input int hold);
+    int address;
+    logic [15:0] default_value;
+    logic [15:0] data;
+    longint syncs;
+    bit down;
+    int tries;
+    string entry;
+    entry = bist ? "rise of bist_mode" : "core reset";
+    address = node == 0 ? ZS_THRESHOLD + 5 : (node % 2 == 1 ? HYSTERESIS : PEDESTAL + node);
+    default_value = node == 0 ? 16'd4095 : 16'h0000;
+    u_ring.flush();
+    u_check.await_sync();
+    syncs = u_check.syncs;
+    @(negedge ring_clk);
+    u_ring.write_one(node, address, 16'h0155);
+    #(220.0 + RING_PERIOD * node - lead);
+    if (bist) begin
+      @(posedge clk);
+      bist_mode <= 1'b1;
+      repeat (hold) @(posedge clk);
+      bist_mode <= 1'b0;
+    end else begin
+      rst_n = 1'b0;
+      repeat (hold) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
+    wait_sync(syncs);
+
+    // wait until every core is up again
+    tries = 0;
+    do begin
+      down = 1'b0;
+      for (int other = 0; other <= 4; other++) begin
+        read_value(other, RING_STATUS, data);
+        down |= data[0];
+      end
+      tries++;
+    end while (down && tries < FIRST_READ_TRIES);
+    if (down)
+      fail("a node still reports its core in reset");
+
+    // the write is refused and flagged at its node alone
+    read_value(node, RING_STATUS, data);
+    $display("write to node %0d register %04h, %0d ns after the %s: RING_STATUS %04h", node,
+             address, lead, entry, data);
+    if (data != 16'h0002)
+      fail($sformatf("node %0d RING_STATUS reads %04h after a write %0d ns after the %s, expected 0002",
+                     node, data, lead, entry));
+    for (int other = 0; other <= 4; other++)
+      if (other != node)
+        expect_register(other, RING_STATUS, 16'h0000);
+    expect_register(node, address, default_value);
+    u_ring.write_one(node, RING_STATUS, 16'h0000);
+    u_ring.flush();
+    expect_register(node, RING_STATUS, 16'h0000);
+  endtask
+
+  // writes into each node's core reset or BIST entry, at the first and the second ring edge
+  task automatic writes_into_reset(input bit bist);
+    for (int node = 0; node <= 4; node++)
+      for (int edge_index = 0; edge_index < 2; edge_index++)
+        write_into_reset(node, plan[2 + edge_index] + 2 * node, bist,
+                         plan[4] + (bist ? 50 : 15) * node);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -668,6 +741,7 @@ module tcf_tb;
     setup_segment("third");
     drain("third");
     close_segment("third");
+    writes_into_reset(1'b0);
   endtask
 
   task automatic run_ring_reset();
@@ -945,11 +1019,13 @@ module tcf_tb;
         fail("bist_fail stays high after the core reset");
     end
 
-    // read-backs across further BIST runs
-    if (!faulty)
+    // read-backs across further BIST runs, and writes into its entry
+    if (!faulty) begin
       for (int offset = 0; offset < 6; offset++)
         for (int reads = 1; reads <= 2; reads++)
           read_across_bist(offset, reads);
+      writes_into_reset(1'b1);
+    end
   endtask
 
   // run BIST once more and check the flags of its fault

@@ -345,8 +345,9 @@ def core_reset():
                         2, frames - 40, [30, 50], (100, 300), NARROW)
         segments.append(Segment(name, setup, stimulus.frames(),
                                 template_channels=range(4) if name == "first" else ()))
-    # reset frames of the first two segments, and the template word written after each
-    write_run("core_reset", segments, setup.templates, plan=[180, 150])
+    # reset frames of the first two segments, then for the writes into a reset the ns from the
+    # reset to the write's arrival at the first and at the second ring edge, and the hold in cycles
+    write_run("core_reset", segments, setup.templates, plan=[180, 150, 24, 62, 100])
 
 
 def ring_reset():
@@ -420,8 +421,11 @@ def bist():
     stimulus = Stimulus(420, after_setup.pedestals, 1.5, 7)
     periodic_pulses(stimulus, generator, range(32), 2, 380, [20, 30], (200, 400))
     after = Segment("after", after_setup, stimulus.frames(), template_channels=range(4))
-    # FIFO rows to fill, and frames played after that while records back up
-    write_run("bist", [before, after], after_setup.templates, plan=[FIFO_ROWS - 6, 60])
+    # FIFO rows to fill, and frames played after that while records back up, then for the writes
+    # into BIST entry the ns from the rise of bist_mode to the write's arrival at the first and
+    # at the second ring edge after the entry, and the hold in cycles
+    write_run("bist", [before, after], after_setup.templates,
+              plan=[FIFO_ROWS - 6, 60, 34, 74, 200])
 
 
 def template_reset():
