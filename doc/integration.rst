@@ -382,11 +382,11 @@ After a core reset alone, repeat steps 3 to 5. The templates survive the
 reset. A ring write that reaches a node after its core entered reset is
 refused and sets ``RING_STATUS[1]``, but one that reached it just before can
 be lost with the reset, and a template word that was being loaded then may
-hold its old value. So your software must either read every template word back from every copy
-(``TEMPLATE_ADDRESS``, ``TEMPLATE_COPY`` and ``TEMPLATE_DATA0`` to ``3``) and
-compare it with the intended word, or load the templates again. After a ring
-reset alone, send again every packet that was in flight and read back what
-it wrote.
+hold its old value. So your software must either read every template word back
+from every copy (``TEMPLATE_ADDRESS``, ``TEMPLATE_COPY`` and
+``TEMPLATE_DATA0`` to ``3``) and compare it with the intended word, or load
+the templates again. After a ring reset alone, send again every packet that
+was in flight and read back what it wrote.
 
 Memory BIST
 -----------
