@@ -9,8 +9,8 @@ layout of commit ``761c7c4``, whose hand-off views ``make handoff`` built in
 run H2, unless a figure names another run. The lane is that of release 1.0,
 unchanged.
 
-Release 2.0
------------
+Releases 2.0 and 2.1
+--------------------
 
 Release 2.0 is laid out again so that the same block runs with ``clk`` at
 160 MHz (6.25 ns) or at 180 MHz (5.55 ns), the grade for an analog section
@@ -23,39 +23,40 @@ crossings, one core period. The port budgets are the same in ns at both
 ratings (``doc/timing.rst``).
 
 The outline, pins, keep-out and supply taps are those of release 1.1, so a
-chip floorplan made for release 1.1 or 1.2 takes release 2.0 unchanged,
-but the inside is new: the GDS, the netlists and the timing views all
-differ. The figures of the release are those of run F17
-(``runs/signoff-2.0.rst``) and the hand-off of run H4
-(``runs/handoff-2.0.rst``), and flat timing of the same layout at both
+chip floorplan made for release 1.1 or 1.2 takes release 2.0 and 2.1
+unchanged. Release 2.1 repairs three defects of release 2.0 and is laid out
+again, so its GDS, netlists and timing views differ from release 2.0's.
+The figures below are those of release 2.1, from run F21
+(``runs/signoff-2.1.rst``) and the hand-off of run H6
+(``runs/handoff-2.1.rst``), with flat timing of the same layout at both
 ratings:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 2.0
+     - Release 2.1
    * - ``clk`` insertion at the top's registers, slow
-     - 2.271 to 2.466 ns, mean 2.343
+     - 2.168 to 2.277 ns, mean 2.233
    * - ``clk`` insertion at all registers, fast
-     - 0.976 to 1.070 ns, mean 1.017
+     - 0.917 to 1.036 ns, mean 0.972
    * - ``ring_clk`` insertion at the top's registers, slow and fast
-     - 1.867 to 1.912 ns, 0.834 to 0.849 ns
+     - 1.807 to 1.865 ns, 0.806 to 0.826 ns
    * - macros ahead of their registers, slow and fast
-     - 0.733 to 0.800 ns, 0.305 to 0.331 ns
+     - 0.744 to 0.861 ns, 0.313 to 0.359 ns
    * - ADC capture registers from their mean, slow and fast
-     - 0.036 ns, 0.018 ns
+     - 0.075 ns, 0.058 ns
    * - flat setup and hold, every mode, at 6.25 ns
-     - +0.867 ns (slow), +0.077 ns (fast)
+     - +0.769 ns (slow), +0.058 ns (fast)
    * - flat setup and hold, every mode, at 5.55 ns
-     - +0.196 ns (slow), +0.077 ns (fast)
+     - +0.069 ns (slow), +0.058 ns (fast)
    * - merged top GDS (``gds/tcf_top.gds``), SHA-256
-     - ``a3b39e438d2328015ffdff7ce1f98fea5f639e68ad532046ec68ab257c0d38e7``
+     - ``d42c0e53e566592541f2286322e5fb45b9ffb27a7c592ece912ad145c67e8230``
    * - lane GDS (``tcf_lane``), SHA-256
-     - ``c35f1ec3b5b415b141657902a2493cf6d2896f08b97650ccd72425503ec1aaaa``
+     - ``4e462bdd9dae9c214f501b77e797b6a4d463d603dd001af2faca0474e7e6166a``
 
 The clock figures in the sections below are those of release 1.1 unless
-they name release 2.0.
+they name a later release.
 
 Outline
 -------

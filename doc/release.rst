@@ -1,6 +1,113 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with three repairs of the RTL, laid out again at
+both ratings. The outline, pins, keep-out, supply taps, registers and
+ratings are those of release 2.0. The design inputs of the release are those
+of commit ``c7d7f80``, and every figure here comes from its release run F21,
+a whole ``make signoff`` of that commit from a clean checkout beside the
+locked files, with an empty build folder (``runs/signoff-2.1.rst``). The RTL
+is frozen again at that commit.
+
+What changed
+~~~~~~~~~~~~
+
+- The frame number is counted where a frame's channel-0 sample leaves the
+  lane on the corrected stream, as the top counts it. ``FRAME``, the record
+  frame numbers and the trailer frame numbers agree after any number of
+  clears of ``run``. A sample that was issued but has not left when ``run``
+  is cleared is dropped, with any fit on it (``doc/specification.rst``,
+  Sequencing).
+- A ring write that reaches its node after the node's core has entered
+  reset or BIST is refused and sets ``RING_STATUS[1]``, at the top's node
+  and at every lane's (``doc/interface.rst``, Register ring). In release
+  2.0 such a write was lost without a flag.
+- The packer writes a part row after its timeout whether or not a cluster
+  is open, so the words of closed clusters and the records leave after a
+  stop while a stopped lane's cluster stays open (``doc/specification.rst``,
+  Packing and admission). In release 2.0 they waited until the lanes ran
+  again.
+- The top has a spare group beside its lockup latches, and every row of the
+  top is within 143 um of a group. A Metal4 obstruction along the west edge
+  keeps the density steps within limit, the latches' clock buffers keep to
+  the fanout limit and their clock chains are routed at twice the width
+  and spacing (``doc/floorplan.rst``).
+- CI fails on router violations, antenna violations after detailed routing,
+  unrouted nets and open supplies that ``signoff/pending`` does not list
+  (``doc/routing.rst``, Route check).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core period
+     - Verdict of run F21
+     - Setup at slow, hold at fast
+   * - ``tcf_lane``
+     - 6.25 ns
+     - ``SIGNOFF PASS``, 28 checks, the lock check included
+     - +0.943 ns, +0.089 ns
+   * - ``tcf_lane_180mhz``
+     - 5.55 ns
+     - ``SIGNOFF PASS``, 29 checks, the goal ``period_ns`` at most 5.55
+       included
+     - +0.243 ns, +0.089 ns
+   * - ``tcf_top``
+     - 6.25 ns
+     - ``SIGNOFF PASS``, 30 checks, the levels check on ``tcf_lane``
+     - +0.706 ns, +0.046 ns
+   * - ``tcf_top_180mhz``
+     - 5.55 ns
+     - ``SIGNOFF PASS``, 30 checks, the goal and the levels check on
+       ``tcf_lane_180mhz``
+     - +0.006 ns, +0.046 ns
+
+The project's own checks of the same build all passed at both ratings: the
+route check, flat timing (+0.769 and +0.069 ns setup, +0.058 ns hold), the
+drop check of the top's grid at each rating's power (0.469% and 0.516%),
+scan shift through every chain, the four-state check, the density maps
+(worst step 17.2 points), the stricter antenna deck (no marker), off-grid
+and minimum-area on the merged GDS, clock buffers without sinks, and the
+floorplan and spare checks. The power at the workload is 319.4 mW at 160
+MHz and 352.1 mW at 180 MHz. The merged top GDS is ``d42c0e53...8230`` and
+the lane's ``4e462bdd...166a``.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds no row. Weaknesses that no sign-off row holds:
+
+- The top's setup at 5.55 ns is +0.006 ns after extraction, the thinnest
+  margin of the release.
+- CI does not fail on negative slack after routing. The route stage's
+  estimate at global route read -0.154 ns at the top in F21, where the
+  extracted timing passed.
+- The sign-off's mutant that drops bit 8 of the packer's gained budget from
+  the room flags' compares survives the testbench, which never brings the
+  budget into the range where that bit decides. The project's packer bench
+  catches it.
+- A ring write that reaches its node in the ring cycle before its core
+  enters reset or BIST can set ``RING_STATUS[1]`` although it was taken,
+  and a template write that reached its node shortly before a core reset
+  can be lost without a flag (``doc/integration.rst``, Resets).
+- The deadline of 150 cycles for the words after a stop is checked by the
+  ``admission`` run for its own traffic; the specification gives no bound
+  while the FIFO is full or records are queued.
+- Global routing after repair counts 167 places of overflow in the lane
+  and 18 at the top; detailed routing ends with no violation. Hold is not
+  repaired on extracted parasitics after routing.
+- ``make bench`` builds one large C++ file at ``-O1`` and takes most of an
+  hour; the sign-off's bench check does not use it. ``make lint`` fails in
+  its synthesis rules on the testbench's SRAM models, as before.
+- No capture mode is constrained and no test patterns exist; the design
+  has about 163,000 placed cells against the plan's 124,000.
+
 Release 2.0
 -----------
 
@@ -83,8 +190,8 @@ Open items
   tops (fanout 10 on one latch clock net; clock slew 151.4 ps at one latch
   at typ), with both lanes and every project check passing; the head,
   commit ``e5e5508``, passed the sign-off's clocks, electrical and slack
-  checks on its top layout (run C10) and has no whole release run yet
-  (``runs/signoff-2.0.rst``). Release 2.0 stays as signed off by F17.
+  checks on its top layout (run C10). Release 2.1 signs off that layout
+  (run F21).
 - The sign-off's mutant that drops bit 8 of the packer's gained budget from
   the room flags' compares survives the locked testbench; the project's
   packer bench catches it.

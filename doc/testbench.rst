@@ -438,7 +438,7 @@ Where the interface leaves a point open, the testbench expects the following.
 Mutant survivors
 ----------------
 
-Three mutants of the lane's draw survive every run. Each one changes the
+Two mutants of the lane's draw survive every run. Each one changes the
 lane only where ``tcf_top`` never looks, so no test at the ports of the top
 can reach it. The sign-off's bars allow for them.
 
@@ -466,16 +466,6 @@ can reach it. The sign-off's bars allow for them.
        once (``core_reset``). The registers that only the reset clears
        (pipeline data, the sample history and the read-back word) are never
        used before a fresh frame or a new read overwrites them.
-   * - 93
-     - the fit states of ``u_pulse_fit`` rotate in every cycle, not only
-       with a sample
-     - The states rotate out of order only in a cycle without a sample while
-       ``run`` is set and the lane is not held. In step the lane issues a
-       sample in every cycle, so such a cycle comes only before a restart (a
-       late, early or idle strobe). The first frame after a restart is
-       fresh. It takes every channel's state as armed, and its eight samples
-       write all eight states again in channel order. The ``noise`` and
-       ``collisions`` runs have late, early and idle strobes in mid-run.
    * - 100
      - the hold no longer clears the slot valid pipeline of template copy 2
        (the sign-off names the net after the overflow counter's ``hold``
@@ -486,6 +476,10 @@ can reach it. The sign-off's bars allow for them.
        ``CONTROL.run``, so no sample is issued again until a ring write sets
        it, long after the pipeline has emptied. Only the lane's
        ``sample_out_value`` differs, while ``sample_out_valid`` is low.
+
+Mutant 93 of the same draw, in which the fit states of ``u_pulse_fit``
+rotate in every cycle, is proved equivalent to the design by the sign-off
+(run F21) and is not counted as a survivor.
 
 Release 1.2
 -----------

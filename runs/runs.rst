@@ -891,3 +891,36 @@ decision are linked in the last column.
      -
      -
      - :doc:`signoff-2.0`
+   * - F20
+     - ``e5e5508``
+     - lane, top, both ratings
+     - release run of the layout with latch clock chains at twice the width and spacing: stopped with its session before a verdict, no report
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`signoff-2.1`
+   * - F21
+     - ``c7d7f80``
+     - lane, top, both ratings
+     - release run of 2.1 (frame count on the corrected stream, ring writes refused at a core reset or BIST entry, part rows while clusters are open, route check): whole ``make signoff`` from a clean checkout beside the locked files, ``SIGNOFF PASS`` at all four levels, every project check passed
+     - +0.943, +0.243 (lanes at 6.25 and 5.55 ns), +0.706, +0.006 (tops)
+     - 0
+     - +0.089 (lanes), +0.046 (tops)
+     - 167 (lane), 18 (top)
+     - 0 (all)
+     - 0.550 (lanes), 0.837 (tops)
+     - :doc:`signoff-2.1`
+   * - H6
+     - ``c7d7f80``
+     - top
+     - hand-off views of release 2.1 with the constraints of both ratings, their checks and planted cases, in F21's build: passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff-2.1`

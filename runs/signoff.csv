@@ -3,67 +3,67 @@ tcf_lane,bench_cycles,19200
 tcf_lane,bench_drop_count,0
 tcf_lane,bench_fifo_high_water,10
 tcf_lane,bench_samples_per_cycle,4
-tcf_lane,cell_area_um2,553601
+tcf_lane,cell_area_um2,550308
 tcf_lane,core_area_um2,1.42104e+06
 tcf_lane,die_area_um2,1.4616e+06
 tcf_lane,excepted_endpoints,394
 tcf_lane,exceptions,14
-tcf_lane,hold_slack_ns,0.078853
+tcf_lane,hold_slack_ns,0.088661
 tcf_lane,max_delays_ns,6.25
 tcf_lane,period_ns,6.25
-tcf_lane,power_mw,63.8116
-tcf_lane,setup_slack_ns,0.824891
-tcf_lane,synth_cells,22623
-tcf_lane,timed_endpoints,47521
-tcf_lane,wire_length_um,1.72818e+06
+tcf_lane,power_mw,62.4904
+tcf_lane,setup_slack_ns,0.942852
+tcf_lane,synth_cells,22621
+tcf_lane,timed_endpoints,47011
+tcf_lane,wire_length_um,1.71808e+06
 tcf_lane_180mhz,bench_cycles,19200
 tcf_lane_180mhz,bench_drop_count,0
 tcf_lane_180mhz,bench_fifo_high_water,10
 tcf_lane_180mhz,bench_samples_per_cycle,4
-tcf_lane_180mhz,cell_area_um2,553601
+tcf_lane_180mhz,cell_area_um2,550308
 tcf_lane_180mhz,core_area_um2,1.42104e+06
 tcf_lane_180mhz,die_area_um2,1.4616e+06
 tcf_lane_180mhz,excepted_endpoints,394
 tcf_lane_180mhz,exceptions,14
-tcf_lane_180mhz,hold_slack_ns,0.078853
+tcf_lane_180mhz,hold_slack_ns,0.088661
 tcf_lane_180mhz,max_delays_ns,5.55
 tcf_lane_180mhz,period_ns,5.55
-tcf_lane_180mhz,power_mw,70.0991
-tcf_lane_180mhz,setup_slack_ns,0.124892
-tcf_lane_180mhz,synth_cells,22623
-tcf_lane_180mhz,timed_endpoints,47521
-tcf_lane_180mhz,wire_length_um,1.72818e+06
+tcf_lane_180mhz,power_mw,68.6179
+tcf_lane_180mhz,setup_slack_ns,0.242852
+tcf_lane_180mhz,synth_cells,22621
+tcf_lane_180mhz,timed_endpoints,47011
+tcf_lane_180mhz,wire_length_um,1.71808e+06
 tcf_top,bench_cycles,19200
 tcf_top,bench_drop_count,0
 tcf_top,bench_fifo_high_water,10
 tcf_top,bench_samples_per_cycle,4
-tcf_top,cell_area_um2,834290
-tcf_top,core_area_um2,8.19196e+06
+tcf_top,cell_area_um2,836506
+tcf_top,core_area_um2,8.19584e+06
 tcf_top,die_area_um2,8.29874e+06
 tcf_top,excepted_endpoints,422
 tcf_top,exceptions,14
-tcf_top,hold_slack_ns,0.061451
+tcf_top,hold_slack_ns,0.045505
 tcf_top,max_delays_ns,6.25
 tcf_top,period_ns,6.25
-tcf_top,power_mw,324.864
-tcf_top,setup_slack_ns,0.832848
-tcf_top,synth_cells,35752
-tcf_top,timed_endpoints,55625
-tcf_top,wire_length_um,3.71465e+06
+tcf_top,power_mw,319.363
+tcf_top,setup_slack_ns,0.706116
+tcf_top,synth_cells,35961
+tcf_top,timed_endpoints,55607
+tcf_top,wire_length_um,3.72309e+06
 tcf_top_180mhz,bench_cycles,19200
 tcf_top_180mhz,bench_drop_count,0
 tcf_top_180mhz,bench_fifo_high_water,10
 tcf_top_180mhz,bench_samples_per_cycle,4
-tcf_top_180mhz,cell_area_um2,834290
-tcf_top_180mhz,core_area_um2,8.19196e+06
+tcf_top_180mhz,cell_area_um2,836506
+tcf_top_180mhz,core_area_um2,8.19584e+06
 tcf_top_180mhz,die_area_um2,8.29874e+06
 tcf_top_180mhz,excepted_endpoints,422
 tcf_top_180mhz,exceptions,14
-tcf_top_180mhz,hold_slack_ns,0.061451
+tcf_top_180mhz,hold_slack_ns,0.045505
 tcf_top_180mhz,max_delays_ns,5.55
 tcf_top_180mhz,period_ns,5.55
-tcf_top_180mhz,power_mw,358.292
-tcf_top_180mhz,setup_slack_ns,0.182152
-tcf_top_180mhz,synth_cells,35752
-tcf_top_180mhz,timed_endpoints,55625
-tcf_top_180mhz,wire_length_um,3.71465e+06
+tcf_top_180mhz,power_mw,352.136
+tcf_top_180mhz,setup_slack_ns,0.006116
+tcf_top_180mhz,synth_cells,35961
+tcf_top_180mhz,timed_endpoints,55607
+tcf_top_180mhz,wire_length_um,3.72309e+06
