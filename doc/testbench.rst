@@ -150,7 +150,7 @@ Runs
        high. Prints ``FIGURE samples_per_cycle``, the drop count, the FIFO
        high-water mark and the cycle count. Channel 7 of every lane has a
        pedestal above 255. It is also the activity run for power.
-     - 0.7
+     - 1.4
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, twice (once after an odd and once
        after an even word since the sync word). During the reset a read-back
@@ -164,7 +164,7 @@ Runs
        the first or the second ring edge after the reset. After the release,
        ``RING_STATUS`` must read 0x0002 at that node and 0x0000 at the
        others, and the register must keep its default.
-     - 0.6
+     - 1.2
    * - ``ring_reset``
      - ``ring_rst_n`` alone in mid-traffic, with one write in the crossing and
        one half sent. The stream must match the model in full, no stale write
@@ -175,7 +175,7 @@ Runs
        one or two reads, and a read of ``HYSTERESIS`` sent 0 to 5 ring cycles
        after the first possible one must come back refused or with the
        register's value, never with an earlier answer.
-     - 0.5
+     - 0.9
    * - ``admission``
      - ``rd_ready`` low until 12 FIFO entries are free, then all 32 channels
        over threshold in one frame, a second burst once the FIFO has drained,
@@ -185,11 +185,11 @@ Runs
        lanes stop twice, once with ``run`` cleared and once with the strobes
        stopped. Every cluster closed and every record fitted before a stop
        must have left the port 150 cycles after the last strobe.
-     - 0.3
+     - 0.4
    * - ``calibration``
      - all 32 channels over threshold in the same sample with 8-sample
        clusters into an empty FIFO, four times: every word must arrive.
-     - 0.5
+     - 1.0
    * - ``bist``
      - BIST entered with the FIFO full and records backed up behind it in the
        record buffers, then ``rd_ready`` high: ``bist_done`` rises,
@@ -202,7 +202,7 @@ Runs
        come back refused, late or fresh, never with an earlier answer. Ten
        BIST entries of 200 to 400 cycles then meet a write as in
        ``core_reset``.
-     - 0.8
+     - 2.8
    * - ``bist`` with a fault
      - the same with a stuck bit in every macro of the lanes, or of
        ``u_lane0`` alone in the lane's sign-off. ``bist_fail`` rises and stays
@@ -211,7 +211,7 @@ Runs
        elsewhere. Two short BIST runs follow without a core reset between
        them, each with one faulty macro (see the table below), and only that
        macro's flag may be set in each. A core reset then clears the flags.
-     - 0.7
+     - 1.1
    * - ``template_reset``
      - a core reset during a template load, three times at different points.
        Every copy of each lane must read back the same word, either the old
@@ -219,7 +219,7 @@ Runs
        ``TEMPLATE_DATA3`` alone after a write of ``HYSTERESIS``, and every
        copy of each lane must hold the first three parts of the word before
        it.
-     - 0.6
+     - 0.7
    * - ``records``
      - pulses on the same samples in all four lanes, ``rd_ready`` low until
        the FIFO is full and then random: every record must arrive, in order.
@@ -238,7 +238,7 @@ Runs
        counts, an early, a late and an idle strobe. The overflow counters are
        cleared by the last write before the traffic and must then count
        every overflow.
-     - 0.4
+     - 0.7
    * - ``noise``
      - random pulses and noise on all channels with ``rd_ready`` high 70% of
        the time. After a core reset, the ``thresholds`` segment sets a
@@ -247,14 +247,14 @@ Runs
        It then runs plateaus over the zero-suppression threshold through an
        idle gap of 40 cycles, a gap of 300 cycles that follows a closed
        cluster, a late strobe and an early strobe.
-     - 0.4
+     - 1.3
    * - ``record_overflow``
      - ``rd_ready`` low while six channels of every lane fit pulses, so that
        every record queue overflows: dropped flags and ``RECORD_DROP_COUNT``.
-     - 0.3
+     - 1.7
 
-The seconds are wall-clock times of Verilator runs on the project machine,
-without the build.
+The seconds are the wall-clock times of the runs at 6.25 ns in the
+sign-off's bench check of ``tcf_top`` in run F21, without the build.
 
 Rules and runs
 --------------

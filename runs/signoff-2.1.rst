@@ -129,9 +129,9 @@ its session before it reached a verdict and left no report.
 What was not run
 ----------------
 
-The ``Seconds`` column of the testbench's runs in ``doc/testbench.rst`` was
-not measured again after the new steps of ``records``, ``core_reset``,
-``bist`` and ``admission``. ``make bench``, which builds the testbench as
+The ``Seconds`` column of the testbench's runs in ``doc/testbench.rst``
+gives the wall-clock times of F21's bench check of ``tcf_top`` at 6.25 ns.
+``make bench``, which builds the testbench as
 one large file at ``-O1``, was not run; the repairs' tests ran in builds of
 the same sources at ``-O0``, and the sign-off's own bench check ran every
 run at both periods. CI does not judge negative slack after routing.
