@@ -924,3 +924,14 @@ decision are linked in the last column.
      -
      -
      - :doc:`handoff-2.1`
+   * - CI13
+     - ``c7d7f80``
+     - lane, top
+     - ``.ci/run`` from a clean clone, empty HOME, beside H6: passed in 20 minutes, the route check and its cases included; GDS of both levels byte-identical to F21's
+     -
+     -
+     -
+     -
+     - 0 (all)
+     -
+     - :doc:`signoff-2.1`

@@ -118,6 +118,10 @@ merged, ``make function`` (the sign-off's lock, design and bench checks at
 all four levels, with mutants and coverage at the top) and
 ``make packer-bench`` passed on ``c7d7f80``.
 
+CI (``.ci/run`` from a clean clone with an empty HOME, run CI13) passed on
+``c7d7f80`` in 20 minutes, beside the hand-off run H6, the route check and
+its cases included, and wrote the same two GDS files as F21 byte for byte.
+
 The top's layout is that of commit ``e5e5508`` and the commits before it
 (``runs/signoff-2.0.rst``, Spare rows beside the latches): rows for a spare
 group west of ``u_lane0``, the Metal4 obstruction west of x = 7.56 um, the
