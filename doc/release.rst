@@ -18,9 +18,8 @@ What changed
 - The frame number is counted where a frame's channel-0 sample leaves the
   lane on the corrected stream, as the top counts it. ``FRAME``, the record
   frame numbers and the trailer frame numbers agree after any number of
-  clears of ``run``. A sample that was issued but has not left when ``run``
-  is cleared is dropped, with any fit on it (``doc/specification.rst``,
-  Sequencing).
+  clears of ``run``. What a clear of ``run`` drops, samples and fits, is
+  given in ``doc/specification.rst``, Sequencing.
 - A ring write that reaches its node after the node's core has entered
   reset or BIST is refused and sets ``RING_STATUS[1]``, at the top's node
   and at every lane's (``doc/interface.rst``, Register ring). In release

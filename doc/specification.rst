@@ -115,7 +115,11 @@ Samples are issued only while ``CONTROL.run`` is set. While it is clear, the
 slot lists and fit state are held clear, no template is read for the datapath,
 ``sample_out_valid`` stays low and no record is made. Records already queued
 still leave. A sample that was issued but has not left on the corrected stream
-when ``run`` is cleared is dropped, and so is any fit on it.
+when ``run`` is cleared is dropped, and so is every fit whose record is not yet
+queued, even where its sample has left: the record is queued four cycles after
+the fitted sample leaves (the fit-to-subtraction loop below), and a fit dropped
+at a clear of ``run`` makes no record and is not counted by ``PULSE_COUNT``,
+``OVERFLOW_COUNT[c]`` or ``STATUS[4]``.
 
 The frame number counts the frames whose channel 0 left the lane on the
 corrected stream since the last core reset. It is 12 bits wide and wraps, and
