@@ -84,9 +84,6 @@ Open items
 
 - The top's setup at 5.55 ns is +0.006 ns after extraction, the thinnest
   margin of the release.
-- CI does not fail on negative slack after routing. The route stage's
-  estimate at global route read -0.154 ns at the top in F21, where the
-  extracted timing passed.
 - The sign-off's mutant that drops bit 8 of the packer's gained budget from
   the room flags' compares survives the testbench, which never brings the
   budget into the range where that bit decides. The project's packer bench

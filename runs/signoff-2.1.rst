@@ -138,4 +138,4 @@ gives the wall-clock times of F21's bench check of ``tcf_top`` at 6.25 ns.
 ``make bench``, which builds the testbench as
 one large file at ``-O1``, was not run; the repairs' tests ran in builds of
 the same sources at ``-O0``, and the sign-off's own bench check ran every
-run at both periods. CI does not judge negative slack after routing.
+run at both periods.
