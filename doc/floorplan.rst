@@ -532,7 +532,7 @@ Top power grid
 
 Each supply net enters at six taps from the chip's TopMetal2 rails, three on
 the north edge and three on the south edge, at a sixth, a half and five
-sixths of the width. Beside the 10 um rails each edge has two 17.5 um
+sixths of the width. Beside the rails each edge has two 17.5 um
 TopMetal2 straps of each net, alternating and 5 um apart. The taps land on
 the pair nearer the die's edge, at the heights that ``[power]`` in
 ``signoff/tcf_top.toml`` gives.
@@ -545,9 +545,11 @@ the pair nearer the die's edge, at the heights that ``[power]`` in
      - Pitch per net (um)
      - Where
    * - TopMetal2
-     - 10.0
+     - 8.5
      - one rail of each net
-     - along the north and the south edge, over the rows under the lanes
+     - along the north and the south edge, over the rows under the lanes;
+       the two rails of an edge 5 um apart, as the kit asks beside a
+       TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR)
    * - TopMetal2
      - 17.5
      - two edge straps of each net on each edge
@@ -590,7 +592,7 @@ TopMetal1 straps and join them. The keep-out gets the TopMetal2 straps only.
 
 The grid builder keeps the straps over a lane inside the lane's outline.
 There they meet the rails and the straps of the top's north region only
-through the side channels, and the lane at the far end of a 10 um rail took
+through the side channels, and the lane at the far end of a rail took
 its current along the rail: a resistive solve of that grid
 (``scripts/ir_grid.py``, at the layout of commit ``a743afc``) put 4.1% of
 the supply on the top's grid at ``u_lane0``'s pins. So the power stage

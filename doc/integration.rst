@@ -137,8 +137,8 @@ apart, and the taps land on the pair nearer the die's edge, at the straps'
 centre lines (``[power]`` in ``signoff/tcf_top.toml``). Each tap is a 17.5 um
 square port of the abstract, centred on the tap point. The block's own grid
 runs 8 um TopMetal2 straps across the whole die every 80 um for each net,
-TopMetal1 straps north to south, and a 10 um TopMetal2 rail of each net along
-both edges.
+TopMetal1 straps north to south, and an 8.5 um TopMetal2 rail of each net
+along both edges, the two rails of an edge 5 um apart.
 
 .. list-table::
    :header-rows: 1

@@ -78,7 +78,7 @@ reason = "read-back answer, held while the acknowledge toggle crosses"
 
 # The supply enters from the chip's TopMetal2 rails, three taps a net on the north edge and three on
 # the south, at a sixth, a half and five sixths of the width. Each edge has two 17.5 um TopMetal2
-# straps of each net beside the 10 um rails (flow/tcf_top/power.tcl); the taps land on the pair
+# straps of each net beside the rails (flow/tcf_top/power.tcl); the taps land on the pair
 # nearer the die's edge, and the heights are those straps' centre lines.
 [power]
 mode = "func"

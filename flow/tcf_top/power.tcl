@@ -13,16 +13,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. TopMetal2 rails along the north and south edges, over the rows
-# under the lanes and the north region, feed those rows. The taps of each net,
-# three on each edge, land on TopMetal2 edge straps beside the rails, since a
-# 10 um rail alone drops several millivolts between taps 1,467 um apart. Each
+# under the lanes and the north region, feed those rows. The two rails of an
+# edge, 8.5 um wide, stand 5 um apart, since the kit asks 5 um beside a
+# TopMetal2 line wider than 5 um over a run of more than 50 um. The taps of
+# each net, three on each edge, land on TopMetal2 edge straps beside the
+# rails, since a rail alone drops several millivolts between taps 1,467 um apart. Each
 # edge has two 17.5 um straps of each net, 5 um apart and alternating, in
 # the 85 um that two 40 um straps took, because the kit allows 30 um at most
 # without a slit. In the north the edge straps straddle the south edge of
 # the readout FIFO's macros, half on each side, so that the TopMetal2 density
 # steps no more across that edge than elsewhere. TopMetal2 straps cross the
 # die between them, and TopMetal1 straps carry the current north and south.
-set rail_width 10.0
+set rail_width 8.5
+set rail_band 22.0
 set edge_width 40.0
 set split_width 17.5
 set strap_width 8.0
@@ -36,9 +39,16 @@ set fifo_south [tcl::mathfunc::min {*}[lmap inst [find_instances $fifo_master *r
 # Offsets count to a strap's centre, from the core's south edge. The kit
 # asks 5 um between TopMetal2 wires of 5 um or more that run side by side.
 set wide_spacing 5.0
-set south_edge [expr {2 * $rail_width + 2.0 - $rail_width / 2 + $wide_spacing + $edge_width / 2}]
+if {2 * $rail_width + $wide_spacing != $rail_band} {
+  error "two $rail_width um rails $wide_spacing um apart do not fill the $rail_band um band"
+}
+# Each edge's pair of rails fills a band of 22 um: in the south from 5 um
+# below the core's edge, in the north up to 5 um below the core's edge.
+set rail_south [expr {$rail_width / 2 - 5.0}]
+set rail_north [expr {$core_height - 5.0 - $rail_band + $rail_width / 2}]
+set south_edge [expr {$rail_band - 5.0 + $wide_spacing + $edge_width / 2}]
 set north_edge [expr {$fifo_south - $core_bottom - $wide_spacing / 2 - $edge_width / 2}]
-if {$north_edge + 1.5 * $edge_width + $wide_spacing + $wide_spacing > $core_height - 2 * $rail_width - 2.0 - $rail_width / 2} {
+if {$north_edge + 1.5 * $edge_width + $wide_spacing + $wide_spacing > $rail_north - $rail_width / 2} {
   error "the north edge straps at the FIFO's south edge (y = $fifo_south) reach the north rails"
 }
 set strap_first [expr {$south_edge + 1.5 * $edge_width + $wide_spacing + 20.0 + $strap_width / 2}]
@@ -61,10 +71,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 9.0 -pitch 85.44 -offset [expr
 # places on the die, whatever the core's west edge.
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.0 -spacing 2.0 -pitch 85.44 -offset [expr {9.32 - $core_west}] \
   -number_of_straps 1 -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal2 -width $rail_width -spacing 2.0 \
-  -pitch 100.0 -offset 0 -number_of_straps 1 -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal2 -width $rail_width -spacing 2.0 \
-  -pitch 100.0 -offset [expr {$core_height - 2 * $rail_width - 2.0}] -number_of_straps 1 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal2 -width $rail_width -spacing $wide_spacing \
+  -pitch 100.0 -offset $rail_south -number_of_straps 1 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal2 -width $rail_width -spacing $wide_spacing \
+  -pitch 100.0 -offset $rail_north -number_of_straps 1 -starts_with POWER
 set split_pitch [expr {2 * ($split_width + $wide_spacing)}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $split_width -spacing $wide_spacing -pitch $split_pitch \
   -offset [expr {$south_edge - $edge_width / 2 + $split_width / 2}] -number_of_straps 2 -starts_with POWER
