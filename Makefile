@@ -335,6 +335,27 @@ min-area-cases:
 	fi
 	@echo "min-area-cases: the case was rejected"
 
+# The kit's rule on the space beside wide TopMetal2 lines (TM2.bR) on the
+# merged top GDS, since the sign-off's DRC leaves it out; the case must fail.
+WIDE_SPACE := $(BUILD)/wide_space
+.PHONY: wide-space wide-space-cases
+wide-space: $(BUILD)/tcf_top/final.gds
+	@mkdir -p $(WIDE_SPACE)
+	$(PYTHON_KLAYOUT) scripts/wide_space.py --gds $< --top tcf_top --threads $(THREADS) 2>&1 | grep -v "^Warning" \
+		| tee $(WIDE_SPACE)/tcf_top.log; exit $${PIPESTATUS[0]}
+
+wide-space-cases:
+	@mkdir -p $(WIDE_SPACE)/case
+	$(PYTHON_KLAYOUT) tests/cases/wide_space/make_case.py $(WIDE_SPACE)/case/wide_space_case.gds
+	@if $(PYTHON_KLAYOUT) scripts/wide_space.py --gds $(WIDE_SPACE)/case/wide_space_case.gds --top wide_space_case \
+		> $(WIDE_SPACE)/case/check.log 2>&1; then \
+		echo "wide-space-cases: the case was accepted"; cat $(WIDE_SPACE)/case/check.log; exit 1; \
+	fi; \
+	if ! grep -q "^  TopMetal2 .* 2 places closer than 5.0 um .* FAIL" $(WIDE_SPACE)/case/check.log; then \
+		echo "wide-space-cases: the case failed for another reason"; cat $(WIDE_SPACE)/case/check.log; exit 1; \
+	fi
+	@echo "wide-space-cases: the case was rejected"
+
 # Clock buffers that reach no sink, at each level's final database; the
 # planted case must fail.
 CLOCK_SINKS := $(BUILD)/clock_sinks
@@ -785,7 +806,7 @@ comma := ,
 CI_CHECK_GROUPS := routed:$(subst $() ,$(comma),$(FLOW_CI_TARGETS)),early,equiv \
 	simulation:xcheck,scan-shift,packer-bench \
 	flat:flat-timing \
-	layout:density,antenna-strict-cases,offgrid-cases,ir-grid-cases,clock-sinks,clock-sinks-cases,min-area-cases,spare-check,spare-check-cases
+	layout:density,antenna-strict-cases,offgrid-cases,ir-grid-cases,clock-sinks,clock-sinks-cases,min-area-cases,wide-space,wide-space-cases,spare-check,spare-check-cases
 CI_FUNCTION_THREADS := 6
 CI_LAYOUT_THREADS := 8
 CI_CHECK_THREADS := 3
@@ -875,7 +896,7 @@ endef
 # other. The drop checks of the grids read the tops' power reports, so they
 # run after.
 SIGNOFF_CHECK_THREADS := 4
-SIGNOFF_GDS_CHECKS := route-check antenna-strict offgrid min-area clock-sinks density flat-timing scan-shift \
+SIGNOFF_GDS_CHECKS := route-check antenna-strict offgrid min-area wide-space clock-sinks density flat-timing scan-shift \
 	xcheck check-floorplan spare-check
 
 .PHONY: signoff signoff-lanes signoff-tops signoff-gds-checks
