@@ -935,3 +935,36 @@ decision are linked in the last column.
      - 0 (all)
      -
      - :doc:`signoff-2.1`
+   * - F22
+     - ``1b79b94``
+     - lane, top, both ratings
+     - release run of 2.2 (the top's TopMetal2 rails 8.5 um wide and 5 um apart, the wide-space check): whole ``make signoff`` from a clean checkout beside the locked files, ``SIGNOFF PASS`` at all four levels, every project check passed
+     - +0.943, +0.243 (lanes at 6.25 and 5.55 ns), +0.884, +0.184 (tops)
+     - 0
+     - +0.089 (lanes), +0.053 (tops)
+     - 167 (lane), 19 (top)
+     - 0 (all)
+     - 0.550 (lanes), 0.830 (tops)
+     - :doc:`signoff-2.2`
+   * - H7
+     - ``1b79b94``
+     - top
+     - hand-off views of release 2.2 with the constraints of both ratings, their checks and planted cases, in F22's build: passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff-2.2`
+   * - CI14
+     - ``1b79b94``
+     - lane, top
+     - ``.ci/run`` from a clean clone, empty HOME, beside H7: passed in 16 minutes, the wide-space check and its case included; GDS of both levels byte-identical to F22's
+     -
+     -
+     -
+     -
+     - 0 (all)
+     -
+     - :doc:`signoff-2.2`

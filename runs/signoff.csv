@@ -37,33 +37,33 @@ tcf_top,bench_cycles,19200
 tcf_top,bench_drop_count,0
 tcf_top,bench_fifo_high_water,10
 tcf_top,bench_samples_per_cycle,4
-tcf_top,cell_area_um2,836506
+tcf_top,cell_area_um2,829718
 tcf_top,core_area_um2,8.19584e+06
 tcf_top,die_area_um2,8.29874e+06
 tcf_top,excepted_endpoints,422
 tcf_top,exceptions,14
-tcf_top,hold_slack_ns,0.045505
+tcf_top,hold_slack_ns,0.052919
 tcf_top,max_delays_ns,6.25
 tcf_top,period_ns,6.25
-tcf_top,power_mw,319.363
-tcf_top,setup_slack_ns,0.706116
+tcf_top,power_mw,318.934
+tcf_top,setup_slack_ns,0.884041
 tcf_top,synth_cells,35961
 tcf_top,timed_endpoints,55607
-tcf_top,wire_length_um,3.72309e+06
+tcf_top,wire_length_um,3.34987e+06
 tcf_top_180mhz,bench_cycles,19200
 tcf_top_180mhz,bench_drop_count,0
 tcf_top_180mhz,bench_fifo_high_water,10
 tcf_top_180mhz,bench_samples_per_cycle,4
-tcf_top_180mhz,cell_area_um2,836506
+tcf_top_180mhz,cell_area_um2,829718
 tcf_top_180mhz,core_area_um2,8.19584e+06
 tcf_top_180mhz,die_area_um2,8.29874e+06
 tcf_top_180mhz,excepted_endpoints,422
 tcf_top_180mhz,exceptions,14
-tcf_top_180mhz,hold_slack_ns,0.045505
+tcf_top_180mhz,hold_slack_ns,0.052919
 tcf_top_180mhz,max_delays_ns,5.55
 tcf_top_180mhz,period_ns,5.55
-tcf_top_180mhz,power_mw,352.136
-tcf_top_180mhz,setup_slack_ns,0.006116
+tcf_top_180mhz,power_mw,351.666
+tcf_top_180mhz,setup_slack_ns,0.184042
 tcf_top_180mhz,synth_cells,35961
 tcf_top_180mhz,timed_endpoints,55607
-tcf_top_180mhz,wire_length_um,3.72309e+06
+tcf_top_180mhz,wire_length_um,3.34987e+06
