@@ -9,8 +9,8 @@ layout of commit ``761c7c4``, whose hand-off views ``make handoff`` built in
 run H2, unless a figure names another run. The lane is that of release 1.0,
 unchanged.
 
-Releases 2.0 and 2.1
---------------------
+Releases 2.0 to 2.2
+-------------------
 
 Release 2.0 is laid out again so that the same block runs with ``clk`` at
 160 MHz (6.25 ns) or at 180 MHz (5.55 ns), the grade for an analog section
@@ -23,37 +23,51 @@ crossings, one core period. The port budgets are the same in ns at both
 ratings (``doc/timing.rst``).
 
 The outline, pins, keep-out and supply taps are those of release 1.1, so a
-chip floorplan made for release 1.1 or 1.2 takes release 2.0 and 2.1
+chip floorplan made for release 1.1 or 1.2 takes releases 2.0 to 2.2
 unchanged. Release 2.1 repairs three defects of release 2.0 and is laid out
 again, so its GDS, netlists and timing views differ from release 2.0's.
-The figures below are those of release 2.1, from run F21
-(``runs/signoff-2.1.rst``) and the hand-off of run H6
-(``runs/handoff-2.1.rst``), with flat timing of the same layout at both
-ratings:
+Release 2.2 has TopMetal2 rails 8.5 um wide and 5 um apart along the north
+and south edges, in the band that release 2.1's rails filled (Supply), and
+the top is laid out again; its lane is release 2.1's. The
+figures below are those of release 2.2, from run F22
+(``runs/signoff-2.2.rst``) and the hand-off of run H7
+(``runs/handoff-2.2.rst``), with flat timing of the same layout at both
+ratings, and those of release 2.1 from run F21 and the hand-off of run H6
+(``runs/handoff-2.1.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 2.2
      - Release 2.1
    * - ``clk`` insertion at the top's registers, slow
+     - 2.286 to 2.385 ns, mean 2.342
      - 2.168 to 2.277 ns, mean 2.233
    * - ``clk`` insertion at all registers, fast
+     - 0.967 to 1.077 ns, mean 1.015
      - 0.917 to 1.036 ns, mean 0.972
    * - ``ring_clk`` insertion at the top's registers, slow and fast
+     - 1.701 to 1.744 ns, 0.763 to 0.780 ns
      - 1.807 to 1.865 ns, 0.806 to 0.826 ns
    * - macros ahead of their registers, slow and fast
+     - 0.721 to 0.861 ns, 0.306 to 0.359 ns
      - 0.744 to 0.861 ns, 0.313 to 0.359 ns
    * - ADC capture registers from their mean, slow and fast
+     - 0.057 ns, 0.049 ns
      - 0.075 ns, 0.058 ns
    * - flat setup and hold, every mode, at 6.25 ns
+     - +0.875 ns (slow), +0.058 ns (fast)
      - +0.769 ns (slow), +0.058 ns (fast)
    * - flat setup and hold, every mode, at 5.55 ns
+     - +0.175 ns (slow), +0.058 ns (fast)
      - +0.069 ns (slow), +0.058 ns (fast)
    * - merged top GDS (``gds/tcf_top.gds``), SHA-256
+     - ``258cfd89c181c78f6a2c390677693410d5053895a483efba5d0491f4c2202cfc``
      - ``d42c0e53e566592541f2286322e5fb45b9ffb27a7c592ece912ad145c67e8230``
    * - lane GDS (``tcf_lane``), SHA-256
      - ``4e462bdd9dae9c214f501b77e797b6a4d463d603dd001af2faca0474e7e6166a``
+     - the same
 
 The clock figures in the sections below are those of release 1.1 unless
 they name a later release.

@@ -1,6 +1,85 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the top's TopMetal2 rails laid again, so
+that the merged GDS keeps the kit's rule TM2.bR. The RTL is release 2.1's,
+frozen at ``c7d7f80``, and the lane is release 2.1's, byte for byte. The
+outline, pins, keep-out, supply taps, registers and ratings are those of
+release 2.1. The design inputs of the release are those of commit
+``1b79b94``, and every figure here comes from its release run F22, a whole
+``make signoff`` of that commit from a clean checkout beside the locked
+files, with an empty build folder (``runs/signoff-2.2.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+- The two TopMetal2 rails along each edge of the top were 10 um wide and
+  2 um apart over the whole core width. The kit's rule TM2.bR asks 5.0 um
+  beside a TopMetal2 line wider than 5.0 um over a parallel run of more
+  than 50.0 um, so the merged GDS broke it twice, in the gap of each edge,
+  centred at (2035.92, 13.56) and (2035.92, 2010.08). The rails are now
+  8.5 um wide and 5 um apart in the same 22 um band (``doc/floorplan.rst``,
+  Top power grid); the edge straps and the taps did not move.
+- The sign-off's DRC of the top does not run TM2.bR. ``make wide-space``
+  runs it on the merged GDS with the lanes drawn, fails on any gap and on a
+  missing file, cell or layer, and is part of ``make signoff`` and CI; its
+  case (``make wide-space-cases``) must be rejected for exactly its two
+  breaking pairs.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core period
+     - Verdict of run F22
+     - Setup at slow, hold at fast
+   * - ``tcf_lane``
+     - 6.25 ns
+     - ``SIGNOFF PASS``, 28 checks, the lock check included
+     - +0.943 ns, +0.089 ns
+   * - ``tcf_lane_180mhz``
+     - 5.55 ns
+     - ``SIGNOFF PASS``, 29 checks, the goal ``period_ns`` at most 5.55
+       included
+     - +0.243 ns, +0.089 ns
+   * - ``tcf_top``
+     - 6.25 ns
+     - ``SIGNOFF PASS``, 30 checks, the levels check on ``tcf_lane``
+     - +0.884 ns, +0.053 ns
+   * - ``tcf_top_180mhz``
+     - 5.55 ns
+     - ``SIGNOFF PASS``, 30 checks, the goal and the levels check on
+       ``tcf_lane_180mhz``
+     - +0.184 ns, +0.053 ns
+
+The project's own checks of the same build all passed at both ratings: the
+route check, flat timing (+0.875 and +0.175 ns setup, +0.058 ns hold), the
+drop check of the top's grid at each rating's power (0.471% and 0.517%),
+scan shift through every chain, the four-state check, the density maps
+(worst step 17.2 points), the stricter antenna deck (no marker), off-grid,
+minimum-area and wide-space on the merged GDS, clock buffers without
+sinks, and the floorplan and spare checks. The power at the workload is
+318.9 mW at 160 MHz and 351.7 mW at 180 MHz. The merged top GDS is
+``258cfd89...2cfc`` and the lane's ``4e462bdd...166a``. The hand-off views
+of the same build passed their checks in run H7 (``runs/handoff-2.2.rst``).
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds no row. The open items of release 2.1 stand,
+with F22's figures where they give one (the top's second global route
+counts 19 places of overflow, and its hold is +0.053 ns), except the top's
+setup at 5.55 ns, now +0.184 ns. In run F22 the lane's
+mutant 93 counts as a survivor at 6.25 ns, where the sign-off's proof of
+its equivalence ended at its CPU limit, and as equivalent at 5.55 ns
+(``runs/signoff-2.2.rst``).
+
 Release 2.1
 -----------
 

@@ -479,7 +479,9 @@ can reach it. The sign-off's bars allow for them.
 
 Mutant 93 of the same draw, in which the fit states of ``u_pulse_fit``
 rotate in every cycle, is proved equivalent to the design by the sign-off
-(run F21) and is not counted as a survivor.
+(run F21, and run F22 at 5.55 ns) and is then not counted as a survivor. In
+run F22 at 6.25 ns the proof ended at its CPU limit without a verdict, and
+the sign-off counted the mutant as a survivor (18 of 20 caught).
 
 Release 1.2
 -----------
